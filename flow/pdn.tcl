@@ -1,0 +1,41 @@
+# ==============================================================================
+# pdn.tcl   Power grid of sccd
+# ==============================================================================
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# TopMetal1 straps are the block's supply pins, TopMetal2 is left to the top.
+# Metal5 runs only over the SRAMs, because straps over the rows would keep the
+# rails' vias up to TopMetal1 out of a band of rows along each strap.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 18.90
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ------------------------------------------------------------------------------
+# SRAM grids
+# ------------------------------------------------------------------------------
+
+# The SRAMs' VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole
+# macro, so Metal5 straps cross them and reach up to TopMetal1.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE \
+  -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 25.20 -offset 6.30
+
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
