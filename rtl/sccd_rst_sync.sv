@@ -23,8 +23,8 @@ module sccd_rst_sync (
   end
 
   // In test mode the reset port drives the flops directly, so scan shift and
-  // capture see no synchronizer delay. The port is gated in rather than
-  // selected, so a release can never pulse the output.
-  assign rst_n_sync = rst_n & (second_stage | test_mode);
+  // capture see no synchronizer delay. In functional mode only the second
+  // stage leaves, so the raw port reaches nothing but this synchronizer.
+  assign rst_n_sync = second_stage | (test_mode & rst_n);
 
 endmodule
