@@ -1,0 +1,45 @@
+// =============================================================================
+// sccd_sram_sp.sv   Single-port 512x64 SRAM with read capture
+// =============================================================================
+
+module sccd_sram_sp (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] bit_mask,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+
+  // Every input must come straight from a register, because the macro's hold
+  // requirement is met by delay cells on these nets alone. REN stays high, so
+  // a write also passes its word to DOUT; nothing reads a pair while it fills.
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (1'b1),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Read capture
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
