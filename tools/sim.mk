@@ -1,0 +1,70 @@
+# ==============================================================================
+# sim.mk   Unit testbenches and the four-state reset check
+# ==============================================================================
+
+SIM_KIT    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_DIR    ?= build/sim
+SIM_CELLS   = -v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              -v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SRAMS   = -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+              -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM         = poppy sim --timescale 1ns/1ps --threads 2 --seed 1 -nospecify
+
+UNIT_TESTS  = unit-inner-w12 unit-inner-w16 unit-inner-w20 \
+              unit-outer-w12 unit-outer-w14 unit-outer-w15 unit-outer-w16 \
+              unit-in unit-xbar unit-fstore unit-ahb unit-ctrl
+
+.PHONY: unit xcheck xcheck-fault $(UNIT_TESTS)
+
+unit: $(UNIT_TESTS)
+
+# ------------------------------------------------------------------------------
+# SISOs against the model's pass vectors
+# ------------------------------------------------------------------------------
+
+$(filter unit-inner-%,$(UNIT_TESTS)): unit-inner-w%:
+	$(SIM) --top sccd_inner_tb -G WINDOW=$* rtl/sccd_inner*.sv rtl/sccd_icg.sv \
+	    tests/unit/sccd_inner_tb.sv $(SIM_CELLS)
+
+$(filter unit-outer-%,$(UNIT_TESTS)): unit-outer-w%:
+	$(SIM) --top sccd_outer_tb -G WINDOW=$* rtl/sccd_outer*.sv rtl/sccd_icg.sv \
+	    tests/unit/sccd_outer_tb.sv $(SIM_CELLS)
+
+# ------------------------------------------------------------------------------
+# Memory side and control
+# ------------------------------------------------------------------------------
+
+unit-in:
+	$(SIM) --top sccd_in_tb rtl/sccd_in.sv tests/unit/sccd_in_tb.sv $(SIM_CELLS)
+
+unit-xbar:
+	$(SIM) --top sccd_xbar_tb rtl/sccd_xbar.sv rtl/sccd_qpp.sv rtl/sccd_sram_tp.sv \
+	    tests/unit/sccd_xbar_tb.sv $(SIM_CELLS) $(SIM_SRAMS)
+
+unit-fstore:
+	$(SIM) --top sccd_fstore_tb rtl/sccd_fstore.sv rtl/sccd_sram_sp.sv \
+	    tests/unit/sccd_fstore_tb.sv $(SIM_CELLS) $(SIM_SRAMS)
+
+unit-ahb:
+	$(SIM) --top sccd_ahb_tb rtl/sccd_ahb.sv rtl/sccd_ctrl.sv rtl/sccd_sync.sv \
+	    rtl/sccd_rst_sync.sv rtl/sccd_icg.sv tests/unit/sccd_ahb_tb.sv $(SIM_CELLS)
+
+unit-ctrl:
+	$(SIM) --top sccd_ctrl_tb rtl/sccd_ctrl.sv rtl/sccd_out.sv rtl/sccd_sync.sv \
+	    rtl/sccd_rst_sync.sv rtl/sccd_icg.sv tests/unit/sccd_ctrl_tb.sv $(SIM_CELLS)
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+XCHECK = $(SIM) --top sccd_xcheck_tb rtl/*.sv tests/xcheck/sccd_xcheck_tb.sv \
+           $(SIM_CELLS) $(SIM_SRAMS)
+
+xcheck:
+	$(XCHECK)
+
+# Without a reset the check must fail
+xcheck-fault:
+	! $(XCHECK) +reset_cycles=0 > /dev/null 2>&1
