@@ -1,0 +1,129 @@
+.. ============================================================================
+.. design_review.rst   Plan review findings and their cover
+.. ============================================================================
+
+=====================================
+Alnitak-SCCD Plan Review Findings
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below held for the plan as first
+written. The table gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the acquisition stream exactly 2 windows ahead of the main stream,
+       both read the same bank pair in every cycle of the outer pass (step 15
+       and step 47 both use banks 2 and 3 at WINDOW = 16). Serial reads would
+       stretch a frame to about 21,500 cycles.
+     - serious
+     - The acquisition reads one cycle behind, so its step is 2 WINDOW + 1
+       ahead (odd) and it always uses the idle bank pair. One register on the
+       main stream's input aligns the acquired metrics. Outer pass 1,081 cycles.
+     - Bank-port assertions in the crossbar, active in every testbench run.
+       ``frame_cycles`` of the workload run against 14,000.
+   * - R2
+     - The MAC holds ``m_axis_tready`` low for 1,200 cycles after frame n is
+       decoded. Frame n+1's first outer pass overwrites the decision buffer
+       about 650 cycles in, and its bits leave as frame n.
+     - serious
+     - The first outer pass of a frame waits until the last output beat of
+       the previous frame has been accepted.
+     - Testbench run ``stalls`` holds ``m_axis_tready`` low across the next
+       frame's first outer pass and checks every word.
+   * - R3
+     - Early stop can't be turned off, so the eight-iteration frame time is
+       never measured (about 5,000 cycles at the operating point).
+     - minor
+     - CONTROL.EARLY_STOP enables early stop. The workload runs with it off
+       and the maximum at 8.
+     - Workload run, goal ``bench_frame_cycles``.
+   * - R4
+     - An ``hresetn`` pulse in mid-request clears the address and data
+       holding registers while the main domain still sees the request, and a
+       register is written with 0.
+     - serious
+     - Holding registers without reset, loaded only on an accepted address
+       phase. A main-domain reset ends a crossing request with ERROR. A write
+       in flight at either reset may or may not take effect.
+     - Testbench run ``resets``: each reset in every cycle of a crossing,
+       at the minimum length, every register checked afterwards.
+   * - R5
+     - Spare-cell groups on a 200 um grid alone: about 30 of 88 points fall
+       on macros or halos, the rest give 1.6 to 1.9% of the cell area, and a
+       point on a bank's centre line is 164 um from a group.
+     - serious
+     - Groups also along both long edges of every macro and in every
+       channel, at least 74 groups.
+     - Spare-cell coverage script on the placed design (10 um raster) and
+       spare area against 2% of the cell area.
+   * - R6
+     - F1 = 30 puts lanes 0 and 2 on bank 0 and is no permutation. A maximum
+       of 0 never ends. A write during decoding desynchronizes the address
+       generator and the crossbar.
+     - minor
+     - F1 bit 0 reads 1 and F2 bit 0 reads 0. MAX_ITER holds the maximum less
+       one. Settings are copied at a frame's first beat.
+     - Testbench run ``registers``: illegal values and writes during
+       decoding, next frames checked bit for bit.
+   * - R7
+     - An H-tree over the die needs north-south clock wires across the macro
+       columns, where Metal1 to Metal4 are blocked and Metal5 runs east-west.
+     - serious
+     - Two spines in the macro-free regions, ribs along every channel, SRAM
+       branches taken from the ribs.
+     - First clock-tree run, insertion-delay script at the slow corner.
+   * - R8
+     - SRAM hold reaches 1.22 ns and clock-to-output 6.73 ns at the slow
+       corner, so a 0.5 ns early SRAM clock leaves each input about 0.2 ns
+       short of hold.
+     - minor
+     - Figures taken from the Liberty views. One or two delay cells budgeted
+       for each driven SRAM input.
+     - Hold at the slow and fast corners in the first full sign-off run.
+   * - R9
+     - Frame n+1 already waits in the other pair when software writes F1 and
+       then F2. If the settings were copied at the start of decoding, frame
+       n+1 would be decoded with an interleaver it was not sent with, or with
+       the new F1 and the old F2.
+     - serious
+     - F1 and F2 share the INTERLEAVER register. All settings are copied when
+       a frame's first beat is accepted and stay with its pair.
+     - Testbench run ``registers``: settings written after a frame's first
+       beat, that frame and the next checked bit for bit.
+   * - R10
+     - ``hresetn`` is released just after an ``hclk`` edge and a NONSEQ write
+       is driven in that cycle. A two-stage release would hold the front end
+       in reset through the address phase, and the write would end OKAY
+       without effect.
+     - serious
+     - The front-end flops are reset directly by ``hresetn``, which AHB-Lite
+       releases synchronously to ``hclk``. Recovery and removal are timed.
+     - Testbench run ``resets``: an access in the first cycle after
+       ``hresetn`` rises.
+   * - R11
+     - ``rst_n`` asserts while acknowledge of a served read is crossing. A
+       reset read-data register would be captured as zero and returned OKAY.
+     - serious
+     - The main-side read-data holding register has no reset and is loaded
+       before acknowledge rises.
+     - Testbench run ``resets``: ``rst_n`` in every cycle of a read crossing.
+   * - R12
+     - The outcome of a frame whose ``s_axis_tlast`` is not on beat 512 (a
+       main-domain reset after beat 200, or a missing tlast) was undefined.
+     - minor
+     - Such a frame is discarded through its tlast, STATUS.LENGTH_ERROR
+       sets, nothing is output, and the next beat starts a new frame.
+     - Testbench run ``malformed``.

@@ -1,0 +1,375 @@
+.. ============================================================================
+.. interface.rst   Ports, registers and behaviour at the boundary
+.. ============================================================================
+
+==================================
+Alnitak-SCCD Interface Description
+==================================
+
+1. Overview
+===========
+
+Alnitak-SCCD takes one frame of 512 received 16-ary FSK symbols on an AXI4-Stream
+sink, decodes its 1,024 information bits, and sends them on an AXI4-Stream source
+as 32 words. An AHB-Lite slave on its own clock holds the settings and status.
+This document gives everything that can be seen at the ports and registers. The
+decoding itself is defined bit for bit in the Alnitak-SCCD Specification,
+section 2, and the reference model follows it.
+
+2. Ports
+========
+
+The ports are listed below by edge. All stream and register ports are sampled
+and driven on the rising edge of their clock. Every output is driven straight
+from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Main clock, 120 MHz in functional mode
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Main-domain reset, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite fabric clock, 60 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite reset, active low, asserted asynchronously and released
+       synchronously to ``hclk``
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - Tone energies of one symbol, tone n in bits 8n+7 to 8n, unsigned
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Beat valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of a frame (beat 512)
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - Beat accepted when high together with ``s_axis_tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - Decoded word. Word m, bit p holds information bit 32m+p
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Word valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last word of a frame (word 31)
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - Downstream ready
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - Transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - Write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - Transfer size. Only 3'b010 (word) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - Bus ready (previous data phase complete)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - Read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - Slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode. Selects both reset ports directly. 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - Scan chain inputs. Chains 0 to 7 on ``clk``, chain 8 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - Scan chain outputs
+
+3. Input Stream
+===============
+
+3.1 Frames
+----------
+
+A frame is 512 beats, one per symbol in transmission order, with
+``s_axis_tlast`` high on beat 512 only. The block holds two frame-store pairs.
+``s_axis_tready`` is high whenever a pair is free to be filled or the current
+frame is being discarded. A complete frame waits in its pair until decoding
+starts, and the pair is freed when decoding of that frame ends. Frames are
+decoded in the order in which they arrived.
+
+3.2 Frame-length errors
+-----------------------
+
+A frame whose ``s_axis_tlast`` is not on beat 512 is discarded through its
+tlast. This covers an early tlast and a missing tlast on beat 512. In the
+second case the beats after beat 512 are accepted and dropped until a beat with
+tlast arrives. A discarded frame produces no output and sets
+STATUS.LENGTH_ERROR. The beat after its tlast starts a new frame in the same
+pair.
+
+3.3 Settings copy
+-----------------
+
+The settings EARLY_STOP, MAX_ITER, F1 and F2 are copied when the first beat of
+a frame is accepted, and stay with that frame until its decoding ends. A
+register write therefore takes effect with the first frame whose first beat is
+accepted after the write has completed on the bus. A frame that has already
+started loading keeps its settings.
+
+4. Output Stream
+================
+
+Each decoded frame leaves as 32 words, word 0 first, with ``m_axis_tlast`` on
+word 31. ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` hold while
+``m_axis_tready`` is low. The decisions of one frame live in a single buffer, so
+the first outer pass of the next frame waits until the last word of the
+previous frame has been accepted. A stalled output therefore slows decoding but
+never corrupts a frame. With neither stream stalled, early stop off and the
+maximum at 8 iterations, one frame is decoded every 14,000 clock cycles or
+fewer.
+
+5. Registers
+============
+
+5.1 Map
+-------
+
+The registers are 32-bit words at the byte addresses below. Addresses not
+listed read as 0 and ignore writes, with an OKAY response. Bits not listed read
+as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 8 10 46
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - CONTROL
+     - [0]
+     - rw
+     - 1
+     - EARLY_STOP. Stop after iteration i (i of at least 2) when no decision
+       changed from iteration i-1
+   * -
+     -
+     - [6:4]
+     - rw
+     - 7
+     - MAX_ITER. Maximum number of iterations less one (1 to 8 iterations)
+   * - 0x004
+     - INTERLEAVER
+     - [10:0]
+     - rw
+     - 31
+     - F1. Bit 0 reads 1 and ignores writes
+   * -
+     -
+     - [26:16]
+     - rw
+     - 64
+     - F2. Bit 16 reads 0 and ignores writes
+   * - 0x008
+     - STATUS
+     - [0]
+     - rw1c
+     - 0
+     - LENGTH_ERROR. Set when a frame is discarded for its length. Writing
+       1 clears it
+   * -
+     -
+     - [1]
+     - ro
+     - 0
+     - Reserved, reads 0
+   * -
+     -
+     - [8]
+     - ro
+     - 0
+     - RECEIVING. A frame is partly received
+   * -
+     -
+     - [9]
+     - ro
+     - 0
+     - DECODING. A frame is being decoded
+   * -
+     -
+     - [10]
+     - ro
+     - 0
+     - SENDING. Decoded words wait to be sent
+   * - 0x00C
+     - RESULT
+     - [3:0]
+     - ro
+     - 0
+     - ITERATIONS. Iterations run for the last decoded frame
+   * -
+     -
+     - [31:16]
+     - ro
+     - 0
+     - FRAMES. Frames decoded since reset, modulo 65,536
+
+Because F1 is always odd and F2 always even, every programmed interleaver is a
+permutation and keeps the four lanes on different banks.
+
+5.2 Transfers
+-------------
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+high in an address phase. IDLE and BUSY transfers get a zero-wait OKAY. A word
+transfer to an aligned address crosses to the register file in the ``clk``
+domain. ``ahb_hreadyout`` is low while it crosses, and the transfer ends with
+OKAY and, for a read, the data. A transfer takes a few cycles of each clock.
+
+The cases below end with a two-cycle ERROR response (``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high), and have no effect:
+
+- ``ahb_hsize`` other than 3'b010,
+- ``ahb_haddr[1:0]`` other than 0,
+- the main domain is in reset, as seen by the front end.
+
+5.3 Meeting requests
+--------------------
+
+The register file serves one request at a time, so two AHB-Lite transfers
+never meet. A register write and a hardware update of the same register can
+meet only in STATUS.LENGTH_ERROR. When a frame is discarded in the same cycle as
+a write of 1 clears the bit, the bit is set afterwards. The status and result
+fields are sampled when the request is served in the ``clk`` domain.
+
+6. Resets
+=========
+
+6.1 Main-domain reset
+---------------------
+
+``rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer on ``clk``. While the main domain is in reset, and until its
+synchronizer releases, ``s_axis_tready`` and ``m_axis_tvalid`` are low, the
+frame-store pairs are empty, any frame in flight is lost, and the registers
+return to their reset values. A frame whose beats continue after the reset is
+taken as a new frame and normally discarded for its length. The AHB-Lite front
+end sees the reset within three ``hclk`` cycles. A request that is crossing then
+ends with ERROR, and requests during the reset end with ERROR.
+
+6.2 Fabric reset
+----------------
+
+``hresetn`` resets the AHB-Lite front end directly. It is released
+synchronously to ``hclk``, so an address phase in the first cycle after the
+release is taken. The main domain keeps decoding. The address and write-data
+holding registers have no reset, so a request that was crossing completes in
+the main domain with the data it was sent with or not at all.
+
+6.3 Both resets
+---------------
+
+A register write that was crossing when either reset asserted may or may not
+take effect. Every other register keeps its value, or its reset value after a
+main-domain reset.
+
+6.4 Minimum length and first cycle
+----------------------------------
+
+Each reset must be held low for at least four ``hclk`` cycles. This covers the
+synchronizers of both domains and lets the front end see a main-domain reset.
+After ``rst_n`` rises, ``s_axis_tready`` rises within four ``clk`` cycles when no
+frame is pending, and a beat offered in the first cycle waits for it. After
+``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken. It ends with
+ERROR if the main domain is still in reset, or else normally.
+
+7. Modes
+========
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode both
+are 1, both clocks run at 25 MHz, and the nine chains shift from ``scan_in`` to
+``scan_out``. Every flip-flop is on a chain. Clock gates pass the clock while
+``scan_en`` is high.

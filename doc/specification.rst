@@ -1,0 +1,1220 @@
+.. ============================================================================
+.. specification.rst   Decoding definition, architecture and physical design
+.. ============================================================================
+
+==========================
+Alnitak-SCCD Specification
+==========================
+
+1. Design Overview
+==================
+
+Alnitak-SCCD (block ``sccd``) is the decoder of a 16-ary FSK link with a
+serially concatenated convolutional code. A frame of 1,024 information bits is
+sent as 512 symbols, each one of 16 orthogonal tones. The block receives the
+sixteen 8-bit tone energies of every symbol, iterates between an inner SISO for
+the two-state accumulator and an outer SISO for the rate-1/2 eight-state
+convolutional code, and returns the 1,024 decisions as 32 words. The two SISOs
+exchange 8-bit extrinsic values through four interleaved SRAM banks.
+
+The block is one flat level on IHP SG13G2. The datapath runs on the main clock
+``clk`` at 120 MHz (8.333 ns). Only the AHB-Lite front end runs on the fabric
+clock ``hclk`` at 60 MHz. Ports, registers and their behaviour are given in the
+Alnitak-SCCD Interface Description. The algorithm is defined bit for bit in
+section 2, and the reference model (``model/sccd_model.py``) is its executable
+form.
+
+A frame takes at most 14,000 main-clock cycles at eight iterations, which is
+1,024 x 120 MHz / 14,000 = 8.78 Mbit/s, so the block sustains 8.8 Mbit/s. At
+the planned window length W = 16 the RTL takes 13,008 cycles (section 6), or
+9.45 Mbit/s. Early stop shortens a frame further.
+
+The SISO window length W (RTL parameter ``WINDOW``) sizes both window buffers.
+It is 16, and every value from 12 to 24 is supported. The units and their main
+storage at W = 16 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Unit
+     - Function
+     - Main storage
+   * - ``sccd_in``
+     - AXI4-Stream sink, frame-length check, frame-store write control,
+       pair state, settings copy per pair
+     - 128-bit input register, two setting sets
+   * - ``sccd_fstore``
+     - Frame store of two ping-pong pairs, read request delay, pair select
+     - Four 512 x 64 single-port SRAMs, 256 capture flops
+   * - ``sccd_inner``
+     - Inner SISO: a-priori butterflies, branch metrics, two-state forward
+       and backward recursions, posteriors and bit extrinsics
+     - Window buffer W x 197 bits, boundary store 31 x 10 bits
+   * - ``sccd_qpp``
+     - Interleaver addresses of the four inner lanes, read and write channels
+     - Frame constants
+   * - ``sccd_xbar``
+     - Extrinsic banks, lane crossbar, outer bank-pair select
+     - Four 512 x 16 two-port SRAMs, 64 capture flops
+   * - ``sccd_outer``
+     - Outer SISO: windowed max-log-MAP with acquisition, extrinsics and
+       decisions
+     - Window buffer W x 84 bits
+   * - ``sccd_ctrl``
+     - Frame and iteration sequencing, early stop, decision buffer, register
+       file
+     - 1,024 decision flops in 32 words
+   * - ``sccd_out``
+     - AXI4-Stream source of decoded words
+     - Output register
+   * - ``sccd_ahb``
+     - AHB-Lite slave on ``hclk``, request and acknowledge handshake
+     - Holding registers
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sccd_sram_sp``, ``sccd_sram_tp``, ``sccd_icg``, ``sccd_sync`` and
+``sccd_rst_sync``.
+
+2. Decoding Definition
+======================
+
+This section defines every value that the decoder computes. The reference
+model and the RTL agree with it bit for bit, and the testbench checks the
+decisions and the iteration count of every frame against the model.
+
+2.1 Notation
+------------
+
+The frame has 512 symbols k, 1,024 outer steps n and 2,048 coded bits i. All
+values are integers, and sat(x, m) = min(max(x, -m), m). The parity of a
+4-bit symbol u is p(u) = u\ :sub:`0` xor u\ :sub:`1` xor u\ :sub:`2` xor
+u\ :sub:`3`.
+
+Both SISOs work in windows of W indices. Window w covers the indices wW to
+min((w+1)W, N) - 1, where N is 512 for the inner SISO and 1,024 for the outer
+SISO, so the last window is short when W does not divide N. There are
+ceil(512/W) inner and ceil(1,024/W) outer windows, 32 and 64 at W = 16.
+
+2.2 Code and bit order
+----------------------
+
+The transmitter encodes the information bits b(n) with a feed-forward code of
+generators 15 and 17 (octal). The state before step n is the 3-bit number
+s = 4 b(n-1) + 2 b(n-2) + b(n-3), so s\ :sub:`2` is the most recent bit. The
+encoder starts in state 0 and is not terminated. Step n emits
+
+.. math::
+
+   c(2n)   &= b(n) \oplus s_2 \oplus s_0 \\
+   c(2n+1) &= b(n) \oplus s_2 \oplus s_1 \oplus s_0
+
+and moves to state 4 b(n) + floor(s/2). Generator 15 (binary 1101) thus takes
+the input, s\ :sub:`2` and s\ :sub:`0`, and generator 17 (binary 1111) the input
+and all three state bits.
+
+The coded bits are permuted by a quadratic polynomial interleaver,
+v(j) = c(pi(j)) with pi(j) = (f1 j + f2 j\ :sup:`2`) mod 2,048. The defaults
+are f1 = 31 and f2 = 64. The register file keeps f1 odd and f2 even, so pi is
+always a permutation.
+
+Symbol k groups four interleaved bits, u(k)\ :sub:`t` = v(4k + t) for lanes
+t = 0 to 3. The accumulator holds acc(-1) = 0 and
+acc(k) = acc(k-1) xor p(u(k)), and the tone sent is
+x(k) = 8 u\ :sub:`3` + 4 u\ :sub:`2` + 2 u\ :sub:`1` + acc(k).
+
+The bit orders at the ports and in the banks are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Order
+   * - Input beat k
+     - Symbol k. ``s_axis_tdata[8n+7:8n]`` holds the unsigned energy
+       E\ :sub:`k`\ (n) of tone n
+   * - Decision d(n)
+     - Information bit of outer step n. Output word m, bit p holds d(32m + p)
+   * - Coded bit i
+     - c(i). Bits 2n and 2n+1 belong to outer step n
+   * - Lane t of symbol k
+     - Coded bit pi(4k + t). Its extrinsics travel in bits 8t+7 to 8t of the
+       inner SISO's 32-bit a-priori and extrinsic words
+   * - Extrinsics of coded bit i
+     - Bank i mod 4, address i div 4. Bits 15:8 hold the inner-to-outer value,
+       bits 7:0 the outer-to-inner value, both 8-bit two's complement
+
+2.3 Inner SISO
+--------------
+
+One inner pass runs per iteration. For symbol k it takes the tone energies
+C(n) = E\ :sub:`k`\ (n) and the a-priori values La(t), the outer-to-inner
+extrinsics of coded bits pi(4k + t). In iteration 1 every La(t) is 0. The
+a-priori sum of symbol u and the branch metric from state s' with symbol u are
+
+.. math::
+
+   A(u) = \sum_{t=0}^{3} u_t \, L_a(t), \qquad
+   \gamma_k(s', u) = C\big(2\lfloor u/2 \rfloor + s\big) + A(u),
+   \qquad s = s' \oplus p(u)
+
+so the tone of a branch has the bits 3 to 1 of u and the state s reached.
+
+The forward recursion runs over the whole frame, and state 0 is subtracted
+after every step.
+
+.. math::
+
+   \alpha_{-1} = (0, -256), \qquad
+   a(s) = \max_{s' \oplus p(u) = s} \big[ \alpha_{k-1}(s') + \gamma_k(s', u) \big],
+   \qquad \alpha_k(s) = a(s) - a(0)
+
+The backward recursion runs window by window. At the last symbol of window w
+it starts from Bstart(w), and it steps down to the first symbol of the window.
+
+.. math::
+
+   b(s') = \max_{u} \big[ \gamma_k(s', u) + \beta_k(s' \oplus p(u)) \big],
+   \qquad \beta_{k-1}(s') = b(s') - b(0)
+
+Bstart of the last window is (0, 0). Bstart(w) of every other window is the
+value that the backward recursion of window w+1 reached in the previous
+iteration after it processed symbol (w+1)W, which is
+beta\ :sub:`(w+1)W-1`. In iteration 1 every Bstart is (0, 0).
+
+The posterior of symbol u and the extrinsic of lane t are
+
+.. math::
+
+   P(u) &= \max_{s'} \big[ \alpha_{k-1}(s') + \gamma_k(s', u) + \beta_k(s' \oplus p(u)) \big] \\
+   L_e(t) &= \mathrm{sat}\Big( \max_{u_t = 1} P(u) - \max_{u_t = 0} P(u) - L_a(t),\ 127 \Big)
+
+Le(t) is the inner-to-outer extrinsic of coded bit pi(4k + t).
+
+2.4 Outer SISO
+--------------
+
+One outer pass follows each inner pass. Lin(i) is the inner-to-outer extrinsic
+of coded bit i. Step n uses L0 = sat(Lin(2n), 63) and L1 = sat(Lin(2n+1), 63).
+The branch from state s with bit b goes to next(s, b) = 4b + floor(s/2), its
+code bits c0 and c1 are those of the encoder, and its metric is
+gamma\ :sub:`n`\ (s, b) = c0 L0 + c1 L1.
+
+The forward recursion runs over the whole frame from an all-zero start. The
+known start state of the encoder is not used, because the all-zero start keeps
+the metrics bounded (section 3.2).
+
+.. math::
+
+   \alpha_{-1}(s) = 0, \qquad
+   a(t) = \max_{\mathrm{next}(s, b) = t} \big[ \alpha_{n-1}(s) + \gamma_n(s, b) \big],
+   \qquad \alpha_n(t) = a(t) - a(0)
+
+The backward recursion runs window by window with the same normalization.
+
+.. math::
+
+   b(s) = \max_{b} \big[ \gamma_n(s, b) + \beta_n(\mathrm{next}(s, b)) \big],
+   \qquad \beta_{n-1}(s) = b(s) - b(0)
+
+At the last step of window w it starts from Bacq(w). Bacq of the last window
+is all zero. For every other window, an acquisition recursion starts from all
+zero at the last step of window w+1 and runs the backward recursion over that
+whole window. Its value after step (w+1)W is Bacq(w). Nothing is kept from one
+iteration to the next.
+
+The outputs of step n are computed from the sixteen branch totals.
+
+.. math::
+
+   M(s, b) &= \alpha_{n-1}(s) + \gamma_n(s, b) + \beta_n(\mathrm{next}(s, b)) \\
+   L_{e0} &= \mathrm{sat}\Big( \max_{c_0 = 1} M - \max_{c_0 = 0} M - L_0,\ 127 \Big) \\
+   L_{e1} &= \mathrm{sat}\Big( \max_{c_1 = 1} M - \max_{c_1 = 0} M - L_1,\ 127 \Big) \\
+   L_b &= \max_{b = 1} M - \max_{b = 0} M, \qquad d(n) = 1 \text{ if } L_b > 0, \text{ else } 0
+
+Le0 and Le1 are the outer-to-inner extrinsics of coded bits 2n and 2n+1.
+
+2.5 Iterations and early stop
+-----------------------------
+
+Iteration i, for i = 1 to I (I = CONTROL.MAX_ITER + 1, 1 to 8), is one inner
+pass followed by one outer pass, which yields the decisions
+d\ :sub:`i`\ (n). When CONTROL.EARLY_STOP is 1, decoding stops after iteration
+i of at least 2 if d\ :sub:`i`\ (n) = d\ :sub:`i-1`\ (n) for all 1,024 bits.
+Otherwise it stops after iteration I. The frame's output is the decisions of
+the last iteration run, and RESULT.ITERATIONS reports that iteration's number.
+The settings used are those copied for the frame (Alnitak-SCCD Interface
+Description, section 3.3).
+
+2.6 Saturation points
+---------------------
+
+Values are saturated at the points below and nowhere else. Every sum inside
+the SISOs is computed exactly.
+
+=============================  ============  =====================================
+Value                          Range         Rule
+=============================  ============  =====================================
+Inner a-priori La(t)           -127 to 127   Bank bits 7:0 as written, 0 in iteration 1
+Inner extrinsic Le(t)          -127 to 127   sat(x, 127), written to bank bits 15:8
+Outer inputs L0, L1            -63 to 63     sat(Lin, 63) at the outer SISO's input
+Outer extrinsics Le0, Le1      -127 to 127   sat(x, 127), written to bank bits 7:0
+Decision metric Lb             not limited   Only its sign is used
+State metrics                  not limited   Normalized to state 0, exact in 10 bits
+=============================  ============  =====================================
+
+No value written to a bank is -128. Every bank byte that a pass uses was
+written earlier in the same frame, because the inner SISO of iteration 1
+ignores the bytes that it reads.
+
+3. Quantization
+===============
+
+3.1 Inner state metrics
+-----------------------
+
+After normalization alpha(0) and beta(0) are 0, so only state 1 is kept. Its
+range follows from a one-step argument. Symbols u and u xor 1 have the same
+bits 3 to 1, opposite parities and a-priori sums that differ by La(0). From a
+given state s', one of them reaches state 0 and the other state 1, on tones
+that differ only in bit 0. The best branches G(s', 1) and G(s', 0) therefore
+differ by at most 255 + 127 = 382, whatever the previous metrics are, and so
+
+.. math::
+
+   |\alpha_k(1)| \le 255 + 127 = 382 \quad (k \ge 0)
+
+For the backward direction, symbol u from state 0 and symbol u xor 1 from
+state 1 reach the same state on the same tone, so their sums differ by La(0)
+alone and
+
+.. math::
+
+   |\beta_{k-1}(1)| \le 127
+
+Bstart values are beta values and lie within the same bound, and
+alpha\ :sub:`-1`\ (1) = -256. The same pairing bounds G(0, s) - G(1, s) by
+127. Every state metric fits 10-bit two's complement (-512 to 511), and the
+RTL stores beta and the forward thresholds in 9 bits.
+
+3.2 Outer state metrics
+-----------------------
+
+Every outer branch metric is one of 0, L0, L1 and L0 + L1, so with
+\|L0\|, \|L1\| <= 63 two branches of one step differ by at most 126. The code
+is feed-forward with three memory bits, so after three steps the state depends
+only on the last three bits, and from every state s' exactly one path of three
+steps reaches each state t. With P(s', t) the metric of that path,
+
+.. math::
+
+   \alpha_n(t) - \alpha_n(0) \le \max_{s'} \big[ P(s', t) - P(s', 0) \big] \le 3 \times 126 = 378
+
+and the same holds from below, for n >= 2. For n = 0 and 1 the all-zero start
+gives at most 126 and 252. A start that marked the unreached states with a
+large negative value would carry that value through the first three steps and
+break the bound, which is why the known start state is not used. The backward
+recursion obeys the same argument, since it always starts from all zero, at
+the top of an acquisition or of the last window.
+
+Hence \|alpha\| and \|beta\| <= 378, and 10-bit metrics are exact with 133 to
+spare. The bound is not tight. Searches over every metric vector reachable from
+the all-zero start, with the inputs on grids of three and of seven levels
+between -63 and 63, find no magnitude above 252 (4 x 63) in either direction.
+
+The unsaturated outer extrinsic is bounded by two branch totals and the input,
+2 x (378 + 378 + 126) + 63 = 1,827, so it fits 12 bits. The RTL registers it at
+12 bits before the saturation (``ext0_raw``, ``ext1_raw``), which a metal-only
+change uses (section 12).
+
+3.3 Widths in the RTL
+---------------------
+
+The widths of the quantities that the RTL keeps are listed below with the
+bounds that fix them (u unsigned, s two's complement).
+
+==========================================  ====  ==================
+Quantity                                    Bits  Bound
+==========================================  ====  ==================
+Tone energy C(n)                            8 u   0 to 255
+Inner a-priori La(t), extrinsic Le(t)       8 s   -127 to 127
+Symbol a-priori sum A(u)                    10 s  -508 to 508
+Branch metric, transition metric G          11 s  -508 to 763
+Inner ACS thresholds                        12 s  exact differences
+Inner alpha(1), beta(1)                     10 s  382, 127
+Stored beta and forward thresholds          9 s   127
+Stored forward step G(0,1) - G(0,0)         10 s  382
+Posterior P(u)                              12 s  -1,017 to 1,272
+Inner extrinsic before saturation           13 s  2,416
+Outer input Lin                             8 s   -127 to 127
+Outer L0, L1 after saturation               7 s   -63 to 63
+Outer branch terms (L0 + L1, L0 - L1, ...)  8 s   -126 to 126
+Outer state metrics 1 to 7                  10 s  378 (state 0 is 0)
+Outer ACS comparison                        11 s  exact differences
+Outer branch totals M(s, b)                 11 s  882
+``ext0_raw``, ``ext1_raw``                  12 s  1,827
+Outer extrinsic output                      8 s   -127 to 127
+==========================================  ====  ==================
+
+4. Memories
+===========
+
+4.1 Organisation
+----------------
+
+The eight macros and their contents are listed below. The instance names are
+those of the wrappers, and each macro is the wrapper's ``u_macro``
+(``u_fstore/fs_lo0/u_macro`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Instances
+     - Macro
+     - Content and address
+   * - ``u_fstore/fs_lo0``, ``fs_lo1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
+     - Tones 0 to 7 (``s_axis_tdata[63:0]``) of pairs 0 and 1, address =
+       symbol k
+   * - ``u_fstore/fs_hi0``, ``fs_hi1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
+     - Tones 8 to 15 (``s_axis_tdata[127:64]``) of pairs 0 and 1, address =
+       symbol k
+   * - ``u_xbar/xb0`` to ``xb3``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist, 402.61 x 219.77 um
+     - Coded bit i in bank i mod 4 at address i div 4, inner-to-outer byte in
+       bits 15:8, outer-to-inner byte in bits 7:0
+
+Pair p consists of ``fs_lo<p>`` and ``fs_hi<p>``. A pair is free, filling,
+full or decoding. The input stream fills one pair while the inner SISO reads
+the other, and a pair is never written and read in one cycle (assertion
+``pair_one_owner`` in ``sccd_fstore``). The single-port macros keep A_REN high,
+so a write also drives A_DOUT, which no one reads during filling.
+
+Port A of each bank only reads and port B only writes. The bit mask selects
+one byte, so the inner SISO writes bits 15:8 and the outer SISO bits 7:0. The
+A_DLY and B_DLY pins are tied to 1 and every BIST pin is tied inactive.
+
+4.2 Contention-free access
+--------------------------
+
+Inner lane t of symbol k uses coded bit pi(4k + t). Since
+
+.. math::
+
+   \pi(4k + t) = 4\,(f_1 k + 4 f_2 k^2 + 2 f_2 k t) + f_1 t + f_2 t^2 \quad (\mathrm{mod}\ 2048)
+
+the bank of lane t is (f1 t + f2 t\ :sup:`2`) mod 4, the same for every k.
+For t = 0 to 3 it is 0, f1 + f2, 2 f1 + 4 f2 and 3 f1 + 9 f2, modulo 4. With
+f1 odd and f2 even these are 0, an odd value, 2, and the other odd value,
+since lanes 1 and 3 differ by 2 f1 + 8 f2, which is 2 modulo 4. The lanes
+therefore always occupy four different banks, in one of two orders.
+
+==========  ==========  ==========================  ==========
+f1 mod 4    f2 mod 4    Banks of lanes 0, 1, 2, 3   Lane swap
+==========  ==========  ==========================  ==========
+1           0           0, 1, 2, 3                  no
+1           2           0, 3, 2, 1                  yes
+3           0           0, 3, 2, 1                  yes
+3           2           0, 1, 2, 3                  no
+==========  ==========  ==========================  ==========
+
+The defaults (31, 64) swap lanes 1 and 3. The swap is f1[1] xor f2[1], set once
+per frame. With g = f2/2 and c(t) = f1 t + f2 t\ :sup:`2`, the address of lane
+t is
+
+.. math::
+
+   \big( f_1 k + 8\,(g k^2\ \mathrm{mod}\ 64) + 4t\,(g k\ \mathrm{mod}\ 128) + \lfloor c(t)/4 \rfloor \big)\ \mathrm{mod}\ 512
+
+which ``sccd_qpp`` forms from the products f1 k, g k and g k\ :sup:`2`, each kept
+only to the bits that reach the address. The bank number c(t) mod 4 never
+carries into the address.
+
+Outer step n uses coded bits 2n and 2n+1, which lie in banks 2 (n mod 2) and
+2 (n mod 2) + 1 at address n div 2. Even steps use banks 0 and 1, odd steps
+banks 2 and 3. The acquisition stream reads one cycle behind the main stream,
+at the main stream's previous step plus 2W. Within a window the main stream
+steps down by one each cycle, so the two streams are 2W + 1 steps apart. In
+the first cycle of each window the main stream jumps up to the next window,
+and they are 1 step apart. Both offsets are odd, so the streams always read
+opposite bank pairs (Alnitak-SCCD Plan Review Findings, R1).
+
+A read and a write never meet on one address in one cycle. In an inner pass,
+each bank serves one fixed lane, so two different symbols have different
+addresses in it, and a symbol is written only after it has been read. In an
+outer pass, a read and a write on one address would be the same step, and
+both streams read a step before its extrinsics are written. The assertions
+``one_read_per_bank``, ``one_write_per_bank`` and ``read_write_apart`` in
+``sccd_xbar`` check this in every run.
+
+4.3 Capture and pin registers
+-----------------------------
+
+Every SRAM output goes straight to a capture register in its wrapper, with no
+logic in between. There are 64 per frame-store macro and 16 per bank, 320 in
+all. The
+layout keeps these nets from repair. Every driven SRAM input comes straight
+from a pin register, so the delay cells that meet the input hold requirement
+sit on these nets alone. The pin registers are ``enable_q``, ``write_q``,
+``address_q`` and ``data_q`` in ``sccd_fstore`` (172 flops), and
+``read_enable_q``, ``read_address_q``, ``write_enable_q``,
+``write_address_q``, ``write_byte_q``, ``mask_high_q`` and ``mask_low_q`` in
+``sccd_xbar`` (120 flops).
+
+4.4 SRAM timing
+---------------
+
+The macro timing figures below are read from the Liberty views in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``. The nominal columns are at
+a clock and pin transition of 0.11 ns and a 5 fF load, over rising and falling
+edges. The worst columns are the largest table entries for clock transitions
+up to 0.19 ns and loads up to 64 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 10 12 10
+
+   * - Figure (ns)
+     - Macro
+     - Slow nominal
+     - Slow worst
+     - Fast nominal
+     - Fast worst
+   * - Clock to DOUT
+     - 1P 512x64
+     - 6.35 to 6.47
+     - 6.61
+     - 2.33 to 2.37
+     - 2.43
+   * - Clock to DOUT
+     - 2P 512x16
+     - 6.30 to 6.41
+     - 6.55
+     - 2.31 to 2.34
+     - 2.40
+   * - Hold, ADDR
+     - both
+     - 0.70 to 0.85
+     - 1.02
+     - 0.28 to 0.34
+     - 0.43
+   * - Hold, DIN and BM
+     - 1P 512x64
+     - 0.87 to 0.99
+     - 1.11
+     - 0.32 to 0.37
+     - 0.43
+   * - Hold, DIN and BM
+     - 2P 512x16
+     - 0.69 to 0.76
+     - 0.87
+     - 0.25 to 0.28
+     - 0.34
+   * - Hold, MEN, WEN, REN
+     - both
+     - 0.37 to 0.41
+     - 0.57
+     - 0.16 to 0.19
+     - 0.28
+
+The slow corner is 1.08 V and 125 C and the fast corner 1.32 V and -55 C (the
+standard cells' fast corner is at -40 C). Only at a clock transition of 0.6 ns
+do the tables reach 1.38 ns (address) and 1.22 ns (data and mask) of hold and
+6.73 ns of clock to output. Section 9 sets the SRAM clock lead and the delay
+cells against these figures.
+
+5. Units and Pipelines
+======================
+
+Cycle numbers in this section count from the cycle in which a unit's start
+input is high (cycle 0). Requests between units are registered outputs of the
+requesting unit.
+
+5.1 Input stream and frame store
+--------------------------------
+
+A beat is accepted in the cycle in which ``s_axis_tvalid`` and the registered
+``tready_q`` are both high. The next cycle holds the beat in ``tdata_q``, which
+loads every cycle, together with the write pointer and the fill pair. The
+frame-store pin registers follow one cycle later, and the SRAM writes at the
+end of that cycle. ``tready_q`` is computed from the next pair state, so it
+falls in the cycle after the beat that fills the last free pair. Frame-length
+errors set STATUS.LENGTH_ERROR two cycles after the beat with
+``s_axis_tlast``.
+
+A frame-store read requested in cycle c passes two request stages, the pin
+registers in c+3 and the SRAM access at the end of c+3. DOUT settles in c+4,
+the capture registers hold it in c+5, and the pair select after them presents
+``rd_energy`` in c+5.
+
+5.2 Address generator and crossbar
+----------------------------------
+
+``sccd_qpp`` has a read and a write channel of two stages each. The first
+captures the symbol and the second registers the products of section 4.2, and
+the four bank addresses are summed in front of the bank pin registers. An
+inner read in cycle c reaches the pin registers in c+3, and the swapped lanes present
+``inner_rd_apriori`` in c+5. An inner write in cycle c carries its data through
+``extrinsic_q`` and the lane swap in ``bank_extrinsic_q`` and is written at the
+end of c+3. An outer read in cycle c reaches the pin registers in c+1 and
+returns in c+3 through the bank-pair select. An outer write in cycle c is
+written at the end of c+1.
+
+5.3 Inner SISO
+--------------
+
+The inner pass is one stream of reads in window order, each window last
+symbol first, followed by a backward unit, a window buffer and a forward unit.
+Its pipeline is as follows.
+
+==========  ====================================================  ===================================
+Cycle       Step                                                  Registers
+==========  ====================================================  ===================================
+1           First read request, symbol W-1                        ``rd_valid``, ``rd_symbol``
+6           Energies and a-priori values arrive                   (crossbar and frame store)
+7           Input registers, a-priori forced to 0 in iteration 1  ``energy_input``, ``apriori_input``
+8           Sixteen a-priori sums A(u) by butterflies             ``symbol_sum_q``
+9           Four transition metrics G(s', s), best of eight       ``transition_q``
+9 + j       Backward step on the j-th symbol read, buffer write   ``beta``, window buffer
+9 + W + k   Buffer read of symbol k                               ``read_address``
+10 + W + k  Forward step                                          ``read_data_q``, ``alpha``
+11 + W + k  Sixteen posteriors P(u)                               ``posterior_q``
+12 + W + k  Maxima for each lane and bit value                    ``best_one_q``, ``best_zero_q``
+13 + W + k  Extrinsics, write request of symbol k                 ``wr_extrinsic``, ``wr_valid``
+525 + W     Pass done                                             ``done``
+==========  ====================================================  ===================================
+
+The backward unit processes one symbol per cycle without gaps. At the end of
+each window it loads the start metric of the next window from the boundary
+store, and from window 1 on it pushes the metric that it reached into the
+store for the next iteration. The boundary store is a shift register of ceil(512/W) - 1 entries of
+10 bits behind one clock gate.
+
+The window buffer holds W entries of 197 bits, which are the 128 bits of
+energies, the 32 bits of a-priori values, beta(1) in 9 bits, the forward step
+in 10 bits and the two forward thresholds in 9 bits each. Each entry is
+written through its own clock gate. Even windows are written upwards and odd
+windows downwards, and the forward unit reads each window in the opposite
+order, so it reads every entry in the cycle in which
+the next window overwrites it. The forward unit lags the backward unit by one
+window and runs continuously over the frame.
+
+5.4 Outer SISO
+--------------
+
+The outer read sequencer works in slots of W cycles. Slot 0 (cycles 1 to W) is
+a virtual window below step 0. In slot s the main stream reads window s-1 and
+the acquisition stream reads window s+1, each last step first. The last window
+is read from step 1,023 without a gap. The acquisition reads of window 0 do
+not exist, so a pass makes 1,024 main and 1,024 - W acquisition reads.
+
+Data of a read in cycle c arrive in c+3 and are captured in c+4. The main
+stream passes one more register and reaches the recursion units in c+5, so
+that a unit sees the last acquisition step and the first main step of a
+window in consecutive cycles. Two backward units alternate by window. Unit
+(s mod 2) acquires over window s+1 in slot s and runs straight on through
+window s in slot s+1, so the acquired metrics never pass a multiplexer. Each
+unit saturates its inputs to 63, forms the branch terms and holds them in the
+branch-metric registers beside its metric register of 7 x 10 bits.
+
+The main stream writes the window buffer, W entries of 84 bits (beta of states
+1 to 7 and the saturated L0 and L1), each behind its own clock gate, with the
+same alternating address order as the inner buffer. The forward unit starts
+with the first write of window 1 and runs for 1,024 cycles. Its pipeline is as
+follows.
+
+===========  ==================================================  ==============================
+Cycle        Step                                                Registers
+===========  ==================================================  ==============================
+2W + 7 + n   Buffer read of step n                               ``read_address``
+2W + 8 + n   Branch terms, forward step                          ``forward_l0`` etc., ``alpha``
+2W + 9 + n   Sixteen branch totals M(s, b)                       ``total``
+2W + 10 + n  First two levels of six maximum trees               ``partial``
+2W + 11 + n  Unsaturated extrinsics and decision                 ``ext0_raw``, ``ext1_raw``
+2W + 12 + n  Saturated extrinsics, write and decision of step n  ``wr_extrinsic``, ``dec_bit``
+2W + 1,036   Pass done                                           ``done``
+===========  ==================================================  ==============================
+
+5.5 Control and output
+----------------------
+
+``sccd_ctrl`` takes the oldest complete frame with its copied settings and
+waits six cycles in SETUP for the address generator's frame constants. It then
+alternates the inner and outer passes. After each done pulse in cycle T it
+registers done in T+1, lets the crossbar commit the last writes up to T+5,
+switches ``pass_outer`` in T+6 and raises the next start in T+8. The first
+outer pass of a frame also waits until the previous frame's last output word
+has been accepted.
+
+Decisions arrive one per cycle and are merged into a working word. A word is
+written back through its own clock gate when the next decision falls into
+another word or the pass ends, and a change against the stored bit sets the
+early-stop flag ``changed``. After the last iteration, ``sccd_out`` fetches the
+32 words and presents word 0 two cycles after its start pulse, then one word
+per cycle while ``m_axis_tready`` is high.
+
+5.6 Clock gates
+---------------
+
+Every clock gate is ``sccd_icg`` (sg13g2_slgcp_1) with its test enable on
+``scan_en``. There is one per entry of each window buffer, one for the boundary
+store and one per decision word, 2W + 33 in all and 65 at W = 16.
+
+5.7 One-cycle recursions
+------------------------
+
+Two recursions must close in one cycle, because each step needs the previous
+step's metrics. Each is an add, compare, select and normalize on 10-bit
+metrics held in one register.
+
+The two-state recursion (``sccd_inner_acs``) is used twice, for beta in the
+backward unit and for alpha in the forward unit. With state 0 fixed at 0, the
+new metric is one of four outcomes, chosen by comparing the old metric with
+two thresholds. The outcomes are a constant or one subtraction or addition of
+the metric, formed beside the comparators and kept apart in synthesis, so the
+loop is one comparator and one adder in parallel and a multiplexer. The
+outcomes are taken modulo 1,024, which is exact because the selected one
+always fits 10 bits.
+
+The eight-state recursion (``sccd_outer_acs``) is used in both backward units
+and the forward unit. State 0 stays 0. Its new value before normalization is
+max(0, y) with y the metric of its upper predecessor plus L0 + L1, and every
+other state compares its two branches. Each candidate is formed both with and
+without the subtraction of y, directly from registered values, so the
+normalization needs no adder after the selection.
+
+6. Schedule and Throughput
+==========================
+
+Passes run in series. The outer pass starts only after the last inner write
+has been committed, and the inner pass of the next iteration only after the
+last outer write. The cycle budget of one frame and the RTL figures are given
+below. A pass counts from its start pulse to its done pulse, and a pass change
+from a done pulse to the next start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 16 18
+
+   * - Step
+     - Budget
+     - Budget, W = 16
+     - RTL, W = 16
+     - RTL, W = 24
+   * - Inner pass
+     - 512 + W + 24
+     - 552
+     - 541 (525 + W)
+     - 549
+   * - Outer pass
+     - 1,024 + 2W + 25
+     - 1,081
+     - 1,068 (1,036 + 2W)
+     - 1,084
+   * - Pass changes
+     - 2 x 8
+     - 16
+     - 16
+     - 16
+   * - Eight iterations
+     - 8 x (inner + outer + changes)
+     - 13,192
+     - 13,000
+     - 13,192
+   * - Frame start and end
+     - 100
+     - 100
+     - 8
+     - 8
+   * - Total
+     - limit 14,000
+     - 13,292
+     - 13,008
+     - 13,200
+
+One iteration takes 1,577 + 3W cycles in the RTL, so a frame of I iterations
+takes I (1,577 + 3W) + 8 cycles in a back-to-back stream. The 8 cycles are
+the release of the decoded pair, the take of the next full pair and the six
+SETUP cycles. The workload run of the testbench (early stop off, eight
+iterations, no stalls) reports ``FIGURE frame_cycles 13008``, as derived.
+
+Loading and output overlap decoding. A frame's 512 beats fill the free pair
+while the previous frame is decoded, and its decoding starts eight cycles
+after its last beat when the block is idle. The 32 output words leave in the
+34 cycles after the frame's end, while the next frame's first inner pass runs.
+The last output word of a frame is accepted I (1,577 + 3W) + 41 cycles after
+its last input beat when nothing stalls, 13,041 cycles at W = 16 and eight
+iterations.
+
+The first outer pass of a frame overwrites the decision buffer, so it waits
+until the last output word of the previous frame has been accepted
+(Alnitak-SCCD Plan Review Findings, R2). Without stalls the output has ended
+more than 500 cycles before that pass starts, so the rule costs nothing. A
+stalled ``m_axis_tready`` stretches decoding and never corrupts a frame.
+
+With early stop a frame ends after iteration i of at least 2 whose decisions
+equal those of iteration i-1, so a frame that settles in three iterations
+takes 3 (1,577 + 3W) + 8 = 4,883 cycles at W = 16.
+
+7. Clocks, Resets and Modes
+===========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks of each mode are listed below. Setup uncertainty is 0.25 ns and
+hold uncertainty 0.05 ns on every clock in both modes, and timing takes a
+derate of 5% on cells and nets.
+
+======  ========  ==================================  ==============  ==================================
+Clock   Port      Mode ``func``                       Mode ``shift``  Registers
+======  ========  ==================================  ==============  ==================================
+Main    ``clk``   8.333 ns                            40 ns           Everything but the front end
+Fabric  ``hclk``  16.667 ns, asynchronous to ``clk``  40 ns           ``sccd_ahb`` and its synchronizers
+======  ========  ==================================  ==============  ==================================
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1,
+the clock gates are open and the reset ports reach the flops directly.
+
+7.2 Resets
+----------
+
+``rst_n`` is the main-domain reset. It asserts asynchronously through
+``sccd_rst_sync`` and is released from the second of two stages on ``clk``.
+The port is ANDed with the released level, so the synchronized reset can only
+fall with the port and never glitches, and ``test_mode`` makes it follow the
+port. Flops that hold control state reset on it, and datapath flops have no
+reset.
+
+``hresetn`` resets the front end's flops directly. The bus releases it
+synchronously to ``hclk``, and its recovery and removal are timed like the bus
+inputs, so a transfer in the first cycle after the release is taken
+(Alnitak-SCCD Plan Review Findings, R10). What each reset does at the ports is
+given in the Alnitak-SCCD Interface Description, section 6.
+
+Each reset must be held low for at least four ``hclk`` cycles (66.7 ns, eight
+``clk`` cycles). This length covers the following:
+
+- The front end sees a main-domain reset. The flag ``running`` falls with
+  ``rst_n`` and stays low until three ``clk`` edges after its release. The
+  front end's two-stage synchronizer samples it low at four ``hclk`` edges at
+  least, so a crossing request ends with ERROR and ``request`` falls within
+  three ``hclk`` cycles (50 ns), while the main domain is still in reset.
+- The main domain clears at once. Every flop that holds control state resets
+  asynchronously, and the reset synchronizer releases two ``clk`` edges
+  (16.7 ns) after the port rises.
+- The handshake is idle when ``hresetn`` ends. ``request`` falls with
+  ``hresetn``, the main side sees it within two ``clk`` edges, and
+  ``acknowledge`` falls at most two edges later, 33.3 ns in all. The front
+  end's acknowledge synchronizer is held at 0 until the release, so after it
+  both sides agree and the first transfer starts a new handshake. A shorter
+  pulse could leave ``acknowledge`` high and complete the next transfer with
+  the previous one's data.
+
+7.3 Crossings
+-------------
+
+The crossings between the two clocks are listed below. Every path between the
+clocks is bounded to one main-clock period without a hold check, so held data
+settle before the synchronized edge that qualifies them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``request``
+     - hclk to clk
+     - Four-phase handshake, two stages (``u_request_sync``)
+   * - ``acknowledge``
+     - clk to hclk
+     - Four-phase handshake, two stages (``u_acknowledge_sync``)
+   * - ``request_address``, ``request_write``, ``request_write_data``
+     - hclk to clk
+     - Held without reset from the accepted transfer until acknowledge, read
+       only when the synchronized request is served
+   * - ``read_data``
+     - clk to hclk
+     - Held without reset, loaded in the serving cycle one cycle before
+       acknowledge rises
+   * - ``running``
+     - clk to hclk
+     - Level cleared only by the main reset, two stages resetting to "running"
+   * - ``rst_n``
+     - to clk
+     - Asynchronous assertion, two-stage release
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle sized for 53% starting utilization, counted as
+standard cells and macros over the core area. The floorplan script measures
+the cell area of the netlist at every flop's scan twin and sizes the core from
+it. With the planned 730,000 um2 of cells and 954,336 um2 of macros
+(4 x 150,102 + 4 x 88,482), the core is
+
+.. math::
+
+   A = \frac{730{,}000 + 954{,}336}{0.53} = 3{,}178{,}747 \text{ um}^2, \qquad
+   w = \sqrt{1.5\,A} = 2{,}183.5 \text{ um}, \qquad h = w / 1.5 = 1{,}455.3 \text{ um}
+
+rounded to 4,549 sites of 0.48 um and 385 rows of 3.78 um. A margin of 24
+sites and 3 rows on each side carries the pins, which gives a die of
+2,206.56 x 1,477.98 um. The real outline follows the measured area and is
+fixed at RTL freeze.
+
+8.2 Regions
+-----------
+
+The macros obstruct Metal1 to Metal4 and have all signal pins on Metal2 along
+one long edge, so no vertical route crosses a macro. They stand in two columns
+in the order of the data flow, each pair with its pin edges facing a shared
+channel (orientation MX below the channel, R0 above it), and keep a 20 um
+halo. The regions are listed below, with coordinates from the south-west core
+corner at the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Region
+     - Extent (um)
+     - Content
+   * - South strip
+     - y 0 to 42.68
+     - Halo and six rows under both columns, for spare groups and the clock
+       feed to the eastern spine
+   * - Frame-store column
+     - x 20 to 804.48, y 42.68 to 1,108.04
+     - ``fs_lo0`` (MX), CH_L, ``fs_lo1`` (R0), CH_M, ``fs_hi0`` (MX), CH_H,
+       ``fs_hi1`` (R0). Input registers, write drivers and capture registers
+       in CH_L and CH_H, write controller in CH_M
+   * - Inner region
+     - From the frame-store halo to the bank column's halo
+     - Inner SISO
+   * - Bank column
+     - x x\ :sub:`b` to x\ :sub:`b` + 402.61, y 42.68 to 1,241.76
+     - ``xb0`` (MX), CH_X0, ``xb1`` (R0), 80 um gap, ``xb2`` (MX), CH_X1,
+       ``xb3`` (R0). Capture registers, pin registers and crossbar in the
+       channels
+   * - North of the banks
+     - y 1,261.76 to the top, over the bank column
+     - Control, register file, AHB-Lite front end
+   * - East region
+     - From the bank column's halo to the east edge
+     - Outer SISO, decision buffer, output stream
+
+The bank column is placed where the free rows on either side hold the units
+of that side at one density. The free area west of it (less the frame-store
+column with its halos) and the free area east of it (plus the strip north of
+it) stand in the ratio of the west units (``u_in``, ``u_fstore``,
+``u_inner``) to the east units (``u_outer``, ``u_ctrl``, ``u_out``,
+``u_ahb``), with at least 100 um of free region on each side.
+
+8.3 Channels
+------------
+
+A channel holds the capture and pin registers of the two macros facing it, and
+its height follows from their count along the macro's length. Its rows lie
+between the two 20 um halos. The estimate below counts the registers of the
+RTL at the scan flop's area (sg13g2_sdfrbpq_1, 63.50 um2), two delay cells
+(sg13g2_dlygate4sd3_1, 16.33 um2) on each driven SRAM input net, and the
+logic of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 14 38 14
+
+   * - Channel
+     - Height (um)
+     - Rows
+     - Row area (um2)
+     - Contents (estimate)
+     - Use
+   * - CH_L, CH_H
+     - 100
+     - 15
+     - 44,480
+     - 278 flops (128 capture, 64 write data, 22 address and control, 64
+       input), 86 nets with delay cells and the read select, in all 21,300 um2
+     - 48%
+   * - CH_M
+     - 100
+     - 15
+     - 44,480
+     - Write controller and settings, about 7,000 um2
+     - 16%
+   * - CH_X0, CH_X1
+     - 120
+     - 21
+     - 31,960
+     - 108 flops (32 capture, 60 pin, 16 lane bytes), 60 nets with delay
+       cells and the crossbar, in all 10,800 um2
+     - 34%
+   * - Bank gap
+     - 80
+     - 10
+     - 15,220
+     - Shared with the channels' remainder
+     -
+
+The frame-store channels are 784.48 um long and reach about half use at
+100 um, which leaves room for the clock ribs, the spare groups and repair.
+The bank channels hold fewer registers on half the length, but they and the
+gap also take the lane address generator (``sccd_qpp``, about 23,000 um2 with
+scan flops), which feeds all four banks. With it the bank column's channels
+reach (2 x 10,800 + 23,000) / (2 x 31,960 + 15,220) = 56%. Channels of 100 um
+would give 73%, too dense beside the macros' pin edges. CH_M keeps the column's pitch and
+faces the stream's handshake pins.
+
+The columns then fit the core height. The frame-store column needs
+4 x 191.34 + 3 x 100 = 1,065.36 um and ends at 1,128.04 um with its halo. The
+bank column needs 4 x 219.77 + 2 x 120 + 80 = 1,199.08 um and ends at
+1,261.76 um, which leaves 193.5 um north of it for control and the front end.
+Across, the two columns with their halos take 824.48 + 442.61 = 1,267.09 um of
+2,183.5 um.
+
+8.4 Pins
+--------
+
+The pins are placed by edge as listed below. Every port's budget is measured
+from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 48 32
+
+   * - Edge
+     - Layer
+     - Ports and position
+     - Budget
+   * - West
+     - Metal3
+     - ``s_axis_tdata[63:0]`` across CH_L, ``s_axis_tdata[127:64]`` across
+       CH_H, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready`` across CH_M
+     - 3.3 ns on ``clk``
+   * - East
+     - Metal3
+     - ``m_axis_*`` over the middle third of the core height
+     - 3.75 ns on ``clk``
+   * - North
+     - Metal2
+     - ``hclk``, ``hresetn``, AHB-Lite inputs, then outputs, over the bank
+       column
+     - 8.3 ns on ``hclk``
+   * - South
+     - Metal2
+     - ``rst_n``, ``clk``, ``scan_en``, ``test_mode`` within 40 um of the
+       middle. ``scan_in[k]`` and ``scan_out[k]`` below the middle of strip k
+       of eight equal strips, chain 8 below the bank column
+     - 3.3 ns in ``func``, 10 ns in ``shift``
+
+Inputs are driven by sg13g2_buf_2. Outputs carry 10 fF, and the east edge
+20 fF. Every output comes from a flop, and every switching port has a buffer
+of its own next to its pin.
+
+9. Clock Tree
+=============
+
+9.1 Structure
+-------------
+
+No clock wire can cross a macro from south to north, and no buffer can stand
+on one, so the main-clock tree can only follow the free regions and takes the
+form of spines and ribs. The tree builder runs with leaf clusters of at most 8
+sinks, the library's fanout limit, and repeaters at most 400 um apart. The
+clock enters at the middle of the south edge. The western spine runs north through the
+inner region from the pin. The eastern spine runs north east of the bank
+column and is fed along the south strip. Ribs run west and east from the
+spines along CH_L, CH_M, CH_H, CH_X0, CH_X1, the bank gap and the north and
+east regions. The fabric clock enters at the north
+edge beside the AHB-Lite pins and drives only the front end.
+
+9.2 Insertion delay
+-------------------
+
+The insertion delay is at most 2.7 ns at the slow corner at every sink, SRAM
+clock pins included. The longest branch runs from the south pin about 60 um
+to the western spine, 867 um north to the middle of CH_H
+(42.68 + 3 x 191.34 + 2 x 100 + 50), and 1,010 um west along CH_H to the far
+end of the frame store, 1,937 um in all. The estimate below assumes the
+platform's clock wire (2.49 ohm/um, 0.145 fF/um), repeaters at 387 um, a tree
+of fanout 8 over about 9,500 registers (four branching levels over 100 um each),
+and the slow-corner Liberty tables with input transitions near 0.1 ns.
+
+======================================================  =====  ==========  ========
+Stage                                                   Count  Each (ns)   Sum (ns)
+======================================================  =====  ==========  ========
+Port driver (sg13g2_buf_2) to root, 60 um                  1    0.19        0.19
+Trunk repeaters (sg13g2_buf_16, then sg13g2_buf_8)         5    0.20        0.99
+Branching, sg13g2_buf_8 to 8 buffers over 100 um           4    0.19        0.77
+Leaf, sg13g2_buf_8 to 8 flops over 60 um                   1    0.15        0.15
+Total                                                     11                2.09
+With the 5% late derate                                                     2.20
+======================================================  =====  ==========  ========
+
+The remaining 0.5 ns covers balancing and slew repair. The project's clock
+report measures the insertion delay of the built tree at every sink at the
+slow corner, and its figure is the one that counts.
+
+9.3 SRAM clock lead
+-------------------
+
+The SRAM clock pins are taken from the ribs ahead of the last branching level
+and the leaf, so they arrive about 0.5 ns before the register mean at the slow
+corner, and the clock report checks this lead too. The early edge adds setup
+slack to the read path. With the worst clock to output of 6.61 ns, a capture
+setup of about 0.3 ns and 0.25 ns of uncertainty, the read path keeps
+8.333 + 0.5 - 6.61 - 0.3 - 0.25 = 1.67 ns.
+
+The early edge also covers part of the input hold requirement. A pin register
+launches 0.5 ns after the SRAM edge, so its data must only stay for the hold
+time less 0.5 ns plus 0.05 ns of uncertainty. For the nominal 0.99 ns of the
+data pins that is 0.54 ns against a clock to output of about 0.3 ns, and one
+delay cell (about 0.55 ns at the slow corner) closes it. One or two delay
+cells are budgeted on every driven SRAM input net, on paths with about
+5 ns of setup slack.
+
+10. Power Grid
+==============
+
+The grid consists of the layers listed below. TopMetal2 is left to the chip
+top.
+
+============  ===========  ==========  ===============  ========================================================
+Layer         Direction    Width (um)  Pitch (um)       Role
+============  ===========  ==========  ===============  ========================================================
+Metal1        east-west    0.44        3.78 (rows)      Rails, stacked to TopMetal1 at every crossing
+Metal5, core  east-west    2.00        52.92 (14 rows)  Centred between two rails, joined to TopMetal1
+Metal5, SRAM  east-west    2.00        25.20            Over each macro, joined to its Metal4 pins and TopMetal1
+TopMetal1     north-south  2.20        75.60            Straps, the block's supply pins
+============  ===========  ==========  ===============  ========================================================
+
+The core Metal5 straps stay off the rails because a strap over a rail would cut
+that rail's via stacks to TopMetal1. The SRAMs' VDD!, VDDARRAY! and VSS! pins
+run north-south on Metal4, and the SRAM straps cross them.
+
+The static drop is at most 3% of the supply on VDD and on VSS. The estimate
+below rests on an assumed power, not on a measurement. At the typical corner
+(1.2 V, limit 36 mV) it takes the peak SRAM load of an inner pass with a frame
+loading, from the typical Liberty energies (two frame-store reads at 68.9 pJ,
+two frame-store writes at 91.4 pJ, four bank reads at 19.6 pJ and four bank
+writes at 23.5 pJ per cycle, 59 mW), and 20 mW of standard cells at twice
+their mean density, 17 mA/mm2. The supply enters over the whole length of the
+TopMetal1 pins, as the block's sign-off assumes.
+
+===============  ============================================================  ==========
+Load             Element                                                       Drop (mV)
+===============  ============================================================  ==========
+Standard cells   Via stack Metal1 to TopMetal1, about 20 ohm at 9.8 uA         0.20
+Standard cells   Metal1 rail between two stacks, 23.2 ohm, fed at both ends    0.03
+SRAM             TopVia1 at a strap crossing, about 1 ohm at 0.11 mA           0.11
+SRAM             Metal5 strap segment, 3.9 ohm, fed at both ends               0.05
+SRAM             Via4 arrays to the Metal4 supply pins                         0.02
+Worst point      Standard cells                                                0.23
+===============  ============================================================  ==========
+
+The estimate is 0.02% of the supply, far inside the limit, because every rail
+meets a TopMetal1 pin every 75.6 um. The top's own grid must feed the pins
+often enough, and its drop adds to the block's. Fed only at their two ends,
+the 1,455 um pins (13.9 ohm each) carrying up to 5 mA would add about 9 mV. The measured figure comes from the sign-off run at the workload's
+power.
+
+11. Test
+========
+
+11.1 Scan
+---------
+
+Every flip-flop is replaced by its scan twin (sg13g2_df* by sg13g2_sdf*) with
+the scan enable on ``scan_en``. The chains are stitched by location after
+global placement. The ``clk`` registers are sorted from west to east into
+eight strips of equal count, one chain each, and the ``hclk`` registers
+of the front end form chain 8. Each chain runs up the western half
+of its strip and down the eastern half in bands of 20 um, so it starts and
+ends near its pins on the south edge. No chain ends on the first stage of a
+synchronizer. The clock gates are sg13g2_slgcp_1 with the test enable on
+``scan_en``, so every gated flop shifts. Scan shift runs both clocks at 25 MHz
+with ``test_mode`` at 1 and is timed in its own mode.
+
+11.2 Spare cells
+----------------
+
+Spare-cell groups serve the metal-only changes of section 12. A group is two
+rows high and holds the cells below, 250 um2 without its tie cells.
+
+==========================================  =======
+Cell                                        Count
+==========================================  =======
+Scan flop (sg13g2_sdfrbp_1) on ``clk``      2
+NAND2, NOR2, inverter, buffer               2 each
+AOI21, OAI21, MUX2, XOR2                    1 each
+Scan flop on ``hclk``, near the front end   2
+Tie-low cell, one per 8 inputs, tie-high    as needed
+==========================================  =======
+
+The spare flops join the ungated clock net and the scan-enable net of the
+nearest register of their clock, so they hang on existing leaves and are then
+stitched into the chains. Their data inputs are tied low and their resets
+high. All gate inputs are tied low, and the spare gates and tie nets are kept
+from repair.
+
+Every core point, macros included, must lie within 150 um of a group. Groups
+are placed on free rows by a script in three steps:
+
+- Along both long edges of every macro. A group stands a halo and a row off
+  the edge, so the middle of a macro of height h lies d = h/2 + 20 + 5.7 um from
+  the group row, and the spacing s along the edge keeps the macro's middle within reach
+  when (s/2)\ :sup:`2` + d\ :sup:`2` <= 148\ :sup:`2`. This gives d = 121.3 um
+  and five groups 157 um apart along each frame-store edge, and d = 135.6 um
+  and four groups 101 um apart along each bank edge, 72 groups in all.
+- On an even grid of about 200 um pitch in the open regions, where no group
+  stands within 100 um.
+- Then at the farthest point from any group, until every point of a 10 um
+  raster is within 148 um and the groups hold 2.5% of the placed cell area.
+
+The 2 um and 0.5% margins leave room for the clock tree and repair, so the
+spare share stays above 2% of the routed cell area. A script of the project
+measures coverage on the 10 um raster and the share on the routed design.
+
+12. Metal-Only Changes
+======================
+
+Revision A is the base and ships without either change. Revision B adds both,
+each as an RTL patch and an engineering-change script on the routed base
+database that rewires spare cells on Metal1 to Metal5 and their vias, with at
+most 30 gates per change. No cell is added or moved, and every layer below
+Metal1 stays as in the base. The base keeps the structures that the changes
+need.
+
+Change A makes the input stream tolerate a demodulator that registers
+``s_axis_tready``. Ready falls while two entries are still free in the filling
+pair when no other pair is free, and beats are accepted until
+``s_axis_tvalid`` falls. The base drives ``s_axis_tready`` from the register
+``tready_q`` and keeps the write pointer (``write_pointer``, 9 bits) and the
+state of both pairs (``pair_state``, 2 bits each) as named registers of
+``sccd_in``. The change then needs only a comparison on the pointer, the
+other pair's state and one spare flop for the beats that follow a falling
+ready.
+
+Change B adds STATUS bit 1, EXT_SATURATED. It sets when an outer extrinsic
+saturates, that is when ``ext0_raw`` or ``ext1_raw`` of a valid step lies
+outside -127 to 127, and it clears when 1 is written to it. A set and a clear
+in one cycle leave it set. The base provides:
+
+- ``ext0_raw`` and ``ext1_raw``, the 12-bit unsaturated extrinsics, registered
+  in ``sccd_outer`` with their valid flag ``raw_valid``,
+- STATUS bit 1 reserved and reading 0, with the read-data registers of the
+  register file (``read_data``) and the front end (``ahb_hrdata``) kept at
+  full width in synthesis,
+- STATUS.LENGTH_ERROR, whose sticky, write-1-to-clear register
+  (``status_length_error``) is the pattern to copy,
+- spare flops on ``clk`` leaves near the outer SISO and the register file.
