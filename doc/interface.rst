@@ -324,6 +324,9 @@ never meet. A register write and a hardware update of the same register can
 meet only in STATUS.LENGTH_ERROR. When a frame is discarded in the same cycle as
 a write of 1 clears the bit, the bit is set afterwards. The status and result
 fields are sampled when the request is served in the ``clk`` domain.
+RESULT.ITERATIONS and RESULT.FRAMES change when the decoded frame's pair is
+released, and STATUS.SENDING falls one cycle after the last word of a frame is
+accepted.
 
 6. Resets
 =========
@@ -338,7 +341,9 @@ frame-store pairs are empty, any frame in flight is lost, and the registers
 return to their reset values. A frame whose beats continue after the reset is
 taken as a new frame and normally discarded for its length. The AHB-Lite front
 end sees the reset within three ``hclk`` cycles. A request that is crossing then
-ends with ERROR, and requests during the reset end with ERROR.
+ends with ERROR, and requests during the reset end with ERROR. The front end
+sees the main domain running again up to five ``hclk`` cycles after ``rst_n``
+rises, and transfers end with ERROR until then.
 
 6.2 Fabric reset
 ----------------
