@@ -1,0 +1,88 @@
+# ==============================================================================
+# Makefile   Build, test and sign-off targets of sccd
+# ==============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+SIGNOFF   = signoff run signoff/sccd.toml -j 8
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/pnr.mk
+
+PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
+FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
+
+.PHONY: help cases cases-check bench mutants coverage early check check-fault \
+        ci signoff clean
+
+help:
+	@echo "make ci        checks run on every landing (README, section Tests)"
+	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
+	@echo "make unit      unit testbenches;  make bench  top-level testbench"
+	@echo "make synth, pnr-place, pnr-final   single stages"
+
+# ------------------------------------------------------------------------------
+# Vectors
+# ------------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# ------------------------------------------------------------------------------
+# Sign-off groups used while working
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+early: pnr-place
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan and spare-cell targets on the placed design
+# ------------------------------------------------------------------------------
+
+CHECK_ENV = CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_CONFIG=flow/config.mk \
+            CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF)
+
+check: pnr-place
+	$(CHECK_ENV) CHECK_PLACED_DEF=$(PLACED_DEF) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl | tee build/check_floorplan.txt
+	python3 scripts/spare_coverage.py $(PLACED_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    | tee build/spare_coverage.txt
+
+# A macro turned from MX to R0 must fail the floorplan check
+check-fault: pnr-place
+	sed '/fs_lo0.u_macro /s/ FS ;/ N ;/' $(PLACED_DEF) > build/check_fault.def
+	! $(CHECK_ENV) CHECK_PLACED_DEF=build/check_fault.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/check_fault.txt
+	grep -q "^FAIL" build/check_fault.txt
+
+# ------------------------------------------------------------------------------
+# Landing checks and full sign-off
+# ------------------------------------------------------------------------------
+
+ci: cases-check unit xcheck xcheck-fault mutants synth eqcheck pnr-place early check check-fault
+
+signoff: cases-check unit xcheck pnr-final
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/*
