@@ -1,5 +1,5 @@
 # ==============================================================================
-# sim.mk   Unit testbenches and the four-state reset check
+# sim.mk   Unit testbenches, four-state reset check and scan shift
 # ==============================================================================
 
 SIM_KIT    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,7 +16,7 @@ UNIT_TESTS  = unit-inner-w12 unit-inner-w16 unit-inner-w20 \
               unit-outer-w12 unit-outer-w14 unit-outer-w15 unit-outer-w16 \
               unit-in unit-xbar unit-fstore unit-ahb unit-ctrl
 
-.PHONY: unit xcheck xcheck-fault $(UNIT_TESTS)
+.PHONY: unit xcheck xcheck-fault scan-shift scan-shift-fault $(UNIT_TESTS)
 
 unit: $(UNIT_TESTS)
 
@@ -68,3 +68,27 @@ xcheck:
 # Without a reset the check must fail
 xcheck-fault:
 	! $(XCHECK) +reset_cycles=0 > /dev/null 2>&1
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# The netlist written from the placed layout, or any stitched netlist
+SCAN_NETLIST ?= build/eq/place/3_place.odb.v
+SCAN_DIR     ?= build/scan
+SCAN_SHIFT    = $(SIM) --top sccd_scan_tb tests/scan/sccd_scan_tb.sv $(SIM_CELLS) $(SIM_SRAMS)
+
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) -o $(SCAN_DIR)/chains.f | tee $(SCAN_DIR)/chains.txt
+	$(SCAN_SHIFT) -f $(SCAN_DIR)/chains.f $(SCAN_NETLIST) 2>&1 | tee $(SCAN_DIR)/shift.log
+
+# A chain cut open at the first scan input of the netlist must fail
+scan-shift-fault: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)/fault
+	sed '0,/\.SCD([^)]*)/s//.SCD()/' $(SCAN_NETLIST) > $(SCAN_DIR)/fault/sccd.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/fault/sccd.v
+	python3 scripts/scan_chains.py $(SCAN_DIR)/fault/sccd.v -o $(SCAN_DIR)/fault/chains.f \
+	    | tee $(SCAN_DIR)/fault/chains.txt
+	! $(SCAN_SHIFT) -f $(SCAN_DIR)/fault/chains.f $(SCAN_DIR)/fault/sccd.v > $(SCAN_DIR)/fault/shift.log 2>&1
+	grep "failed" $(SCAN_DIR)/fault/shift.log
