@@ -21,7 +21,7 @@ PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
-        ci signoff clean
+        ci ci-steps signoff clean
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
@@ -79,7 +79,13 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-ci: cases-check unit xcheck xcheck-fault mutants synth eqcheck pnr-place early check check-fault
+CI_STEPS = cases-check unit xcheck xcheck-fault mutants synth eqcheck pnr-place \
+           eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 signoff: cases-check unit xcheck pnr-final
 	$(SIGNOFF)
