@@ -51,7 +51,8 @@
       "+test=resets +seed=23",
       "+test=malformed +seed=14",
       "+test=extreme",
-      "+test=params"
+      "+test=params",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

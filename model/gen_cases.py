@@ -19,6 +19,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..',
 # Operating points of the channel at the default scale
 SETTLING_DB = 8.0
 MODERATE_DB = 6.5
+THRESHOLD_DB = 5.0
 UNSETTLED_DB = 2.0
 
 
@@ -70,6 +71,15 @@ SETS = {
         frame(extreme('alternating'), f1=3, f2=2, iterations=2),
         frame(extreme('tone_pairs', 1), iterations=2),
         frame(extreme('state_flip', 1), iterations=2),
+    ],
+    # Near the decoding threshold the decisions still move between
+    # iterations, so they follow every metric of the third and later passes.
+    'threshold': [
+        frame(noise(613, THRESHOLD_DB - 1.0), max_iter=3, early_stop=False,
+              iterations=3),
+        frame(noise(616, THRESHOLD_DB), max_iter=3, early_stop=False,
+              iterations=3),
+        frame(noise(637, THRESHOLD_DB + 1.0), iterations=8),
     ],
     'short': [
         frame(noise(501, SETTLING_DB), iterations=(2, 4)),
