@@ -16,10 +16,11 @@ export DESIGN_NAME          = sccd
 export PLATFORM             = ihp-sg13g2
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/sccd.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/sccd_func.sdc
-export NUM_CORES            = 4
+export NUM_CORES            = 8
 
 export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -61,4 +62,34 @@ export MACRO_PLACE_HALO    = 0 0
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal2
 export PLACE_DENSITY         = 0.65
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/sram_outputs.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_outputs.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The library's fanout limit of 8 holds on clock nets too. With buffers up to
+# 400 um apart the main clock reaches the far corners through 16 levels; at
+# 150 um the tree was 34 levels deep and missed the insertion limit.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 400
+export PRE_CTS_TCL            = $(FLOW_DIR)/sram_outputs.tcl
+
+# Repair waits for the constraints to be read again behind the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# SRAM inputs need up to 1.22 ns of hold at the slow corner
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/sram_outputs.tcl
+
+# Decap cells break the kit's rule M1.b
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -17,14 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # TopMetal1 straps are the block's supply pins, TopMetal2 is left to the top.
-# Metal5 runs only over the SRAMs, because straps over the rows would keep the
-# rails' vias up to TopMetal1 out of a band of rows along each strap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5    -width 2.00 -pitch 52.92 -offset 1.89
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 18.90
 
+# Metal5 runs along the rails, so the rails reach TopMetal1 by their own via
+# stacks. Each Metal5 strap lies centred between two rails, 0.58 um clear of
+# the stacks' pads, and the pitch is a whole number of row pairs to keep it
+# there. A strap over a rail would cut that rail's stacks off (PDN-0179).
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # SRAM grids

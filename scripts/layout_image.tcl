@@ -2,7 +2,13 @@
 # layout_image.tcl   Picture of a layout from its DEF
 # ==============================================================================
 
-foreach lef $::env(LAYOUT_LEFS) {
+# LEFs as given, else those of the flow that runs the script
+if {[info exists ::env(LAYOUT_LEFS)]} {
+  set lefs $::env(LAYOUT_LEFS)
+} else {
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+}
+foreach lef $lefs {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
