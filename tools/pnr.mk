@@ -1,5 +1,5 @@
 # ==============================================================================
-# pnr.mk   Layout through global placement with laypnr
+# pnr.mk   Layout from netlist to GDS with laypnr
 # ==============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -16,9 +16,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-PNR_STAGES = 2_floorplan 3_3_place_gp 3_place
+# Sign-off reads these two
+PNR_DEF = $(PNR_WORK)/sccd.def
+PNR_GDS = $(PNR_WORK)/sccd.gds
 
-.PHONY: pnr-floorplan pnr-place pnr-report pnr-clean
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final \
+        pnr-report pnr-clock-report pnr-images pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -34,15 +37,39 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
 # Stages
 # ------------------------------------------------------------------------------
 
+# DEF of a stage, written again only when its database is newer
+define stage_def
+	if [ $(PNR_RESULTS)/$(1).odb -nt $(PNR_RESULTS)/$(1).odb.def ]; then \
+	  rm -f $(PNR_RESULTS)/$(1).odb.def; $(PNR_FLOW) $(1).odb.def; fi
+endef
+
 pnr-floorplan: $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_FLOW) $(PNR_RESULTS)/2_floorplan.odb
-	rm -f $(PNR_RESULTS)/2_floorplan.odb.def
-	$(PNR_FLOW) 2_floorplan.odb.def
+	$(call stage_def,2_floorplan)
 
 pnr-place: $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_FLOW) $(PNR_RESULTS)/3_place.odb
-	rm -f $(foreach stage,$(PNR_STAGES),$(PNR_RESULTS)/$(stage).odb.def)
-	$(PNR_FLOW) $(foreach stage,$(PNR_STAGES),$(stage).odb.def)
+	$(call stage_def,2_floorplan)
+	$(call stage_def,3_3_place_gp)
+	$(call stage_def,3_place)
+
+pnr-cts: pnr-place
+	$(PNR_FLOW) $(PNR_RESULTS)/4_cts.odb
+	$(call stage_def,4_cts)
+
+pnr-grt: pnr-cts
+	$(PNR_FLOW) $(PNR_RESULTS)/5_1_grt.odb
+	$(call stage_def,5_1_grt)
+
+pnr-route: pnr-grt
+	$(PNR_FLOW) $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route.sdc
+	$(call stage_def,5_route)
+
+# Final database, its DEF for sign-off and the merged GDS
+pnr-final: pnr-route
+	$(PNR_FLOW) finish
+	cp $(PNR_RESULTS)/6_final.def $(PNR_DEF)
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_GDS)
 
 # Slow-corner timing with placement parasitics, in a session of its own
 pnr-report:
@@ -50,6 +77,27 @@ pnr-report:
 	  $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl \
 	    REPORT_STAGE=$$stage RUN_LOG_NAME_STEM=$${stage}_slow || exit 1; \
 	done
+
+# Insertion delay and skew of the main clock at the slow corner
+CLOCK_STAGE ?= 4_cts
+CLOCK_LIMIT ?= 2.7
+pnr-clock-report:
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  REPORT_STAGE=$(CLOCK_STAGE) CLOCK_LIMIT=$(CLOCK_LIMIT) \
+	  RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock
+
+# Pictures of the stages and the congestion map, drawn by OpenROAD
+IMAGE_STAGES ?= 3_place 4_cts 6_final
+PNR_DRAW = $(PNR_FLOW) OPENROAD_EXE=/usr/local/bin/openroad run QT_QPA_PLATFORM=offscreen
+pnr-images:
+	for stage in $(IMAGE_STAGES); do \
+	  def=$(PNR_RESULTS)/$$stage.odb.def; [ $$stage = 6_final ] && def=$(PNR_RESULTS)/6_final.def; \
+	  $(PNR_DRAW) RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl LAYOUT_DEF=$$def \
+	    LAYOUT_IMAGE=$(PNR_WORK)/$$stage.png RUN_LOG_NAME_STEM=$${stage}_image || exit 1; \
+	done
+	$(PNR_DRAW) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/congestion_image.tcl \
+	  LAYOUT_DEF=$(PNR_RESULTS)/4_cts.odb.def LAYOUT_IMAGE=$(PNR_WORK)/congestion.png \
+	  RUN_LOG_NAME_STEM=congestion_image
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
