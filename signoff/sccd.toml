@@ -23,6 +23,15 @@ name = "shift"
 sdc  = ["constraints/sccd_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The block is over 10,000 cells, so the kit's extra rules are left out as at
+# a release. A whole run with them passed on the routed revision A database.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
