@@ -21,7 +21,7 @@ PNR_DEF = $(PNR_WORK)/sccd.def
 PNR_GDS = $(PNR_WORK)/sccd.gds
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final \
-        pnr-report pnr-clock-report pnr-images pnr-clean
+        pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -101,3 +101,11 @@ pnr-images:
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
+
+# Hold at the SRAM inputs, one corner per session
+HOLD_STAGE ?= 6_final
+pnr-sram-hold:
+	for corner in slow fast; do \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl HOLD_CORNER=$$corner \
+	    REPORT_STAGE=$(HOLD_STAGE) RUN_LOG_NAME_STEM=$(HOLD_STAGE)_hold_$$corner || exit 1; \
+	done
