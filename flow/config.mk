@@ -70,12 +70,13 @@ export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_outputs.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The library's fanout limit of 8 holds on clock nets too. With buffers up to
-# 400 um apart the main clock reaches the far corners through 16 levels; at
-# 150 um the tree was 34 levels deep and missed the insertion limit.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 400
-export PRE_CTS_TCL            = $(FLOW_DIR)/sram_outputs.tcl
+# Held spines, ribs and taps shape the main clock, and one call of the tree
+# builder balances everything below them, gated branches included. The
+# library's fanout limit of 8 holds on clock nets too, and these flags replace
+# the cluster size and buffer distance variables. At 150 um between buffers
+# the stock tree was 34 levels deep and missed the insertion limit.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_spines.tcl
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.05
 
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1

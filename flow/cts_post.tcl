@@ -4,6 +4,9 @@
 
 # Port budgets count from the mean register arrival, which the constraints
 # can only give once the tree stands.
+# SRAM clock branches
+source [file join $::env(FLOW_DIR) clock_sram.tcl]
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
