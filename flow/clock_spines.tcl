@@ -347,7 +347,7 @@ proc build_nodes {} {
         continue
       }
       set master [[ord::get_db] findMaster $cell]
-      set inst   [odb::dbInst_create $block $master clock_$name]
+      set inst   [odb::dbInst_create $block $master clock_buffer_$name]
       set net    [odb::dbNet_create $block clock_$name]
       $net setSigType CLOCK
       if {$parent eq ""} {
@@ -360,7 +360,7 @@ proc build_nodes {} {
       $inst setLocation [expr {$x - [$master getWidth] / 2}] [database_units $y]
       $inst setPlacementStatus PLACED
       dict set outputs $name $net
-      lappend created clock_$name
+      lappend created clock_buffer_$name
     }
     if {[llength $later] == [llength $remaining]} {
       error "clock trunk has a node without a parent"

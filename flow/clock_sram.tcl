@@ -102,12 +102,12 @@ for {set round 0} {$round < 4} {incr round} {
     if {$deficit < $lead_tolerance || $added < 1} {
       continue
     }
-    set location [[$block findInst clock_$name] getLocation]
+    set location [[$block findInst clock_buffer_$name] getLocation]
     for {set k 0} {$k < $added} {incr k} {
       lappend pads [get_full_name [insert_buffer -buffer_cell $pad_cell \
-        -load_pins [get_pins clock_$name/A] \
+        -load_pins [get_pins clock_buffer_$name/A] \
         -location [lmap value $location {microns $value}] \
-        -buffer_name clock_${name}_delay -net_name clock_${name}_delay]]
+        -buffer_name clock_buffer_${name}_delay -net_name clock_${name}_delay]]
     }
     dict set padded $name [list $arrival $added]
   }
