@@ -21,7 +21,8 @@ PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
-        ci ci-steps signoff clean
+        ci ci-steps signoff scan-shift-final pnr-clock-report-final \
+        spare-coverage-final clean
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
@@ -87,7 +88,21 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-signoff: cases-check unit xcheck pnr-final
+# The project's own checks on the final layout, then the whole sign-off run
+OWN_CHECKS = cases-check unit xcheck xcheck-fault check scan-shift-final \
+             pnr-clock-report-final pnr-sram-hold spare-coverage-final
+
+scan-shift-final: pnr-final
+	$(MAKE) --no-print-directory scan-shift EQ_DEF=$(PNR_DEF) SCAN_NETLIST=build/eq/place/sccd.v
+
+pnr-clock-report-final: pnr-final
+	$(MAKE) --no-print-directory pnr-clock-report CLOCK_STAGE=6_final
+
+spare-coverage-final: pnr-final
+	python3 scripts/spare_coverage.py $(PNR_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    | tee build/spare_coverage_final.txt
+
+signoff: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
 
 clean:

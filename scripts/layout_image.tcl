@@ -13,4 +13,8 @@ foreach lef $lefs {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 1600 $::env(LAYOUT_IMAGE)
+set width 1600
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width $::env(LAYOUT_IMAGE)
