@@ -21,7 +21,7 @@ PNR_DEF = $(PNR_WORK)/sccd.def
 PNR_GDS = $(PNR_WORK)/sccd.gds
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final \
-        pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-clean
+        pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-readme-image pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -109,3 +109,9 @@ pnr-sram-hold:
 	  $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl HOLD_CORNER=$$corner \
 	    REPORT_STAGE=$(HOLD_STAGE) RUN_LOG_NAME_STEM=$(HOLD_STAGE)_hold_$$corner || exit 1; \
 	done
+
+# Small picture of the routed block for the README
+pnr-readme-image:
+	mkdir -p $(CURDIR)/doc/images
+	$(PNR_DRAW) RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
+	  LAYOUT_IMAGE=$(CURDIR)/doc/images/sccd_layout.png LAYOUT_WIDTH=720 RUN_LOG_NAME_STEM=readme_image
