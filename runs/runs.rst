@@ -20,7 +20,7 @@ the stage that gives the figure.
 Run    Netlist or flow commit      Stage         WNS (ns)   TNS     Hold (ns)  Overflow  DRC    Area (um2)   Cells
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 S1     397cda7 (window 16)         synthesis     +0.08 est  0       n/a        n/a       n/a    688,321      33,654
-P1     397cda7                     placement     +0.295     0       n/a        0         n/a    823,219 est  33,654
+P1     397cda7                     placement     +0.295     0       n/a        n/a       n/a    823,219 est  33,654
 L1     a256f4a (earlier form)      floorplan     n/a        n/a     n/a        n/a       n/a    n/a          n/a
 L2     a256f4a (earlier form)      clock tree    n/a        n/a     n/a        n/a       n/a    n/a          n/a
 L3     a256f4a (earlier form)      GDS           +0.789     0       +0.016     0         0      n/a          n/a
