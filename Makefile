@@ -80,7 +80,7 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-CI_STEPS = cases-check unit xcheck xcheck-fault mutants synth eqcheck pnr-place \
+CI_STEPS = cases-check unit xcheck xcheck-fault mutants coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault
 
 ci: $(CI_STEPS)
