@@ -784,10 +784,10 @@ the clock gates are open and the reset ports reach the flops directly.
 
 ``rst_n`` is the main-domain reset. It asserts asynchronously through
 ``sccd_rst_sync`` and is released from the second of two stages on ``clk``.
-The port is ANDed with the released level, so the synchronized reset can only
-fall with the port and never glitches, and ``test_mode`` makes it follow the
-port. Flops that hold control state reset on it, and datapath flops have no
-reset.
+In ``func`` the synchronized reset is that second stage alone, which clears
+asynchronously with the port, so the raw port reaches no other flop. When
+``test_mode`` is 1 it follows the port. Flops that hold control state reset on
+it, and datapath flops have no reset.
 
 ``hresetn`` resets the front end's flops directly. The bus releases it
 synchronously to ``hclk``, and its recovery and removal are timed like the bus
@@ -857,19 +857,28 @@ settle before the synchronized edge that qualifies them.
 
 The outline is a 3:2 rectangle sized for 53% starting utilization, counted as
 standard cells and macros over the core area. The floorplan script measures
-the cell area of the netlist at every flop's scan twin and sizes the core from
-it. With the planned 730,000 um2 of cells and 954,336 um2 of macros
-(4 x 150,102 + 4 x 88,482), the core is
+the cell area of the netlist with every flop at the area of its scan twin and
+without tie cells, and sizes the core from it. For the layout of commit
+49db4b9 it measured 820,200 um2 of such cells, and the macros take 954,336 um2
+(4 x 150,102 + 4 x 88,482), so the core is
 
 .. math::
 
-   A = \frac{730{,}000 + 954{,}336}{0.53} = 3{,}178{,}747 \text{ um}^2, \qquad
-   w = \sqrt{1.5\,A} = 2{,}183.5 \text{ um}, \qquad h = w / 1.5 = 1{,}455.3 \text{ um}
+   A = \frac{820{,}200 + 954{,}336}{0.53} = 3{,}348{,}181 \text{ um}^2, \qquad
+   w = \sqrt{1.5\,A} = 2{,}241.0 \text{ um}, \qquad h = w / 1.5
 
-rounded to 4,549 sites of 0.48 um and 385 rows of 3.78 um. A margin of 24
-sites and 3 rows on each side carries the pins, which gives a die of
-2,206.56 x 1,477.98 um. The real outline follows the measured area and is
-fixed at RTL freeze.
+rounded to 4,669 sites of 0.48 um and 395 rows of 3.78 um, which gives
+53.03% utilization. A margin of 24 sites and 3 rows on each side carries the pins. The outline is
+listed below as measured by the sign-off run on the layout of commit 49db4b9
+(recorded in commit 1b205ea), where the routed cells (965,417 um2) and the macros fill
+57.4% of the core.
+
+=======  ======================  ============
+Figure   Size (um)               Area (um2)
+=======  ======================  ============
+Core     2,241.12 x 1,493.10     3,346,216
+Die      2,264.16 x 1,515.78     3,431,968
+=======  ======================  ============
 
 8.2 Regions
 -----------
@@ -879,7 +888,7 @@ one long edge, so no vertical route crosses a macro. They stand in two columns
 in the order of the data flow, each pair with its pin edges facing a shared
 channel (orientation MX below the channel, R0 above it), and keep a 20 um
 halo. The regions are listed below, with coordinates from the south-west core
-corner at the planned size.
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -893,23 +902,23 @@ corner at the planned size.
      - Halo and six rows under both columns, for spare groups and the clock
        feed to the eastern spine
    * - Frame-store column
-     - x 20 to 804.48, y 42.68 to 1,108.04
+     - x 20.58 to 805.06, y 42.68 to 1,108.04
      - ``fs_lo0`` (MX), CH_L, ``fs_lo1`` (R0), CH_M, ``fs_hi0`` (MX), CH_H,
        ``fs_hi1`` (R0). Input registers, write drivers and capture registers
        in CH_L and CH_H, write controller in CH_M
    * - Inner region
-     - From the frame-store halo to the bank column's halo
+     - x 825.06 to 1,330.32
      - Inner SISO
    * - Bank column
-     - x x\ :sub:`b` to x\ :sub:`b` + 402.61, y 42.68 to 1,241.76
+     - x 1,350.32 to 1,752.93, y 42.68 to 1,241.76
      - ``xb0`` (MX), CH_X0, ``xb1`` (R0), 80 um gap, ``xb2`` (MX), CH_X1,
        ``xb3`` (R0). Capture registers, pin registers and crossbar in the
        channels
    * - North of the banks
-     - y 1,261.76 to the top, over the bank column
+     - y 1,261.76 to 1,493.10, over the bank column
      - Control, register file, AHB-Lite front end
    * - East region
-     - From the bank column's halo to the east edge
+     - x 1,772.93 to 2,241.12
      - Outer SISO, decision buffer, output stream
 
 The bank column is placed where the free rows on either side hold the units
@@ -917,7 +926,11 @@ of that side at one density. The free area west of it (less the frame-store
 column with its halos) and the free area east of it (plus the strip north of
 it) stand in the ratio of the west units (``u_in``, ``u_fstore``,
 ``u_inner``) to the east units (``u_outer``, ``u_ctrl``, ``u_out``,
-``u_ahb``), with at least 100 um of free region on each side.
+``u_ahb``), with at least 100 um of free region on each side. For the layout
+of commit 49db4b9 the script measured 470,392 um2 of west units and
+308,386 um2 of east units, which fill 1,223,010 um2 and 801,798 um2 of free
+area to 38.5% each. This leaves the inner region 505.3 um wide and the east
+region 468.2 um.
 
 8.3 Channels
 ------------
@@ -972,15 +985,16 @@ The bank channels hold fewer registers on half the length, but they and the
 gap also take the lane address generator (``sccd_qpp``, about 23,000 um2 with
 scan flops), which feeds all four banks. With it the bank column's channels
 reach (2 x 10,800 + 23,000) / (2 x 31,960 + 15,220) = 56%. Channels of 100 um
-would give 73%, too dense beside the macros' pin edges. CH_M keeps the column's pitch and
-faces the stream's handshake pins.
+would give 73%, too dense beside the macros' pin edges. CH_M keeps the
+column's pitch and faces the stream's handshake pins. The project's floorplan
+check measures every channel width and macro orientation on the placed design.
 
 The columns then fit the core height. The frame-store column needs
 4 x 191.34 + 3 x 100 = 1,065.36 um and ends at 1,128.04 um with its halo. The
 bank column needs 4 x 219.77 + 2 x 120 + 80 = 1,199.08 um and ends at
-1,261.76 um, which leaves 193.5 um north of it for control and the front end.
+1,261.76 um, which leaves 231.3 um north of it for control and the front end.
 Across, the two columns with their halos take 824.48 + 442.61 = 1,267.09 um of
-2,183.5 um.
+2,241.12 um.
 
 8.4 Pins
 --------
@@ -1028,27 +1042,62 @@ of its own next to its pin.
 -------------
 
 No clock wire can cross a macro from south to north, and no buffer can stand
-on one, so the main-clock tree can only follow the free regions and takes the
-form of spines and ribs. The tree builder runs with leaf clusters of at most 8
-sinks, the library's fanout limit, and repeaters at most 400 um apart. The
-clock enters at the middle of the south edge. The western spine runs north through the
-inner region from the pin. The eastern spine runs north east of the bank
-column and is fed along the south strip. Ribs run west and east from the
-spines along CH_L, CH_M, CH_H, CH_X0, CH_X1, the bank gap and the north and
-east regions. The fabric clock enters at the north
-edge beside the AHB-Lite pins and drives only the front end.
+on one, so the main clock follows the free regions on a trunk of a root, two
+spines and ribs. The trunk is built of sg13g2_buf_16 before the tree builder
+runs, with repeaters at most 400 um apart, and is held. Its parts are listed
+below, with x from the west core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 28 10
+
+   * - Part
+     - Position
+     - Feeds
+     - Taps
+   * - Root
+     - Above the clock pin at the middle of the south edge, x 1,120.6, in the
+       south strip
+     - Both spines, rib along the south strip to the west
+     - 3
+   * - Western spine
+     - x 1,077.7, the middle of the inner region, with a node at CH_L, CH_M,
+       CH_H and the strip north of the frame store
+     - Ribs west along those channels, inner region
+     - 16
+   * - Eastern spine
+     - x 2,007.0, midway between the bank column's halo and the east core
+       edge, fed along the south strip, with a node beside CH_X0, the bank
+       gap, CH_X1 and the strip north of the banks
+     - Ribs west across the bank column, south strip under it, east region
+     - 14
+
+A rib is cut into segments of at most 300 um, each with a tap at its middle.
+The inner and east regions are cut into one band around each spine node, with
+a tap at the middle of each band. Every register and clock gate hangs on the
+tap of the region it lies in, 33 taps in all. Before that, each of the 65
+clock gates is moved to the centroid of its registers, so that its own branch
+spans at most half their spread.
+
+One call of the tree builder then builds and balances everything below the
+held buffers, gated branches included, with leaf clusters of at most 8 sinks
+(the library's fanout limit), buffers at most 400 um apart and a skew target
+of 0.05 ns. The SRAM clock pins are off the clock while it runs (section 9.3).
+The fabric clock enters at the north edge beside the AHB-Lite pins and drives
+only the front end.
 
 9.2 Insertion delay
 -------------------
 
 The insertion delay is at most 2.7 ns at the slow corner at every sink, SRAM
-clock pins included. The longest branch runs from the south pin about 60 um
-to the western spine, 867 um north to the middle of CH_H
-(42.68 + 3 x 191.34 + 2 x 100 + 50), and 1,010 um west along CH_H to the far
-end of the frame store, 1,937 um in all. The estimate below assumes the
-platform's clock wire (2.49 ohm/um, 0.145 fF/um), repeaters at 387 um, a tree
-of fanout 8 over about 9,500 registers (four branching levels over 100 um each),
-and the slow-corner Liberty tables with input transitions near 0.1 ns.
+clock pins included. The estimate below was made for the planned floorplan,
+on the branch that runs from the south pin about 60 um to the western spine,
+867 um north to the middle of CH_H (42.68 + 3 x 191.34 + 2 x 100 + 50), and
+1,010 um west along CH_H to the far end of the frame store, 1,937 um in all.
+It assumes the platform's clock wire (2.49 ohm/um, 0.145 fF/um), repeaters at
+387 um, a tree of fanout 8 over about 9,500 registers (four branching levels
+over 100 um each), and the slow-corner Liberty tables with input transitions
+near 0.1 ns.
 
 ======================================================  =====  ==========  ========
 Stage                                                   Count  Each (ns)   Sum (ns)
@@ -1062,26 +1111,64 @@ With the 5% late derate                                                     2.20
 ======================================================  =====  ==========  ========
 
 The remaining 0.5 ns covers balancing and slew repair. The project's clock
-report measures the insertion delay of the built tree at every sink at the
-slow corner, and its figure is the one that counts.
+report measures the built tree at every sink at the slow corner with the late
+derate, and its figures are the ones that count. On the routed layout of
+commit 49db4b9 it gives the figures below for the 9,460 register clock pins.
+
+=================================  =========
+Figure                             Value (ns)
+=================================  =========
+Latest register arrival            2.111
+Mean register arrival              2.032
+Earliest register arrival          1.950
+Register skew                      0.161
+Margin to the 2.7 ns limit         0.589
+=================================  =========
+
+The latest sink lies 0.09 ns inside the estimate, although the longest held
+path is longer than the estimated branch. It runs from the root along the
+south strip, up the eastern spine and west along the strip north of the banks,
+about 2,830 um from the pin to its last tap through 12 held buffers.
 
 9.3 SRAM clock lead
 -------------------
 
-The SRAM clock pins are taken from the ribs ahead of the last branching level
-and the leaf, so they arrive about 0.5 ns before the register mean at the slow
-corner, and the clock report checks this lead too. The early edge adds setup
-slack to the read path. With the worst clock to output of 6.61 ns, a capture
-setup of about 0.3 ns and 0.25 ns of uncertainty, the read path keeps
-8.333 + 0.5 - 6.61 - 0.3 - 0.25 = 1.67 ns.
+The SRAM clock pins are taken off the clock while the tree builder runs, so
+that it does not balance them with the registers. Each SRAM then gets a
+branch of its own from the spine node that feeds the rib of the channel its
+pins face, ending in an sg13g2_buf_8 in that channel. Delay buffers
+(sg13g2_buf_2) are added in front of that buffer, with the arrivals measured
+again after each round, until the branch leads the mean register arrival by
+0.55 ns within 0.05 ns. The lead is set on placement parasitics.
+
+The early edge adds setup slack to the read path. With the worst clock to
+output of 6.61 ns, a capture setup of about 0.3 ns and 0.25 ns of
+uncertainty, the read path keeps 8.333 + 0.55 - 6.61 - 0.3 - 0.25 = 1.72 ns at
+the target lead.
 
 The early edge also covers part of the input hold requirement. A pin register
-launches 0.5 ns after the SRAM edge, so its data must only stay for the hold
-time less 0.5 ns plus 0.05 ns of uncertainty. For the nominal 0.99 ns of the
-data pins that is 0.54 ns against a clock to output of about 0.3 ns, and one
+launches 0.55 ns after the SRAM edge, so its data must only stay for the hold
+time less 0.55 ns plus 0.05 ns of uncertainty. For the nominal 0.99 ns of the
+data pins that is 0.49 ns against a clock to output of about 0.3 ns, and one
 delay cell (about 0.55 ns at the slow corner) closes it. One or two delay
 cells are budgeted on every driven SRAM input net, on paths with about
 5 ns of setup slack.
+
+The routed layout of commit 49db4b9 has two to nine delay buffers in each
+branch. Its clock report and the project's SRAM hold check give the figures
+below.
+
+=========================================  ======  ==============
+Figure                                     Corner  Value (ns)
+=========================================  ======  ==============
+SRAM lead, frame store                     slow    0.459 to 0.500
+SRAM lead, banks                           slow    0.538 to 0.553
+Worst hold slack at a driven SRAM input    slow    +0.198
+Worst hold slack at a driven SRAM input    fast    +0.089
+=========================================  ======  ==============
+
+After routing the frame-store branches lead by up to 0.09 ns less than the
+target, which still leaves the read path 1.63 ns.
 
 10. Power Grid
 ==============
@@ -1099,34 +1186,31 @@ TopMetal1     north-south  2.20        75.60            Straps, the block's supp
 ============  ===========  ==========  ===============  ========================================================
 
 The core Metal5 straps stay off the rails because a strap over a rail would cut
-that rail's via stacks to TopMetal1. The SRAMs' VDD!, VDDARRAY! and VSS! pins
-run north-south on Metal4, and the SRAM straps cross them.
+that rail's via stacks to TopMetal1, and their pitch is a whole number of row
+pairs to keep them centred. The TopMetal1 straps run over the whole core
+height and are the block's supply pins, 29 for VDD and 30 for VSS. The SRAMs'
+VDD!, VDDARRAY! and VSS! pins run north-south on Metal4, and each macro has a
+grid of its own whose Metal5 straps cross them.
 
-The static drop is at most 3% of the supply on VDD and on VSS. The estimate
-below rests on an assumed power, not on a measurement. At the typical corner
-(1.2 V, limit 36 mV) it takes the peak SRAM load of an inner pass with a frame
-loading, from the typical Liberty energies (two frame-store reads at 68.9 pJ,
-two frame-store writes at 91.4 pJ, four bank reads at 19.6 pJ and four bank
-writes at 23.5 pJ per cycle, 59 mW), and 20 mW of standard cells at twice
-their mean density, 17 mA/mm2. The supply enters over the whole length of the
-TopMetal1 pins, as the block's sign-off assumes.
+The static drop is at most 3% of the supply on VDD and on VSS, 36 mV at the
+typical corner (1.2 V). This limit is the block's share, because the drop of
+the chip top's grid adds to it. Sign-off computes the drop with ideal supplies
+over the whole length of the TopMetal1 pins, at the power of the workload run.
+The sign-off run on the layout of commit 49db4b9 gives the figures below, at
+71.3 mW in all, of which 21.9 mW is in the macros and 13.1 mW in the clock
+tree.
 
-===============  ============================================================  ==========
-Load             Element                                                       Drop (mV)
-===============  ============================================================  ==========
-Standard cells   Via stack Metal1 to TopMetal1, about 20 ohm at 9.8 uA         0.20
-Standard cells   Metal1 rail between two stacks, 23.2 ohm, fed at both ends    0.03
-SRAM             TopVia1 at a strap crossing, about 1 ohm at 0.11 mA           0.11
-SRAM             Metal5 strap segment, 3.9 ohm, fed at both ends               0.05
-SRAM             Via4 arrays to the Metal4 supply pins                         0.02
-Worst point      Standard cells                                                0.23
-===============  ============================================================  ==========
+=======  =========  ========  ==================================================
+Net      Drop (mV)  Share     Worst point
+=======  =========  ========  ==================================================
+VDD      1.36       0.114%    Frame-store logic at the inner region's west edge
+VSS      1.02       0.085%    Clock tap in CH_L
+=======  =========  ========  ==================================================
 
-The estimate is 0.02% of the supply, far inside the limit, because every rail
-meets a TopMetal1 pin every 75.6 um. The top's own grid must feed the pins
-often enough, and its drop adds to the block's. Fed only at their two ends,
-the 1,455 um pins (13.9 ohm each) carrying up to 5 mA would add about 9 mV. The measured figure comes from the sign-off run at the workload's
-power.
+The drop stays far inside the limit because every rail meets a TopMetal1 pin
+every 75.6 um. The top's grid must feed these pins often enough. Fed only at
+their two ends, the 1,494 um pins (14.3 ohm each) would each carry about
+2.0 mA of the measured power and add about 3.7 mV.
 
 11. Test
 ========
@@ -1137,13 +1221,24 @@ power.
 Every flip-flop is replaced by its scan twin (sg13g2_df* by sg13g2_sdf*) with
 the scan enable on ``scan_en``. The chains are stitched by location after
 global placement. The ``clk`` registers are sorted from west to east into
-eight strips of equal count, one chain each, and the ``hclk`` registers
-of the front end form chain 8. Each chain runs up the western half
-of its strip and down the eastern half in bands of 20 um, so it starts and
-ends near its pins on the south edge. No chain ends on the first stage of a
-synchronizer. The clock gates are sg13g2_slgcp_1 with the test enable on
-``scan_en``, so every gated flop shifts. Scan shift runs both clocks at 25 MHz
-with ``test_mode`` at 1 and is timed in its own mode.
+eight strips of equal count, one chain each, and the ``hclk`` registers form
+chain 8. Each chain runs up the western half of its strip and down the eastern
+half in bands of 20 um, so it starts and ends near its pins on the south edge.
+No chain ends on the first stage of a synchronizer. The clock gates are
+sg13g2_slgcp_1 with the test enable on ``scan_en``, so every gated flop
+shifts. Scan shift runs both clocks at 25 MHz with ``test_mode`` at 1 and is
+timed in its own mode.
+
+The layout of commit 49db4b9 has 9,540 scan flops, the spare flops of
+section 11.2 included, in the chains listed below.
+
+===========  ========  ================================================  =========
+Chain        Clock     Registers                                         Length
+===========  ========  ================================================  =========
+0, 2, 4, 6   ``clk``   Main-clock registers and spare flops of a strip   1,183
+1, 3, 5, 7   ``clk``   Main-clock registers and spare flops of a strip   1,182
+8            ``hclk``  74 front-end registers, 6 spare flops             80
+===========  ========  ================================================  =========
 
 11.2 Spare cells
 ----------------
@@ -1171,11 +1266,12 @@ Every core point, macros included, must lie within 150 um of a group. Groups
 are placed on free rows by a script in three steps:
 
 - Along both long edges of every macro. A group stands a halo and a row off
-  the edge, so the middle of a macro of height h lies d = h/2 + 20 + 5.7 um from
-  the group row, and the spacing s along the edge keeps the macro's middle within reach
-  when (s/2)\ :sup:`2` + d\ :sup:`2` <= 148\ :sup:`2`. This gives d = 121.3 um
-  and five groups 157 um apart along each frame-store edge, and d = 135.6 um
-  and four groups 101 um apart along each bank edge, 72 groups in all.
+  the edge, so the middle of a macro of height h lies d = h/2 + 20 + 5.7 um
+  from the group row, and the spacing s along the edge keeps the macro's
+  middle within reach when (s/2)\ :sup:`2` + d\ :sup:`2` <= 148\ :sup:`2`.
+  This gives d = 121.3 um and five groups 157 um apart along each
+  frame-store edge, and d = 135.6 um and four groups 101 um apart along each
+  bank edge, 72 groups in all.
 - On an even grid of about 200 um pitch in the open regions, where no group
   stands within 100 um.
 - Then at the farthest point from any group, until every point of a 10 um
@@ -1183,7 +1279,21 @@ are placed on free rows by a script in three steps:
 
 The 2 um and 0.5% margins leave room for the clock tree and repair, so the
 spare share stays above 2% of the routed cell area. A script of the project
-measures coverage on the 10 um raster and the share on the routed design.
+measures the reach on the 10 um raster and the share of the cell area. On the
+layout of commit 49db4b9 the steps placed 72, 51 and 8 groups, and the script
+gives the figures below.
+
+==========================================  =========================
+Figure                                      Value
+==========================================  =========================
+Groups                                      131
+Spare cells, tie cells aside                33,214 um2
+Share of the placed cell area               3.68%
+Share of the routed cell area               3.44%
+Farthest core point from a group            145.2 um
+==========================================  =========================
+
+The farthest point lies in the halo west of ``xb3``.
 
 12. Metal-Only Changes
 ======================

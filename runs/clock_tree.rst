@@ -58,5 +58,5 @@ adopted. SRAM input hold on that database is +0.198 ns at the slow corner and
 ==============
 
 The eastern spine lies midway between the bank column and the east core edge
-(about 2,010 um from the west die edge), not near 1,840 um as first planned.
+(2,018.5 um from the west die edge), not near 1,840 um as first planned.
 Only one placement was tried, and no skew bound below 0.05 ns.
