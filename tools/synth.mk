@@ -83,8 +83,9 @@ eqcheck-place: $(EQ_PLACED) $(EQ_REF)
 # One AND gate of the output stream turned into an OR must fail the proof
 eqcheck-place-fault: $(EQ_PLACED) $(EQ_REF)
 	$(call eqcheck_job,$(EQ_DIR)/fault,$(EQ_PLACED))
-	sed -i '0,/^ sg13g2_and2_1 \\u_out\./s// sg13g2_or2_1 \\u_out./' $(EQ_DIR)/fault/in/net.v
-	grep -q '^ sg13g2_or2_1 \\u_out\.' $(EQ_DIR)/fault/in/net.v
+	perl -0pi -e 's/sg13g2_buf_\d+ (\S+) \(\.A\(([^)]*)\),\n(\s*)\.X\(m_axis_tvalid\)\);/sg13g2_inv_1 $$1 (.A($$2),\n$$3.Y(m_axis_tvalid));/' \
+	    $(EQ_DIR)/fault/in/net.v
+	grep -q '\.Y(m_axis_tvalid)' $(EQ_DIR)/fault/in/net.v
 	! $(call eqcheck_run,$(EQ_DIR)/fault)
 	tail -1 $(EQ_DIR)/fault/run.log
 	grep -q "NOT-EQUIVALENT" $(EQ_DIR)/fault/run.log
