@@ -36,6 +36,12 @@ netlist from before commit 057a513. L6 and C2 are whole sign-off runs with
 SIGNOFF PASS, on the stock clock tree and on the designed trunk. C2 is the
 database behind the README's figures.
 
+The RTL was frozen at commit a41fa8e, before run L6. From then on an RTL
+change needs a reason from a report, a review or a failing test. At the
+floorplan of C2 the scan-inserted standard cells measured 820,200 um2 and
+the macros 954,336 um2, which gives a core of 2,241.12 x 1,493.10 um and a
+die of 2,264.16 x 1,515.78 um at 53.03% starting utilization.
+
 2. Records
 ==========
 
@@ -43,4 +49,5 @@ database behind the README's figures.
 - First Layout Runs, Placement to GDS (P1, L1 to L5).
 - Main-Clock Trunk Trials (L6 against C1 and C2).
 - Sign-off of Revision A (C2).
+- The Project's Own Checks, Revision A (C2).
 - Mutant Runs and Survivors.
