@@ -40,14 +40,14 @@ from the spine node that feeds its channel, with delay buffers added until it
 leads the register mean by 0.55 ns. The table compares the trials after
 routing.
 
-==========================  ==========  ========  ========  ===========  ========  =========
-Trial                       Latest (ns) Mean (ns) Skew (ns) SRAM lead    WNS (ns)  Violations
-==========================  ==========  ========  ========  ===========  ========  =========
-Stock tree                  1.876       1.789     0.191     0.50 to 0.76 +1.08     0
-First trunk, taps apart     2.825       2.468     0.627     0.555 least  +0.80     109 fanout
-Held trunk, skew 0.08       2.119       2.039     0.223     0.39 to 0.48 +0.97     0
-Held trunk, skew 0.05       2.111       2.032     0.161     0.46 to 0.55 +1.09     0
-==========================  ==========  ========  ========  ===========  ========  =========
+=======================  ===========  =========  =========  ==============  ========  ==========
+Trial                    Latest (ns)  Mean (ns)  Skew (ns)  SRAM lead (ns)  WNS (ns)  Violations
+=======================  ===========  =========  =========  ==============  ========  ==========
+Stock tree               1.876        1.789      0.191      0.50 to 0.76    +1.08     0
+First trunk, taps apart  2.825        2.468      0.627      0.555 least     +0.80     109 fanout
+Held trunk, skew 0.08    2.119        2.039      0.223      0.39 to 0.48    +0.97     0
+Held trunk, skew 0.05    2.111        2.032      0.161      0.46 to 0.55    +1.09     0
+=======================  ===========  =========  =========  ==============  ========  ==========
 
 The last trial repeats exactly when rebuilt from the netlist, and it was
 adopted. SRAM input hold on that database is +0.198 ns at the slow corner and

@@ -2,9 +2,9 @@
 .. own_checks.rst   The project's own checks on revision A
 .. ============================================================================
 
-==================================
+====================================
 The Project's Own Checks, Revision A
-==================================
+====================================
 
 1. Results
 ==========
