@@ -6,6 +6,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
+# The LVS extraction of the sign-off run crashed with HOME unset
+export HOME := $(if $(HOME),$(HOME),/tmp)
+
 KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

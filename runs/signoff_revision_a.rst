@@ -62,7 +62,18 @@ Frame cycles                     13,008              14,000
 The static drop is fed over every TopMetal1 pin shape of the block, so it is
 the block's own share. The chip top's grid drop adds to it.
 
-3. Not checked by this run
+3. Rebuild from a clean checkout
+================================
+
+``make signoff`` ran in a clean clone of commit 1181800 with HOME unset. It
+rebuilt the layout to the same DEF, byte for byte, passed every project check
+and 29 of the sign-off checks, record included (all figures within 2% of
+``runs/signoff.csv``). LVS stopped there because the layout extractor crashed
+(exit -11) before reading the GDS. The same LVS check passed on that layout
+with HOME set, both to the usual folder and to an empty one, so the Makefile
+now sets HOME when it is missing.
+
+4. Not checked by this run
 ==========================
 
 Scan shift, the four-state reset check, insertion delay at every sink, SRAM
