@@ -378,3 +378,63 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode both
 are 1, both clocks run at 25 MHz, and the nine chains shift from ``scan_in`` to
 ``scan_out``. Every flip-flop is on a chain. Clock gates pass the clock while
 ``scan_en`` is high.
+
+8. Revision B
+=============
+
+Revision B is revision A with two changes made in metal only. Everything in the
+sections above holds for both revisions unless this section says otherwise.
+
+8.1 Input stream for a registered ready
+---------------------------------------
+
+In revision B the stream source is expected to register ``s_axis_tready``, so
+it sees ready one cycle late and may offer a beat in the cycle after ready
+falls. Two rules differ from revision A.
+
+- ``s_axis_tready`` is also low in cycle t when the filling pair holds 510 or
+  511 beats of its frame in cycle t, and the other pair held a complete frame
+  or a frame being decoded in cycle t-1. Two entries are then still free when
+  ready falls. Because the other pair is taken from cycle t-1, ready rises one
+  cycle later than the release of that pair alone would allow.
+- A beat is taken in cycle t when ``s_axis_tvalid`` is high and either
+  ``s_axis_tready`` was high in cycle t or t-1, or a beat was taken in cycle
+  t-1. Beats are therefore taken until ``s_axis_tvalid`` falls after ready has
+  fallen.
+
+A source that offers a beat only in a cycle after one in which it saw ready
+high has every offered beat taken, and offers at most one beat after ready
+falls. A source that holds a beat while ready is low, as revision A allows,
+would have that beat taken twice, so it must not be used with revision B. Frame
+boundaries, length errors, the settings copy and resets are as in revision A.
+
+8.2 Extrinsic saturation flag
+-----------------------------
+
+STATUS bit 1 becomes EXT_SATURATED in revision B. The table gives the field,
+which replaces the reserved bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 8 10 46
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x008
+     - STATUS
+     - [1]
+     - rw1c
+     - 0
+     - EXT_SATURATED. Set when the outer SISO computes an extrinsic whose
+       value before saturation lies outside -127 to 127, in any iteration of
+       any frame. Writing 1 clears it
+
+The flag covers both extrinsics of every trellis step, so a value of -128
+before saturation sets it, and a value of exactly 127 or -127 does not. A
+saturation in the cycle in which a write of 1 is served keeps the flag set. A
+write of 0 to bit 1 leaves it unchanged, and a main-domain reset clears it. A
+read returns the flag as it stood when the main domain served the request.

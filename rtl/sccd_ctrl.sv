@@ -346,7 +346,9 @@ module sccd_ctrl (
   // ===========================================================================
 
   logic        request_seen;
-  logic        serve;
+  (* keep *) logic serve;
+  (* keep *) logic status_select;
+  (* keep *) logic status_write;
   logic        served;
   logic        control_early_stop;
   logic [2:0]  control_max_m1;
@@ -389,6 +391,10 @@ module sccd_ctrl (
       acknowledge <= served | (acknowledge & request_seen);
     end
   end
+
+  // Status decode, kept as nets for metal-only changes to the status register
+  assign status_select = (request_address == 10'h002);
+  assign status_write  = serve & request_write & status_select;
 
   // Read multiplexer
   assign decoding = state != IDLE;
@@ -453,7 +459,7 @@ module sccd_ctrl (
       status_length_error <= 1'b0;
     end else if (length_error) begin
       status_length_error <= 1'b1;
-    end else if (serve & request_write & (request_address == 10'h002) & request_write_data[0]) begin
+    end else if (status_write & request_write_data[0]) begin
       status_length_error <= 1'b0;
     end
   end

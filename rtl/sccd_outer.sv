@@ -43,13 +43,13 @@ module sccd_outer #(
       return value[6:0];
   endfunction
 
-  function automatic logic [7:0] saturate_output(input logic signed [11:0] value);
-    if (value > 12'sd127)
-      return 8'd127;
-    else if (value < -12'sd127)
+  function automatic logic [7:0] saturate_output(input logic signed [11:0] value, input logic clipped);
+    if (!clipped)
+      return value[7:0];
+    else if (value[11])
       return 8'h81;
     else
-      return value[7:0];
+      return 8'd127;
   endfunction
 
   function automatic logic signed [10:0] larger(input logic signed [10:0] a, input logic signed [10:0] b);
@@ -487,8 +487,9 @@ module sccd_outer #(
   // Extrinsics and decision
   // ---------------------------------------------------------------------------
 
-  // ext0_raw and ext1_raw keep the full range ahead of the saturation, to be
-  // tapped by a later metal-only change.
+  // ext0_raw and ext1_raw keep the full range ahead of the saturation, and the
+  // kept nets ext0_clipped and ext1_clipped mark a saturated value, so that a
+  // metal-only change can tap both.
   logic signed [10:0] c0_zero;
   logic signed [10:0] c0_one;
   logic signed [10:0] c1_zero;
@@ -499,6 +500,8 @@ module sccd_outer #(
   logic signed [11:0] ext1_raw;
   logic               decision_raw;
   logic               raw_valid;
+  (* keep *) logic    ext0_clipped;
+  (* keep *) logic    ext1_clipped;
 
   assign c0_zero  = larger(code_best[0], code_best[2]);
   assign c0_one   = larger(code_best[1], code_best[3]);
@@ -512,6 +515,9 @@ module sccd_outer #(
     ext1_raw     <= 12'(c1_one) - 12'(c1_zero) - 12'(tree_l1);
     decision_raw <= bit_one > bit_zero;
   end
+
+  assign ext0_clipped = (ext0_raw > 12'sd127) || (ext0_raw < -12'sd127);
+  assign ext1_clipped = (ext1_raw > 12'sd127) || (ext1_raw < -12'sd127);
 
   // ---------------------------------------------------------------------------
   // Outputs
@@ -543,7 +549,7 @@ module sccd_outer #(
       wr_valid <= raw_valid;
       if (raw_valid) begin
         wr_step      <= output_count;
-        wr_extrinsic <= {saturate_output(ext1_raw), saturate_output(ext0_raw)};
+        wr_extrinsic <= {saturate_output(ext1_raw, ext1_clipped), saturate_output(ext0_raw, ext0_clipped)};
         dec_bit      <= decision_raw;
       end
       done <= wr_valid && wr_step == 10'(STEPS - 1);
