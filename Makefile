@@ -25,7 +25,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff scan-shift-final pnr-clock-report-final \
-        spare-coverage-final clean
+        spare-coverage-final respin-tree clean
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
@@ -107,6 +107,23 @@ spare-coverage-final: pnr-final
 
 signoff: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
+
+# ------------------------------------------------------------------------------
+# Revision B
+# ------------------------------------------------------------------------------
+
+# The eco/ patches applied to a copy of the sources; the base stays as frozen
+RESPIN_TREE    = build/respin
+RESPIN_PATCHES = eco/change_a.patch eco/change_b.patch $(sort $(wildcard eco/bench*.patch))
+
+respin-tree:
+	rm -rf $(RESPIN_TREE)
+	mkdir -p $(RESPIN_TREE)
+	cp -r rtl tb tests model doc design.json $(RESPIN_TREE)/
+	for patch in $(RESPIN_PATCHES); do \
+	  patch -s -p1 -d $(RESPIN_TREE) < $$patch || exit 1; \
+	done
+	python3 scripts/respin_design.py $(RESPIN_TREE)
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,45 @@
+# ==============================================================================
+# sccd_respin.toml   Sign-off configuration of revision B
+# ==============================================================================
+
+include = ["signoff/sccd.limits.toml", "signoff/sccd_common.toml"]
+design  = "build/respin/design.json"
+
+# The netlist synthesized from the patched RTL stands for the functional change
+[files]
+synth = "build/respin/synth/sccd.v"
+def   = "build/eco/sccd.def"
+gds   = "build/eco/sccd.gds"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/pnr/sccd.def"
+keep   = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "revision B rewires spare cells of the routed base on Metal1 to Metal5 and their vias"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
