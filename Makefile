@@ -25,7 +25,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff scan-shift-final pnr-clock-report-final \
-        spare-coverage-final respin-tree clean
+        spare-coverage-final respin-tree xor xor-fault clean
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
@@ -124,6 +124,33 @@ respin-tree:
 	  patch -s -p1 -d $(RESPIN_TREE) < $$patch || exit 1; \
 	done
 	python3 scripts/respin_design.py $(RESPIN_TREE)
+
+# ------------------------------------------------------------------------------
+# GDS comparison
+# ------------------------------------------------------------------------------
+
+# Revision B may differ from revision A only from Metal1 upward
+XOR_A      = $(PNR_GDS)
+XOR_B     ?= build/eco/sccd.gds
+XOR_WORK   = build/xor
+XOR_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+xor: pnr-final $(XOR_B)
+	mkdir -p $(XOR_WORK)
+	$(XOR_PYTHON) scripts/gds_xor.py $(XOR_A) $(XOR_B) | tee $(XOR_WORK)/xor.txt
+
+# One standard cell moved by 3 um must fail the XOR, and every difference must
+# lie inside the cell's old and new place
+xor-fault: pnr-final
+	mkdir -p $(XOR_WORK)/fault
+	$(XOR_PYTHON) scripts/gds_move_cell.py $(XOR_A) $(XOR_WORK)/fault/sccd_moved.gds \
+	    | tee $(XOR_WORK)/fault/move.txt
+	$(XOR_PYTHON) scripts/gds_xor.py $(XOR_A) $(XOR_WORK)/fault/sccd_moved.gds \
+	    > $(XOR_WORK)/fault/xor.txt; status=$$?; cat $(XOR_WORK)/fault/xor.txt; test $$status -eq 1
+	awk '$$1 == "AREA"   { x0 = $$2; y0 = $$3; x1 = $$4; y1 = $$5 } \
+	     $$1 == "EXTENT" { inside = $$2 >= x0 && $$3 >= y0 && $$4 <= x1 && $$5 <= y1 } \
+	     END { print (inside ? "PASS" : "FAIL"), "xor-fault, differences inside the moved cell"; exit !inside }' \
+	    $(XOR_WORK)/fault/move.txt $(XOR_WORK)/fault/xor.txt
 
 clean:
 	rm -rf build/*
