@@ -19,13 +19,15 @@ SIGNOFF   = signoff run signoff/sccd.toml -j 8
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/handoff.mk
 
 PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff scan-shift-final pnr-clock-report-final \
-        spare-coverage-final respin-tree xor xor-fault clean
+        spare-coverage-final respin-tree xor xor-fault \
+        handoff handoff-a handoff-b handoff-fault clean
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"

@@ -51,3 +51,4 @@ die of 2,264.16 x 1,515.78 um at 53.03% starting utilization.
 - Sign-off of Revision A (C2).
 - The Project's Own Checks, Revision A (C2).
 - Mutant Runs and Survivors.
+- Hand-off Views, Revision A.
