@@ -22,6 +22,7 @@ View               File                                Content
 Layout             ``sccd.gds``                        Copy of the revision's GDS
 Abstract           ``sccd.lef``                        Pins, every used layer blocked over the
                                                        outline, antenna areas on every signal pin
+                                                       that reaches a cell
 Timing             ``sccd_slow_1p08V_125C.lib``,       Functional mode, one corner per session,
                    ``sccd_typ_1p20V_25C.lib``,         from the constraints without driving cells
                    ``sccd_fast_1p32V_m40C.lib``
