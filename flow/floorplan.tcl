@@ -56,10 +56,14 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
+# The outline froze with the RTL, sized from 820,200 um2 of scan-size cells
+# and 954,336 um2 of macros at 53% utilization. Later netlists keep it, and
+# the utilization that they reach is printed.
 set utilization 0.53
 set aspect      1.5
+set frozen_area [expr {820200.0 + 954336.0}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {$frozen_area / $utilization}]
 set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
 
