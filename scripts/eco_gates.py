@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_gates.py   Spare cells used by each metal-only change
+# ==============================================================================
+
+"""Compares the base netlist with the changed one, instance by instance.
+
+Every instance must stand in both with the same cell. An instance whose pins
+changed is a spare if its name starts with spare_, and it is counted for the
+change whose nets (eco_a_*, eco_b_*) it now reaches. Other changed instances
+are existing cells whose pins moved to new nets. The check fails on an added,
+removed or resized instance, on a changed spare that reaches no change's net
+or two of them, and on a change above its limit.
+"""
+
+import argparse
+import sys
+
+from netlist import Netlist
+
+
+def read(path):
+    with open(path) as handle:
+        return Netlist(handle.read())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("changed")
+    parser.add_argument("--limit", type=int, default=30)
+    parser.add_argument("--changes", default="a,b")
+    args = parser.parse_args()
+
+    base = {inst.name: inst for inst in read(args.base).instances}
+    changed = {inst.name: inst for inst in read(args.changed).instances}
+    changes = args.changes.split(",")
+    failures = []
+
+    added = sorted(set(changed) - set(base))
+    removed = sorted(set(base) - set(changed))
+    resized = sorted(name for name in set(base) & set(changed) if base[name].cell != changed[name].cell)
+    for label, names in (("added", added), ("removed", removed), ("resized", resized)):
+        print(f"FIGURE eco_cells_{label} {len(names)}")
+        for name in names[:10]:
+            failures.append(f"{label} instance {name}")
+
+    used = {change: [] for change in changes}
+    moved = []
+    for name in sorted(set(base) & set(changed)):
+        if base[name].pins == changed[name].pins:
+            continue
+        nets = {net for nets in changed[name].pins.values() for net in nets}
+        owners = sorted(change for change in changes if any(net.startswith(f"eco_{change}_") for net in nets))
+        if not name.startswith("spare_"):
+            moved.append((name, owners))
+            continue
+        if len(owners) != 1:
+            failures.append(f"spare {name} reaches the nets of {owners or 'no change'}")
+            continue
+        used[owners[0]].append((name, changed[name].cell))
+
+    for change in changes:
+        cells = used[change]
+        flops = sum(1 for _, cell in cells if cell.startswith("sg13g2_sdf"))
+        print(f"FIGURE eco_gates_change_{change} {len(cells)}")
+        print(f"change {change}: {len(cells)} spare cells, {flops} of them flip-flops, limit {args.limit}")
+        for name, cell in cells:
+            print(f"  {name:<16} {cell}")
+        if not cells:
+            failures.append(f"change {change} uses no spare cell")
+        if len(cells) > args.limit:
+            failures.append(f"change {change} uses {len(cells)} spare cells, over {args.limit}")
+
+    # Existing cells belong to the change whose spares or nets they now reach
+    owner = {}
+    for change, cells in used.items():
+        for name, _ in cells:
+            for pin, nets in changed[name].pins.items():
+                if pin in ("Q", "Q_N", "X", "Y"):
+                    for net in nets:
+                        owner[net] = change
+    print(f"existing cells with rewired pins: {len(moved)}")
+    for name, owners in moved:
+        old = {net for nets in base[name].pins.values() for net in nets}
+        new = {net for nets in changed[name].pins.values() for net in nets} - old
+        owners = sorted(set(owners) | {owner[net] for net in new if net in owner})
+        print(f"  {name:<40} {','.join(owners) or '-'}")
+        if len(owners) != 1:
+            failures.append(f"existing cell {name} reaches the nets of {owners or 'no change'}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print(f"PASS {sum(len(cells) for cells in used.values())} spare cells over {len(changes)} changes, "
+          f"none added, removed or resized")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
