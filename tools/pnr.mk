@@ -20,14 +20,15 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_DEF = $(PNR_WORK)/sccd.def
 PNR_GDS = $(PNR_WORK)/sccd.gds
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final \
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final eco eco-map \
         pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-readme-image pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
 
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
+# A changed hook or setting reruns the whole flow, which takes about a minute
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl)
 	rm -f $(PNR_RESULTS)/[1-6]_*
 	mkdir -p $(PNR_RESULTS)
 	cp $(PNR_NETLIST) $@
@@ -115,3 +116,32 @@ pnr-readme-image:
 	mkdir -p $(CURDIR)/doc/images
 	$(PNR_DRAW) RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
 	  LAYOUT_IMAGE=$(CURDIR)/doc/images/sccd_layout.png LAYOUT_WIDTH=720 RUN_LOG_NAME_STEM=readme_image
+
+# ------------------------------------------------------------------------------
+# Revision B
+# ------------------------------------------------------------------------------
+
+# The metal-only change runs on the routed base as a variant of its own. The
+# flow's final report and GDS merge then take the changed database as they
+# took the base.
+ECO_WORK    = $(CURDIR)/build/eco
+ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/sccd/eco
+ECO_FLOW    = $(PNR_FLOW) FLOW_VARIANT=eco
+
+eco: $(ECO_WORK)/sccd.def
+
+$(ECO_WORK)/sccd.def: $(PNR_RESULTS)/6_1_fill.odb eco/eco.tcl eco/change_a.tcl eco/change_b.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(PNR_RESULTS)/6_1_fill.odb \
+	  ECO_OUT=$(ECO_RESULTS) ECO_APPLY=1 RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_WORK)/sccd.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/sccd.gds
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# Spare-cell map of both changes, without routing
+eco-map: $(PNR_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(PNR_RESULTS)/6_1_fill.odb \
+	  ECO_APPLY=0 RUN_LOG_NAME_STEM=6_0_eco_map | grep "^ECO" > $(CURDIR)/build/eco_map.txt

@@ -15,7 +15,7 @@ SYNTH_LIBS := \
     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth eqcheck eqcheck-place eqcheck-place-fault
+.PHONY: synth eqcheck eqcheck-place eqcheck-place-fault respin-synth eqcheck-eco
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -89,3 +89,20 @@ eqcheck-place-fault: $(EQ_PLACED) $(EQ_REF)
 	! $(call eqcheck_run,$(EQ_DIR)/fault)
 	tail -1 $(EQ_DIR)/fault/run.log
 	grep -q "NOT-EQUIVALENT" $(EQ_DIR)/fault/run.log
+
+# ------------------------------------------------------------------------------
+# Revision B
+# ------------------------------------------------------------------------------
+
+# The patched copy's RTL, synthesized for sign-off's logic checks, and the
+# changed layout's netlist proved against it
+RESPIN_SYNTH = build/respin/synth
+RESPIN_EQ    = build/respin/eq
+RESPIN_FILES = $$(echo build/respin/rtl/*.sv)
+
+respin-synth: respin-tree
+	$(MAKE) --no-print-directory synth RTL_FILES="$(RESPIN_FILES)" SYNTH_DIR=$(RESPIN_SYNTH)
+
+eqcheck-eco: respin-synth eco
+	$(MAKE) --no-print-directory eqcheck-place RTL_FILES="$(RESPIN_FILES)" SYNTH_DIR=$(RESPIN_SYNTH) \
+	    EQ_DIR=$(RESPIN_EQ) EQ_DEF=build/eco/sccd.def
