@@ -392,20 +392,23 @@ In revision B the stream source is expected to register ``s_axis_tready``, so
 it sees ready one cycle late and may offer a beat in the cycle after ready
 falls. Two rules differ from revision A.
 
-- ``s_axis_tready`` is also low in cycle t when the filling pair holds 510 or
-  511 beats of its frame in cycle t, and the other pair held a complete frame
-  or a frame being decoded in cycle t-1. Two entries are then still free when
-  ready falls. Because the other pair is taken from cycle t-1, ready rises one
-  cycle later than the release of that pair alone would allow.
+- ``s_axis_tready`` is also low in cycle t+1 when the filling pair holds 509
+  beats or more of its frame in cycle t, and the other pair holds a complete
+  frame or a frame being decoded in cycle t. Both conditions are taken from
+  registers, so when ready falls the filling pair still has two or three free
+  entries. Ready rises again in the second cycle after the other pair is
+  released.
 - A beat is taken in cycle t when ``s_axis_tvalid`` is high and either
-  ``s_axis_tready`` was high in cycle t or t-1, or a beat was taken in cycle
-  t-1. Beats are therefore taken until ``s_axis_tvalid`` falls after ready has
+  ``s_axis_tready`` was high in cycle t-1 or a beat was taken in cycle t-1.
+  Beats are therefore taken until ``s_axis_tvalid`` falls after ready has
   fallen.
 
 A source that offers a beat only in a cycle after one in which it saw ready
-high has every offered beat taken, and offers at most one beat after ready
-falls. A source that holds a beat while ready is low, as revision A allows,
-would have that beat taken twice, so it must not be used with revision B. Frame
+high, or right after a beat that was taken, has every offered beat taken. A
+source that registers ready offers at most one beat after ready falls. A
+source that holds a beat while ready is low, as revision A allows, would have
+that beat taken twice, and a beat offered in the first cycle of ready high is
+not taken, so such a source must not be used with revision B. Frame
 boundaries, length errors, the settings copy and resets are as in revision A.
 
 8.2 Extrinsic saturation flag

@@ -1,7 +1,7 @@
 Revision B, change A: ready for a source that registers s_axis_tready
 
---- a/rtl/sccd_in.sv	2026-12-23 03:03:26.294525436 +0000
-+++ b/rtl/sccd_in.sv	2026-12-23 03:03:26.301010436 +0000
+--- a/rtl/sccd_in.sv	2026-12-23 04:07:03.654736833 +0000
++++ b/rtl/sccd_in.sv	2026-12-23 04:07:03.835219041 +0000
 @@ -46,6 +46,7 @@
    // Frames fill the pairs alternately and are released in the same order, so
    // fill_pair_q is always the pair that was freed first.
@@ -19,40 +19,31 @@ Revision B, change A: ready for a source that registers s_axis_tready
    assign keep_beat      = accept && !discarding_q;
    assign last_slot      = (write_pointer == 9'd511);
    assign first_beat     = keep_beat && (write_pointer == 9'd0);
-@@ -86,7 +87,26 @@
+@@ -86,7 +87,17 @@
  
    logic [1:0][1:0] pair_state_d;
    logic            fill_pair_d;
-+  logic [8:0]      write_pointer_d;
 +  logic            other_busy;
 +  logic            near_full;
    logic            tready_d;
 +  logic            window_d;
 +
-+  // The source registers ready, so ready falls while two entries are free and
-+  // the window stays open for the beats that are still on their way.
++  // The source registers ready, so ready falls with two or three entries
++  // free, and the window stays open for the beats already on their way.
++  // Both terms are registers, since the input budget leaves no time for the
++  // next pointer.
 +  assign other_busy = pair_state[~fill_pair_q][1];
-+  assign near_full  = &write_pointer_d[8:1];
-+
-+  always_comb begin
-+    if (frame_short) begin
-+      write_pointer_d = '0;
-+    end else if (keep_beat) begin
-+      write_pointer_d = write_pointer + 9'd1;
-+    end else begin
-+      write_pointer_d = write_pointer;
-+    end
-+  end
++  assign near_full  = (write_pointer >= 9'd509);
  
    always_comb begin
      pair_state_d = pair_state;
-@@ -109,12 +129,14 @@
+@@ -109,12 +119,14 @@
        end
      end
      fill_pair_d = fill_pair_q ^ frame_complete;
 -    tready_d    = !pair_state_d[fill_pair_d][1];
 +    tready_d    = !pair_state_d[fill_pair_d][1] && !(other_busy && near_full);
-+    window_d    = tready_d || tready_q || (window_q && s_axis_tvalid);
++    window_d    = tready_q || (window_q && s_axis_tvalid);
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -62,7 +53,7 @@ Revision B, change A: ready for a source that registers s_axis_tready
        write_pointer <= '0;
        pair_state    <= {PAIR_FREE, PAIR_FREE};
        fill_pair_q   <= 1'b0;
-@@ -122,14 +144,11 @@
+@@ -122,6 +134,7 @@
        discarding_q  <= 1'b0;
      end else begin
        tready_q    <= tready_d;
@@ -70,12 +61,3 @@ Revision B, change A: ready for a source that registers s_axis_tready
        pair_state  <= pair_state_d;
        fill_pair_q <= fill_pair_d;
        head_pair_q <= head_pair_q ^ head_release;
--      if (frame_short) begin
--        write_pointer <= '0;
--      end else if (keep_beat) begin
--        write_pointer <= write_pointer + 9'd1;
--      end
-+      write_pointer <= write_pointer_d;
-       if (frame_long) begin
-         discarding_q <= 1'b1;
-       end else if (discard_end) begin

@@ -270,6 +270,27 @@ proc spare_flop {change anchor data reset register} {
   return $net
 }
 
+# A net at the library's fanout limit of 8 gives its scan-input loads to a
+# spare buffer, whose output takes the new load instead
+proc relieved {change net anchor name} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads < 8} {
+    return $net
+  }
+  set buffered [spare_gate $change sg13g2_buf_2 $anchor [list A $net] X $name]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      rewire $iterm $buffered
+    }
+  }
+  return $buffered
+}
+
 # ------------------------------------------------------------------------------
 # Changes
 # ------------------------------------------------------------------------------

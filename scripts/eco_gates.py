@@ -16,7 +16,7 @@ or two of them, and on a change above its limit.
 import argparse
 import sys
 
-from netlist import Netlist
+from netlist import OUTPUT_PINS, Netlist
 
 
 def read(path):
@@ -45,10 +45,22 @@ def main():
         for name in names[:10]:
             failures.append(f"{label} instance {name}")
 
+    # A used spare flop's output net takes its register's name, so nets are
+    # matched by the instance pin that drives them
+    renamed = {}
+    for name in set(base) & set(changed):
+        for pin, nets in base[name].pins.items():
+            if pin in OUTPUT_PINS and pin in changed[name].pins:
+                for old, new in zip(nets, changed[name].pins[pin]):
+                    renamed[old] = new
+
+    def mapped(inst):
+        return {pin: [renamed.get(net, net) for net in nets] for pin, nets in inst.pins.items()}
+
     used = {change: [] for change in changes}
     moved = []
     for name in sorted(set(base) & set(changed)):
-        if base[name].pins == changed[name].pins:
+        if mapped(base[name]) == changed[name].pins:
             continue
         nets = {net for nets in changed[name].pins.values() for net in nets}
         owners = sorted(change for change in changes if any(net.startswith(f"eco_{change}_") for net in nets))
@@ -82,7 +94,7 @@ def main():
                         owner[net] = change
     print(f"existing cells with rewired pins: {len(moved)}")
     for name, owners in moved:
-        old = {net for nets in base[name].pins.values() for net in nets}
+        old = {net for nets in mapped(base[name]).values() for net in nets}
         new = {net for nets in changed[name].pins.values() for net in nets} - old
         owners = sorted(set(owners) | {owner[net] for net in new if net in owner})
         print(f"  {name:<40} {','.join(owners) or '-'}")

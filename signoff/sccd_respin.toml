@@ -25,8 +25,8 @@ extra_rules = false
 [frozen]
 start  = "build/pnr/sccd.def"
 keep   = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "revision B rewires spare cells of the routed base on Metal1 to Metal5 and their vias"
+layers = ["TopMetal1", "TopVia1"]
+reason = "revision B rewires spare cells of the routed base on Metal1 to Metal5 and their vias, so the cells, fill and supply straps stay as built"
 
 [[goal]]
 figure = "cells_added"
