@@ -26,7 +26,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff scan-shift-final pnr-clock-report-final \
-        spare-coverage-final respin-tree xor xor-fault \
+        spare-coverage-final drc-full respin-tree xor xor-fault \
         handoff handoff-a handoff-b handoff-fault clean
 
 help:
@@ -109,6 +109,16 @@ spare-coverage-final: pnr-final
 
 signoff: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
+
+# The kit's extra DRC rules, left out of the whole run at this size, once on
+# a signed-off GDS: DRC_CONFIG names the configuration, whose files are used
+DRC_CONFIG ?= signoff/sccd.toml
+DRC_NAME    = $(basename $(notdir $(DRC_CONFIG)))
+drc-full:
+	mkdir -p build/drc_full
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG) > build/drc_full/$(DRC_NAME).toml
+	grep -q '^extra_rules = true$$' build/drc_full/$(DRC_NAME).toml
+	signoff run build/drc_full/$(DRC_NAME).toml --only drc -j 8 --out build/drc_full/$(DRC_NAME)
 
 # ------------------------------------------------------------------------------
 # Revision B
