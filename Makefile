@@ -26,7 +26,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff scan-shift-final pnr-clock-report-final \
-        spare-coverage-final drc-full respin-tree xor xor-fault \
+        spare-coverage-final drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
         handoff handoff-a handoff-b handoff-fault clean
 
 help:
@@ -127,6 +127,18 @@ drc-full:
 # The eco/ patches applied to a copy of the sources; the base stays as frozen
 RESPIN_TREE    = build/respin
 RESPIN_PATCHES = eco/change_a.patch eco/change_b.patch $(sort $(wildcard eco/bench*.patch))
+
+# Spare cells used by each change, counted from the two netlists
+eco-gates: eco
+	python3 scripts/eco_gates.py $(PNR_RESULTS)/6_final.v $(ECO_WORK)/sccd.v | tee build/eco_gates.txt
+
+# One used spare resized in a copy of revision B's netlist must fail the count
+eco-gates-fault: eco
+	sed 's/^ sg13g2_nand2_1 \(spare_[0-9]*_[0-9]a\) (\(.*eco_\)/ sg13g2_nand2_2 \1 (\2/' \
+	    $(ECO_WORK)/sccd.v > build/eco_gates_fault.v
+	! cmp -s $(ECO_WORK)/sccd.v build/eco_gates_fault.v
+	! python3 scripts/eco_gates.py $(PNR_RESULTS)/6_final.v build/eco_gates_fault.v > build/eco_gates_fault.txt
+	grep "^FAIL resized instance spare_" build/eco_gates_fault.txt
 
 respin-tree:
 	rm -rf $(RESPIN_TREE)

@@ -1,0 +1,217 @@
+.. ============================================================================
+.. eco_revision_b.rst   Spare-cell map and gate count of revision B
+.. ============================================================================
+
+=====================================
+Revision B Engineering Change Record
+=====================================
+
+1. Result
+=========
+
+Both changes of revision B fit the spare cells of the routed base. The
+engineering-change script (eco/eco.tcl with eco/change_a.tcl and
+eco/change_b.tcl, run by ``make eco``) rewires 25 spare cells and the pins of
+five existing cells on Metal1 to Metal5 and their vias, adds, moves and
+resizes no cell, and routes the touched nets again in about 15 s. The count
+below comes from ``make eco-gates`` (scripts/eco_gates.py), which compares the
+base netlist with the changed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 48
+
+   * - Change
+     - Spare cells
+     - Flip-flops
+     - Limit
+     - Cells
+   * - A, ready
+     - 15
+     - 1
+     - 30
+     - 4 NAND2, 2 NOR2, 2 OAI21, 1 AOI21, 1 MUX2, 3 INV, 1 BUF, 1 scan flop
+   * - B, flag
+     - 10
+     - 1
+     - 30
+     - 4 NAND2, 1 OAI21, 1 AOI21, 2 INV, 1 BUF, 1 scan flop
+
+The changed layout's netlist is equivalent to the patched RTL (``make
+eqcheck-eco``, 42 s). Sign-off's frozen, slack and electrical groups on
+revision B pass with setup +0.629 ns and hold +0.051 ns, the same worst
+figures as the base, whose worst paths lie in the inner SISO.
+
+2. Map
+======
+
+The script takes the spare of each type nearest to an anchor cell of the
+change, gates on the late ready path first. Each used spare flop keeps its
+clock leaf and scan chain, and its output net takes the name of its RTL
+register, so that the logic checks pair the two. The map below is printed by
+``make eco-map``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 18 30 28
+
+   * - Change
+     - Spare
+     - Cell
+     - Output
+     - Inputs
+   * - A
+     - spare_99_5b
+     - sg13g2_o21ai_1
+     - eco_a_ready_d_n
+     - near_full_n, other_free, old data input of tready_q
+   * - A
+     - spare_99_2b
+     - sg13g2_inv_2
+     - eco_a_ready_d, to tready_q/D
+     - eco_a_ready_d_n
+   * - A
+     - spare_99_0a
+     - sg13g2_sdfrbp_1
+     - u_in.window_q
+     - eco_a_window_d, main reset leaf of tready_q
+   * - A
+     - spare_99_5a, spare_99_1b
+     - a21oi, inv
+     - eco_a_window_d
+     - window_q, s_axis_tvalid behind its port buffer, tready_q
+   * - A
+     - spare_99_2a, spare_99_1a, spare_68_1a
+     - nand2
+     - write_pointer pairs 8-7, 6-5, 4-3
+     - write_pointer[8:3]
+   * - A
+     - spare_99_4b, spare_68_5b
+     - buf, o21ai
+     - eco_a_pointer_210_n
+     - write_pointer[2:0]
+   * - A
+     - spare_99_4a, spare_99_3a, spare_68_2a
+     - nor2, nor2, nand2
+     - eco_a_near_full_n
+     - the pairs above
+   * - A
+     - spare_99_6a, spare_68_1b
+     - mux2, inv
+     - eco_a_other_free
+     - pair_state[1], pair_state[3], fill_pair_q
+   * - B
+     - spare_112_5b, spare_112_3b
+     - o21ai, buf
+     - eco_b_set_far_n
+     - ext0_clipped, ext1_clipped, raw_valid
+   * - B
+     - spare_101_0b
+     - sg13g2_sdfrbp_1
+     - u_ctrl.status_ext_saturated
+     - eco_b_flag_d, main reset leaf of status_length_error
+   * - B
+     - spare_101_2a, spare_101_1a, spare_102_1a
+     - nand2
+     - eco_b_flag_d
+     - status_write, request_write_data[1], the flag, the set term
+   * - B
+     - spare_102_2a, spare_102_1b, spare_102_5a, spare_102_2b
+     - nand2, inv, a21oi, inv
+     - eco_b_read_d, to read_data[1]/D
+     - status_select, the flag, serve, old data input of read_data[1]
+
+Five existing cells change pins: tready_q and read_data[1] take new data
+inputs, the two internal loads of tready_q move to window_q and to its
+inverted output, and one scan input of write_pointer[1] moves to a spare
+buffer, because that register already drives the library's fanout limit of 8.
+
+3. Changes to the base
+======================
+
+The first map was made on the routed base of the RTL freeze, before the
+base was final. Two needs of the changes were met in the base, and revision
+A was signed off again on the result.
+
+- The saturation condition of each outer extrinsic, and the serving strobe,
+  the STATUS address decode and the STATUS write strobe of the register file,
+  were not nets of the netlist. Decoding the saturation from the two 12-bit
+  raw registers alone takes about 15 gates each, so change B would have
+  needed over 30. The RTL now keeps them as named nets (ext0_clipped,
+  ext1_clipped, serve, status_select, status_write), which the saturation and
+  the LENGTH_ERROR clear use, and synthesis grew by 189 cells.
+- That growth moved the die by one site column past the outline goal, since
+  the floorplan sized the core from the measured area (3,433,400 against
+  3,432,000 um2). The floorplan now holds the outline measured at RTL freeze.
+
+4. Runs that decided the map
+============================
+
+Six faults of the first forms were found by the checks and fixed at their
+cause. The table lists them in the order met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Finding
+     - Fix
+   * - Equivalence, change B
+     - Spare flop on ``hclk``: the groups by the front end also hold fabric
+       flops
+     - Flops are taken only where the clock pin traces to ``clk``
+   * - Equivalence, change B
+     - ahb_hrdata[1] differs: read_data[1] also carries F1 bit 1 and
+       ITERATIONS bit 1, which a multiplexer on serve dropped
+     - The flag is ORed into the existing data input
+   * - Equivalence, change A
+     - s_axis_tready followed window_q: the port's repeater chain holds two
+       inverters, and the first drives internal logic too
+     - Loads are moved by polarity, the inverted ones to the flop's Q_N
+   * - Equivalence, both
+     - Inconclusive: window_q paired with no register by name or behaviour
+     - The output nets of used spare flops take their registers' names
+   * - Sign-off slack
+     - -4.81 ns into window_q and 2.86 ns slew on a pointer bit: the
+       threshold used the next write pointer, which arrives 8.5 ns into the
+       cycle behind the 3.3 ns input budget
+     - Threshold and window taken from registers; ready now falls with two
+       or three entries free (Interface Description, section 8.1)
+   * - Sign-off electrical
+     - write_pointer[1] at fanout 9 against 8
+     - Its scan load moves behind a spare buffer
+
+5. Clock tree
+=============
+
+The clock report of revision B (``make eco-clock-report``) equals the base's
+within 4 ps, so every clock target holds as built. The table compares the
+two at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - Limit
+   * - Latest register arrival
+     - 2.230 ns
+     - 2.231 ns
+     - 2.7 ns
+   * - Register skew
+     - 0.155 ns
+     - 0.153 ns
+     -
+   * - Least SRAM lead
+     - 0.543 ns
+     - 0.543 ns
+     - about 0.5 ns, planned
+
+6. Not checked here
+===================
+
+The whole sign-off run of revision B, its extra DRC rules and the XOR of both
+GDS below Metal1 are recorded in the sign-off record of revision B.
