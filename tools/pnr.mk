@@ -20,7 +20,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_DEF = $(PNR_WORK)/sccd.def
 PNR_GDS = $(PNR_WORK)/sccd.gds
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final eco eco-map \
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final eco eco-map eco-clock-report \
         pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-readme-image pnr-clean
 
 # ------------------------------------------------------------------------------
@@ -134,6 +134,7 @@ $(ECO_WORK)/sccd.def: $(PNR_RESULTS)/6_1_fill.odb eco/eco.tcl eco/change_a.tcl e
 	rm -rf $(ECO_RESULTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(PNR_RESULTS)/6_1_fill.odb \
 	  ECO_OUT=$(ECO_RESULTS) ECO_APPLY=1 RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_FLOW) do-6_report do-gds
@@ -145,3 +146,8 @@ $(ECO_WORK)/sccd.def: $(PNR_RESULTS)/6_1_fill.odb eco/eco.tcl eco/change_a.tcl e
 eco-map: $(PNR_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(PNR_RESULTS)/6_1_fill.odb \
 	  ECO_APPLY=0 RUN_LOG_NAME_STEM=6_0_eco_map | grep "^ECO" > $(CURDIR)/build/eco_map.txt
+
+# Clock tree of revision B, against the same limit as the base
+eco-clock-report: eco
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  REPORT_STAGE=6_final CLOCK_LIMIT=$(CLOCK_LIMIT) RUN_LOG_NAME_STEM=6_final_clock
