@@ -15,6 +15,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                 $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                 $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 SIGNOFF   = signoff run signoff/sccd.toml -j 8
+SIGNOFF_B = signoff run signoff/sccd_respin.toml -j 8
 
 include tools/sim.mk
 include tools/synth.mk
@@ -25,7 +26,7 @@ PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
-        ci ci-steps signoff scan-shift-final pnr-clock-report-final \
+        ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
         spare-coverage-final drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
         handoff handoff-a handoff-b handoff-fault clean
 
@@ -107,8 +108,21 @@ spare-coverage-final: pnr-final
 	python3 scripts/spare_coverage.py $(PNR_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	    | tee build/spare_coverage_final.txt
 
+# Revision B: the patched copy's checks, the change, its own checks, the
+# comparison with the base and its whole sign-off run
+OWN_CHECKS_B = respin-unit eco-gates eco-gates-fault eqcheck-eco scan-shift-eco \
+               eco-clock-report xor xor-fault
+
+scan-shift-eco: eqcheck-eco
+	$(MAKE) --no-print-directory scan-shift EQ_DIR=$(RESPIN_EQ) EQ_DEF=$(ECO_WORK)/sccd.def \
+	    SCAN_NETLIST=$(RESPIN_EQ)/place/sccd.v SCAN_DIR=build/scan_eco
+
 signoff: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
+	$(MAKE) --no-print-directory signoff-b
+
+signoff-b: respin-tree $(OWN_CHECKS_B)
+	$(SIGNOFF_B)
 
 # The kit's extra DRC rules, left out of the whole run at this size, once on
 # a signed-off GDS: DRC_CONFIG names the configuration, whose files are used
@@ -158,6 +172,9 @@ XOR_A      = $(PNR_GDS)
 XOR_B     ?= build/eco/sccd.gds
 XOR_WORK   = build/xor
 XOR_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# Revision B's GDS is written by the change's rule
+build/eco/sccd.gds: build/eco/sccd.def
 
 xor: pnr-final $(XOR_B)
 	mkdir -p $(XOR_WORK)
