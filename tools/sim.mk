@@ -16,7 +16,7 @@ UNIT_TESTS  = unit-inner-w12 unit-inner-w16 unit-inner-w20 \
               unit-outer-w12 unit-outer-w14 unit-outer-w15 unit-outer-w16 \
               unit-in unit-xbar unit-fstore unit-ahb unit-ctrl
 
-.PHONY: unit xcheck xcheck-fault scan-shift scan-shift-fault $(UNIT_TESTS)
+.PHONY: unit xcheck xcheck-fault scan-shift scan-shift-fault respin-unit $(UNIT_TESTS)
 
 unit: $(UNIT_TESTS)
 
@@ -54,6 +54,14 @@ unit-ahb:
 unit-ctrl:
 	$(SIM) --top sccd_ctrl_tb rtl/sccd_ctrl.sv rtl/sccd_out.sv rtl/sccd_sync.sv \
 	    rtl/sccd_rst_sync.sv rtl/sccd_icg.sv tests/unit/sccd_ctrl_tb.sv $(SIM_CELLS)
+
+# ------------------------------------------------------------------------------
+# Revision B copy
+# ------------------------------------------------------------------------------
+
+# The patched unit testbenches, run inside the copy that make respin-tree built
+respin-unit:
+	$(MAKE) --no-print-directory -C $(RESPIN_TREE) -f $(CURDIR)/tools/sim.mk unit
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
