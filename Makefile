@@ -27,7 +27,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
-        spare-coverage-final drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
+        spare-coverage-final bench-b drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
         handoff handoff-a handoff-b handoff-fault clean
 
 help:
@@ -87,7 +87,8 @@ check-fault: pnr-place
 # ------------------------------------------------------------------------------
 
 CI_STEPS = cases-check unit xcheck xcheck-fault mutants coverage synth eqcheck pnr-place \
-           eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault
+           eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
+           respin-tree respin-unit bench-b
 
 ci: $(CI_STEPS)
 
@@ -123,6 +124,10 @@ signoff: synth pnr-final $(OWN_CHECKS)
 
 signoff-b: respin-tree $(OWN_CHECKS_B)
 	$(SIGNOFF_B)
+
+# Revision B's lock, design and testbench groups on the copy of make respin-tree
+bench-b:
+	$(SIGNOFF_B) --only lock,design,bench --out build/signoff/bench_b
 
 # The kit's extra DRC rules, left out of the whole run at this size, once on
 # a signed-off GDS: DRC_CONFIG names the configuration, whose files are used

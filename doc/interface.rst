@@ -408,8 +408,11 @@ high, or right after a beat that was taken, has every offered beat taken. A
 source that registers ready offers at most one beat after ready falls. A
 source that holds a beat while ready is low, as revision A allows, would have
 that beat taken twice, and a beat offered in the first cycle of ready high is
-not taken, so such a source must not be used with revision B. Frame
-boundaries, length errors, the settings copy and resets are as in revision A.
+not taken, so such a source must not be used with revision B. For the same
+reason, the beat that section 6.4 lets a source offer before ready first
+rises after a reset is not taken in revision B: the source offers its first
+beat in the cycle after it sees ready high. Frame boundaries, length errors,
+the settings copy and resets are otherwise as in revision A.
 
 8.2 Extrinsic saturation flag
 -----------------------------
