@@ -13,3 +13,17 @@ sccd,setup_slack_ns,0.628757
 sccd,synth_cells,33592
 sccd,timed_endpoints,39887
 sccd,wire_length_um,2.58454e+06
+sccd_respin,bench_frame_cycles,13011
+sccd_respin,cell_area_um2,966743
+sccd_respin,core_area_um2,3.34622e+06
+sccd_respin,die_area_um2,3.43197e+06
+sccd_respin,excepted_endpoints,358
+sccd_respin,exceptions,14
+sccd_respin,hold_slack_ns,0.050595
+sccd_respin,max_delays_ns,13.333
+sccd_respin,period_ns,8.333
+sccd_respin,power_mw,71.1444
+sccd_respin,setup_slack_ns,0.628757
+sccd_respin,synth_cells,33453
+sccd_respin,timed_endpoints,39895
+sccd_respin,wire_length_um,2.60259e+06
