@@ -10,86 +10,109 @@ Sign-off of Revision A
 ======
 
 The sign-off command ran every check of revision A on the layout that
-``make pnr-final`` built from commit 49db4b9, with the RTL frozen at commit
-a41fa8e. It took 9 min 36 s on ten threads and wrote the figures of
-``runs/signoff.csv`` (commit 1b205ea). The kit's extra DRC rules were left
-out, as at a release of a block of over 10,000 cells; an earlier run on the
-L5 database passed them. The verdict lines are quoted below.
+``make pnr-final`` built with the kept nets of commit af76131 and the outline
+held by commit 409a4c1 (run A2 of the table of runs). Its figures were written
+to ``runs/signoff.csv`` in commit 1f58f67, and its reports are kept in
+``build/signoff_a_rec``. It took 14 min 4 s with eight parallel jobs. The
+kit's extra DRC rules were left out, since ``decks.extra_rules`` is false for
+a block of over 10,000 cells. ``make drc-full`` runs them alone on the same
+GDS, and its result is not part of this record. The verdict lines are quoted
+below from the run's log.
 
 ::
 
-  PASS  bench        15 of 15 items passed
-  PASS  equiv        6 of 6 items passed
-  PASS  crossings    8 of 8 items passed
-  PASS  electrical   19 of 19 items passed
-  PASS  slack        42 of 42 items passed
-  PASS  coverage     3 of 3 items passed
-  PASS  power        4 of 4 items passed
-  PASS  clocks       16 of 16 items passed
-  PASS  rtl          7 of 7 items passed
-  PASS  routing      6 of 6 items passed
-  PASS  gatesim      22 of 22 items passed
-  PASS  ir           2 of 2 items passed
-  PASS  mutants      2 of 2 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  lvs          11 of 11 items passed
+  PASS  equiv        6 of 6 items passed, 117 s
+  PASS  bench        15 of 15 items passed, 137 s
+  PASS  crossings    8 of 8 items passed, 150 s
+  PASS  electrical   19 of 19 items passed, 355 s
+  PASS  slack        42 of 42 items passed, 362 s
+  PASS  coverage     3 of 3 items passed, 370 s
+  PASS  rtl          7 of 7 items passed, 448 s
+  PASS  routing      6 of 6 items passed, 459 s
+  PASS  gatesim      22 of 22 items passed, 471 s
+  PASS  clocks       16 of 16 items passed, 482 s
+  PASS  power        4 of 4 items passed, 520 s
+  PASS  mutants      2 of 2 items passed, 585 s
+  PASS  ir           2 of 2 items passed, 627 s
+  PASS  lvs          11 of 11 items passed, 805 s
+  PASS  drc          3 of 3 items passed, 837 s
+  PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS sccd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals hold the workload's frame time (13,008 cycles against 14,000) and
+the die area to the outline frozen with the RTL (3,431,968 um2 against
+3,432,000 um2).
 
 2. Figures
 ==========
 
-The main figures of the run are listed below.
+The main figures of the run are listed below, from ``report.json`` of
+``build/signoff_a_rec``.
 
-===============================  ==================  ==========================
-Figure                           Value               Limit
-===============================  ==================  ==========================
-Setup slack, func slow           +1.033 ns           0
-Setup slack, shift slow          +4.271 ns           0
-Hold slack, worst (func fast)    +0.068 ns           0
-Main-clock mean arrival          1.968 ns            2.7 ns at every sink
-Register skew                    0.173 ns
-Port register skew               0.082 ns            3% of period or 500 ps
-Clock slew, typical              51.0 ps             150 ps
-Power, workload                  71.3 mW
-Static IR drop                   0.114% (1.36 mV)    3%
-Standard-cell area               965,417 um2
+===============================  ====================  ==========================
+Figure                           Value                 Limit
+===============================  ====================  ==========================
+Setup slack, func slow           +0.629 ns             0
+Setup slack, shift slow          +5.021 ns             0
+Hold slack, worst (func fast)    +0.051 ns             0
+Main-clock mean arrival          2.091 ns              2.7 ns at every sink
+Register skew                    0.170 ns
+Port register skew               0.084 ns              3% of period or 500 ps
+Clock slew, typical              50.2 ps               150 ps
+Power, workload                  71.17 mW
+Static IR drop, VDD              0.115% (1.38 mV)      3%
+Static IR drop, VSS              0.090% (1.08 mV)      3%
+Standard-cell area               966,743 um2
 Utilization (cells, macros)      57.4%
-Lines and branches covered       99.6%, 99.3%        90%
-Mutants caught                   96.7%, 90.0%        85%, 70%
-Frame cycles                     13,008              14,000
-===============================  ==================  ==========================
+Die area                         3,431,968 um2         3,432,000 um2 (goal)
+Lines and branches covered       99.6%, 99.3%          90%
+Mutants caught                   96.7%, 90.0%          85%, 70%
+Frame cycles                     13,008                14,000
+===============================  ====================  ==========================
 
 The static drop is fed over every TopMetal1 pin shape of the block, so it is
 the block's own share. The chip top's grid drop adds to it.
 
-3. Rebuild from a clean checkout
-================================
+The run before it, C2, was made on the layout of commit 49db4b9 (figures in
+commit 1b205ea) and also gave SIGNOFF PASS, with setup +1.033 ns, hold
++0.068 ns, 71.3 mW, an IR drop of 0.114% and 965,417 um2 of standard cells
+on the same outline. The layout was built again because change B needs the
+saturation, serving and STATUS decode nets, which synthesis had folded into
+other logic (Revision B Engineering Change Record, section 3). The RTL now
+keeps five named nets, and synthesis grew by 189 cells (33,592 against
+33,403). With the core sized from the measured area, this moved the die one
+site column past the outline goal (3,433,400 um2, run A1), so the floorplan
+now holds the outline measured at RTL freeze. The rebuilt layout has
+0.404 ns less setup slack, on the inner SISO paths of section 6.
 
-``make signoff`` ran in a clean clone of commit 1181800 with HOME unset. It
-rebuilt the layout to the same DEF, byte for byte, passed every project check
-and 29 of the sign-off checks, record included (all figures within 2% of
-``runs/signoff.csv``). LVS stopped there because the layout extractor crashed
-(exit -11) before reading the GDS. The same LVS check passed on that layout
-with HOME set, both to the usual folder and to an empty one, so the Makefile
-now sets HOME when it is missing.
+3. Rebuild from a clean checkout (earlier layout)
+=================================================
+
+This rebuild was made on the layout of run C2, before the kept nets and the
+held outline, and was not repeated on the current layout. ``make signoff``
+ran in a clean clone of commit 1181800 with HOME unset. It rebuilt the layout
+to the same DEF, byte for byte, passed every project check and 29 of the
+sign-off checks, record included (all figures within 2% of the
+``runs/signoff.csv`` of that time). LVS stopped there because the layout
+extractor crashed (exit -11) before reading the GDS. The same LVS check
+passed on that layout with HOME set, both to the usual folder and to an
+empty one, so the Makefile now sets HOME when it is missing.
 
 4. Not checked by this run
 ==========================
 
 Scan shift, the four-state reset check, insertion delay at every sink, SRAM
 input hold per corner, spare-cell reach and the floorplan targets are the
-project's own checks, run by ``make signoff`` beside the command. Power comes
-from a simulation without cell delays, so glitch power is left out. The SRAMs
-are black boxes in DRC and LVS.
+project's own checks, run by ``make signoff`` beside the command and recorded
+in The Project's Own Checks, Revision A. Power comes from a simulation
+without cell delays, so glitch power is left out. The SRAMs are black boxes
+in DRC and LVS, and the kit's extra DRC rules did not run (section 1).
 
 5. Slack per clock and interface
 ================================
 
-This section and the next give the later whole run of revision A, on the
-layout with the outline held at its goal. It gave SIGNOFF PASS, and its
-figures stand in ``runs/signoff.csv`` from commit 1f58f67 (setup +0.629 ns,
-hold +0.051 ns). Sections 1 and 2 give the earlier run C2. The reports of the
-later run are kept in ``build/signoff_a_rec``.
+This section and the next give further figures of the same run, from its
+reports in ``build/signoff_a_rec``.
 
 The run writes a slack table (``sta.tsv``) for each mode and corner, with the
 worst path into every endpoint, its check and its startpoint. The table gives
