@@ -858,20 +858,20 @@ settle before the synchronized edge that qualifies them.
 The outline is a 3:2 rectangle sized for 53% starting utilization, counted as
 standard cells and macros over the core area. The floorplan script measures
 the cell area of the netlist with every flop at the area of its scan twin and
-without tie cells, and sizes the core from it. For the layout of commit
-49db4b9 it measured 820,200 um2 of such cells, and the macros take 954,336 um2
-(4 x 150,102 + 4 x 88,482), so the core is
+without tie cells. At RTL freeze it measured 820,200 um2 of such cells, and
+the macros take 954,336 um2 (4 x 150,102 + 4 x 88,482), so the core is
 
 .. math::
 
    A = \frac{820{,}200 + 954{,}336}{0.53} = 3{,}348{,}181 \text{ um}^2, \qquad
    w = \sqrt{1.5\,A} = 2{,}241.0 \text{ um}, \qquad h = w / 1.5
 
-rounded to 4,669 sites of 0.48 um and 395 rows of 3.78 um, which gives
-53.03% utilization. A margin of 24 sites and 3 rows on each side carries the pins. The outline is
-listed below as measured by the sign-off run on the layout of commit 49db4b9
-(recorded in commit 1b205ea), where the routed cells (965,417 um2) and the macros fill
-57.4% of the core.
+rounded to 4,669 sites of 0.48 um and 395 rows of 3.78 um, which gave
+53.03% utilization. The outline is held at that size since. The layout of
+commit 409a4c1 measures 821,649 um2 of such cells, 53.07% utilization. A
+margin of 24 sites and 3 rows on each side carries the pins. The outline is
+listed below as measured by the sign-off run of commit 1f58f67, where the
+routed cells (966,743 um2) and the macros fill 57.4% of the core.
 
 =======  ======================  ============
 Figure   Size (um)               Area (um2)
@@ -907,10 +907,10 @@ corner.
        ``fs_hi1`` (R0). Input registers, write drivers and capture registers
        in CH_L and CH_H, write controller in CH_M
    * - Inner region
-     - x 825.06 to 1,330.32
+     - x 825.06 to 1,331.28
      - Inner SISO
    * - Bank column
-     - x 1,350.32 to 1,752.93, y 42.68 to 1,241.76
+     - x 1,351.28 to 1,753.89, y 42.68 to 1,241.76
      - ``xb0`` (MX), CH_X0, ``xb1`` (R0), 80 um gap, ``xb2`` (MX), CH_X1,
        ``xb3`` (R0). Capture registers, pin registers and crossbar in the
        channels
@@ -918,7 +918,7 @@ corner.
      - y 1,261.76 to 1,493.10, over the bank column
      - Control, register file, AHB-Lite front end
    * - East region
-     - x 1,772.93 to 2,241.12
+     - x 1,773.89 to 2,241.12
      - Outer SISO, decision buffer, output stream
 
 The bank column is placed where the free rows on either side hold the units
@@ -927,10 +927,10 @@ column with its halos) and the free area east of it (plus the strip north of
 it) stand in the ratio of the west units (``u_in``, ``u_fstore``,
 ``u_inner``) to the east units (``u_outer``, ``u_ctrl``, ``u_out``,
 ``u_ahb``), with at least 100 um of free region on each side. For the layout
-of commit 49db4b9 the script measured 470,392 um2 of west units and
-308,386 um2 of east units, which fill 1,223,010 um2 and 801,798 um2 of free
-area to 38.5% each. This leaves the inner region 505.3 um wide and the east
-region 468.2 um.
+of commit 409a4c1 the script measured 471,789 um2 of west units and
+308,423 um2 of east units, which fill 1,224,389 um2 and 800,419 um2 of free
+area to 38.5% each. This leaves the inner region 506.2 um wide and the east
+region 467.2 um.
 
 8.3 Channels
 ------------
@@ -1061,12 +1061,12 @@ below, with x from the west core edge.
      - Both spines, rib along the south strip to the west
      - 3
    * - Western spine
-     - x 1,077.7, the middle of the inner region, with a node at CH_L, CH_M,
+     - x 1,078.2, the middle of the inner region, with a node at CH_L, CH_M,
        CH_H and the strip north of the frame store
      - Ribs west along those channels, inner region
      - 16
    * - Eastern spine
-     - x 2,007.0, midway between the bank column's halo and the east core
+     - x 2,007.5, midway between the bank column's halo and the east core
        edge, fed along the south strip, with a node beside CH_X0, the bank
        gap, CH_X1 and the strip north of the banks
      - Ribs west across the bank column, south strip under it, east region
@@ -1113,22 +1113,26 @@ With the 5% late derate                                                     2.20
 The remaining 0.5 ns covers balancing and slew repair. The project's clock
 report measures the built tree at every sink at the slow corner with the late
 derate, and its figures are the ones that count. On the routed layout of
-commit 49db4b9 it gives the figures below for the 9,460 register clock pins.
+commit 409a4c1 it gives the figures below for the 9,460 register clock pins.
 
 =================================  =========
 Figure                             Value (ns)
 =================================  =========
-Latest register arrival            2.111
-Mean register arrival              2.032
-Earliest register arrival          1.950
-Register skew                      0.161
-Margin to the 2.7 ns limit         0.589
+Latest register arrival            2.230
+Mean register arrival              2.160
+Earliest register arrival          2.075
+Register skew                      0.155
+Margin to the 2.7 ns limit         0.470
 =================================  =========
 
-The latest sink lies 0.09 ns inside the estimate, although the longest held
-path is longer than the estimated branch. It runs from the root along the
-south strip, up the eastern spine and west along the strip north of the banks,
-about 2,830 um from the pin to its last tap through 12 held buffers.
+The latest sink lies 0.03 ns beyond the estimate. It is a register of the
+inner SISO's window buffer, placed in the strip north of the frame store
+about 410 um west and 330 um north of its entry's clock gate, so nine tree
+buffers and the gate lie between it and the tap of the inner region. The
+longest held path is longer than the estimated branch. It runs from the root
+along the south strip, up the eastern spine and west along the strip north
+of the banks, about 2,830 um from the pin to its last tap through 12 held
+buffers.
 
 9.3 SRAM clock lead
 -------------------
@@ -1154,21 +1158,21 @@ delay cell (about 0.55 ns at the slow corner) closes it. One or two delay
 cells are budgeted on every driven SRAM input net, on paths with about
 5 ns of setup slack.
 
-The routed layout of commit 49db4b9 has two to nine delay buffers in each
+The routed layout of commit 409a4c1 has three to eight delay buffers in each
 branch. Its clock report and the project's SRAM hold check give the figures
 below.
 
 =========================================  ======  ==============
 Figure                                     Corner  Value (ns)
 =========================================  ======  ==============
-SRAM lead, frame store                     slow    0.459 to 0.500
-SRAM lead, banks                           slow    0.538 to 0.553
-Worst hold slack at a driven SRAM input    slow    +0.198
-Worst hold slack at a driven SRAM input    fast    +0.089
+SRAM lead, frame store                     slow    0.543 to 0.564
+SRAM lead, banks                           slow    0.580 to 0.600
+Worst hold slack at a driven SRAM input    slow    +0.157
+Worst hold slack at a driven SRAM input    fast    +0.068
 =========================================  ======  ==============
 
-After routing the frame-store branches lead by up to 0.09 ns less than the
-target, which still leaves the read path 1.63 ns.
+After routing every branch leads by 0.543 to 0.600 ns, within 0.05 ns of
+the target, so the read path keeps at least 1.72 ns.
 
 10. Power Grid
 ==============
@@ -1196,15 +1200,14 @@ The static drop is at most 3% of the supply on VDD and on VSS, 36 mV at the
 typical corner (1.2 V). This limit is the block's share, because the drop of
 the chip top's grid adds to it. Sign-off computes the drop with ideal supplies
 over the whole length of the TopMetal1 pins, at the power of the workload run.
-The sign-off run on the layout of commit 49db4b9 gives the figures below, at
-71.3 mW in all, of which 21.9 mW is in the macros and 13.1 mW in the clock
-tree.
+The sign-off run of commit 1f58f67 gives the figures below, at 71.2 mW in
+all, of which 21.9 mW is in the macros and 13.3 mW in the clock tree.
 
 =======  =========  ========  ==================================================
 Net      Drop (mV)  Share     Worst point
 =======  =========  ========  ==================================================
-VDD      1.36       0.114%    Frame-store logic at the inner region's west edge
-VSS      1.02       0.085%    Clock tap in CH_L
+VDD      1.38       0.115%    Clock leaf buffer in the inner region
+VSS      1.08       0.090%    Clock buffer in the inner region
 =======  =========  ========  ==================================================
 
 The drop stays far inside the limit because every rail meets a TopMetal1 pin
@@ -1229,7 +1232,7 @@ sg13g2_slgcp_1 with the test enable on ``scan_en``, so every gated flop
 shifts. Scan shift runs both clocks at 25 MHz with ``test_mode`` at 1 and is
 timed in its own mode.
 
-The layout of commit 49db4b9 has 9,540 scan flops, the spare flops of
+The layout of commit 409a4c1 has 9,540 scan flops, the spare flops of
 section 11.2 included, in the chains listed below.
 
 ===========  ========  ================================================  =========
@@ -1280,7 +1283,7 @@ are placed on free rows by a script in three steps:
 The 2 um and 0.5% margins leave room for the clock tree and repair, so the
 spare share stays above 2% of the routed cell area. A script of the project
 measures the reach on the 10 um raster and the share of the cell area. On the
-layout of commit 49db4b9 the steps placed 72, 51 and 8 groups, and the script
+layout of commit 409a4c1 the steps placed 72, 51 and 8 groups, and the script
 gives the figures below.
 
 ==========================================  =========================
@@ -1290,7 +1293,7 @@ Groups                                      131
 Spare cells, tie cells aside                33,214 um2
 Share of the placed cell area               3.68%
 Share of the routed cell area               3.44%
-Farthest core point from a group            145.2 um
+Farthest core point from a group            145.6 um
 ==========================================  =========================
 
 The farthest point lies in the halo west of ``xb3``.
