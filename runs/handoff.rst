@@ -1,20 +1,35 @@
 .. ============================================================================
-.. handoff.rst   Hand-off views of revision A and their comparison
+.. handoff.rst   Hand-off views of both revisions and their comparison
 .. ============================================================================
 
-==============================
-Hand-off Views, Revision A
-==============================
+==================================
+Hand-off Views, Revisions A and B
+==================================
 
 1. Views
 ========
 
 ``make handoff-a`` writes the views of revision A into ``build/handoff/a``
-from ``build/pnr/sccd.def`` and ``build/pnr/sccd.gds``. The run compared
-here read the DEF with SHA-256 ``6a039712...`` and the GDS ``7dee9656...``,
-the same files as the last sign-off run. ``make handoff-b`` writes revision
-B from ``build/eco`` in the same way, and ``make handoff`` builds both. The
-views are listed below.
+from ``build/pnr/sccd.def`` and ``build/pnr/sccd.gds``, and ``make handoff-b``
+writes revision B into ``build/handoff/b`` from ``build/eco``. ``make
+handoff`` builds both. The views compared here were built with the layout and
+engineering-change targets held (``make -o pnr-final -o eco handoff-a
+handoff-b``) from the inputs below.
+
+========  ===========================  ===========================  ========================================
+Revision  DEF (SHA-256)                GDS (SHA-256)                Sign-off run compared
+========  ===========================  ===========================  ========================================
+A         ``c91324c7...``              ``e1d8378a...``              Run A2, ``build/signoff_a_rec``
+B         ``ac099d73...``              ``9c7d6cce...``              Run B1, ``build/signoff_b_t`` (frozen,
+                                                                    slack and electrical groups only)
+========  ===========================  ===========================  ========================================
+
+Both DEF files are the ones that their sign-off runs read. The GDS of
+revision A was merged again from the same DEF after run A2, so its SHA-256
+differs from the ``24fc8e58...`` that A2 read. A later merge of the same DEF
+differs from it only in the time stamps of the file and cell headers (352
+records of 7,724,729). The file that A2 read was not kept, so it was not
+compared byte for byte. The views are listed below.
 
 =================  ==================================  ==============================================
 View               File                                Content
@@ -40,14 +55,15 @@ Constraints        ``sccd_func.sdc``,                  Plain SDC, port budgets r
 
 The kit's reference extraction rules (``IHP_rcx_patterns.rules``) are also
 the flow's, and hold a single nominal model. The kit's three other rule sets
-(``ihp-sg13g2.{min,nom,max}.magic.rules``) extract 790.9, 897.0 and
-1,001.0 pF on this layout, so 0.882 and 1.116 of their own nominal, but 2.44
-times the reference set's total. Their level is therefore not used, only
-their spread. The parasitic views take the reference extraction and scale
-every capacitance by 0.88, 1.00 and 1.12. Resistance is not scaled (the
-kit's sets move it by 2.4%), and the vias take the technology LEF's
-resistance. The slow corner is timed with ``cmax``, the typical corner with
-``nominal`` and the fast corner with ``cmin``, as in sign-off.
+(``ihp-sg13g2.{min,nom,max}.magic.rules``) extracted 790.9, 897.0 and
+1,001.0 pF on the layout of run A1, so 0.882 and 1.116 of their own nominal,
+but 2.44 times the reference set's total. Their level is therefore not used,
+only their spread. That extraction was not repeated on the current layouts.
+The parasitic views take the reference extraction and scale every
+capacitance by 0.88, 1.00 and 1.12. Resistance is not scaled (the kit's sets
+move it by 2.4%), and the vias take the technology LEF's resistance. The
+slow corner is timed with ``cmax``, the typical corner with ``nominal`` and
+the fast corner with ``cmin``, as in sign-off.
 
 3. Comparison with the Block's Own Figures
 ===========================================
@@ -61,26 +77,31 @@ own capacitance. The flat value comes from the router's timer on the same
 layout, parasitics and libraries, with ideal port transitions. Delay arcs
 are compared without OCV, and checks with the 5% OCV of the constraints,
 because the model writer folds the derates into setup and hold but leaves
-clock-to-output and clock-tree arcs nominal (section 5).
+clock-to-output and clock-tree arcs nominal (section 5). The figures of
+revision A are listed below.
 
 ==========================================  ===================  ===================  ===================
 Quantity (ns), Liberty / flat               Slow                 Typical              Fast
 ==========================================  ===================  ===================  ===================
-``clk`` insertion, latest sink              2.0541 / 2.0541      1.3101 / 1.3101      0.9092 / 0.9092
-``clk`` insertion, earliest sink            1.4545 / 1.4545      0.9273 / 0.9273      0.6462 / 0.6462
-``hclk`` insertion, latest sink             0.4016 / 0.4016      0.2584 / 0.2584      0.1799 / 0.1799
-``m_axis_tvalid`` clock-to-output, late     2.6741 / 2.6735      1.6946 / 1.6945      1.1517 / 1.1513
-``ahb_hrdata[0]`` clock-to-output, late     0.9469 / 0.9463      0.5937 / 0.5934      0.3971 / 0.3967
-``s_axis_tready`` clock-to-output, early    3.5407 / 3.5409      2.1706 / 2.1708      1.4410 / 1.4411
-``ahb_haddr[0]`` setup to ``hclk``          1.5813 / 1.5807      0.9641 / 0.9626      0.6204 / 0.6189
-``ahb_haddr[10]`` hold to ``hclk``          -0.0462 / -0.0462    -0.0164 / -0.0164    -0.0076 / -0.0076
-``s_axis_tdata[0]`` setup to ``clk``        -0.8324 / -0.8324    -0.5385 / -0.5385    -0.3879 / -0.3879
-``s_axis_tdata[0]`` hold to ``clk``         1.2229 / 1.2229      0.7832 / 0.7832      0.5389 / 0.5388
+``clk`` insertion, latest sink              2.0906 / 2.0906      1.3347 / 1.3347      0.9185 / 0.9185
+``clk`` insertion, earliest sink            1.4207 / 1.4207      0.9137 / 0.9137      0.6353 / 0.6353
+``hclk`` insertion, latest sink             0.4131 / 0.4131      0.2675 / 0.2675      0.1892 / 0.1892
+``m_axis_tvalid`` clock-to-output, late     2.7003 / 2.7004      1.7086 / 1.7083      1.1557 / 1.1552
+``ahb_hrdata[0]`` clock-to-output, late     0.9693 / 0.9685      0.6102 / 0.6098      0.4106 / 0.4103
+``s_axis_tready`` clock-to-output, early    3.6061 / 3.6081      2.2438 / 2.2455      1.5130 / 1.5140
+``ahb_haddr[0]`` setup to ``hclk``          1.6218 / 1.6210      0.9931 / 0.9913      0.6216 / 0.6200
+``ahb_haddr[10]`` hold to ``hclk``          -0.0473 / -0.0473    -0.0124 / -0.0124    -0.0006 / -0.0006
+``s_axis_tdata[0]`` setup to ``clk``        -1.1523 / -1.1523    -0.7425 / -0.7425    -0.5281 / -0.5281
+``s_axis_tdata[0]`` hold to ``clk``         1.5193 / 1.5193      0.9787 / 0.9787      0.6761 / 0.6761
 ==========================================  ===================  ===================  ===================
 
-The largest difference is 1.5 ps, on the setup of ``ahb_haddr[0]`` at the
-typical and fast corners. The earliest ``clk`` sink is an SRAM clock pin, which the
-tree clocks about 0.5 ns ahead of the registers.
+The largest difference is 2.0 ps, on the early clock-to-output of
+``s_axis_tready`` at the slow corner. The earliest ``clk`` sink is an SRAM
+clock pin (``xb3``), which the tree clocks about 0.6 ns ahead of the
+registers. Revision B's models agree with its flat timing to the same 2.0 ps.
+On the arcs above they differ from revision A's by 1.1 ps at most, except on
+``s_axis_tready``, whose clock-to-output is 28 to 35 ps shorter at the slow
+corner because change A moves two loads off ``tready_q``.
 
 3.2 Timing against sign-off
 ---------------------------
@@ -88,58 +109,65 @@ tree clocks about 0.5 ns ahead of the registers.
 Sign-off's latest register sink on ``clk`` is compared below with the
 latest sink of the models. Sign-off drives the clock port with
 ``sg13g2_buf_2``, the models do not, and the flat timing of the hand-off
-parasitics gives the share of that driver.
+parasitics gives the share of that driver. The figures are revision A's.
 
 ==============  =======  ========  ==========  ============  =========
 Corner          Liberty  Sign-off  Difference  Port driver   Remainder
 ==============  =======  ========  ==========  ============  =========
-Slow            2.0541   2.1338    -0.0797     -0.0885       +0.0088
-Typical         1.3101   1.3622    -0.0521     -0.0548       +0.0027
-Fast            0.9092   0.9412    -0.0320     -0.0332       +0.0012
+Slow            2.0906   2.1759    -0.0853     -0.0886       +0.0033
+Typical         1.3347   1.3879    -0.0532     -0.0547       +0.0015
+Fast            0.9185   0.9508    -0.0323     -0.0332       +0.0009
 ==============  =======  ========  ==========  ============  =========
 
-Sign-off's own written constraints (``effective.sdc`` of each corner) were
-read into OpenROAD with the hand-off parasitics in place of sign-off's. With
-sign-off's parasitics the same session gives sign-off's figures to 0.1 ps
-(slow corner, every endpoint below), so the differences below are the
-extraction's alone. The slacks are at the slow corner, in ns.
+Revision B gives the same differences and remainders within 0.1 ps, against
+the sinks of run B1 (2.1770, 1.3884 and 0.9508 ns).
 
-====================================  ===============  ===============  ======
-Endpoint, check                       Sign-off         Hand-off SPEF    Change
-====================================  ===============  ===============  ======
-``m_axis_tvalid``, output setup       3.6004           3.5951           -5 ps
-``m_axis_tvalid``, output hold        0.5817           0.5864           +5 ps
-``ahb_hrdata[0]``, output setup       7.5451           7.5415           -4 ps
-``s_axis_tready``, output setup       2.9888           2.9800           -9 ps
-``ahb_haddr[0]``, setup               6.1048           6.0799           -25 ps
-``ahb_haddr[10]``, hold               0.3922           0.3961           +4 ps
-``s_axis_tdata[0]``, setup            3.4991           3.4997           +1 ps
-``m_axis_tready``, setup              1.8220           1.7990           -23 ps
-Worst setup, functional mode          0.9189           0.8569           -62 ps
-Worst hold, functional mode           0.1877           0.1916           +4 ps
-====================================  ===============  ===============  ======
+Sign-off's own written constraints (``effective.sdc`` of each corner, in fF)
+were read into OpenROAD with the hand-off parasitics in place of sign-off's.
+With sign-off's parasitics the same session gives sign-off's figures to
+0.1 ps (slow corner, every endpoint below that the slack table lists, and the
+worst slacks), so the differences below are the extraction's alone. The
+slacks are at the slow corner, in ns.
 
-The extraction of the hand-off is 3.4% above sign-off's at every corner
-(section 3.4), so its slow setup reads 62 ps short on the worst path, which
-lies inside the inner SISO, and within 25 ps at the ports.
+====================================  ======================  ===========  ======================  ===========
+Endpoint, check                       A: sign-off, hand-off   Change (ps)  B: sign-off, hand-off   Change (ps)
+====================================  ======================  ===========  ======================  ===========
+``m_axis_tvalid``, output setup       3.6119, 3.6024          -10          3.6123, 3.6075          -5
+``m_axis_tvalid``, output hold        0.5696, 0.5779          +8           0.5692, 0.5733          +4
+``ahb_hrdata[0]``, output setup       7.5334, 7.5302          -3           7.5334, 7.5302          -3
+``s_axis_tready``, output setup       2.9756, 2.9717          -4           3.0275, 3.0065          -21
+``ahb_haddr[0]``, setup               6.0540, 6.0189          -35          6.0540, 6.0189          -35
+``ahb_haddr[10]``, hold               0.4011, 0.4041          +3           0.4011, 0.4041          +3
+``s_axis_tdata[0]``, setup            3.7797, 3.7831          +3           3.7791, 3.7778          -1
+``m_axis_tready``, setup              1.7956, 1.7738          -22          1.7953, 1.7687          -27
+Worst setup, functional mode          0.6288, 0.5282          -101         0.6288, 0.5282          -101
+Worst hold, functional mode           0.1789, 0.1821          +3           0.1789, 0.1821          +3
+====================================  ======================  ===========  ======================  ===========
+
+The extraction of the hand-off is 3.5 to 3.6% above sign-off's at every
+corner (section 3.4), so its slow setup reads 101 ps short on the worst path,
+which is the inner SISO path that limits sign-off too
+(``best_zero_q[1][4]``), and within 35 ps at the ports.
 
 3.3 Abstract
 ------------
 
 The abstract has 278 pins, as the DEF has, and every pin shape lies exactly
 where the DEF places it (276 signal pins on Metal2 and Metal3 at the die
-edge, and the 29 ``VDD`` and 29 ``VSS`` straps on TopMetal1). Its size is the
-die, 2,265.12 x 1,515.78 um, and it has no shape on TopMetal2. Antenna areas
-are summed from the cell LEFs over the cells that each pin's net reaches in
-the DEF, and named on the highest layer of the net's wiring inside the
-block, where the gates first join the pin. The result is listed below.
+edge, and the 29 ``VDD`` and 30 ``VSS`` straps on TopMetal1). Its size is the
+die, 2,264.16 x 1,515.78 um, and it has no shape on TopMetal2. The abstracts
+of both revisions are identical, because the change touches no pin and no
+net that reaches one. Antenna areas are summed from the cell LEFs over the
+cells that each pin's net reaches in the DEF, and named on the highest layer
+of the net's wiring inside the block, where the gates first join the pin.
+The result is listed below.
 
 =====================================  =====  ===============================
 Pins                                   Count  Areas (um2)
 =====================================  =====  ===============================
 Inputs with a gate area                186    0.1092 to 1.4508
 Outputs with a diffusion area          78     0.7068 or 0.7086
-Inputs with a diode as well            4      diffusion 2.0154
+Inputs with a diode as well            5      diffusion 2.0154
 Unread inputs, reaching no cell        12     none
 Supply pins                            2      not applicable
 =====================================  =====  ===============================
@@ -147,12 +175,13 @@ Supply pins                            2      not applicable
 Every input ends at one buffer or delay cell at the pin, so a top-level
 route to it sees only that cell's gate (0.1807 um2 for ``sg13g2_buf_1``,
 1.4508 um2 for the ``sg13g2_buf_16`` root buffer on ``clk``) and needs a
-diode of its own at the top when it is long. The four inputs with an
-``sg13g2_antennanp`` on their net (``s_axis_tdata[45]``, ``[54]``, ``[60]``,
-``[109]``) also carry its 2.0154 um2 of diffusion, which the top's checker
-credits against the same route. An output sees the diffusion of its driving
-buffer. The 12 unread inputs (``ahb_htrans[0]``, ``ahb_hwdata[11:16]``,
-``ahb_hwdata[27:31]``) connect to no cell and carry no antenna statement.
+diode of its own at the top when it is long. The five inputs with an
+``sg13g2_antennanp`` on their net (``s_axis_tdata[40]``, ``[45]``, ``[50]``,
+``[52]``, ``[61]``) also carry its 2.0154 um2 of diffusion, which the top's
+checker credits against the same route. An output sees the diffusion of its
+driving buffer. The 12 unread inputs (``ahb_htrans[0]``,
+``ahb_hwdata[11:16]``, ``ahb_hwdata[27:31]``) connect to no cell and carry no
+antenna statement.
 
 Three pins were checked by hand against the DEF and the cell LEFs.
 
@@ -161,73 +190,82 @@ Pin                    Net in the DEF                              Abstract
 =====================  ==========================================  ===============================
 ``ahb_haddr[0]``       ``input8836`` (``sg13g2_buf_1``) A, gate    ANTENNAGATEAREA 0.180700,
                        0.1807; wiring on Metal1 to Metal3          LAYER Metal3
-``s_axis_tdata[109]``  ``input8889`` (``sg13g2_dlygate4sd1_1``)    ANTENNADIFFAREA 2.015400 and
-                       A, gate 0.1092; ``ANTENNA_1`` A,            ANTENNAGATEAREA 0.109200,
-                       diffusion 2.0154; wiring up to Metal4       LAYER Metal4
+``s_axis_tdata[45]``   ``input8946`` (``sg13g2_buf_1``) A, gate    ANTENNADIFFAREA 2.015400 and
+                       0.1807; ``ANTENNA_4`` A, diffusion          ANTENNAGATEAREA 0.180700,
+                       2.0154; wiring up to Metal5                 LAYER Metal5
 ``m_axis_tvalid``      ``output9076`` (``sg13g2_buf_1``) X,        ANTENNADIFFAREA 0.708600,
-                       diffusion 0.7086; wiring on Metal3          LAYER Metal3
+                       diffusion 0.7086; wiring up to Metal4       LAYER Metal4
 =====================  ==========================================  ===============================
 
 The router's abstract writer already gives these areas, with the partial
 metal areas inside the block and the cumulative ratios. OpenROAD's writer on
 the same DEF gives no antenna statement at all. The project's script
 recomputes both areas and their layer for every pin, fails on any
-difference, and adds them where the abstract lacks them. It agreed with the
-router's abstract on all 268 statements, and on OpenROAD's abstract it added
-the same 186 gate and 82 diffusion areas.
+difference, and adds them where the abstract lacks them. On both revisions it
+agreed with the router's abstract on all 269 statements, and on OpenROAD's
+abstract it added the same 186 gate and 83 diffusion areas.
 
 3.4 Parasitics
 --------------
 
 The total capacitance of each SPEF view is compared below with sign-off's
-parasitics of the same corner. Both extract 44,855 and 44,843 nets, the
-difference being the 12 unread inputs, which have no wire.
+parasitics of the same corner, which are its nominal extraction scaled by
+1.12 and 0.88. The hand-off views extract 12 nets more than sign-off (44,692
+against 44,680 for revision A, 44,714 against 44,702 for revision B), the 12
+unread inputs, which have no wire.
 
-===============  =============  ==============  =====
-RC corner        Hand-off (pF)  Sign-off (pF)   Ratio
-===============  =============  ==============  =====
-cmax (slow)      411.481        397.779         1.034
-nominal (typ)    367.394        355.160         1.034
-cmin (fast)      323.306        312.540         1.034
-===============  =============  ==============  =====
+===============  ==========================  =====  ==========================  =====
+RC corner        A: hand-off, sign-off (pF)  Ratio  B: hand-off, sign-off (pF)  Ratio
+===============  ==========================  =====  ==========================  =====
+cmax (slow)      405.040, 391.058            1.036  408.260, 394.294            1.035
+nominal (typ)    361.643, 349.159            1.036  364.518, 352.048            1.035
+cmin (fast)      318.246, 307.260            1.036  320.776, 309.802            1.035
+===============  ==========================  =====  ==========================  =====
 
-The views stand in the ratios 1.12 and 0.88 to the nominal one, as built.
-The router's extractor books less of the capacitance to ground (204.4 pF
-against 273.9 pF in sign-off's nominal file) and more as coupling (163.0
-against 81.2 pF), and sums 3.4% higher. Resistance agrees to 0.4% (8,236 against 8,267 kOhm in all).
+The router's extractor books less of the capacitance to ground (205.3 pF
+against 276.9 pF in sign-off's nominal file of revision A) and more as
+coupling (156.3 against 72.3 pF), and sums 3.6% higher. Resistance agrees to
+0.4% (8,248 against 8,278 kOhm for revision A, 8,262 against 8,293 for
+revision B).
 
 3.5 Netlists, layout and constraints
 ------------------------------------
 
-The DEF holds 364,836 components: 318,915 fill cells and 45,921 others (8
-SRAMs, 4 antenna diodes, 3,293 tie cells). ``sccd.v`` has 45,921
-instances and ``sccd_pg.v`` 364,836, both equal to the DEF master by
-master, and both parse in Yosys. The GDS view has the input's SHA-256.
+The DEF of either revision holds 365,705 components: 319,946 fill cells and
+45,759 others (8 SRAMs, 5 antenna diodes, 3,287 tie cells). ``sccd.v`` has
+45,759 instances and ``sccd_pg.v`` 365,705, both equal to the DEF master by
+master. ``sccd.v`` links in Yosys against the Liberty views, and
+``sccd_pg.v`` parses. Each GDS view has its input's SHA-256.
 
 The SDC views were read without the sign-off helper by the standalone
 OpenSTA, on ``sccd.v`` and the SPEF view of each corner. Its worst slacks are
 compared below with sign-off's, in ns (setup / hold).
 
-==========  ===============  ===============  ===============  ===============
-Mode        Slow, hand-off   Slow, sign-off   Fast, hand-off   Fast, sign-off
-==========  ===============  ===============  ===============  ===============
-func        0.857 / 0.192    0.919 / 0.188    3.343 / 0.066    3.350 / 0.064
-shift       4.939 / 0.192    4.983 / 0.188    7.032 / 0.066    7.045 / 0.064
-==========  ===============  ===============  ===============  ===============
+========  ==========  ===============  ===============  ===============  ===============
+Revision  Mode        Slow, hand-off   Slow, sign-off   Fast, hand-off   Fast, sign-off
+========  ==========  ===============  ===============  ===============  ===============
+A         func        0.528 / 0.182    0.629 / 0.179    3.303 / 0.052    3.312 / 0.051
+A         shift       4.982 / 0.182    5.021 / 0.179    7.048 / 0.052    7.060 / 0.051
+B         func        0.528 / 0.182    0.629 / 0.179    3.271 / 0.052    3.276 / 0.051
+B         shift       4.982 / 0.182    5.020 / 0.179    7.048 / 0.052    7.060 / 0.051
+========  ==========  ===============  ===============  ===============  ===============
 
-At the typical corner the views give 2.777 / 0.128 (func) and 6.281 /
-0.128 (shift) against sign-off's 2.790 / 0.125 and 6.305 / 0.125. Each port
-budget refers to one register per clock for all three corners
-(``u_inner.u_buffer.g_entry[13].stored[15]$_DFF_P_`` on ``clk``,
-``u_ahb.request_address[11]$_DFFE_PP_`` on ``hclk``), where sign-off picks one
-per corner. The driving cells name no library, so each corner takes its
-own ``sg13g2_buf_2``.
+At the typical corner revision A's views give 2.760 / 0.115 (func) and
+6.308 / 0.115 (shift) against sign-off's 2.773 / 0.112 and 6.328 / 0.112,
+and revision B's give 2.349 / 0.115 and 6.307 / 0.115 against 2.357 / 0.112
+and 6.328 / 0.112. Each port budget refers to one register per clock for all
+three corners (``u_inner.u_buffer.g_entry[0].stored[48]$_DFF_P_`` in
+revision A and ``g_entry[0].stored[25]`` in revision B on ``clk``,
+``u_ahb.request_write_data[26]$_DFFE_PP_`` on ``hclk``), where sign-off
+picks one per corner. The driving cells name no library, so each corner
+takes its own ``sg13g2_buf_2``.
 
 4. Checks Seen to Fail
 ======================
 
 Both checks that the hand-off build runs were seen to fail once on a bad
-input.
+input, on the layout of run A1. They were not repeated on the current views,
+which pass both (12 of 12 view checks for each revision).
 
 ========================  ====================================  ===========================================
 Check                     Bad input                             Result
@@ -243,35 +281,35 @@ antenna areas             moved by 1 um and its gate area       (shapes differ f
 5. Run Times and Findings
 =========================
 
-``make handoff-a`` took 33 to 40 s on four threads, at a peak of 0.7 GB,
-of which the extraction took 1.6 s. Two builds from the same DEF gave
-identical views. ``make handoff-fault`` took 30 s.
+``make -o pnr-final -o eco handoff-a handoff-b`` took 69 s on four threads,
+and a repeated ``make handoff-a`` into another folder took 36 s at a peak of
+0.66 GB, of which the extraction took 1.7 s. The repeat gave identical
+views, except the GDS copy, whose input had been merged again in between.
 
 - The timing models carry no OCV on delay arcs and the block's 5% on
   checks. A top that derates cell delays by 5% then times the block as
   sign-off did, and it must not derate the block's checks again.
 - The router's timer and OpenROAD's time an output budget with a reference
   pin differently. With sign-off's constraints and the same parasitics the
-  router gave 3.408 ns on ``m_axis_tvalid`` at the slow corner, where
-  OpenROAD gave 3.595 ns, because the router takes the reference pin's early
-  clock path with credit for the shared trunk and OpenROAD the late one. A
-  top-level timer other than OpenROAD may read the output budgets of the SDC
-  views this way. Input budgets agree to 2 ps, except the hold of
-  ``ahb_haddr[0]`` (0.697 against 0.726 ns), where the two timers give one
-  ``sg13g2_a22oi_1`` arc 26 ps apart.
+  router gives 3.410 ns on ``m_axis_tvalid`` at the slow corner of revision
+  A, where OpenROAD gives 3.602 ns, because the router takes the reference
+  pin's early clock path with credit for the shared trunk and OpenROAD the
+  late one. A top-level timer other than OpenROAD may read the output budgets
+  of the SDC views this way. Input budgets agree to 1 ps.
 - The model writer leaves out exceptions with ``-to``. The only ones are
   the crossings between ``clk`` and ``hclk``, and no port has an arc to the
   other clock, so no arc changes.
-- The Liberty area is the sum of the instances (3,067,414 um2), not the
-  outline (3,433,467 um2).
+- The Liberty area is the sum of the instances (3,064,095 um2 in both
+  revisions), not the outline (3,431,968 um2).
 
 6. Open
 =======
 
-- Revision B is not built, since its ECO has not landed. The recipe ran once
-  on a trial ECO database and passed the view check, but its figures are
-  not recorded.
 - No timing model of the shift mode is written. In the functional models
   ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
-- The sign-off run compared here ended in FAIL on the die-area goal alone
-  (3.4334e6 against 3.432e6 um2). Its timing checks passed.
+- Revision B was compared with run B1, which holds no clock, power,
+  placement, routing, DRC or LVS figures and read no GDS. Its clock
+  figures (mean arrival, skew, slew) and its GDS view were therefore not
+  compared with a sign-off run here. The whole run of revision B (B2, figures
+  in commit 6d6a40b) read the same DEF and GDS, and its slack tables are the
+  same as B1's.
