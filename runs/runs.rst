@@ -1,10 +1,10 @@
 .. ============================================================================
-.. runs.rst   Table of implementation runs of revision A
+.. runs.rst   Table of implementation runs of both revisions
 .. ============================================================================
 
-================================
-Implementation Runs, Revision A
-================================
+===================
+Implementation Runs
+===================
 
 1. Table
 ========
@@ -29,18 +29,46 @@ L5     a256f4a                     GDS           +0.849     0       +0.037     0
 L6     93fdd13                     sign-off      +0.993     0       +0.053     0         0      953,569      45,810
 C1     first trunk (not kept)      GDS           +0.80      0       n/a        0         0      n/a          n/a
 C2     1b205ea                     sign-off      +1.033     0       +0.068     0         0      965,417      45,230
+A1     af76131 (kept nets)         sign-off      +0.919     0       +0.064     0         0      971,160      45,913
+A2     409a4c1 (held outline)      sign-off      +0.629     0       +0.051     0         0      966,743      45,751
+B1     6e06427 (ECO on A2)         ECO, partial  +0.629     0       +0.051     n/a       0      966,743      45,751
+B2     6e06427 (ECO on A2)         sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
 netlist from before commit 057a513. L6 and C2 are whole sign-off runs with
-SIGNOFF PASS, on the stock clock tree and on the designed trunk. C2 is the
-database behind the README's figures.
+SIGNOFF PASS, on the stock clock tree and on the designed trunk.
+
+A1 rebuilt revision A with the five nets that the RTL keeps for revision B.
+Its whole sign-off run passed every check except the outline goal, with the
+die at 3,433,400 um2 against 3,432,000 um2 (``build/signoff_a1.log``). Its
+area is rounded to five digits as that log prints it, and its cell count is
+taken from the DEF of the hand-off views built on it. A2 held the outline
+frozen with the RTL and gave SIGNOFF PASS (figures recorded in commit
+1f58f67, reports in ``build/signoff_a_rec``). A2 is the database of revision
+A that is handed off.
+
+B1 and B2 are revision B, the engineering change on the routed database of
+A2. B1 ran only sign-off's frozen, slack and electrical groups
+(``build/signoff_b_t.log``), so its DRC count is the router's. B2 is the
+whole run of revision B, with SIGNOFF PASS (figures recorded in commit
+6d6a40b). The change adds, removes and resizes no cell, so the area and cell
+count are A2's. It routes again only the nets that it touches, so no
+overflow figure results.
 
 The RTL was frozen at commit a41fa8e, before run L6. From then on an RTL
-change needs a reason from a report, a review or a failing test. At the
-floorplan of C2 the scan-inserted standard cells measured 820,200 um2 and
-the macros 954,336 um2, which gives a core of 2,241.12 x 1,493.10 um and a
-die of 2,264.16 x 1,515.78 um at 53.03% starting utilization.
+change needs a reason from a report, a review or a failing test. It changed
+once after freeze, in commit af76131, for the metal-only changes. Change B
+needs the saturation condition of each outer extrinsic, the serving strobe
+and the STATUS decode and write strobe, which synthesis had folded into
+other logic. Decoding the saturation again from the raw extrinsics would
+have taken over 30 spare gates, the limit of one change, so the RTL now keeps
+the five signals as named nets (Revision B Engineering Change Record,
+section 3). At the floorplan of C2 the scan-inserted standard cells measured
+820,200 um2 and the macros 954,336 um2, which gives a core of 2,241.12 x
+1,493.10 um and a die of 2,264.16 x 1,515.78 um at 53.03% starting
+utilization. The floorplan holds that outline since commit 409a4c1, and A2
+reaches 53.07% with 821,649 um2 of such cells.
 
 2. Records
 ==========
@@ -48,7 +76,10 @@ die of 2,264.16 x 1,515.78 um at 53.03% starting utilization.
 - Trial Synthesis for the SISO Window Length (S1).
 - First Layout Runs, Placement to GDS (P1, L1 to L5).
 - Main-Clock Trunk Trials (L6 against C1 and C2).
-- Sign-off of Revision A (C2).
-- The Project's Own Checks, Revision A (C2).
+- Sign-off of Revision A (A2, with C2 as history).
+- The Project's Own Checks, Revision A (A2).
 - Mutant Runs and Survivors.
-- Hand-off Views, Revision A.
+- Revision B Engineering Change Record (B1).
+- XOR of the Revisions below Metal1.
+- Revision B Testbench Runs.
+- Hand-off Views, Revisions A and B.
