@@ -62,8 +62,8 @@ Farthest point from a group       145.2 um          145.6 um
 2. Not rerun on this layout
 ===========================
 
-The equivalence of the placed netlist with the RTL (``eqcheck-place``) is
-not part of ``make signoff`` and was not run on this layout. Its last run
+The equivalence of the placed netlist with the RTL (last row of the table)
+is not part of ``make signoff`` and was not run on this layout. Its last run
 was on the layout of run C2. On run A2 the sign-off run's ``equiv`` group
 proved the routed netlist equal to the synthesized netlist, and its ``rtl``
 group compared the design with the RTL (Sign-off of Revision A, section 1).
