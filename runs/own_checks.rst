@@ -32,7 +32,7 @@ SRAM input hold          pass, +0.157 ns slow, +0.068 ns fast, 508      the plac
 (``pnr-sram-hold``)      driven SRAM inputs                             tree and hold repair
 Spare cells              pass, 131 groups, 3.44% of cell area,          the placed DEF with groups removed
 (spare coverage)         farthest point 145.6 um                        (4,069 points out of reach)
-Placed netlist against   equivalent, on the earlier layout of run C2    an inverted output buffer on
+Placed netlist against   equivalent, on an earlier layout               an inverted output buffer on
 RTL (``eqcheck-place``)  (not rerun, section 2)                         ``m_axis_tvalid``
 =======================  =============================================  =======================================
 
@@ -63,8 +63,8 @@ Farthest point from a group       145.2 um          145.6 um
 ===========================
 
 The equivalence of the placed netlist with the RTL (last row of the table)
-is not part of ``make signoff`` and was not run on this layout. Its last run
-was on the layout of run C2. On run A2 the sign-off run's ``equiv`` group
+is not part of ``make signoff`` and was not run on this layout. Its result
+comes from the placed netlist of an earlier layout. On run A2 the sign-off run's ``equiv`` group
 proved the routed netlist equal to the synthesized netlist, and its ``rtl``
 group compared the design with the RTL (Sign-off of Revision A, section 1).
 
