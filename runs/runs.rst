@@ -80,6 +80,8 @@ reaches 53.07% with 821,649 um2 of such cells.
 - The Project's Own Checks, Revision A (A2).
 - Mutant Runs and Survivors.
 - Revision B Engineering Change Record (B1).
+- Sign-off of Revision B (B2, with the clean rebuild and release runs of both
+  revisions in Sign-off of Revision A, section 3).
 - XOR of the Revisions below Metal1.
 - Revision B Testbench Runs.
 - Hand-off Views, Revisions A and B.

@@ -85,11 +85,37 @@ site column past the outline goal (3,433,400 um2, run A1), so the floorplan
 now holds the outline measured at RTL freeze. The rebuilt layout has
 0.404 ns less setup slack, on the inner SISO paths of section 6.
 
-3. Rebuild from a clean checkout (earlier layout)
-=================================================
+3. Rebuild from a clean checkout
+================================
 
-This rebuild was made on the layout of run C2, before the kept nets and the
-held outline, and was not repeated on the current layout. ``make signoff``
+``make signoff`` ran in a fresh clone of commit 6d6a40b with HOME unset and
+an empty ``build/``, with the release bars set on both runs (``SIGNOFF`` and
+``SIGNOFF_B`` given ``--release`` on the make command line). It took
+29 min 39 s in all on this machine, beside two other jobs. Every step passed
+(make exit 0), with the results below.
+
+- Synthesis, layout and revision B's change gave the same DEF of each
+  revision byte for byte as the recorded runs (SHA-256 c91324c7... and
+  ac099d73...).
+- Every project check of revision A passed: vectors, unit testbenches,
+  four-state reset check and its fault, floorplan and scan targets, scan
+  shift (2,382 shifts), insertion delay (latest sink 2.230 ns), SRAM input
+  hold at both corners and spare-cell reach.
+- The release run of revision A gave SIGNOFF PASS sccd: 30 passed, record
+  included (16 figures within 2% of ``runs/signoff.csv``).
+- Every project check of revision B passed: patched unit testbenches, spare
+  count and its fault, equivalence of the changed layout to the patched RTL,
+  scan shift, clock report (latest sink 2.231 ns), XOR below Metal1 and its
+  fault.
+- The release run of revision B gave SIGNOFF PASS sccd_respin: 31 passed,
+  record included.
+
+The LVS extractor, which crashed in the previous session's clean rebuild
+with HOME unset, ran to a pass in both runs, since the Makefile now sets HOME
+when it is missing.
+
+The earlier rebuild was made on the layout of run C2, before the kept nets
+and the held outline. ``make signoff``
 ran in a clean clone of commit 1181800 with HOME unset. It rebuilt the layout
 to the same DEF, byte for byte, passed every project check and 29 of the
 sign-off checks, record included (all figures within 2% of the
@@ -106,7 +132,9 @@ input hold per corner, spare-cell reach and the floorplan targets are the
 project's own checks, run by ``make signoff`` beside the command and recorded
 in The Project's Own Checks, Revision A. Power comes from a simulation
 without cell delays, so glitch power is left out. The SRAMs are black boxes
-in DRC and LVS, and the kit's extra DRC rules did not run (section 1).
+in DRC and LVS. The kit's extra DRC rules are left out of the whole run and
+ran once on its GDS with ``make drc-full`` (Sign-off of Revision B, section
+4, gives both revisions).
 
 5. Slack per clock and interface
 ================================
