@@ -1316,7 +1316,10 @@ pair when no other pair is free, and beats are accepted until
 state of both pairs (``pair_state``, 2 bits each) as named registers of
 ``sccd_in``. The change then needs only a comparison on the pointer, the
 other pair's state and one spare flop for the beats that follow a falling
-ready.
+ready. The next pointer arrives too late behind the stream's 3.3 ns input
+budget, so the comparison is made on the registered pointer (509 beats or
+more), and ready falls with two or three entries free. The Interface
+Description, section 8.1, gives the exact rule.
 
 Change B adds STATUS bit 1, EXT_SATURATED. It sets when an outer extrinsic
 saturates, that is when ``ext0_raw`` or ``ext1_raw`` of a valid step lies
@@ -1330,4 +1333,15 @@ in one cycle leave it set. The base provides:
   full width in synthesis,
 - STATUS.LENGTH_ERROR, whose sticky, write-1-to-clear register
   (``status_length_error``) is the pattern to copy,
-- spare flops on ``clk`` leaves near the outer SISO and the register file.
+- spare flops on ``clk`` leaves near the outer SISO and the register file,
+- the nets ``ext0_clipped`` and ``ext1_clipped`` (the saturation condition of
+  each extrinsic) and ``serve``, ``status_select`` and ``status_write`` (the
+  serving strobe, the STATUS decode and the STATUS write strobe of the
+  register file), kept by name in synthesis. Without them change B would
+  decode the saturation from the raw registers and the address, over 30
+  gates.
+
+Revision B uses 15 spare cells for change A and 10 for change B. The map, the
+equivalence of the changed layout to the patched RTL and revision B's
+sign-off are given in the Revision B Engineering Change Record and the
+Sign-off of Revision B.
