@@ -127,3 +127,54 @@ specification now carries, and the test or run that covers it.
      - Such a frame is discarded through its tlast, STATUS.LENGTH_ERROR
        sets, nothing is output, and the next beat starts a new frame.
      - Testbench run ``malformed``.
+
+2. Revision B
+=============
+
+Revision B's two changes were reviewed the same way once their RTL and
+spare-cell map were written, by working sources of each kind through the
+input stream cycle by cycle and every cycle relation of the new flag. The
+table gives the faults found and their cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - With beats taken while valid stayed high after a taken beat, a source
+       that keeps valid high through the fall had beat 0 of the next frame
+       taken into the pair being decoded, one cycle after its own frame
+       filled the other pair. The frame's settings and stored symbols were
+       overwritten (14 of 30 frames lost in a unit run).
+     - serious
+     - A beat is taken only while ready was high one or two cycles before, so
+       at most two beats follow a fall, which the two free entries hold
+       (Interface Description, section 8.1).
+     - Unit testbench of the input stream, scenario with valid held high
+       through a fall; testbench run ``ready``.
+   * - R14
+     - A source that sees ready two cycles late and leaves a gap in valid in
+       the cycle of the fall offered beat 511 one cycle later, when the
+       window was already closed. The frame ended with 511 beats and was
+       discarded with LENGTH_ERROR.
+     - serious
+     - The same bounded window takes that beat.
+     - Unit testbench scenario with a two-cycle-late source at 70% valid;
+       testbench run ``ready``.
+   * - R15
+     - The interface description said a source that holds a beat while ready
+       is low would have it taken twice. It is taken in every cycle of the
+       window.
+     - minor
+     - The description now says so.
+     - Review of the Interface Description, section 8.1.
+
+The review found no fault in change B: a set wins over a clear in the same
+cycle, a write of 0 leaves the flag, a main reset clears it, -128 sets it and
++127 and -127 do not, and bit 1 of INTERLEAVER and RESULT reads unchanged.
+The spare-cell map was traced cell by cell against the patched RTL.

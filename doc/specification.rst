@@ -1315,8 +1315,8 @@ pair when no other pair is free, and beats are accepted until
 ``tready_q`` and keeps the write pointer (``write_pointer``, 9 bits) and the
 state of both pairs (``pair_state``, 2 bits each) as named registers of
 ``sccd_in``. The change then needs only a comparison on the pointer, the
-other pair's state and one spare flop for the beats that follow a falling
-ready. The next pointer arrives too late behind the stream's 3.3 ns input
+other pair's state and two spare flops that keep ready's last two values,
+within which the beats that follow a falling ready are taken. The next pointer arrives too late behind the stream's 3.3 ns input
 budget, so the comparison is made on the registered pointer (509 beats or
 more), and ready falls with two or three entries free. The Interface
 Description, section 8.1, gives the exact rule.
@@ -1341,7 +1341,7 @@ in one cycle leave it set. The base provides:
   decode the saturation from the raw registers and the address, over 30
   gates.
 
-Revision B uses 15 spare cells for change A and 10 for change B. The map, the
+Revision B uses 16 spare cells for change A and 10 for change B. The map, the
 equivalence of the changed layout to the patched RTL and revision B's
 sign-off are given in the Revision B Engineering Change Record and the
 Sign-off of Revision B.

@@ -3,11 +3,11 @@
 # ==============================================================================
 
 # tready_d = tready_d(A) & ~(other_busy & write_pointer >= 509)
-# window_d = tready_q | window_q & s_axis_tvalid
-# accept   = s_axis_tvalid & window_q, so every load of tready_q but the port
-# and the scan chain moves to window_q. The threshold is taken from the
-# registered pointer, since its next value arrives too late behind the
-# stream's input budget.
+# window_d = tready_q | ready_prev_q, with ready_prev_q the last tready_q
+# accept   = s_axis_tvalid & window_q, so every load of tready_q but the port,
+# the scan chain and the window's own gates moves to window_q. The threshold
+# is taken from the registered pointer, since its next value arrives too late
+# behind the stream's input budget.
 
 set ready_flop [register u_in.tready_q]
 set pointer    {}
@@ -20,7 +20,6 @@ set fill_pair  [pin_net [register u_in.fill_pair_q] Q]
 set ready_d    [pin_net $ready_flop D]
 set ready_q    [pin_net $ready_flop Q]
 set reset      [pin_net $ready_flop RESET_B]
-set valid      [port_net s_axis_tvalid]
 
 # Gates on the late ready path first, so that they take the nearest spares
 set ready_new_n_net [new_net eco_a_ready_d_n]
@@ -31,15 +30,17 @@ spare_gate a sg13g2_o21ai_1 $ready_flop \
 set ready_new [spare_gate a sg13g2_inv_2 $ready_flop \
   [list A $ready_new_n_net] Y eco_a_ready_d]
 
-# Acceptance window
+# Acceptance window, ready high one or two cycles before
 set window_d_net [new_net eco_a_window_d]
 set window_q [spare_flop a $ready_flop $window_d_net $reset u_in.window_q]
 set window_flop $::last_spare
-set window_hold_n [spare_gate a sg13g2_a21oi_1 $ready_flop \
-  [list A1 $window_q A2 $valid B1 $ready_q] Y eco_a_window_hold_n]
+set ready_prev [spare_flop a $ready_flop $ready_q $reset u_in.ready_prev_q]
+set ready_prev_flop $::last_spare
+set window_d_n [spare_gate a sg13g2_nor2_1 $ready_flop \
+  [list A $ready_q B $ready_prev] Y eco_a_window_d_n]
 set window_gate $::last_spare
 spare_gate a sg13g2_inv_2 $ready_flop \
-  [list A $window_hold_n] Y eco_a_window_d
+  [list A $window_d_n] Y eco_a_window_d
 
 # At least 509 beats held: write_pointer[8:2] all ones and bit 1 or bit 0
 set high_pair [spare_gate a sg13g2_nand2_1 $ready_flop \
@@ -70,9 +71,9 @@ spare_gate a sg13g2_inv_2 $ready_flop \
 
 rewire [$ready_flop findITerm D] $ready_new
 
-# tready_q keeps the port, the scan chain and the window gate. Its other
-# loads move to window_q, and those behind an odd number of inverters of the
-# port's repeater chain to the flop's inverted output.
+# tready_q keeps the port, the scan chain and the window's gate and flop.
+# Its other loads move to window_q, and those behind an odd number of
+# inverters of the port's repeater chain to the flop's inverted output.
 set window_q_n [new_net eco_a_window_q_n]
 [$window_flop findITerm Q_N] connect $window_q_n
 
@@ -94,4 +95,4 @@ proc move_loads {net inverted keep window_q window_q_n} {
     rewire $iterm [expr {$inverted ? $window_q_n : $window_q}]
   }
 }
-move_loads $ready_q 0 [list $window_gate] $window_q $window_q_n
+move_loads $ready_q 0 [list $window_gate $ready_prev_flop] $window_q $window_q_n

@@ -11,7 +11,7 @@ Revision B Engineering Change Record
 
 Both changes of revision B fit the spare cells of the routed base. The
 engineering-change script (eco/eco.tcl with eco/change_a.tcl and
-eco/change_b.tcl, run by ``make eco``) rewires 25 spare cells and the pins of
+eco/change_b.tcl, run by ``make eco``) rewires 26 spare cells and the pins of
 five existing cells on Metal1 to Metal5 and their vias, adds, moves and
 resizes no cell, and routes the touched nets again in about 15 s. The count
 below comes from ``make eco-gates`` (scripts/eco_gates.py), which compares the
@@ -27,10 +27,10 @@ base netlist with the changed one.
      - Limit
      - Cells
    * - A, ready
-     - 15
-     - 1
+     - 16
+     - 2
      - 30
-     - 4 NAND2, 2 NOR2, 2 OAI21, 1 AOI21, 1 MUX2, 3 INV, 1 BUF, 1 scan flop
+     - 4 NAND2, 3 NOR2, 2 OAI21, 1 MUX2, 3 INV, 1 BUF, 2 scan flops
    * - B, flag
      - 10
      - 1
@@ -76,10 +76,15 @@ register, so that the logic checks pair the two. The map below is printed by
      - u_in.window_q
      - eco_a_window_d, main reset leaf of tready_q
    * - A
-     - spare_99_5a, spare_99_1b
-     - a21oi, inv
+     - spare_99_0b
+     - sg13g2_sdfrbp_1
+     - u_in.ready_prev_q
+     - tready_q, main reset leaf of tready_q
+   * - A
+     - spare_99_4a, spare_99_1b
+     - nor2, inv
      - eco_a_window_d
-     - window_q, s_axis_tvalid behind its port buffer, tready_q
+     - tready_q, ready_prev_q
    * - A
      - spare_99_2a, spare_99_1a, spare_68_1a
      - nand2
@@ -91,7 +96,7 @@ register, so that the logic checks pair the two. The map below is printed by
      - eco_a_pointer_210_n
      - write_pointer[2:0]
    * - A
-     - spare_99_4a, spare_99_3a, spare_68_2a
+     - spare_99_3a, spare_68_3a, spare_68_2a
      - nor2, nor2, nand2
      - eco_a_near_full_n
      - the pairs above
@@ -147,8 +152,9 @@ A was signed off again on the result.
 4. Runs that decided the map
 ============================
 
-Six faults of the first forms were found by the checks and fixed at their
-cause. The table lists them in the order met.
+Seven faults of the first forms were found by the checks and by the design
+review of revision B, and fixed at their cause. The table lists them in the
+order met.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +187,13 @@ cause. The table lists them in the order met.
    * - Sign-off electrical
      - write_pointer[1] at fanout 9 against 8
      - Its scan load moves behind a spare buffer
+   * - Design review (Plan Review Findings, R13 and R14)
+     - With beats taken while valid stayed high after a taken beat, a source
+       that kept valid high wrote into the pair being decoded, and a
+       two-cycle-late source with a gap lost a beat
+     - The window is ready high one or two cycles before: a second spare flop
+       holds the last ready, and two gates replace the window's AOI21 and
+       inverter
 
 5. Clock tree
 =============

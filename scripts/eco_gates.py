@@ -59,18 +59,44 @@ def main():
 
     used = {change: [] for change in changes}
     moved = []
+    spares = {}
     for name in sorted(set(base) & set(changed)):
         if mapped(base[name]) == changed[name].pins:
             continue
         nets = {net for nets in changed[name].pins.values() for net in nets}
-        owners = sorted(change for change in changes if any(net.startswith(f"eco_{change}_") for net in nets))
+        owners = {change for change in changes if any(net.startswith(f"eco_{change}_") for net in nets)}
         if not name.startswith("spare_"):
-            moved.append((name, owners))
+            moved.append((name, sorted(owners)))
             continue
+        spares[name] = (nets, owners)
+
+    # A spare that reaches no change's named net, such as a flop between
+    # existing nets, belongs to the change of the used spares that it meets
+    instances_on = {}
+    for name, (nets, _) in spares.items():
+        for net in nets:
+            instances_on.setdefault(net, set()).add(name)
+    settled = False
+    while not settled:
+        settled = True
+        for name, (nets, owners) in spares.items():
+            if owners:
+                continue
+            met = set()
+            for net in nets:
+                for other in instances_on[net] - {name}:
+                    met |= spares[other][1]
+            if met:
+                owners |= met
+                settled = False
+
+    for name, (nets, owners) in spares.items():
         if len(owners) != 1:
-            failures.append(f"spare {name} reaches the nets of {owners or 'no change'}")
+            failures.append(f"spare {name} reaches the nets of {sorted(owners) or 'no change'}")
             continue
-        used[owners[0]].append((name, changed[name].cell))
+        used[next(iter(owners))].append((name, changed[name].cell))
+    for change in changes:
+        used[change].sort()
 
     for change in changes:
         cells = used[change]
