@@ -216,7 +216,7 @@ two at the slow corner.
      - 2.7 ns
    * - Register skew
      - 0.155 ns
-     - 0.153 ns
+     - 0.156 ns
      -
    * - Least SRAM lead
      - 0.543 ns
