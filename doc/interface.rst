@@ -398,21 +398,23 @@ falls. Two rules differ from revision A.
   registers, so when ready falls the filling pair still has two or three free
   entries. Ready rises again in the second cycle after the other pair is
   released.
-- A beat is taken in cycle t when ``s_axis_tvalid`` is high and either
-  ``s_axis_tready`` was high in cycle t-1 or a beat was taken in cycle t-1.
-  Beats are therefore taken until ``s_axis_tvalid`` falls after ready has
-  fallen.
+- A beat is taken in cycle t when ``s_axis_tvalid`` is high and
+  ``s_axis_tready`` was high in cycle t-1 or in cycle t-2. At most two beats
+  are therefore taken after ready falls, in the cycle of the fall and the
+  cycle after it, and the free entries of the filling pair hold them.
 
-A source that offers a beat only in a cycle after one in which it saw ready
-high, or right after a beat that was taken, has every offered beat taken. A
-source that registers ready offers at most one beat after ready falls. A
+A source that sees ready one or two cycles late, and offers a beat only in a
+cycle in which it sees ready high, has every offered beat taken, also with
+gaps in ``s_axis_tvalid``. A beat offered in any other cycle is not taken, and
+frame boundaries and length errors then follow the beats that were taken. A
 source that holds a beat while ready is low, as revision A allows, would have
-that beat taken twice, and a beat offered in the first cycle of ready high is
-not taken, so such a source must not be used with revision B. For the same
-reason, the beat that section 6.4 lets a source offer before ready first
-rises after a reset is not taken in revision B: the source offers its first
-beat in the cycle after it sees ready high. Frame boundaries, length errors,
-the settings copy and resets are otherwise as in revision A.
+that beat taken again in each cycle of the window. A beat offered in the first
+cycle of ready high is not taken when ready was low in the two cycles before,
+so such a source must not be used with revision B. For the same reason, the
+beat that section 6.4 lets a source offer before ready first rises after a
+reset is not taken in revision B, so the source offers its first beat in the
+cycle after it sees ready high. Frame boundaries, length errors, the settings
+copy and resets are otherwise as in revision A.
 
 8.2 Extrinsic saturation flag
 -----------------------------

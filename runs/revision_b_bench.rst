@@ -16,17 +16,30 @@ leaves revision A's bench as it is. The copy's design description passes
 ``+cases=`` with the copy's vector folder, which the testbench reads in place
 of ``tests/cases/``. It follows the Alnitak-SCCD Interface Description,
 section 8, as changed in commit 6e06427 (ready from the registered pointer at
-509 beats, window from the registered ready).
+509 beats) and in commit 7e3a1fc (a beat is taken when ready was high one or
+two cycles before).
+
+Change A first took beats for as long as valid stayed high after a taken
+beat. A source that kept valid high through a fall then wrote the next
+frame's first beats into the pair being decoded, and a source that saw ready
+two cycles late lost the beat after a gap in the fall cycle (findings R13
+and R14 of the Design Review, section 2). The window is now bounded to two
+cycles after ready, and the testbench models that rule and covers both
+cases.
 
 The stream source of every run registers ``s_axis_tready``. It offers a beat
 only in a cycle after one in which it saw ready high and counts each beat it
-offers as taken. A new checker (``tb/sccd_ready_check.sv``) judges ready in
-every cycle of every run against the rules of section 8.1 and revision A's
-rule, three cycles late. It tracks the beats held by the filling pair from
-the ports, and it takes the end of a frame's decoding from its word 0, which
-the specification (section 5.5) places two cycles after the output's start
-pulse. The input monitor checks that every beat offered is taken under the
-same rules.
+offers as taken. The ``ready`` run also uses it with a latency of two cycles
+and as a faulty source that keeps valid high after it sees ready low. A
+checker (``tb/sccd_ready_check.sv``) judges ready in every cycle of every run
+against the rules of section 8.1 and revision A's rule, three cycles late. It
+tracks the beats held by the filling pair from the ports, and it takes the
+end of a frame's decoding from its word 0, which the specification (section
+5.5) places two cycles after the output's start pulse. From the same state it
+fails any beat that the acceptance rule takes into a pair holding a complete
+frame or one being decoded. The input monitor checks that every beat offered
+is taken under the same rule, and counts the refused beats where a phase
+allows them.
 
 For change B the reference model reports, for each iteration, the lowest and
 highest outer extrinsic before saturation, the count outside -127 to 127 and
@@ -42,25 +55,27 @@ phase compares against it.
 
 The twelve runs are listed below with the main-clock cycles they simulate and
 their time in the sign-off bench check (``signoff run`` with ``--only
-lock,design,bench``, Verilator). The two stalls seeds of revision A form one
-run of two rounds. All runs together take 5.7 s.
+lock,design,bench``, Verilator, on ``build/tb_b2/respin_tree``). The two
+stalls seeds of revision A form one run of two rounds. All runs together
+take 4.8 s, against a budget of 40 s, and the bench group took 102 s with
+the build of the simulation model.
 
 ==============================  ======================================================  =======  ======
 Run                             Checks                                                  Cycles   Time
 ==============================  ======================================================  =======  ======
-``workload``                    Revision A's workload and ``FIGURE frame_cycles``,       53,051  0.30 s
+``workload``                    Revision A's workload and ``FIGURE frame_cycles``,       53,051  0.27 s
                                 frame intervals with the late last beat
-``early``                       Early stop, frame intervals                              25,361  0.25 s
+``early``                       Early stop, frame intervals                              25,361  0.23 s
 ``stalls +seed=11 +rounds=2``   Both former stalls runs, seeds 11 and 21                 45,803  0.49 s
-``registers +seed=12``          Revision A's register checks, STATUS with the flag       50,739  0.55 s
-``resets +seed=13``             Revision A's reset checks with the registered source     61,189  0.78 s
-``resets +seed=23``             As above, other seed                                     66,479  0.66 s
-``malformed +seed=14``          Length errors with the registered source                 52,451  0.56 s
-``extreme``                     Extreme energies, frames with and without saturation     31,883  0.51 s
-``params``                      Other settings                                           22,175  0.40 s
-``threshold``                   Frames near the threshold, one with a -128 alone         23,789  0.33 s
-``ready +seed=15``              Change A in seven phases (below)                         70,397  0.66 s
-``saturation +seed=16``         Change B in four phases (below)                          80,441  0.82 s
+``registers +seed=12``          Revision A's register checks, STATUS with the flag       50,739  0.46 s
+``resets +seed=13``             Revision A's reset checks with the registered source     61,189  0.51 s
+``resets +seed=23``             As above, other seed                                     66,479  0.63 s
+``malformed +seed=14``          Length errors with the registered source                 52,451  0.42 s
+``extreme``                     Extreme energies, frames with and without saturation     31,883  0.20 s
+``params``                      Other settings                                           22,175  0.22 s
+``threshold``                   Frames near the threshold, one with a -128 alone         23,789  0.12 s
+``ready +seed=15``              Change A in eleven phases (below)                       125,153  0.72 s
+``saturation +seed=16``         Change B in four phases (below)                          80,441  0.57 s
 ==============================  ======================================================  =======  ======
 
 The ``ready`` run streams four frames back to back. Ready falls in pair 1,
@@ -69,10 +84,26 @@ It then pauses the source for a cycle at the fall, so beats 511 and 512 both
 follow the rise, and for two cycles with 509 beats taken, which leaves three
 entries free. A frame with tlast on beat 511, the beat taken after the fall,
 is dropped and frees the pair. The output is held for 4,000 cycles behind a
-waiting frame, a main reset is asserted while ready is low with 511 beats
-taken, and a one-beat frame offered only in the first cycle of ready high
-must not be taken (no LENGTH_ERROR). Each frame's words are checked, so a
-beat lost or taken twice fails the run. A few lines of its log follow.
+waiting frame.
+
+Four phases follow for the bounded window. A source that sees ready two
+cycles late, with 30% random gaps in valid, streams four frames, and then
+three more with a gap forced in the cycle of each fall, so that beat 511 is
+taken only because ready was high two cycles before. Every frame must decode
+bit-exactly, no beat may be refused and STATUS must read no LENGTH_ERROR.
+Then a faulty source keeps valid high for three cycles after it sees ready
+low, while the other pair decodes. At full rate the window takes beat 512 of
+the frame, and the next frame's first two beats are refused, so that frame
+ends 510 beats long with LENGTH_ERROR. With a gap before beat 510 the window
+takes beats 510 and 511, the tlast beat and the next frame's first beat are
+refused, and both frames are discarded as one. In both cases the decoding
+frame and the frame after the dropped ones are checked word by word, and the
+refused beats are counted (2 in each).
+
+Last, a main reset is asserted while ready is low with 511 beats taken, and a
+one-beat frame offered only in the first cycle of ready high must not be
+taken (no LENGTH_ERROR). Each frame's words are checked, so a beat lost or
+taken twice fails the run. A few lines of its log follow.
 
 ::
 
@@ -83,6 +114,10 @@ beat lost or taken twice fails the run. A few lines of its log follow.
   s_axis_tready fell in cycle 28237 with 509 beats in pair 1
   tlast on beat 511: 2 early falls, 2 beats taken while ready was low, 1 of them with tlast
   held output: ready stayed low for up to 7851 cycles
+  late source: 3 early falls, 4 beats taken while ready was low, 2 of them after a gap
+  gap in the fall cycle: 2 early falls, 2 beats taken after a gap
+  valid kept high: 3 early falls, 4 beats taken while ready was low, 1 of them with tlast
+  valid kept high after a gap: 1 early falls, 2 beats taken while ready was low, 0 of them with tlast
 
 The ``saturation`` run decodes the five frames of the new ``saturation`` set
 one at a time. Their outer extrinsics before saturation reach exactly -128,
@@ -104,7 +139,7 @@ saturation, and the flag stayed set as specified.
 ===================
 
 ``make respin-unit`` (``tools/sim.mk``) runs the copy's unit testbenches in
-the copy after ``make respin-tree``, in 3.2 s. Three of them test the changes
+the copy after ``make respin-tree``, in 2.0 s. Three of them test the changes
 with their inputs driven directly.
 
 ======================  ==================================================================
@@ -113,7 +148,16 @@ Testbench               Revision B checks
 ``sccd_in_tb``          Reference model with the registered-ready rules and the taken
                         rule. A source with a ready latency of two has both free entries
                         taken after each early fall (3 falls, 6 beats). A beat offered
-                        only in the first cycle of ready high is not stored.
+                        only in the first cycle of ready high is not stored. In every
+                        cycle the unit's own ``accept`` must follow the window and
+                        ``keep_beat`` must never reach a pair that is full or decoding.
+                        Scenario B1: valid kept high for three cycles after the source
+                        sees ready low, behind a decoder of 1,200 cycles (3 of 4 frames
+                        complete at full rate, 2 of 4 with a gap before beat 510, one
+                        length error and 2 refused beats in each). Scenario B2: ready
+                        seen two cycles late at 70% valid, 16 frames, 12 early falls,
+                        4 beats taken after a gap in the fall cycle, none refused and
+                        no length error.
 ``sccd_outer_tb``       ``ext0_raw``, ``ext1_raw`` and ``ext_saturated`` of every step
                         of seven passes against ``unit_outer_raw_wN.hex``, at windows
                         12, 14, 15 and 16. A new seventh pass puts values on the bounds:
@@ -129,9 +173,57 @@ Testbench               Revision B checks
 4. Seen to fail
 ===============
 
-The patched testbench was run through the same sign-off groups on three other
-copies, built by the ``respin-tree`` recipe with the patch list overridden.
-The unit testbenches were run the same way.
+The testbench of the bounded window was run through the same sign-off groups
+on a copy built with change A as it was before commit 7e3a1fc, whose window
+stays open while valid stays high after a taken beat (``make respin-tree
+RESPIN_TREE=build/tb_b2/old_tree RESPIN_PATCHES=...``). The unit testbench
+``sccd_in_tb`` was run in that copy.
+
+=====================  =====================================================================
+Testbench              First failures on the unbounded window
+=====================  =====================================================================
+``sccd_in_tb``         Scenario B1: ``cycle 29641: beat taken with ready low in both cycles
+                       before`` and ``beat written into pair 1 in state 3`` (decoding),
+                       then the RTL's own ``frame_release without a frame in decoding``.
+                       311,832 errors in all.
+``sccd_in_tb``, B2     Scenario B2 alone (B1 cut out in a scratch copy): ``cycle 31476:
+                       store_valid 0, expected 1``, then ``length_error 1, expected 0``.
+``ready``              Late source with gaps, the first phase of the bounded window:
+                       ``cycle 70339 reads 1, expected 0 (pair 1 held 509 beats ...)``
+                       after a lost beat, then ``cycle 70342 takes a beat into pair 0,
+                       which holds a complete frame or one being decoded`` and
+                       ``frame 1 word 0 reads 153ea94f, expected f162dd26``. The run
+                       later stops on the frame store's assertion ``pair 0 is written
+                       and read in one cycle``.
+``ready``, B1          Faulty source alone (the late-source phases cut out in a scratch
+                       copy): the frame store's assertion ``pair 1 is written and read
+                       in one cycle`` stops the run at the fall in cycle 64450. With the
+                       simulator's error limit raised, ``cycle 64453 reads 1, expected
+                       0``, ``cycle 64454 takes a beat into pair 1, which holds a
+                       complete frame or one being decoded`` and ``frame 2 word 0 reads
+                       f162dd26, expected 153ea94f``.
+Other 11 runs          Pass, as their sources offer a beat only after ready was high
+=====================  =====================================================================
+
+The table below compares the testbench before and after the bounded window.
+
+==============================  ==================================  ==================================
+Item                            Before (unbounded window)           After (bounded window)
+==============================  ==================================  ==================================
+Acceptance model                Ready in t-1, or a beat in t-1      Ready in t-1 or t-2
+Beat into a full or decoding    Not checked                         Checked at the ports and, in
+pair                                                                ``sccd_in_tb``, inside the unit
+``ready`` run                   70,397 cycles, 0.44 s               125,153 cycles, 0.72 s
+All twelve runs                 4.8 s                               4.8 s
+``sccd_in_tb`` on the           Pass                                Fail (B1 and B2)
+unbounded window
+==============================  ==================================  ==================================
+
+The results below were taken with the testbench as it was before the bounded
+window, on the RTL of commit 6e06427, and were not repeated. That testbench
+was run through the same sign-off groups on three other copies, built by the
+``respin-tree`` recipe with the patch list overridden. The unit testbenches
+were run the same way.
 
 =====================  ==============================================================  ==================================
 Copy                   First failure of the top-level runs                             Unit testbenches failing
@@ -182,7 +274,12 @@ Clear wins over a saturation in the same cycle                   ``sccd_ahb_tb``
   frames now come from the registered source, and section 6.4's beat offered
   in the first cycle is not tested.
 - The extremes of the ``saturation`` frames hold at window 16 only.
-- The copy was built into ``build/tb_b/respin_tree`` with ``make respin-tree
+- The faulty source of the ``ready`` run keeps valid high only at falls that
+  come from the 509-beat rule. Nothing at the ports shows which beat the
+  block took, so the refused beats are judged from the frames that follow.
+- The three copies of section 4 with revision A's RTL or one change left out,
+  and the hand alterations, were not run again with this testbench.
+- The copy was built into ``build/tb_b2/respin_tree`` with ``make respin-tree
   RESPIN_TREE=...``, and the sign-off groups ran on a copy of
-  ``signoff/sccd_respin.toml`` that names it, because ``build/respin`` held
-  another job's synthesis and equivalence runs at the time.
+  ``signoff/sccd_respin.toml`` that names it (``build/tb_b2/signoff``),
+  because ``build/respin`` held another job's runs at the time.
