@@ -33,6 +33,7 @@ A1     af76131 (kept nets)         sign-off      +0.919     0       +0.064     0
 A2     409a4c1 (held outline)      sign-off      +0.629     0       +0.051     0         0      966,743      45,751
 B1     6e06427 (ECO on A2)         ECO, partial  +0.629     0       +0.051     n/a       0      966,743      45,751
 B2     6e06427 (ECO on A2)         sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+B3     7e3a1fc (bounded window)    sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -52,8 +53,12 @@ B1 and B2 are revision B, the engineering change on the routed database of
 A2. B1 ran only sign-off's frozen, slack and electrical groups
 (``build/signoff_b_t.log``), so its DRC count is the router's. B2 is the
 whole run of revision B, with SIGNOFF PASS (figures recorded in commit
-6d6a40b). The change adds, removes and resizes no cell, so the area and cell
-count are A2's. It routes again only the nets that it touches, so no
+6d6a40b). The design review of revision B then found that change A's window
+could take beats into a pair being decoded (Plan Review Findings, R13 and
+R14). B3 is the whole run of the bounded window, with SIGNOFF PASS (figures
+recorded in commit 865bb64, reports in ``build/signoff_b_rec``), and is the
+database of revision B that is handed off. The change adds, removes and
+resizes no cell, so the area and cell count are A2's. It routes again only the nets that it touches, so no
 overflow figure results.
 
 The RTL was frozen at commit a41fa8e, before run L6. From then on an RTL
