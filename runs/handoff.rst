@@ -14,22 +14,22 @@ from ``build/pnr/sccd.def`` and ``build/pnr/sccd.gds``, and ``make handoff-b``
 writes revision B into ``build/handoff/b`` from ``build/eco``. ``make
 handoff`` builds both. The views compared here were built with the layout and
 engineering-change targets held (``make -o pnr-final -o eco handoff-a
-handoff-b``) from the inputs below.
+handoff-b``) from the inputs below. Those of revision B were built again in
+the same way after change A's acceptance window was bounded.
 
 ========  ===========================  ===========================  ========================================
 Revision  DEF (SHA-256)                GDS (SHA-256)                Sign-off run compared
 ========  ===========================  ===========================  ========================================
 A         ``c91324c7...``              ``e1d8378a...``              Run A2, ``build/signoff_a_rec``
-B         ``ac099d73...``              ``9c7d6cce...``              Run B1, ``build/signoff_b_t`` (frozen,
-                                                                    slack and electrical groups only)
+B         ``3a77cb4a...``              ``c6d8a4f7...``              Run B3, ``build/signoff_b_rec``
 ========  ===========================  ===========================  ========================================
 
-Both DEF files are the ones that their sign-off runs read. The GDS of
-revision A was merged again from the same DEF after run A2, so its SHA-256
-differs from the ``24fc8e58...`` that A2 read. A later merge of the same DEF
-differs from it only in the time stamps of the file and cell headers (352
-records of 7,724,729). The file that A2 read was not kept, so it was not
-compared byte for byte. The views are listed below.
+Both DEF files, and the GDS of revision B, are the ones that their sign-off
+runs read. The GDS of revision A was merged again from the same DEF after run
+A2, so its SHA-256 differs from the ``24fc8e58...`` that A2 read. A later
+merge of the same DEF differs from it only in the time stamps of the file and
+cell headers (352 records of 7,724,729). The file that A2 read was not kept,
+so it was not compared byte for byte. The views are listed below.
 
 =================  ==================================  ==============================================
 View               File                                Content
@@ -99,9 +99,10 @@ The largest difference is 2.0 ps, on the early clock-to-output of
 ``s_axis_tready`` at the slow corner. The earliest ``clk`` sink is an SRAM
 clock pin (``xb3``), which the tree clocks about 0.6 ns ahead of the
 registers. Revision B's models agree with its flat timing to the same 2.0 ps.
-On the arcs above they differ from revision A's by 1.1 ps at most, except on
-``s_axis_tready``, whose clock-to-output is 28 to 35 ps shorter at the slow
-corner because change A moves two loads off ``tready_q``.
+On the arcs above they differ from revision A's by 1.3 ps at most, except on
+``s_axis_tready``, whose clock-to-output is 52 to 68 ps longer at the slow
+corner and 13 to 17 ps longer at the fast one. In revision B ``tready_q`` also
+drives the spare flop and NOR2 of the acceptance window.
 
 3.2 Timing against sign-off
 ---------------------------
@@ -119,8 +120,8 @@ Typical         1.3347   1.3879    -0.0532     -0.0547       +0.0015
 Fast            0.9185   0.9508    -0.0323     -0.0332       +0.0009
 ==============  =======  ========  ==========  ============  =========
 
-Revision B gives the same differences and remainders within 0.1 ps, against
-the sinks of run B1 (2.1770, 1.3884 and 0.9508 ns).
+Revision B gives the same differences and remainders within 0.2 ps, against
+the sinks of run B3 (2.1769, 1.3884 and 0.9509 ns).
 
 Sign-off's own written constraints (``effective.sdc`` of each corner, in fF)
 were read into OpenROAD with the hand-off parasitics in place of sign-off's.
@@ -132,14 +133,14 @@ slacks are at the slow corner, in ns.
 ====================================  ======================  ===========  ======================  ===========
 Endpoint, check                       A: sign-off, hand-off   Change (ps)  B: sign-off, hand-off   Change (ps)
 ====================================  ======================  ===========  ======================  ===========
-``m_axis_tvalid``, output setup       3.6119, 3.6024          -10          3.6123, 3.6075          -5
-``m_axis_tvalid``, output hold        0.5696, 0.5779          +8           0.5692, 0.5733          +4
+``m_axis_tvalid``, output setup       3.6119, 3.6024          -10          3.6122, 3.6021          -10
+``m_axis_tvalid``, output hold        0.5696, 0.5779          +8           0.5693, 0.5781          +9
 ``ahb_hrdata[0]``, output setup       7.5334, 7.5302          -3           7.5334, 7.5302          -3
-``s_axis_tready``, output setup       2.9756, 2.9717          -4           3.0275, 3.0065          -21
+``s_axis_tready``, output setup       2.9756, 2.9717          -4           2.9190, 2.9008          -18
 ``ahb_haddr[0]``, setup               6.0540, 6.0189          -35          6.0540, 6.0189          -35
 ``ahb_haddr[10]``, hold               0.4011, 0.4041          +3           0.4011, 0.4041          +3
-``s_axis_tdata[0]``, setup            3.7797, 3.7831          +3           3.7791, 3.7778          -1
-``m_axis_tready``, setup              1.7956, 1.7738          -22          1.7953, 1.7687          -27
+``s_axis_tdata[0]``, setup            3.7797, 3.7831          +3           3.7792, 3.7831          +4
+``m_axis_tready``, setup              1.7956, 1.7738          -22          1.7954, 1.7741          -21
 Worst setup, functional mode          0.6288, 0.5282          -101         0.6288, 0.5282          -101
 Worst hold, functional mode           0.1789, 0.1821          +3           0.1789, 0.1821          +3
 ====================================  ======================  ===========  ======================  ===========
@@ -217,15 +218,15 @@ unread inputs, which have no wire.
 ===============  ==========================  =====  ==========================  =====
 RC corner        A: hand-off, sign-off (pF)  Ratio  B: hand-off, sign-off (pF)  Ratio
 ===============  ==========================  =====  ==========================  =====
-cmax (slow)      405.040, 391.058            1.036  408.260, 394.294            1.035
-nominal (typ)    361.643, 349.159            1.036  364.518, 352.048            1.035
-cmin (fast)      318.246, 307.260            1.036  320.776, 309.802            1.035
+cmax (slow)      405.040, 391.058            1.036  407.957, 393.990            1.035
+nominal (typ)    361.643, 349.159            1.036  364.247, 351.777            1.035
+cmin (fast)      318.246, 307.260            1.036  320.537, 309.564            1.035
 ===============  ==========================  =====  ==========================  =====
 
 The router's extractor books less of the capacitance to ground (205.3 pF
 against 276.9 pF in sign-off's nominal file of revision A) and more as
 coupling (156.3 against 72.3 pF), and sums 3.6% higher. Resistance agrees to
-0.4% (8,248 against 8,278 kOhm for revision A, 8,262 against 8,293 for
+0.4% (8,248 against 8,278 kOhm for revision A, 8,260 against 8,291 for
 revision B).
 
 3.5 Netlists, layout and constraints
@@ -246,19 +247,49 @@ Revision  Mode        Slow, hand-off   Slow, sign-off   Fast, hand-off   Fast, s
 ========  ==========  ===============  ===============  ===============  ===============
 A         func        0.528 / 0.182    0.629 / 0.179    3.303 / 0.052    3.312 / 0.051
 A         shift       4.982 / 0.182    5.021 / 0.179    7.048 / 0.052    7.060 / 0.051
-B         func        0.528 / 0.182    0.629 / 0.179    3.271 / 0.052    3.276 / 0.051
+B         func        0.528 / 0.182    0.629 / 0.179    3.303 / 0.052    3.312 / 0.051
 B         shift       4.982 / 0.182    5.020 / 0.179    7.048 / 0.052    7.060 / 0.051
 ========  ==========  ===============  ===============  ===============  ===============
 
 At the typical corner revision A's views give 2.760 / 0.115 (func) and
 6.308 / 0.115 (shift) against sign-off's 2.773 / 0.112 and 6.328 / 0.112,
-and revision B's give 2.349 / 0.115 and 6.307 / 0.115 against 2.357 / 0.112
+and revision B's give 2.616 / 0.115 and 6.307 / 0.115 against 2.615 / 0.112
 and 6.328 / 0.112. Each port budget refers to one register per clock for all
 three corners (``u_inner.u_buffer.g_entry[0].stored[48]$_DFF_P_`` in
 revision A and ``g_entry[0].stored[25]`` in revision B on ``clk``,
 ``u_ahb.request_write_data[26]$_DFFE_PP_`` on ``hclk``), where sign-off
 picks one per corner. The driving cells name no library, so each corner
 takes its own ``sg13g2_buf_2``.
+
+3.6 Clock tree and layout of revision B
+---------------------------------------
+
+The clock figures of run B3 are compared below with the same figures on the
+hand-off parasitics. They were taken by the router's timer with the block's
+functional constraints, which drive the clock ports as sign-off does, over
+the register sinks of the sign-off helper's list (9,460 on ``clk`` and 80 on
+``hclk``, without the SRAM clock pins). With sign-off's parasitics the same
+session gives run B3's figures to 0.7 ps. Times are in ns.
+
+====================================  ========  ========  ==========
+Figure                                Hand-off  Sign-off  Difference
+====================================  ========  ========  ==========
+``clk`` mean arrival, slow            2.0979    2.0915    +0.0064
+``clk`` mean arrival, typical         1.3432    1.3397    +0.0035
+``clk`` mean arrival, fast            0.9236    0.9215    +0.0021
+``hclk`` mean arrival, slow           0.4635    0.4588    +0.0047
+``clk`` register skew, slow           0.1664    0.1705    -0.0041
+``clk`` register skew, fast           0.0846    0.0858    -0.0012
+``clk`` worst sink slew, typical      0.0515    0.0502    +0.0013
+====================================  ========  ========  ==========
+
+The worst slew lies on the same pin in both
+(``u_fstore.fs_hi1.read_data[56]``). The DEF and GDS views are the files that
+run B3 read, so its placement, routing, DRC and LVS results hold for them as
+they stand. The DEF holds the 45,751 placed cells (966,743 um2) and the eight
+macros (954,336 um2) that run B3 reports. No view carries power, because the
+Liberty views hold no power tables, so the power and IR drop of run B3
+(71.14 mW, 1.384 mV) have nothing to be compared with.
 
 4. Checks Seen to Fail
 ======================
@@ -285,6 +316,7 @@ antenna areas             moved by 1 um and its gate area       (shapes differ f
 and a repeated ``make handoff-a`` into another folder took 36 s at a peak of
 0.66 GB, of which the extraction took 1.7 s. The repeat gave identical
 views, except the GDS copy, whose input had been merged again in between.
+Revision B's views were later built again alone in 32 s.
 
 - The timing models carry no OCV on delay arcs and the block's 5% on
   checks. A top that derates cell delays by 5% then times the block as
@@ -307,9 +339,7 @@ views, except the GDS copy, whose input had been merged again in between.
 
 - No timing model of the shift mode is written. In the functional models
   ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
-- Revision B was compared with run B1, which holds no clock, power,
-  placement, routing, DRC or LVS figures and read no GDS. Its clock
-  figures (mean arrival, skew, slew) and its GDS view were therefore not
-  compared with a sign-off run here. The whole run of revision B (B2, figures
-  in commit 6d6a40b) read the same DEF and GDS, and its slack tables are the
-  same as B1's.
+- The clock figures of section 3.6 were taken for revision B only.
+  Revision A was compared with run A2 on its latest ``clk`` sink alone.
+- Power and static IR drop have no hand-off view, and the skew of the port
+  registers was not compared.
