@@ -88,15 +88,15 @@ now holds the outline measured at RTL freeze. The rebuilt layout has
 3. Rebuild from a clean checkout
 ================================
 
-``make signoff`` ran in a fresh clone of commit 6d6a40b with HOME unset and
+``make signoff`` ran in a fresh clone of commit 865bb64 with HOME unset and
 an empty ``build/``, with the release bars set on both runs (``SIGNOFF`` and
 ``SIGNOFF_B`` given ``--release`` on the make command line). It took
-29 min 39 s in all on this machine, beside two other jobs. Every step passed
+30 min 32 s in all on this machine, beside one other job. Every step passed
 (make exit 0), with the results below.
 
 - Synthesis, layout and revision B's change gave the same DEF of each
   revision byte for byte as the recorded runs (SHA-256 c91324c7... and
-  ac099d73...).
+  3a77cb4a...).
 - Every project check of revision A passed: vectors, unit testbenches,
   four-state reset check and its fault, floorplan and scan targets, scan
   shift (2,382 shifts), insertion delay (latest sink 2.230 ns), SRAM input
@@ -104,15 +104,16 @@ an empty ``build/``, with the release bars set on both runs (``SIGNOFF`` and
 - The release run of revision A gave SIGNOFF PASS sccd: 30 passed, record
   included (16 figures within 2% of ``runs/signoff.csv``).
 - Every project check of revision B passed: patched unit testbenches, spare
-  count and its fault, equivalence of the changed layout to the patched RTL,
-  scan shift, clock report (latest sink 2.231 ns), XOR below Metal1 and its
-  fault.
+  count (26 cells) and its fault, equivalence of the changed layout to the
+  patched RTL, scan shift, clock report (latest sink 2.231 ns), XOR below
+  Metal1 and its fault.
 - The release run of revision B gave SIGNOFF PASS sccd_respin: 31 passed,
   record included.
 
 The LVS extractor, which crashed in the previous session's clean rebuild
 with HOME unset, ran to a pass in both runs, since the Makefile now sets HOME
-when it is missing.
+when it is missing. A first clean rebuild of commit 6d6a40b, before the
+design review of revision B, had passed the same way in 29 min 39 s.
 
 The earlier rebuild was made on the layout of run C2, before the kept nets
 and the held outline. ``make signoff``
