@@ -392,12 +392,15 @@ In revision B the stream source is expected to register ``s_axis_tready``, so
 it sees ready one cycle late and may offer a beat in the cycle after ready
 falls. Two rules differ from revision A.
 
-- ``s_axis_tready`` is also low in cycle t+1 when the filling pair holds 509
-  beats or more of its frame in cycle t, and the other pair holds a complete
-  frame or a frame being decoded in cycle t. Both conditions are taken from
-  registers, so when ready falls the filling pair still has two or three free
-  entries. Ready rises again in the second cycle after the other pair is
-  released.
+- ``s_axis_tready`` is also low in cycle t+1 when the other pair holds a
+  complete frame or a frame being decoded in cycle t, and the filling pair
+  holds 510 beats or more of its frame in cycle t, or holds 509 and a beat is
+  taken in cycle t. Ready therefore falls in the first cycle in which the
+  filling pair has exactly two free entries, whatever gaps the source leaves
+  in ``s_axis_tvalid``. Ready rises again in the second cycle after the other
+  pair is released. A frame that ends with ``s_axis_tlast`` on its 510th beat
+  is a length error and frees its pair, yet ready is low for one cycle after
+  that beat when the other pair is busy.
 - A beat is taken in cycle t when ``s_axis_tvalid`` is high and
   ``s_axis_tready`` was high in cycle t-1 or in cycle t-2. At most two beats
   are therefore taken after ready falls, in the cycle of the fall and the

@@ -1316,10 +1316,12 @@ pair when no other pair is free, and beats are accepted until
 state of both pairs (``pair_state``, 2 bits each) as named registers of
 ``sccd_in``. The change then needs only a comparison on the pointer, the
 other pair's state and two spare flops that keep ready's last two values,
-within which the beats that follow a falling ready are taken. The next pointer arrives too late behind the stream's 3.3 ns input
-budget, so the comparison is made on the registered pointer (509 beats or
-more), and ready falls with two or three entries free. The Interface
-Description, section 8.1, gives the exact rule.
+within which the beats that follow a falling ready are taken. The next
+pointer arrives too late behind the stream's 3.3 ns input budget, so the
+comparison is made on the registered pointer and only the beat of the current
+cycle is added: ready falls after a cycle that holds 510 beats or more, or 509
+beats and a beat taken. It therefore falls with exactly two entries free. The
+Interface Description, section 8.1, gives the exact rule.
 
 Change B adds STATUS bit 1, EXT_SATURATED. It sets when an outer extrinsic
 saturates, that is when ``ext0_raw`` or ``ext1_raw`` of a valid step lies

@@ -2,12 +2,13 @@
 # change_a.tcl   Ready for a registered-ready stream source
 # ==============================================================================
 
-# tready_d = tready_d(A) & ~(other_busy & write_pointer >= 509)
+# tready_d = tready_d(A) & ~(other_busy & write_pointer[8:2] all ones
+#            & (write_pointer[1] | write_pointer[0] & keep_beat))
 # window_d = tready_q | ready_prev_q, with ready_prev_q the last tready_q
 # accept   = s_axis_tvalid & window_q, so every load of tready_q but the port,
-# the scan chain and the window's own gates moves to window_q. The threshold
-# is taken from the registered pointer, since its next value arrives too late
-# behind the stream's input budget.
+# the scan chain and the window's own gates moves to window_q. Only the beat
+# of this cycle comes from the port, and it enters one gate ahead of the last
+# two, since the next pointer arrives too late behind the input budget.
 
 set ready_flop [register u_in.tready_q]
 set pointer    {}
@@ -21,14 +22,77 @@ set ready_d    [pin_net $ready_flop D]
 set ready_q    [pin_net $ready_flop Q]
 set reset      [pin_net $ready_flop RESET_B]
 
+# keep_beat drives store_valid_q through repeaters
+set beat [pin_net [register u_in.store_valid_q] D]
+set inverted 0
+while {1} {
+  set driver ""
+  foreach iterm [$beat getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![is_repeater $driver]} {
+    break
+  }
+  set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+  set beat [pin_net $driver A]
+}
+if {$inverted} {
+  error "keep_beat reaches store_valid_q through an odd number of inverters"
+}
+
+# The gate taps the copy of keep_beat with a load nearest the ready flop.
+# The root runs from the west edge, and a branch of over a millimetre from it
+# slowed the write pointer's enable by 0.47 ns.
+proc beat_copies {net inverted} {
+  set copies {}
+  if {!$inverted} {
+    lappend copies $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_repeater $inst]} {
+      continue
+    }
+    set odd [string match sg13g2_inv_* [[$inst getMaster] getName]]
+    lappend copies {*}[beat_copies [repeater_output $inst] [expr {$inverted ^ $odd}]]
+  }
+  return $copies
+}
+lassign [centre $ready_flop] ready_x ready_y
+set best_distance 1e12
+foreach copy [beat_copies $beat 0] {
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    set distance [expr {abs($x - $ready_x) + abs($y - $ready_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest_beat $copy
+    }
+  }
+}
+if {[llength [$nearest_beat getITerms]] > 8} {
+  error "copy [$nearest_beat getName] of keep_beat is at the fanout limit"
+}
+set beat $nearest_beat
+
 # Gates on the late ready path first, so that they take the nearest spares
 set ready_new_n_net [new_net eco_a_ready_d_n]
-set near_full_n_net [new_net eco_a_near_full_n]
-set other_free_net  [new_net eco_a_other_free]
+set busy_high_n_net [new_net eco_a_busy_high_n]
+set last_two_n_net  [new_net eco_a_last_two_n]
 spare_gate a sg13g2_o21ai_1 $ready_flop \
-  [list A1 $near_full_n_net A2 $other_free_net B1 $ready_d] Y eco_a_ready_d_n
+  [list A1 $busy_high_n_net A2 $last_two_n_net B1 $ready_d] Y eco_a_ready_d_n
 set ready_new [spare_gate a sg13g2_inv_2 $ready_flop \
   [list A $ready_new_n_net] Y eco_a_ready_d]
+
+# Pointer at 510 or more, or at 509 with a beat kept in this cycle
+set pointer_1 [relieved a [lindex $pointer 1] $ready_flop eco_a_pointer_1]
+spare_gate a sg13g2_a21oi_1 $ready_flop \
+  [list A1 [lindex $pointer 0] A2 $beat B1 $pointer_1] Y eco_a_last_two_n
 
 # Acceptance window, ready high one or two cycles before
 set window_d_net [new_net eco_a_window_d]
@@ -42,28 +106,25 @@ set window_gate $::last_spare
 spare_gate a sg13g2_inv_2 $ready_flop \
   [list A $window_d_n] Y eco_a_window_d
 
-# At least 509 beats held: write_pointer[8:2] all ones and bit 1 or bit 0
+# The other pair holds a frame
+set other_busy [spare_gate a sg13g2_mux2_1 $ready_flop \
+  [list A0 $pair1_busy A1 $pair0_busy S $fill_pair] X eco_a_other_busy]
+
+# Other pair busy and write_pointer[8:2] all ones
 set high_pair [spare_gate a sg13g2_nand2_1 $ready_flop \
   [list A [lindex $pointer 8] B [lindex $pointer 7]] Y eco_a_pointer_87_n]
 set middle_pair [spare_gate a sg13g2_nand2_1 $ready_flop \
   [list A [lindex $pointer 6] B [lindex $pointer 5]] Y eco_a_pointer_65_n]
 set low_pair [spare_gate a sg13g2_nand2_1 $ready_flop \
   [list A [lindex $pointer 4] B [lindex $pointer 3]] Y eco_a_pointer_43_n]
-set pointer_1 [relieved a [lindex $pointer 1] $ready_flop eco_a_pointer_1]
-set low_bits [spare_gate a sg13g2_o21ai_1 $ready_flop \
-  [list A1 $pointer_1 A2 [lindex $pointer 0] B1 [lindex $pointer 2]] Y eco_a_pointer_210_n]
+set busy_bit [spare_gate a sg13g2_nand2_1 $ready_flop \
+  [list A [lindex $pointer 2] B $other_busy] Y eco_a_busy_pointer_2_n]
 set high_half [spare_gate a sg13g2_nor2_1 $ready_flop \
   [list A $high_pair B $middle_pair] Y eco_a_pointer_high]
 set low_half [spare_gate a sg13g2_nor2_1 $ready_flop \
-  [list A $low_pair B $low_bits] Y eco_a_pointer_low]
+  [list A $low_pair B $busy_bit] Y eco_a_busy_low]
 spare_gate a sg13g2_nand2_1 $ready_flop \
-  [list A $high_half B $low_half] Y eco_a_near_full_n
-
-# The other pair holds a frame
-set other_busy [spare_gate a sg13g2_mux2_1 $ready_flop \
-  [list A0 $pair1_busy A1 $pair0_busy S $fill_pair] X eco_a_other_busy]
-spare_gate a sg13g2_inv_2 $ready_flop \
-  [list A $other_busy] Y eco_a_other_free
+  [list A $high_half B $low_half] Y eco_a_busy_high_n
 
 # ------------------------------------------------------------------------------
 # Existing pins
