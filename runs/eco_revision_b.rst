@@ -30,7 +30,8 @@ base netlist with the changed one.
      - 16
      - 2
      - 30
-     - 4 NAND2, 3 NOR2, 2 OAI21, 1 MUX2, 3 INV, 1 BUF, 2 scan flops
+     - 5 NAND2, 3 NOR2, 1 OAI21, 1 AOI21, 1 MUX2, 2 INV, 1 BUF, 2 scan
+       flops
    * - B, flag
      - 10
      - 1
@@ -64,12 +65,17 @@ register, so that the logic checks pair the two. The map below is printed by
      - spare_99_5b
      - sg13g2_o21ai_1
      - eco_a_ready_d_n
-     - near_full_n, other_free, old data input of tready_q
+     - busy_high_n, last_two_n, old data input of tready_q
    * - A
      - spare_99_2b
      - sg13g2_inv_2
      - eco_a_ready_d, to tready_q/D
      - eco_a_ready_d_n
+   * - A
+     - spare_99_4b, spare_99_5a
+     - buf, a21oi
+     - eco_a_last_two_n
+     - write_pointer[1:0], the copy of keep_beat nearest tready_q
    * - A
      - spare_99_0a
      - sg13g2_sdfrbp_1
@@ -86,25 +92,20 @@ register, so that the logic checks pair the two. The map below is printed by
      - eco_a_window_d
      - tready_q, ready_prev_q
    * - A
-     - spare_99_2a, spare_99_1a, spare_68_1a
-     - nand2
-     - write_pointer pairs 8-7, 6-5, 4-3
-     - write_pointer[8:3]
-   * - A
-     - spare_99_4b, spare_68_5b
-     - buf, o21ai
-     - eco_a_pointer_210_n
-     - write_pointer[2:0]
-   * - A
-     - spare_99_3a, spare_68_3a, spare_68_2a
-     - nor2, nor2, nand2
-     - eco_a_near_full_n
-     - the pairs above
-   * - A
-     - spare_99_6a, spare_68_1b
-     - mux2, inv
-     - eco_a_other_free
+     - spare_99_6a
+     - mux2
+     - eco_a_other_busy
      - pair_state[1], pair_state[3], fill_pair_q
+   * - A
+     - spare_99_2a, spare_99_1a, spare_68_1a, spare_68_2a
+     - nand2
+     - write_pointer pairs 8-7, 6-5, 4-3, and bit 2 with other_busy
+     - write_pointer[8:2], eco_a_other_busy
+   * - A
+     - spare_99_3a, spare_68_3a, spare_98_2a
+     - nor2, nor2, nand2
+     - eco_a_busy_high_n
+     - the pairs above
    * - B
      - spare_112_5b, spare_112_3b
      - o21ai, buf
@@ -130,6 +131,11 @@ Five existing cells change pins: tready_q and read_data[1] take new data
 inputs, the two internal loads of tready_q move to window_q and to its
 inverted output, and one scan input of write_pointer[1] moves to a spare
 buffer, because that register already drives the library's fanout limit of 8.
+The beat of the current cycle is taken from the copy of ``keep_beat`` whose
+loads lie nearest tready_q, the output of an inverter 0.7 mm from the west
+edge whose loads sit beside tready_q (``net17375`` in this database). Its root, by the port, would have
+carried a branch of over a millimetre and slowed the write pointer's enable by
+0.47 ns.
 
 3. Changes to the base
 ======================
@@ -152,7 +158,7 @@ A was signed off again on the result.
 4. Runs that decided the map
 ============================
 
-Seven faults of the first forms were found by the checks and by the design
+Nine faults of the earlier forms were found by the checks and by the design
 review of revision B, and fixed at their cause. The table lists them in the
 order met.
 
@@ -194,6 +200,17 @@ order met.
      - The window is ready high one or two cycles before: a second spare flop
        holds the last ready, and two gates replace the window's AOI21 and
        inverter
+   * - Release 1.0 review of the interface
+     - Ready fell with two or three entries free, since the threshold took
+       the registered pointer alone (509 beats or more)
+     - The beat of the current cycle is added in one AOI21 ahead of the last
+       two gates: ready falls after 510 beats or more, or 509 and a beat kept
+   * - Sign-off slack, first form of that fix
+     - The AOI21 took ``keep_beat`` at its root by the west port, and the
+       branch of over 1 mm cut the write pointer's enable from +1.421 to
+       +0.948 ns (west stream +0.948 ns)
+     - The gate takes the copy of ``keep_beat`` nearest tready_q: west
+       stream +1.163 ns, the new port path +2.467 ns
 
 5. Clock tree
 =============
@@ -212,11 +229,11 @@ two at the slow corner.
      - Limit
    * - Latest register arrival
      - 2.230 ns
-     - 2.231 ns
+     - 2.233 ns
      - 2.7 ns
    * - Register skew
      - 0.155 ns
-     - 0.156 ns
+     - 0.155 ns
      -
    * - Least SRAM lead
      - 0.543 ns

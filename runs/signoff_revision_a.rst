@@ -319,26 +319,33 @@ Paths H4 and H5 (+0.077 ns)::
                                 0.2828    1.0036   library hold time
                                           0.0774   slack (MET)
 
-What limits each path is listed below.
+The logic that limits each path is named in the table below.
 
-====  =======  =========  =================================================================
-Path  Slack    Limit      Cause
-====  =======  =========  =================================================================
-S1    +0.629   other      Inner SISO marginals, three levels of 12-bit maxima from
-                          ``posterior_q`` to ``best_zero_q`` (39 cells)
-S2    +0.647   other      Same tree as S1, bit 2 of ``best_zero_q[1]``
-S3    +0.659   other      Same tree as S1, bit 1 of ``best_zero_q[1]``
-S4    +0.678   other      Same tree as S1, bit 9 of ``best_zero_q[1]``
-S5    +0.679   other      Inner SISO posteriors, stored beta plus alpha, compare with the
-                          tone-pair gap, select and add the symbol sum (37 cells)
-H1    +0.051   other      SRAM input hold, frame-store write data, macro clock 0.154 ns
-                          ahead of the register and 0.359 ns of macro hold
-H2    +0.057   other      SRAM input hold, the same write data at ``fs_hi0``
-H3    +0.077   other      SRAM input hold, frame-store address, one delay cell
-H4    +0.077   crossbar   Write mask to bank ``xb0``, bank clock 0.164 ns ahead of the
-                          register and 0.283 ns of macro hold
-H5    +0.077   crossbar   The same mask register at the next mask bit
-====  =======  =========  =================================================================
+====  =======  ==============================  ================================================
+Path  Slack    Limiting logic                  Cause
+====  =======  ==============================  ================================================
+S1    +0.629   Inner SISO, maxima tree of      Three levels of 12-bit maxima from
+               ``u_extrinsic``                 ``posterior_q`` to ``best_zero_q`` (39 cells)
+S2    +0.647   Inner SISO, maxima tree of      Same tree as S1, bit 2 of ``best_zero_q[1]``
+               ``u_extrinsic``
+S3    +0.659   Inner SISO, maxima tree of      Same tree as S1, bit 1 of ``best_zero_q[1]``
+               ``u_extrinsic``
+S4    +0.678   Inner SISO, maxima tree of      Same tree as S1, bit 9 of ``best_zero_q[1]``
+               ``u_extrinsic``
+S5    +0.679   Inner SISO, posterior adder     Stored beta plus alpha, compare with the
+               of ``u_extrinsic``              tone-pair gap, select and add the symbol sum
+                                               (37 cells)
+H1    +0.051   Frame-store SRAM ``fs_hi1``,    Macro clock 0.154 ns ahead of the register and
+               write-data input hold           0.359 ns of macro hold
+H2    +0.057   Frame-store SRAM ``fs_hi0``,    The same write-data register as H1
+               write-data input hold
+H3    +0.077   Frame-store SRAM ``fs_hi0``,    Address register through one delay cell
+               address input hold
+H4    +0.077   Crossbar bank ``xb0``,          Bank clock 0.164 ns ahead of the register and
+               write-mask input hold           0.283 ns of macro hold
+H5    +0.077   Crossbar bank ``xb0``,          The same mask register at the next mask bit
+               write-mask input hold
+====  =======  ==============================  ================================================
 
 No recursion, SRAM read, port or crossing is among the five worst paths of
 either kind. The next paths of each kind in the slack table of func mode at
