@@ -1,8 +1,9 @@
 # ==============================================================================
-# handoff_liberty.tcl   Timing model of a layout at one corner
+# handoff_liberty.tcl   Timing model of a layout at one corner and mode
 # ==============================================================================
 
 set corner $::env(HANDOFF_CORNER)
+set library $::env(HANDOFF_LIBRARY)
 
 # Only this corner's libraries are read, since with several corners loaded a
 # model takes the slow clock-to-output at every corner.
@@ -22,4 +23,4 @@ read_sdc $::env(HANDOFF_SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name sccd_$corner -cell_name sccd $::env(HANDOFF_OUT)/sccd_$corner.lib
+write_timing_model -library_name $library -cell_name sccd $::env(HANDOFF_OUT)/work/$library.lib

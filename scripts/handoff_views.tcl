@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff_views.tcl   Abstract, netlists and nominal parasitics of a layout
+# handoff_views.tcl   Abstract and netlists of a layout
 # ==============================================================================
 
 set out $::env(HANDOFF_OUT)
@@ -8,11 +8,6 @@ foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
 read_def $::env(HANDOFF_DEF)
-
-# Nominal parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $out/work/nominal.spef
 
 # Abstract
 # Every layer that the block uses is blocked over its whole outline, so the
