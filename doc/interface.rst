@@ -72,7 +72,8 @@ from a flip-flop.
      - out
      - 1
      - ``clk``
-     - Beat accepted when high together with ``s_axis_tvalid``
+     - Beat accepted when high together with ``s_axis_tvalid`` (revision B:
+       section 8.1)
    * - ``m_axis_tdata``
      - out
      - 32
@@ -389,35 +390,54 @@ sections above holds for both revisions unless this section says otherwise.
 ---------------------------------------
 
 In revision B the stream source is expected to register ``s_axis_tready``, so
-it sees ready one cycle late and may offer a beat in the cycle after ready
-falls. Two rules differ from revision A.
+it sees ready one or two cycles late and may offer a beat after ready falls.
+The port is then no longer an AXI4-Stream handshake, and the definition of
+section 2 and the ready rule of section 3.1 are replaced by the two rules
+below. A protocol checker on this link must be set up for them.
 
-- ``s_axis_tready`` is also low in cycle t+1 when the other pair holds a
-  complete frame or a frame being decoded in cycle t, and the filling pair
-  holds 510 beats or more of its frame in cycle t, or holds 509 and a beat is
-  taken in cycle t. Ready therefore falls in the first cycle in which the
-  filling pair has exactly two free entries, whatever gaps the source leaves
-  in ``s_axis_tvalid``. Ready rises again in the second cycle after the other
-  pair is released. A frame that ends with ``s_axis_tlast`` on its 510th beat
-  is a length error and frees its pair, yet ready is low for one cycle after
-  that beat when the other pair is busy.
+- ``s_axis_tready`` is low in cycle t+1 when no pair is free to fill, as in
+  revision A, and also when the other pair holds a complete frame or a frame
+  being decoded in cycle t, and the filling pair holds 510 beats or more of
+  its frame in cycle t, or holds 509 and a beat is taken in cycle t. Ready
+  therefore falls in the first cycle in which the filling pair has exactly two
+  free entries, whatever gaps the source leaves in ``s_axis_tvalid``.
 - A beat is taken in cycle t when ``s_axis_tvalid`` is high and
-  ``s_axis_tready`` was high in cycle t-1 or in cycle t-2. At most two beats
-  are therefore taken after ready falls, in the cycle of the fall and the
-  cycle after it, and the free entries of the filling pair hold them.
+  ``s_axis_tready`` was high in cycle t-1 or in cycle t-2. A beat offered in a
+  cycle in which ready was low in both cycles before is not taken. Every other
+  beat offered is taken, whether or not the source saw ready high. At most two
+  beats are therefore taken after ready falls, in the cycle of the fall and
+  the cycle after it, and the free entries of the filling pair hold them.
+
+The following cases come from these rules.
+
+- While the filling pair's frame is incomplete, ready rises again in the
+  second cycle after the other pair is released. When that frame completed
+  before the cycle of the release, ready rises in the cycle after the
+  release, as in revision A. When it completes in the cycle of the release,
+  ready rises in the second cycle after it, one cycle later than in revision
+  A.
+- A frame that ends with ``s_axis_tlast`` on its 510th beat is a length error
+  and frees its pair, yet ready is low for one cycle after that beat when the
+  other pair is busy.
+- A source that sees ready one cycle late has one beat taken after the fall,
+  so the last beat of a frame (and the 512th beat of a frame that is too long,
+  whose discard starts with it) waits for the release of the other pair. It is
+  taken in the third cycle after the release, and STATUS.RECEIVING reads 1
+  until then, through the decoding of the previous frame.
 
 A source that sees ready one or two cycles late, and offers a beat only in a
-cycle in which it sees ready high, has every offered beat taken, also with
-gaps in ``s_axis_tvalid``. A beat offered in any other cycle is not taken, and
-frame boundaries and length errors then follow the beats that were taken. A
-source that holds a beat while ready is low, as revision A allows, would have
-that beat taken again in each cycle of the window. A beat offered in the first
-cycle of ready high is not taken when ready was low in the two cycles before,
-so such a source must not be used with revision B. For the same reason, the
-beat that section 6.4 lets a source offer before ready first rises after a
-reset is not taken in revision B, so the source offers its first beat in the
-cycle after it sees ready high. Frame boundaries, length errors, the settings
-copy and resets are otherwise as in revision A.
+cycle one or two cycles after one in which ready was high, has every offered
+beat taken, also with gaps in ``s_axis_tvalid``. Frame boundaries and length
+errors follow the beats that were taken. A source that holds a beat while it
+sees ready low, as revision A allows, has that beat taken again in each cycle
+of the window, and a beat offered in the first cycle of ready high is not
+taken when ready was low in the two cycles before, so such a source must not be
+used with revision B. After a reset, as at any other time, the source offers
+a beat only in a cycle in which it sees ready high. A beat that it holds from
+before, as section 6.4 allows in revision A, is taken in each cycle of the
+first window, so a source that sees ready two cycles late delivers it twice
+and its frame is discarded as a length error. The settings copy and resets
+are otherwise as in revision A.
 
 8.2 Extrinsic saturation flag
 -----------------------------

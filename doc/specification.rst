@@ -545,6 +545,10 @@ falls in the cycle after the beat that fills the last free pair. Frame-length
 errors set STATUS.LENGTH_ERROR two cycles after the beat with
 ``s_axis_tlast``.
 
+In revision B a beat is taken when ``s_axis_tvalid`` is high and
+``window_q`` is high, and ready also falls as the filling pair reaches two
+free entries (section 12).
+
 A frame-store read requested in cycle c passes two request stages, the pin
 registers in c+3 and the SRAM access at the end of c+3. DOUT settles in c+4,
 the capture registers hold it in c+5, and the pair select after them presents
@@ -1310,13 +1314,14 @@ need.
 
 Change A makes the input stream tolerate a demodulator that registers
 ``s_axis_tready``. Ready falls while two entries are still free in the filling
-pair when no other pair is free, and beats are accepted until
-``s_axis_tvalid`` falls. The base drives ``s_axis_tready`` from the register
+pair when no other pair is free, and a beat is taken while ready was high in
+one of the two cycles before. The base drives ``s_axis_tready`` from the register
 ``tready_q`` and keeps the write pointer (``write_pointer``, 9 bits) and the
 state of both pairs (``pair_state``, 2 bits each) as named registers of
 ``sccd_in``. The change then needs only a comparison on the pointer, the
-other pair's state and two spare flops that keep ready's last two values,
-within which the beats that follow a falling ready are taken. The next
+other pair's state and two spare flops, one holding the last ready
+(``ready_prev_q``) and one the OR of the last two (``window_q``), which
+decides whether a beat is taken. The next
 pointer arrives too late behind the stream's 3.3 ns input budget, so the
 comparison is made on the registered pointer and only the beat of the current
 cycle is added: ready falls after a cycle that holds 510 beats or more, or 509
