@@ -12,61 +12,71 @@ Hand-off Views, Revisions A and B
 ``make handoff-a`` writes the views of revision A into ``build/handoff/a``
 from ``build/pnr/sccd.def`` and ``build/pnr/sccd.gds``, and ``make handoff-b``
 writes revision B into ``build/handoff/b`` from ``build/eco``. ``make
-handoff`` builds both. The views compared here were built with the layout and
+handoff`` builds both. The current views were built with the layout and
 engineering-change targets held (``make -o pnr-final -o eco handoff-a
-handoff-b``) from the inputs below. Those of revision B were built again in
-the same way after change A's acceptance window was bounded.
+handoff-b``, each target in turn) from the inputs below, which each build
+writes to ``logs/inputs.txt``. Revision B's layout is the one of the new form
+of change A, which sign-off has not yet run. The activity is that of the last
+sign-off run of each revision (section 3.8).
 
-========  ===========================  ===========================  ========================================
-Revision  DEF (SHA-256)                GDS (SHA-256)                Sign-off run compared
-========  ===========================  ===========================  ========================================
-A         ``c91324c7...``              ``e1d8378a...``              Run A2, ``build/signoff_a_rec``
-B         ``3a77cb4a...``              ``c6d8a4f7...``              Run B3, ``build/signoff_b_rec``
-========  ===========================  ===========================  ========================================
+========  ===========================  ===========================  ===========================
+Revision  DEF (SHA-256)                GDS (SHA-256)                Activity (SHA-256)
+========  ===========================  ===========================  ===========================
+A         ``c91324c7...``              ``529666f4...``              ``6f672eb2...``, run A2
+B         ``9304af3e...``              ``63aa4caf...``              ``4245061c...``, run B3
+========  ===========================  ===========================  ===========================
 
-Both DEF files, and the GDS of revision B, are the ones that their sign-off
-runs read. The GDS of revision A was merged again from the same DEF after run
-A2, so its SHA-256 differs from the ``24fc8e58...`` that A2 read. A later
-merge of the same DEF differs from it only in the time stamps of the file and
-cell headers (352 records of 7,724,729). The file that A2 read was not kept,
-so it was not compared byte for byte. The views are listed below.
+Revision A's DEF is the one that run A2 read. Its GDS has been merged again
+from the same DEF since the previous build of the views (``e1d8378a...``) and
+since run A2 (``24fc8e58...``). Earlier merges of one DEF differed only in
+the time stamps of the file and cell headers. Revision B's DEF and GDS are
+newer than run B3, which read ``3a77cb4a...``. The views are listed below.
 
-=================  ==================================  ==============================================
-View               File                                Content
-=================  ==================================  ==============================================
-Layout             ``sccd.gds``                        Copy of the revision's GDS
-Abstract           ``sccd.lef``                        Pins, every used layer blocked over the
-                                                       outline, antenna areas on every signal pin
-                                                       that reaches a cell
-Timing             ``sccd_slow_1p08V_125C.lib``,       Functional mode, one corner per session,
-                   ``sccd_typ_1p20V_25C.lib``,         from the constraints without driving cells
-                   ``sccd_fast_1p32V_m40C.lib``
-Netlist            ``sccd.v``, ``sccd_pg.v``           Without fill cells and supplies, and with
-                                                       every cell and ``VDD``, ``VSS``
-Parasitics         ``sccd_cmax.spef``,                 Extracted at the kit's nominal rules, then
-                   ``sccd_nominal.spef``,              scaled to each RC corner
-                   ``sccd_cmin.spef``
-Constraints        ``sccd_func.sdc``,                  Plain SDC, port budgets resolved to a
-                   ``sccd_shift.sdc``                  reference register for all corners
-=================  ==================================  ==============================================
+=================  ======================================  ==============================================
+View               File                                    Content
+=================  ======================================  ==============================================
+Layout             ``sccd.gds``                            Copy of the revision's GDS
+Abstract           ``sccd.lef``                            Pins, every used layer blocked over the
+                                                           outline, antenna areas on every signal pin
+                                                           that reaches a cell
+Timing, func       ``sccd_slow_1p08V_125C.lib``,           Functional mode, one corner per session,
+                   ``sccd_typ_1p20V_25C.lib``,             from the constraints without driving cells,
+                   ``sccd_fast_1p32V_m40C.lib``            with the block's leakage at the corner
+Timing, shift      ``sccd_shift_slow_1p08V_125C.lib``,     Scan shift mode, built in the same way from
+                   ``sccd_shift_typ_1p20V_25C.lib``,       the shift constraints, with the same leakage
+                   ``sccd_shift_fast_1p32V_m40C.lib``
+Netlist            ``sccd.v``, ``sccd_pg.v``               Without fill cells and supplies, and with
+                                                           every cell and ``VDD``, ``VSS``
+Parasitics         ``sccd_cmax.spef``,                     Extracted by OpenROAD with the kit's nominal
+                   ``sccd_nominal.spef``,                  rules, as sign-off extracts, then scaled to
+                   ``sccd_cmin.spef``                      each RC corner
+Constraints        ``sccd_func.sdc``,                      Plain SDC, port budgets resolved to a
+                   ``sccd_shift.sdc``                      reference register for all corners
+=================  ======================================  ==============================================
 
 2. Corners
 ==========
 
-The kit's reference extraction rules (``IHP_rcx_patterns.rules``) are also
-the flow's, and hold a single nominal model. The kit's three other rule sets
-(``ihp-sg13g2.{min,nom,max}.magic.rules``) extracted 790.9, 897.0 and
-1,001.0 pF on the layout of run A1, so 0.882 and 1.116 of their own nominal,
-but 2.44 times the reference set's total. Their level is therefore not used,
-only their spread. That extraction was not repeated on the current layouts.
-The parasitic views take the reference extraction and scale every
-capacitance by 0.88, 1.00 and 1.12. Resistance is not scaled (the kit's sets
-move it by 2.4%), and the vias take the technology LEF's resistance. The
-slow corner is timed with ``cmax``, the typical corner with ``nominal`` and
-the fast corner with ``cmin``, as in sign-off.
+The kit's reference extraction rules (``IHP_rcx_patterns.rules``) are the
+flow's and sign-off's, and hold a single nominal model. The kit's three other
+rule sets (``ihp-sg13g2.{min,nom,max}.magic.rules``) extracted 790.9, 897.0
+and 1,001.0 pF on the layout of run A1, so 0.882 and 1.116 of their own
+nominal, but 2.44 times the reference set's total. Their level is therefore
+not used, only their spread. That extraction was not repeated on the current
+layouts. The parasitic views take the reference extraction and scale every
+capacitance by 0.88, 1.00 and 1.12, as sign-off does. Resistance is not
+scaled (the kit's sets move it by 2.4%). The slow corner is timed with
+``cmax``, the typical corner with ``nominal`` and the fast corner with
+``cmin``, as in sign-off.
 
 3. Comparison with the Block's Own Figures
 ===========================================
+
+Sections 3.1 to 3.3, 3.5 and 3.6 were measured on the views of the previous
+build, whose parasitics came from the router's extraction, and on the
+previous layout of revision B. They were not repeated on the current views.
+Section 3.4 gives the cause of the extraction difference and the current
+parasitics, section 3.7 the shift-mode models and section 3.8 the power.
 
 3.1 Timing models against flat timing
 -------------------------------------
@@ -209,25 +219,61 @@ abstract it added the same 186 gate and 83 diffusion areas.
 3.4 Parasitics
 --------------
 
-The total capacitance of each SPEF view is compared below with sign-off's
-parasitics of the same corner, which are its nominal extraction scaled by
-1.12 and 0.88. The hand-off views extract 12 nets more than sign-off (44,692
-against 44,680 for revision A, 44,714 against 44,702 for revision B), the 12
-unread inputs, which have no wire.
+The previous views read 3.5 to 3.6% more capacitance than sign-off at every
+corner. Their parasitics came from the router's own extraction engine, and
+sign-off runs OpenROAD's extractor. Both read the same DEF with the same
+rules file and model, and neither input explains the gap. Sign-off sets the
+cut resistances (22 ohm for Cont, 20 ohm for Via1 to Via4, 4 and 2.2 ohm for
+TopVia1 and TopVia2) to the values that the technology LEF also gives, and it
+scales its outer corners by 1.12 and 0.88 through the capacitance unit of
+the SPEF, where the views scale each value by the same factors. Resistance
+agreed to 0.4%.
 
-===============  ==========================  =====  ==========================  =====
-RC corner        A: hand-off, sign-off (pF)  Ratio  B: hand-off, sign-off (pF)  Ratio
-===============  ==========================  =====  ==========================  =====
-cmax (slow)      405.040, 391.058            1.036  407.957, 393.990            1.035
-nominal (typ)    361.643, 349.159            1.036  364.247, 351.777            1.035
-cmin (fast)      318.246, 307.260            1.036  320.537, 309.564            1.035
-===============  ==========================  =====  ==========================  =====
+``scripts/spef_compare.py`` compared the previous nominal view with sign-off's
+nominal file net by net and fitted each net's difference to its wiring in the
+DEF. Almost every net reads higher (44,119 of 44,680 by more than 0.01 fF),
+with a median ratio of 1.075 and 0.972 to 1.475 between the 1st and 99th
+percentiles. The excess goes with the vias, 0.049, 0.029, 0.056 and 0.099 fF
+for each Via1 to Via4 (15.5 pF in all), against -2.8 pF on the wire lengths
+(R2 0.54). Long wires without neighbours also read higher. ``net10259``, a
+442 um Metal5 wire without any coupling in either file, reads 40.08 fF
+against 35.10 fF. The router's engine also keeps couplings that sign-off's
+extractor grounds below 0.1 fF (1,274,482 coupling entries against 801,216),
+so it books 2.16 times the coupling and 0.74 times the ground capacitance.
+The router's extraction settings and its older engines were tried, and none
+came within 0.7% of sign-off's total (Alnitak-SCCD Toolset, section 7).
 
-The router's extractor books less of the capacitance to ground (205.3 pF
-against 276.9 pF in sign-off's nominal file of revision A) and more as
-coupling (156.3 against 72.3 pF), and sums 3.6% higher. Resistance agrees to
-0.4% (8,248 against 8,278 kOhm for revision A, 8,260 against 8,291 for
-revision B).
+The views are therefore extracted by OpenROAD (``scripts/handoff_parasitics.tcl``)
+with the rules and model that sign-off uses. The totals of revision A are
+compared below, before and after, with sign-off's files of run A2.
+
+==============================  ==============  ==============  ==============
+Revision A                      Before          After           Sign-off, A2
+==============================  ==============  ==============  ==============
+Nets                            44,692          44,680          44,680
+Capacitance (pF)                361.643         349.159         349.159
+To ground (pF)                  205.299         276.856         276.856
+Coupling (pF)                   156.344         72.303          72.303
+Resistance (kOhm)               8,248.3         8,278.4         8,278.4
+Nets more than 0.01 fF off      44,119          0
+cmax (slow) capacitance (pF)    405.040         391.058         391.058
+cmin (fast) capacitance (pF)    318.246         307.260         307.260
+Worst setup, func, slow (ns)    0.527           0.628           0.629
+Worst setup, shift, slow (ns)   4.982           5.021           5.021
+Worst hold, func, fast (ns)     0.052           0.050           0.051
+==============================  ==============  ==============  ==============
+
+After the change the nominal view equals sign-off's net by net, and the
+outer views differ from it by 0.5 aF at most, from the rounding of the scaled
+values. The 12 unread inputs, which have no wire, no longer appear. The
+slacks are those of the SDC sessions (``logs/sdc_*.log``), all three corners
+loaded, with the port drivers. Revision B's layout is newer than run B3, so
+the same extraction was run once on B3's DEF (``3a77cb4a...``), and it equals
+B3's nominal file net by net (351.777 pF). On the current layout of revision
+B the nominal view holds 351.789 pF, against 364.247 pF from the router's
+extraction of B3's layout. Against B3's file, 1,779 of 44,697 nets differ by
+more than 0.01 fF, up to 31.8 fF (``net17375``), from the nets that the new
+form of change A rerouted and their neighbours.
 
 3.5 Netlists, layout and constraints
 ------------------------------------
@@ -287,36 +333,133 @@ The worst slew lies on the same pin in both
 (``u_fstore.fs_hi1.read_data[56]``). The DEF and GDS views are the files that
 run B3 read, so its placement, routing, DRC and LVS results hold for them as
 they stand. The DEF holds the 45,751 placed cells (966,743 um2) and the eight
-macros (954,336 um2) that run B3 reports. No view carries power, because the
-Liberty views hold no power tables, so the power and IR drop of run B3
-(71.14 mW, 1.384 mV) have nothing to be compared with.
+macros (954,336 um2) that run B3 reports. The views of that build carried no
+power. Section 3.8 gives the power of the current views.
+
+3.7 Shift-mode models
+---------------------
+
+Each shift model is written in a session of its own per corner, from
+``constraints/sccd_shift.sdc`` without its driving cells, with the same
+parasitics view as the functional model of that corner. Both modes give
+every one of the 276 signal pins a group, and ``scan_en`` and ``test_mode``
+have no arc in either, since each mode holds them constant. The arcs of the
+two modes differ on ``rst_n``, which has a hold check as well in the shift
+models, because test mode takes it straight to the flip-flops. The clock-tree
+arcs are the same in both modes. The sessions' own worst slacks, without the
+port drivers, are listed below in ns (setup / hold).
+
+========  ========  ===============  ===============  ===============
+Revision  Mode      Slow             Typical          Fast
+========  ========  ===============  ===============  ===============
+A         func      0.628 / 0.119    2.805 / 0.067    3.342 / 0.033
+A         shift     5.021 / 0.119    6.328 / 0.067    7.060 / 0.033
+B         func      0.628 / 0.120    2.688 / 0.068    3.342 / 0.033
+B         shift     5.020 / 0.120    6.327 / 0.068    7.060 / 0.033
+========  ========  ===============  ===============  ===============
+
+With the new parasitics the functional port arcs of revision A moved by
+31 ps at most (``ahb_hsize[2]`` setup, slow) and the internal minimum period
+of ``clk`` by 101 ps at the slow corner. Revision B's new layout also moved
+the clock-to-output of ``s_axis_tready`` by 64 ps at the slow corner. The
+figures of sections 3.1 and 3.2 are from before these changes.
+
+3.8 Power
+---------
+
+``scripts/handoff_power.tcl`` prices each corner on the routed layout, with
+that corner's libraries and parasitics view and the functional constraints
+with their drivers and loads. Every pin gets the transition rate and duty of
+the workload simulation of the revision's last sign-off run (four frames,
+442 us, 53,041 ``clk`` cycles). All 168,208 pins were found by name in both
+revisions. The router's timer and OpenROAD each price every corner
+(``logs/power_router_*.log``, ``logs/power_openroad_*.log``), and
+``scripts/handoff_power.py`` writes the router's leakage into both timing
+models of the corner and tabulates the split (``logs/power.txt``). The
+typical corner, which sign-off judges, is compared below with sign-off, in
+mW.
+
+=====================  ========  =========  ========  ========  ==========
+Revision A, typical    Internal  Switching  Leakage   Total     Sequential
+=====================  ========  =========  ========  ========  ==========
+Router's timer         47.271    13.316     0.01465   60.601    18.249
+OpenROAD               57.665    13.290     0.01465   70.970    28.630
+Sign-off, run A2       57.838    13.315     0.01465   71.168    28.806
+=====================  ========  =========  ========  ========  ==========
+
+OpenROAD comes within 0.28% of sign-off. Its remaining 0.20 mW lie in the
+sequential (0.18 mW) and SRAM (0.02 mW) groups and were not traced. The
+router's timer gives 10.4 mW less internal power, nearly all of it on the
+flip-flops. The clock pin of each scan flop has internal power groups with
+conditions and one without, and on an idle flop the table of the one without
+equals that of the condition that holds (10.8 fJ a transition for
+``sg13g2_sdfrbpq_1``). OpenROAD adds the two, the router's timer counts one.
+On ``u_ahb.ahb_hrdata[10]$_DFFE_PN0P_``, whose D and Q stay at 0 with
+1.2e8 clock transitions a second, OpenROAD gives 2.601 uW and the router's
+timer 1.290 uW, which is the table's 10.8 fJ times that rate. Switching power
+and leakage agree to 0.2% and 0.03%.
+
+The integration notes give both figures and direct the top to OpenROAD's,
+which are the basis of sign-off's power and drop checks and the higher of
+the two. Revision B gives 57.627 mW internal, 13.299 mW switching and
+70.940 mW in all with OpenROAD, and 47.266, 13.324 and 60.605 mW with the
+router's timer. Its activity comes from run B3's simulation of the previous
+layout's netlist, so the pins on the nets that the new form of change A
+rewired carry the activity of their old nets. The leakage that the timing
+models carry is listed below, in uW.
+
+========  ===============  =============  ===============
+Revision  Slow             Typical        Fast
+========  ===============  =============  ===============
+A         69.675           14.652         32.687
+B         69.697           14.655         32.692
+========  ===============  =============  ===============
+
+The fast corner leaks about twice as much as the typical one, because the
+kit's fast libraries do (118.5 against 63.0 pW for ``sg13g2_inv_1``). The
+leakage is weighted by the workload's pin states. Each model states it as
+``cell_leakage_power`` and as an unconditional ``leakage_power`` group on
+``VDD``, in the library's unit of 1 pW, with a comment line that names the
+power run it came from. OpenSTA, reading each model alone under a wrapper
+netlist, reports the stated leakage once for all twelve models.
 
 4. Checks Seen to Fail
 ======================
 
-Both checks that the hand-off build runs were seen to fail once on a bad
-input, on the layout of run A1. They were not repeated on the current views,
-which pass both (12 of 12 view checks for each revision).
+The view check now also parses every timing model, requires the leakage in
+its cell and group with the name of its power run, requires every
+``scan_in`` pin of a shift model to have a setup check, refuses arcs on
+``scan_en`` and ``test_mode``, compares the pins and leakage of the two
+modes of each corner, and reads each model back in OpenSTA under a wrapper
+netlist, whose leakage must equal the stated one to 0.1%. The current views
+pass it (15 of 15 for each revision, ``logs/check.log``). ``make
+handoff-fault-power`` copies revision A's views, removes the
+``cell_leakage_power`` line of one shift model and must fail. The checks
+were seen to fail on the bad inputs below. The first two rows are from the
+layout of run A1 and were not repeated.
 
-========================  ====================================  ===========================================
-Check                     Bad input                             Result
-========================  ====================================  ===========================================
-Views present and whole   empty GDS for revision A              ``FAIL sccd.gds: empty``,
-(``handoff-fault``)                                             ``11 passed, 1 failed``, exit 1
-Abstract pins and         abstract with ``ahb_haddr[0]``        two FAIL lines for ``ahb_haddr[0]``
-antenna areas             moved by 1 um and its gate area       (shapes differ from the DEF, gate area
-                          raised to 0.2807                      0.2807 against the cells' 0.1807),
-                                                                exit 1, no LEF written
-========================  ====================================  ===========================================
+===========================  ====================================  ===========================================
+Check                        Bad input                             Result
+===========================  ====================================  ===========================================
+Views present and whole      empty GDS for revision A              ``FAIL sccd.gds: empty``,
+(``handoff-fault``)                                                ``11 passed, 1 failed``, exit 1
+Abstract pins and            abstract with ``ahb_haddr[0]``        two FAIL lines for ``ahb_haddr[0]``
+antenna areas                moved by 1 um and its gate area       (shapes differ from the DEF, gate area
+                             raised to 0.2807                      0.2807 against the cells' 0.1807),
+                                                                   exit 1, no LEF written
+Timing models and leakage    the shift model of revision A at      ``FAIL ...: no leakage`` on that model,
+(``handoff-fault-power``)    the fast corner without its           ``14 passed, 1 failed``, exit 1
+                             ``cell_leakage_power`` line
+===========================  ====================================  ===========================================
 
 5. Run Times and Findings
 =========================
 
-``make -o pnr-final -o eco handoff-a handoff-b`` took 69 s on four threads,
-and a repeated ``make handoff-a`` into another folder took 36 s at a peak of
-0.66 GB, of which the extraction took 1.7 s. The repeat gave identical
-views, except the GDS copy, whose input had been merged again in between.
-Revision B's views were later built again alone in 32 s.
+``make -o pnr-final handoff-a`` took 2 min 29 s and ``make -o eco handoff-b``
+2 min 33 s, on four threads a session. Of that, OpenROAD's extraction takes
+about 15 s and each OpenROAD power run about 30 s, a third of which goes to
+setting the activity of every pin. Earlier builds without power and shift
+models took 36 s a revision.
 
 - The timing models carry no OCV on delay arcs and the block's 5% on
   checks. A top that derates cell delays by 5% then times the block as
@@ -333,13 +476,26 @@ Revision B's views were later built again alone in 32 s.
   other clock, so no arc changes.
 - The Liberty area is the sum of the instances (3,064,095 um2 in both
   revisions), not the outline (3,431,968 um2).
+- The model writer writes no power, so the leakage is added by
+  ``scripts/handoff_power.py`` after each model is written.
 
 6. Open
 =======
 
-- No timing model of the shift mode is written. In the functional models
-  ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
+- Sections 3.1 to 3.3, 3.5 and 3.6, and the integration notes' figures
+  taken from the views (their sections 1, 3.2, 3.4 and 8.2), are of the
+  previous build. The port arcs moved by up to 31 ps with the new
+  parasitics, and ``s_axis_tready`` by up to 64 ps with revision B's new
+  layout (section 3.7). They were not measured again.
+- Revision B's activity is run B3's, on the previous layout, and the power
+  of revision B is unchecked against sign-off until revision B is signed
+  off again.
+- The views give no glitch power, no power in scan shift and no internal
+  power tables in the timing models. The 0.20 mW between OpenROAD and
+  sign-off at the typical corner were not traced.
 - The clock figures of section 3.6 were taken for revision B only.
   Revision A was compared with run A2 on its latest ``clk`` sink alone.
-- Power and static IR drop have no hand-off view, and the skew of the port
-  registers was not compared.
+- Static IR drop has no hand-off view, and the skew of the port registers
+  was not compared.
+- ``make handoff-fault`` (empty GDS) was not run again on the current
+  layouts.
