@@ -16,8 +16,8 @@ HANDOFF_B_DEF ?= build/eco/sccd.def
 HANDOFF_B_GDS ?= build/eco/sccd.gds
 
 # Workload activity of each revision's last sign-off run
-HANDOFF_A_ACTIVITY ?= build/signoff_a_rec/activity/activity.tcl
-HANDOFF_B_ACTIVITY ?= build/signoff_b_rec/activity/activity.tcl
+HANDOFF_A_ACTIVITY ?= build/signoff/sccd/activity/activity.tcl
+HANDOFF_B_ACTIVITY ?= build/signoff/sccd_respin/activity/activity.tcl
 
 HANDOFF_SDC_func  ?= constraints/sccd_func.sdc
 HANDOFF_SDC_shift ?= constraints/sccd_shift.sdc
