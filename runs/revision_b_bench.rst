@@ -15,17 +15,21 @@ testbench, unit testbenches, vectors, model and design description, and
 leaves revision A's bench as it is. The copy's design description passes
 ``+cases=`` with the copy's vector folder, which the testbench reads in place
 of ``tests/cases/``. It follows the Alnitak-SCCD Interface Description,
-section 8, as changed in commit 6e06427 (ready from the registered pointer at
-509 beats) and in commit 7e3a1fc (a beat is taken when ready was high one or
-two cycles before).
+section 8.1, in the form of commit 4f72555: ready falls with exactly two
+entries free, and a beat is taken when ready was high one or two cycles
+before. The testbench of this form is commit a96bfa0.
 
 Change A first took beats for as long as valid stayed high after a taken
-beat. A source that kept valid high through a fall then wrote the next
-frame's first beats into the pair being decoded, and a source that saw ready
-two cycles late lost the beat after a gap in the fall cycle (findings R13
-and R14 of the Design Review, section 2). The window is now bounded to two
-cycles after ready, and the testbench models that rule and covers both
-cases.
+beat (findings R13 and R14 of the Design Review, section 2), and the window
+was then bounded to two cycles after ready (commit 7e3a1fc). Release 1.0
+still decoded the registered pointer alone, so ready fell when the filling
+pair held 509 beats or more, with two or three entries free. Commit 4f72555
+adds the beat of the current cycle to that count. Ready is now low in cycle
+t+1 when the other pair holds a complete frame or one being decoded in cycle
+t, and the filling pair holds 510 beats or more in cycle t, or holds 509 and
+takes a beat. The two forms differ only in a cycle in which 509 beats are
+held and no beat is taken, where the 1.0 form lowers ready and the current
+form keeps it high with three entries free.
 
 The stream source of every run registers ``s_axis_tready``. It offers a beat
 only in a cycle after one in which it saw ready high and counts each beat it
@@ -35,11 +39,15 @@ checker (``tb/sccd_ready_check.sv``) judges ready in every cycle of every run
 against the rules of section 8.1 and revision A's rule, three cycles late. It
 tracks the beats held by the filling pair from the ports, and it takes the
 end of a frame's decoding from its word 0, which the specification (section
-5.5) places two cycles after the output's start pulse. From the same state it
-fails any beat that the acceptance rule takes into a pair holding a complete
-frame or one being decoded. The input monitor checks that every beat offered
-is taken under the same rule, and counts the refused beats where a phase
-allows them.
+5.5) places two cycles after the output's start pulse. Ready must be high in
+every cycle in which neither rule holds and low in every cycle in which one
+does. From the same state the checker fails any beat that the acceptance
+rule takes into a pair holding a complete frame or one being decoded, and it
+counts the cycles in which ready stayed high with three entries free and the
+falls that last a single cycle. The testbench also records, at every fall,
+how many beats of the current frame the source had sent. The input monitor
+checks that every beat offered is taken under the same rule, and counts the
+refused beats where a phase allows them.
 
 For change B the reference model reports, for each iteration, the lowest and
 highest outer extrinsic before saturation, the count outside -127 to 127 and
@@ -55,69 +63,100 @@ phase compares against it.
 
 The twelve runs are listed below with the main-clock cycles they simulate and
 their time in the sign-off bench check (``signoff run`` with ``--only
-lock,design,bench``, Verilator, on ``build/tb_b2/respin_tree``). The two
-stalls seeds of revision A form one run of two rounds. All runs together
-take 4.8 s, against a budget of 40 s, and the bench group took 102 s with
-the build of the simulation model.
+lock,design,bench -j 4``, Verilator) of run ``tb_b3/so_cur``, on the copy
+``build/tb_b3/cur_tree`` with the bench of commit a96bfa0. The two stalls
+seeds of revision A form one run of two rounds. All runs together took 3.6 s
+(the simulation time that the check reports), against the design
+description's 8 s and the bench limit of 40 s, and the bench group took 115 s
+with the build of the simulation model. The ``ready`` run grew from 125,153
+to 199,935 cycles with the new cases, and its watchdog from 200,000 to
+300,000 cycles.
 
 ==============================  ======================================================  =======  ======
 Run                             Checks                                                  Cycles   Time
 ==============================  ======================================================  =======  ======
-``workload``                    Revision A's workload and ``FIGURE frame_cycles``,       53,051  0.27 s
+``workload``                    Revision A's workload and ``FIGURE frame_cycles``,       53,051  0.29 s
                                 frame intervals with the late last beat
-``early``                       Early stop, frame intervals                              25,361  0.23 s
-``stalls +seed=11 +rounds=2``   Both former stalls runs, seeds 11 and 21                 45,803  0.49 s
-``registers +seed=12``          Revision A's register checks, STATUS with the flag       50,739  0.46 s
-``resets +seed=13``             Revision A's reset checks with the registered source     61,189  0.51 s
-``resets +seed=23``             As above, other seed                                     66,479  0.63 s
-``malformed +seed=14``          Length errors with the registered source                 52,451  0.42 s
+``early``                       Early stop, frame intervals                              25,361  0.14 s
+``stalls +seed=11 +rounds=2``   Both former stalls runs, seeds 11 and 21                 45,801  0.23 s
+``registers +seed=12``          Revision A's register checks, STATUS with the flag       50,739  0.34 s
+``resets +seed=13``             Revision A's reset checks with the registered source     61,189  0.31 s
+``resets +seed=23``             As above, other seed                                     66,479  0.42 s
+``malformed +seed=14``          Length errors with the registered source                 52,451  0.32 s
 ``extreme``                     Extreme energies, frames with and without saturation     31,883  0.20 s
-``params``                      Other settings                                           22,175  0.22 s
-``threshold``                   Frames near the threshold, one with a -128 alone         23,789  0.12 s
-``ready +seed=15``              Change A in eleven phases (below)                       125,153  0.72 s
-``saturation +seed=16``         Change B in four phases (below)                          80,441  0.57 s
+``params``                      Other settings                                           22,175  0.21 s
+``threshold``                   Frames near the threshold, one with a -128 alone         23,789  0.13 s
+``ready +seed=15``              Change A in 19 phases (below)                           199,935  0.99 s
+``saturation +seed=16``         Change B in four phases (below)                          80,441  0.41 s
 ==============================  ======================================================  =======  ======
 
-The ``ready`` run streams four frames back to back. Ready falls in pair 1,
-pair 0 and pair 1 with 510 beats held, and one beat is taken after each fall.
-It then pauses the source for a cycle at the fall, so beats 511 and 512 both
-follow the rise, and for two cycles with 509 beats taken, which leaves three
-entries free. A frame with tlast on beat 511, the beat taken after the fall,
-is dropped and frees the pair. The output is held for 4,000 cycles behind a
-waiting frame.
+The ``ready`` run first streams four frames back to back, so the pointer
+passes 509 and 510 on consecutive beats. Ready falls in pair 1, pair 0 and
+pair 1 after beat 510, and one beat is taken after each fall. It then pauses
+the source for a cycle at the fall, so beats 511 and 512 both follow the
+rise. The directed cases of the two-entry rule follow. Each is sent behind a
+decoding frame and followed by a frame that fills the other pair, and both
+are decoded to the end and checked word by word. The table lists what each
+case requires, besides the checker's verdict in every cycle.
 
-Four phases follow for the bounded window. A source that sees ready two
-cycles late, with 30% random gaps in valid, streams four frames, and then
-three more with a gap forced in the cycle of each fall, so that beat 511 is
-taken only because ready was high two cycles before. Every frame must decode
-bit-exactly, no beat may be refused and STATUS must read no LENGTH_ERROR.
-Then a faulty source keeps valid high for three cycles after it sees ready
-low, while the other pair decodes. At full rate the window takes beat 512 of
-the frame, and the next frame's first two beats are refused, so that frame
-ends 510 beats long with LENGTH_ERROR. With a gap before beat 510 the window
-takes beats 510 and 511, the tlast beat and the next frame's first beat are
-refused, and both frames are discarded as one. In both cases the decoding
-frame and the frame after the dropped ones are checked word by word, and the
-refused beats are counted (2 in each).
+=======================================  =======================================================
+Case                                     Required
+=======================================  =======================================================
+Pause of 1, 2 and 40 cycles with         Ready high in every cycle of the pause (1, 2 and 40
+509 beats taken                          cycles with three entries free), the fall after beat
+                                         510 in both frames, one beat taken after each fall
+tlast on beat 510                        Length error, ready low for exactly one cycle, the
+                                         next frame's first beat taken in that cycle, the
+                                         next fall after its beat 510
+tlast on beat 510 after a pause          As above, with a one-cycle pause at 509 beats
+tlast on beat 511                        Frame dropped, ready back at once, the pair fills
+                                         again behind the decoding frame
+Late source, last two entries            Source two cycles late: beats 511 and 512 taken in
+                                         the two cycles after the fall, so the frame is
+                                         complete while the other pair decodes
+Late source, after a pause               As above, with a one-cycle pause at 509 beats
+Late source, two beats too many          The 512th beat has no tlast, so the pair discards
+                                         it, and ready rises again (no beats held) before
+                                         the other pair is released. Length error
+=======================================  =======================================================
+
+The output is then held for 4,000 cycles behind a waiting frame. Four phases
+follow for the bounded window. A source that sees ready two cycles late, with
+30% random gaps in valid, streams four frames, and then three more with a
+gap forced in the cycle of each fall, so that beat 511 is taken only because
+ready was high two cycles before. Every frame must decode bit-exactly, no
+beat may be refused and STATUS must read no LENGTH_ERROR. Then a faulty
+source keeps valid high for three cycles after it sees ready low, while the
+other pair decodes. The window takes beats 511 and 512 of the frame, and the
+next frame's first two beats are refused, so that frame ends with tlast on
+its 510th beat and LENGTH_ERROR. The same source with a gap before beat 510
+now has the same result, because ready stays high in the gap. Before commit
+4f72555 the gap made ready fall one beat earlier and both frames were
+discarded as one. In both cases the decoding frame and the frame after the
+dropped one are checked word by word, and the refused beats are counted (2
+in each).
 
 Last, a main reset is asserted while ready is low with 511 beats taken, and a
 one-beat frame offered only in the first cycle of ready high must not be
 taken (no LENGTH_ERROR). Each frame's words are checked, so a beat lost or
-taken twice fails the run. A few lines of its log follow.
+taken twice fails the run. A few lines of its log in run ``tb_b3/so_cur``
+follow.
 
 ::
 
-  s_axis_tready fell in cycle 1051 with 510 beats in pair 1
-  s_axis_tready rose in cycle 5425, low since cycle 1051
-  back to back: 3 early falls, 3 beats taken while ready was low, 0 of them with tlast
-  pause at the fall: 1 early falls, 0 beats taken while ready was low, 0 of them with tlast
-  s_axis_tready fell in cycle 28237 with 509 beats in pair 1
-  tlast on beat 511: 2 early falls, 2 beats taken while ready was low, 1 of them with tlast
-  held output: ready stayed low for up to 7851 cycles
-  late source: 3 early falls, 4 beats taken while ready was low, 2 of them after a gap
-  gap in the fall cycle: 2 early falls, 2 beats taken after a gap
-  valid kept high: 3 early falls, 4 beats taken while ready was low, 1 of them with tlast
-  valid kept high after a gap: 1 early falls, 2 beats taken while ready was low, 0 of them with tlast
+  back to back: ready fell with 510 510 510 beats of the frame sent
+  s_axis_tready fell in cycle 28238 with 510 beats in pair 1
+  pause of 1 at beat 509: ready fell with 510 510 beats of the frame sent
+  pause of 1 at beat 509: ready high in 1 cycles with three entries free
+  pause of 40 at beat 509: ready high in 40 cycles with three entries free
+  tlast on beat 510 after a pause: ready fell with 0 510 beats of the frame sent
+  late source, last two entries after a pause: 2 early falls, 4 beats taken while ready was low, 2 of them with tlast
+  late source, two beats too many: 2 early falls, 4 beats taken while ready was low, 1 of them with tlast
+  valid kept high after a gap: 3 early falls, 4 beats taken while ready was low, 1 of them with tlast
+  simulated 1666.3 us, 199935 main clock cycles
+
+A fall that follows tlast on beat 510 is logged with 0 beats, since the
+source has started the next frame by then.
 
 The ``saturation`` run decodes the five frames of the new ``saturation`` set
 one at a time. Their outer extrinsics before saturation reach exactly -128,
@@ -139,25 +178,27 @@ saturation, and the flag stayed set as specified.
 ===================
 
 ``make respin-unit`` (``tools/sim.mk``) runs the copy's unit testbenches in
-the copy after ``make respin-tree``, in 2.0 s. Three of them test the changes
+the copy after ``make respin-tree``. On ``build/tb_b3/cur_tree`` with the
+bench of commit a96bfa0 they passed in 1.9 s. Three of them test the changes
 with their inputs driven directly.
 
 ======================  ==================================================================
 Testbench               Revision B checks
 ======================  ==================================================================
-``sccd_in_tb``          Reference model with the registered-ready rules and the taken
-                        rule. A source with a ready latency of two has both free entries
-                        taken after each early fall (3 falls, 6 beats). A beat offered
-                        only in the first cycle of ready high is not stored. In every
-                        cycle the unit's own ``accept`` must follow the window and
-                        ``keep_beat`` must never reach a pair that is full or decoding.
-                        Scenario B1: valid kept high for three cycles after the source
-                        sees ready low, behind a decoder of 1,200 cycles (3 of 4 frames
-                        complete at full rate, 2 of 4 with a gap before beat 510, one
-                        length error and 2 refused beats in each). Scenario B2: ready
-                        seen two cycles late at 70% valid, 16 frames, 12 early falls,
-                        4 beats taken after a gap in the fall cycle, none refused and
-                        no length error.
+``sccd_in_tb``          Reference model with the two-entry ready rule and the taken rule.
+                        A source with a ready latency of two has both free entries
+                        taken after each early fall (3 falls, 6 beats), once with beats
+                        back to back and once with a gap before beat 510, in which ready
+                        must stay high. A beat offered only in the first cycle of ready
+                        high is not stored. In every cycle the unit's own ``accept`` must
+                        follow the window and ``keep_beat`` must never reach a pair that
+                        is full or decoding. Scenario B1: valid kept high for three
+                        cycles after the source sees ready low, behind a decoder of 1,200
+                        cycles (3 of 4 frames complete, one length error and 2 refused
+                        beats, both at full rate and with a gap before beat 510).
+                        Scenario B2: ready seen two cycles late at 70% valid, 16 frames,
+                        13 early falls, 5 beats taken after a gap in the fall cycle, none
+                        refused and no length error.
 ``sccd_outer_tb``       ``ext0_raw``, ``ext1_raw`` and ``ext_saturated`` of every step
                         of seven passes against ``unit_outer_raw_wN.hex``, at windows
                         12, 14, 15 and 16. A new seventh pass puts values on the bounds:
@@ -173,96 +214,108 @@ Testbench               Revision B checks
 4. Seen to fail
 ===============
 
-The testbench of the bounded window was run through the same sign-off groups
-on a copy built with change A as it was before commit 7e3a1fc, whose window
-stays open while valid stays high after a taken beat (``make respin-tree
-RESPIN_TREE=build/tb_b2/old_tree RESPIN_PATCHES=...``). The unit testbench
-``sccd_in_tb`` was run in that copy.
+The bench of commit a96bfa0 was run through the same sign-off groups on five
+copies in ``build/tb_b3``, each built by the ``respin-tree`` recipe with
+``RESPIN_TREE`` and ``RESPIN_PATCHES`` set, and judged by a copy of the
+revision B configuration that names it. The 1.0 form of change A is
+``eco/change_a.patch`` of commit ab5164d. The unit testbenches were run in
+each copy by ``make -k respin-unit``. The table gives, for each run in
+``build/tb_b3``, the first failure in the order of the runs, the runs that
+failed and the time of the bench group with its build.
 
-=====================  =====================================================================
-Testbench              First failures on the unbounded window
-=====================  =====================================================================
-``sccd_in_tb``         Scenario B1: ``cycle 29641: beat taken with ready low in both cycles
-                       before`` and ``beat written into pair 1 in state 3`` (decoding),
-                       then the RTL's own ``frame_release without a frame in decoding``.
-                       311,832 errors in all.
-``sccd_in_tb``, B2     Scenario B2 alone (B1 cut out in a scratch copy): ``cycle 31476:
-                       store_valid 0, expected 1``, then ``length_error 1, expected 0``.
-``ready``              Late source with gaps, the first phase of the bounded window:
-                       ``cycle 70339 reads 1, expected 0 (pair 1 held 509 beats ...)``
-                       after a lost beat, then ``cycle 70342 takes a beat into pair 0,
-                       which holds a complete frame or one being decoded`` and
-                       ``frame 1 word 0 reads 153ea94f, expected f162dd26``. The run
-                       later stops on the frame store's assertion ``pair 0 is written
-                       and read in one cycle``.
-``ready``, B1          Faulty source alone (the late-source phases cut out in a scratch
-                       copy): the frame store's assertion ``pair 1 is written and read
-                       in one cycle`` stops the run at the fall in cycle 64450. With the
-                       simulator's error limit raised, ``cycle 64453 reads 1, expected
-                       0``, ``cycle 64454 takes a beat into pair 1, which holds a
-                       complete frame or one being decoded`` and ``frame 2 word 0 reads
-                       f162dd26, expected 153ea94f``.
-Other 11 runs          Pass, as their sources offer a beat only after ready was high
-=====================  =====================================================================
+===============  ==========================  =============================================================  ======  ======================
+Run              Copy                        First failure of the top-level runs                            Bench   Unit testbenches
+                                                                                                            group   failing
+===============  ==========================  =============================================================  ======  ======================
+``so_reva``      Revision A RTL, bench       ``workload``: ``s_axis_tready: cycle 1115 reads 1, expected 0  116 s   in, outer (4), ahb,
+                 patch only                  (pair 1 held 509 beats in the cycle before, full rule 0,               ctrl
+                                             near-full rule 1)``. 12 of 12 runs fail
+``so_noa``       Change A left out           As above. 12 of 12 runs fail                                   123 s   in
+``so_nob``       Change B left out           ``workload``: ``workload end: 008 reads 00000000, expected     125 s   outer (4), ahb, ctrl
+                                             00000002``. 12 of 12 runs fail
+``so_old10``     Change A of commit          ``stalls``: ``s_axis_tready: cycle 2035 reads 0, expected 1    119 s   in
+                 ab5164d (1.0), change B     (pair 1 held 509 beats in the cycle before, full rule 0,
+                                             near-full rule 0)``. ``ready`` fails as well, 2 of 12
+``so_cur``       Both changes                None, 12 of 12 runs pass                                       115 s   None
+===============  ==========================  =============================================================  ======  ======================
 
-The table below compares the testbench before and after the bounded window.
+The first failures of the unit testbench ``sccd_in_tb`` were ``cycle 3093:
+tready 1, expected 0`` (scenario back-pressure) on revision A's RTL and with
+change A left out, and ``cycle 14577: tready 0, expected 1`` (two beats after
+the fall, gap before beat 510) on the 1.0 form. The outer, ahb and ctrl unit
+testbenches fail to build without change B, because the port
+``ext_saturated`` is missing.
 
-==============================  ==================================  ==================================
-Item                            Before (unbounded window)           After (bounded window)
-==============================  ==================================  ==================================
-Acceptance model                Ready in t-1, or a beat in t-1      Ready in t-1 or t-2
-Beat into a full or decoding    Not checked                         Checked at the ports and, in
-pair                                                                ``sccd_in_tb``, inside the unit
-``ready`` run                   70,397 cycles, 0.44 s               125,153 cycles, 0.72 s
-All twelve runs                 4.8 s                               4.8 s
-``sccd_in_tb`` on the           Pass                                Fail (B1 and B2)
-unbounded window
-==============================  ==================================  ==================================
+On the 1.0 form the ``ready`` run fails first at ``cycle 28237 reads 0,
+expected 1 (pair 1 held 509 beats ...)``, in the one-cycle pause at 509 beats.
+Its case checks fail as listed below, and every case passes on the current
+form (run ``tb_b3/so_cur``).
 
-The results below were taken with the testbench as it was before the bounded
-window, on the RTL of commit 6e06427, and were not repeated. That testbench
-was run through the same sign-off groups on three other copies, built by the
-``respin-tree`` recipe with the patch list overridden. The unit testbenches
-were run the same way.
+===============================================  ==================================================================
+Case                                             1.0 form of change A (run ``tb_b3/so_old10``)
+===============================================  ==================================================================
+Back to back                                     Pass
+Pause of 1, 2 and 40 at beat 509                 Fail, each: ``ready fell with 509 510 beats of the frame sent,
+                                                 expected 510 510`` and ``ready high in 0 cycles with three
+                                                 entries free, expected 1`` (2, 40)
+tlast on beat 510                                Pass
+tlast on beat 510 after a pause                  Fail: ``ready fell with 509 510 beats ..., expected 0 510`` and
+                                                 ``ready low for a single cycle 0 times, expected once``
+Late source, random gaps                         Fail: ``late source: 2 early falls, expected 3``
+Late source, last two entries                    Pass
+Late source, after a pause                       Fail: ``expected 2 early falls, 4 late beats and 2 late tlast
+                                                 beats`` (1 tlast beat taken while ready was low)
+Late source, two beats too many                  Pass
+Valid kept high after a gap                      Fail: ``frame 0 word 0 reads 153ea94f, expected 177d6eb4`` (the
+                                                 frame is discarded)
+===============================================  ==================================================================
 
-=====================  ==============================================================  ==================================
-Copy                   First failure of the top-level runs                             Unit testbenches failing
-=====================  ==============================================================  ==================================
-Revision A RTL         ``s_axis_tready: cycle 1115 reads 1, expected 0 (pair 1 held    in, outer (4), ahb, ctrl
-                       509 beats in the cycle before ...)`` in ``workload``; 12 of
-                       12 runs fail
-Change A left out      The same ready failures; 12 of 12 runs fail, and ``workload``   in
-                       reads wrong decisions (``frame 2 word 0 reads c5b31598``)
-Change B left out      ``workload end: 008 reads 00000000, expected 00000002`` and     outer (4), ahb, ctrl
-                       ``frame 0: STATUS reads 00000000, expected EXT_SATURATED 1``;
-                       12 of 12 runs fail
-=====================  ==============================================================  ==================================
+The cases that pass on the 1.0 form take a beat in every cycle in which 509
+beats are held, where the two forms give the same ready. They are kept for
+other faults of the comparison. Two such faults were made by hand in scratch
+copies of the current tree, and the ``ready`` run alone was built with the
+sign-off check's Verilator command and run on each.
 
-The outer, ahb and ctrl unit testbenches fail on those copies because the
-port ``ext_saturated`` is missing. To show that the checks reach the exact
-cycles and values, the changed RTL was also altered by hand in scratch
-copies, each caught as listed below.
+=======================================  ==================================================================
+Alteration of ``near_full``              First failures of the ``ready`` run
+=======================================  ==================================================================
+510 beats or more only (falls a cycle    ``cycle 1051 reads 1, expected 0 (pair 1 held 509 beats ...)``, then
+late)                                    ``back to back: ready fell with 511 511 511 beats of the frame
+                                         sent, expected 510 510 510``
+509 beats and a beat taken only          ``cycle 1052 reads 1, expected 0 (pair 1 held 510 beats ...)``, and
+(rises after one cycle)                  the frame store's assertion ``pair 0 is written and read in one
+                                         cycle`` stops the run
+=======================================  ==================================================================
 
-==============================================================  ==============================================
-Alteration                                                      Caught by
-==============================================================  ==============================================
-Ready rises one cycle early (other pair from the next state)    Every top-level run, ``sccd_in_tb``
-Ready falls at 510 beats held instead of 509                    Every top-level run, ``sccd_in_tb``
-Window also open in the first cycle of ready high               ``ready`` (length error), ``sccd_in_tb``
-Flag misses -128 (bound -128 instead of -127)                    ``sccd_outer_tb``, ``saturation`` (frame 0)
-Flag set by -127 and 127                                         ``sccd_outer_tb``
-Flag ignores ``ext1_raw``                                        ``sccd_outer_tb``
-Clear wins over a saturation in the same cycle                   ``sccd_ahb_tb`` (shift 0)
-==============================================================  ==============================================
+The runs below were made with earlier forms of the bench and were not
+repeated. The bench of commit 9f792dd (bounded window) was run on change A
+as it was before commit 7e3a1fc, whose window stays open while valid stays
+high. ``sccd_in_tb`` failed in scenario B1 with ``cycle 29641: beat taken
+with ready low in both cycles before`` and in B2 with ``cycle 31476:
+store_valid 0, expected 1``, and the ``ready`` run with ``cycle 70339 reads 1,
+expected 0`` after a lost beat, then ``frame 1 word 0 reads 153ea94f,
+expected f162dd26``. The bench of commit cefb019 was run on the RTL of commit
+6e06427 altered by hand, and caught each of these faults: ready rising one
+cycle early, ready falling at 510 beats held instead of 509 (the rule of that
+time), the window open in the first cycle of ready high, the flag missing
+-128 or set by -127 and 127, the flag ignoring ``ext1_raw``, and a clear that
+wins over a saturation in the same cycle.
 
 5. Weak points
 ==============
 
-- ``FIGURE frame_cycles`` reads 13,011 in revision B against 13,008 in
-  revision A. With a source that is always ready, the queued frame waits with
-  511 beats for the release of the decoding pair, ready rises two cycles after
-  it, and the last beat follows one cycle later. The specification's figure
-  of 13,008 holds for revision A only.
+- The back-to-back case, tlast on beat 510 without a pause, and two of the
+  late-source cases cannot tell the 1.0 form from the current one, because
+  both forms give the same ready whenever a beat is taken at 509 beats. They
+  were shown to fail only on the hand alterations above.
+- ``FIGURE frame_cycles`` reads 13,011 in revision B (run ``tb_b3/so_cur``)
+  against 13,008 in revision A. With a source that is always ready, the
+  queued frame waits with 511 beats for the release of the decoding pair,
+  ready rises two cycles after it, and the last beat follows one cycle later.
+  The specification's figure of 13,008 holds for revision A only.
+- The specification, section 12, still says that beats are accepted until
+  ``s_axis_tvalid`` falls, which is the window before commit 7e3a1fc. The
+  testbench follows the Interface Description, section 8.1.
 - The release of a pair cannot be seen at the ports. The ready checker takes
   it as two cycles before the frame's word 0, which assumes that the pair is
   released with the output's start pulse.
@@ -274,12 +327,10 @@ Clear wins over a saturation in the same cycle                   ``sccd_ahb_tb``
   frames now come from the registered source, and section 6.4's beat offered
   in the first cycle is not tested.
 - The extremes of the ``saturation`` frames hold at window 16 only.
-- The faulty source of the ``ready`` run keeps valid high only at falls that
-  come from the 509-beat rule. Nothing at the ports shows which beat the
-  block took, so the refused beats are judged from the frames that follow.
-- The three copies of section 4 with revision A's RTL or one change left out,
-  and the hand alterations, were not run again with this testbench.
-- The copy was built into ``build/tb_b2/respin_tree`` with ``make respin-tree
-  RESPIN_TREE=...``, and the sign-off groups ran on a copy of
-  ``signoff/sccd_respin.toml`` that names it (``build/tb_b2/signoff``),
-  because ``build/respin`` held another job's runs at the time.
+- Nothing at the ports shows which beat the block took, so the refused beats
+  of the faulty source are judged from the frames that follow.
+- The hand alterations of change B and the ready alterations of commit
+  cefb019's time were not repeated with this testbench.
+- All runs of this record were made in ``build/tb_b3`` with ``make
+  respin-tree RESPIN_TREE=...`` and copies of ``signoff/sccd_respin.toml``
+  that name each copy, so ``build/respin`` was not used.
