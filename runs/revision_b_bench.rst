@@ -301,7 +301,123 @@ time), the window open in the first cycle of ready high, the flag missing
 -128 or set by -127 and 127, the flag ignoring ``ext1_raw``, and a clear that
 wins over a saturation in the same cycle.
 
-5. Weak points
+5. Cases of the Second Review
+=============================
+
+The second review of change A (Design Review, section 3) found a race in the
+top-level testbench (R17), and text in the Interface Description, section
+8.1, and in the specification that the RTL did not follow (R18 to R22).
+Section 8.1 was rewritten in commit 09bc93c, and the cases below are written
+from that text. R21 concerns the specification's wording alone and has no
+simulation.
+
+In the top-level testbench ``drain()`` returned on the clock edge, and the
+next frame's first beat raised valid with a blocking assignment in the same
+time step. The project's simulator let the block sample the new valid at that
+edge, so beat 0 was taken twice and the ``ready`` and ``malformed`` runs
+failed. Verilator ordered the two processes the other way and hid the race.
+``drain()`` now returns 1 ns after the edge, as ``send_beat()`` does. Two
+assertions (``source_at_edge`` and ``edge_at_source``) fail any change of
+``s_axis_tvalid`` or ``s_axis_tlast`` in a time step that holds a rising
+``clk`` edge, in either order of the processes.
+
+The other cases are listed below. In ``sccd_in_tb`` the directed cases drive
+the source and ``frame_release`` cycle by cycle and log the unit's outputs,
+while the reference model and the output checks run as in every scenario.
+
+=======  ==========================================  ==============================================================
+Finding  Case                                        Required
+=======  ==========================================  ==============================================================
+R18      ``sccd_in_tb``, source one cycle late,      Behind a decoding frame the source offers its last beat in
+         beat offered after it sees ready low        the cycle in which it sees ready low, with ready high two
+                                                     cycles before. It is stored at address 511 and completes the
+                                                     frame. A marker in the next cycle, with ready low in both
+                                                     cycles before, is not stored
+R20      ``sccd_in_tb``, release with the frame      Source two cycles late. The other pair is released in the
+         incomplete, with the last beat, after the   cycle of the fall, with the tlast beat, or two cycles after
+         last beat                                   it. Ready rises 2, 2 and 1 cycles after the release
+R22      ``sccd_in_tb``, source one cycle late       Release 301 cycles after the fall. Beat 512 is taken in the
+         behind a decoding frame, 512 and 513        third cycle after the release, and ``receiving`` is high in
+         beats                                       all 814 cycles after beat 0 up to it, and low after it in a
+                                                     frame of 512 beats. The frame of 513 beats gives one length
+                                                     error, after its last beat
+R19      ``sccd_in_tb``, after a reset: two cycles   Beat 0, held from the first cycle by the source two cycles
+         late holding beat 0, one cycle late         late, is stored twice, and the frame gives one length error
+         holding it, two cycles late offering on     and is not handed over. In the two other cases it is stored
+         ready                                       once and the frame is decoded
+R22      ``ready``, last beat behind a decoding      A frame of the early set decodes while a frame of the short
+         frame                                       set waits with 511 beats. STATUS, read 20 cycles into the
+                                                     wait, must show RECEIVING and DECODING, and the last beat
+                                                     must be taken three cycles after the release
+=======  ==========================================  ==============================================================
+
+The top-level case takes the release as two cycles before word 0, as the
+ready checker does. In a debug copy with a probe on the unit's
+``frame_release``, not part of the bench, the release came in cycle 196773
+and the beat was taken in cycle 196776.
+
+The runs of the patched bench on ``build/tb_r17/tree`` are given below. The
+new top-level case adds 8,706 cycles to the ``ready`` run, which now
+simulates 208,641 cycles in 1.11 s, and all twelve runs took 3.7 s.
+
+===============================================  ==============  ============================  ========
+Run                                              Simulator       Result                        Time
+===============================================  ==============  ============================  ========
+``make respin-unit``                             Project's       All unit testbenches pass,    1.8 s
+                                                                 directed cases 0 errors
+Bench group, ``tb_r17/signoff_final``            Verilator       12 of 12 runs pass            113 s
+The twelve runs, ``tb_r17/poppy_final``          Project's       12 of 12 runs pass            11.7 s
+                                                                 (``ready``, 208,679 cycles)   (``ready``)
+===============================================  ==============  ============================  ========
+
+The times of the bench group and of the ``ready`` run in the project's
+simulator include the build. Each new check was seen to fail on the bad input
+listed below. RTL alterations were made in copies of ``rtl/sccd_in.sv`` in
+``build/tb_r17/mutants``, and bench alterations in copies in
+``build/tb_r17/tbfault``. The full ``sccd_in_tb`` fails on every RTL
+alteration. The failures quoted for it come from a scratch copy that runs the
+directed cases alone and prints every error, because the reference model's
+own errors fill the 20 printed lines first.
+
+==========================================  ======================================================================
+Bad input                                   First failure of the new check
+==========================================  ======================================================================
+Bench without the ``drain()`` fix           Project's simulator: ``s_axis_tvalid or s_axis_tlast changes at a
+                                            rising clk edge (cycle 18506)`` in ``ready``, then ``frame 4 word 0
+                                            reads 177d6eb4, expected 576f2c09``. Cycle 41718 in ``malformed``.
+                                            Verilator: the same assertion, 7 times in ``ready`` and once in
+                                            ``malformed``, with no other failure
+tlast toggled at a rising edge (bench)      An added process toggles tlast at 45.837 ns. Project's simulator:
+                                            ``rising clk edge where s_axis_tvalid or s_axis_tlast changes (cycle
+                                            5)``. Verilator runs the clock first and fails all 12 runs by
+                                            ``source_at_edge``
+Window of ready at t-1 only                 ``marker stored at address 511 reads 0, expected 1``
+Window of ready at t-1 to t-3               ``second marker stored reads 1, expected 0``
+Window after two cycles of ready high       ``two cycles late, holding beat 0: beat 0 stored 1 times, expected
+                                            2`` and ``length error reads 0, expected 1``
+Other pair's state of the next cycle        ``release with the frame incomplete: ready rose 1 cycles after the
+                                            release, expected 2`` (also with the last beat), ``beat 512 taken 2
+                                            cycles after the release, expected 3``, and at the top level ``taken
+                                            in cycle 196753, expected 196754``
+Ready from the registered pair state        ``release after the last beat: ready rose 2 cycles after the
+                                            release, expected 1``
+``receiving`` low at 510 beats, pair busy   ``receiving low in 302 cycles while the frame waited for the
+                                            release``, and at the top level ``STATUS reads 00000202, expected
+                                            RECEIVING and DECODING``
+``receiving`` high with other pair full     ``receiving after beat 512 reads 1, expected 0``
+Compliant source made holding (bench)       ``two cycles late, offering on ready: beat 0 stored 2 times,
+                                            expected 1``
+Holding flag ignored (bench)                ``two cycles late, holding beat 0: beat 0 not offered in the first
+                                            cycle``
+STATUS read 20,000 cycles late (bench)      ``STATUS read after the decoding ended``
+Word 0 never recorded (bench)               ``no word 0 seen``
+==========================================  ======================================================================
+
+The frame counts and length-error checks of the directed cases failed on the
+window alterations as well, for example ``late last beat: 1 frames taken,
+expected 2`` and ``length error after the 513th beat reads 0, expected 1``.
+
+6. Weak points
 ==============
 
 - The back-to-back case, tlast on beat 510 without a pause, and two of the
@@ -324,13 +440,18 @@ wins over a saturation in the same cycle.
   from one served a cycle later. The unit testbench covers that cycle.
 - Revision A's stray one-beat frames after a reset were held from the first
   cycle. In revision B such a beat is lost when ready rises, so the stray
-  frames now come from the registered source, and section 6.4's beat offered
-  in the first cycle is not tested.
+  frames now come from the registered source. Section 6.4's beat held from
+  the first cycle is tested in the unit testbench only (section 5).
+- The cases of findings R18 to R20 run in the unit testbench only. At the top
+  level the window is judged by the ready checker and the input monitor.
+- The race assertions compare simulation times exactly, so a change of valid
+  1 ps away from the edge passes them.
 - The extremes of the ``saturation`` frames hold at window 16 only.
 - Nothing at the ports shows which beat the block took, so the refused beats
   of the faulty source are judged from the frames that follow.
 - The hand alterations of change B and the ready alterations of commit
   cefb019's time were not repeated with this testbench.
-- All runs of this record were made in ``build/tb_b3`` with ``make
-  respin-tree RESPIN_TREE=...`` and copies of ``signoff/sccd_respin.toml``
-  that name each copy, so ``build/respin`` was not used.
+- All runs of this record were made in ``build/tb_b3`` and, for section 5,
+  in ``build/tb_r17``, with ``make respin-tree RESPIN_TREE=...`` and copies of
+  ``signoff/sccd_respin.toml`` that name each copy, so ``build/respin`` was
+  not used.
