@@ -178,3 +178,87 @@ The review found no fault in change B: a set wins over a clear in the same
 cycle, a write of 0 leaves the flag, a main reset clears it, -128 sets it and
 +127 and -127 do not, and bit 1 of INTERLEAVER and RESULT reads unchanged.
 The spare-cell map was traced cell by cell against the patched RTL.
+
+3. Revision B, Ready at Two Free Entries
+========================================
+
+Change A was reviewed again once ready was made to fall at exactly two free
+entries (release 1.1), from the Interface Description, section 8, and the
+patch alone, by working gaps, resets, the first cycles after a reset, frame
+ends at beats 509 to 514 and releases around the fall through the RTL cycle by
+cycle, and by random runs of the input stream with sources that see ready one
+and two cycles late. No beat was lost, repeated or written into a pair that
+held a frame, for any source that section 8.1 allows. The table gives the
+faults found in the testbench and the documents, and their cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The testbench still modelled the previous rule (ready low after 509
+       beats held), so the ready checker, the unit model and the ``ready``
+       run failed on the new RTL, and revision B had no passing testbench run
+       of the change in ``eco/``.
+     - serious
+     - Checker, unit model and the ``ready`` run follow the new rule, with
+       directed cases at beats 509 and 510 that fail on the previous rule.
+     - Ready checker and unit model in every run; ``ready`` run cases with
+       pauses at beat 509 (Revision B Testbench Runs, sections 1 and 4).
+   * - R17
+     - Testbench race: the source raised valid in the time step of a clock
+       edge after a drain, so one simulator took beat 0 of the next frame
+       twice while the sign-off simulator did not.
+     - minor
+     - The source changes its outputs away from the clock edge, and an
+       assertion fails any change of valid or last at a rising edge.
+     - Assertions ``source_at_edge`` and ``edge_at_source``; runs
+       ``ready`` and ``malformed`` in both simulators.
+   * - R18
+     - Section 8.1 said a beat offered outside the source's view of ready is
+       not taken. The block takes every beat offered while ready was high in
+       one of the two cycles before.
+     - minor
+     - Section 8.1 states the window rule for every beat.
+     - Unit testbench case of a one-cycle-late source offering after it
+       sees ready low, with a marker beat outside the window.
+   * - R19
+     - Section 8.1 said the beat offered before ready first rises after a
+       reset is not taken. A held beat is taken in each window cycle, twice
+       for a source that sees ready two cycles late, and its frame is then
+       discarded.
+     - minor
+     - Section 8.1 says so and requires the source to offer only when it
+       sees ready high, after a reset too.
+     - Unit testbench cases after a reset with three sources, one of them
+       two cycles late and holding beat 0.
+   * - R20
+     - Section 8.1 gave one rise time after a release. It holds only while
+       the filling frame is incomplete.
+     - documentation
+     - Section 8.1 gives the three cases.
+     - Unit testbench cases of a release with the frame incomplete, with
+       its last beat and after it (2, 2 and 1 cycles).
+   * - R21
+     - Specification section 12 still described the unbounded window of R13
+       and misnamed the two window flops, and section 5.1 had no note for
+       revision B.
+     - documentation
+     - Both sections corrected.
+     - Review of the text against the unit scenario with valid held high
+       through a fall.
+   * - R22
+     - Section 8.1 left unsaid that the port is no AXI4-Stream handshake in
+       revision B, that a one-cycle-late source's last beat waits for the
+       release with STATUS.RECEIVING high, and it gave a narrower source rule
+       than the integration notes.
+     - documentation
+     - Section 8.1 and the integration notes, section 8.7, say so with one
+       source rule.
+     - Unit testbench case of a one-cycle-late source behind a decoding
+       frame, and the ``ready`` run's STATUS read while the last beat waits.
