@@ -19,11 +19,11 @@ sccd_respin,core_area_um2,3.34622e+06
 sccd_respin,die_area_um2,3.43197e+06
 sccd_respin,excepted_endpoints,358
 sccd_respin,exceptions,14
-sccd_respin,hold_slack_ns,0.050698
+sccd_respin,hold_slack_ns,0.050596
 sccd_respin,max_delays_ns,13.333
 sccd_respin,period_ns,8.333
-sccd_respin,power_mw,71.1417
+sccd_respin,power_mw,71.1413
 sccd_respin,setup_slack_ns,0.628757
-sccd_respin,synth_cells,33572
+sccd_respin,synth_cells,33570
 sccd_respin,timed_endpoints,39899
-sccd_respin,wire_length_um,2.60025e+06
+sccd_respin,wire_length_um,2.59988e+06
