@@ -70,7 +70,10 @@ seeds of revision A form one run of two rounds. All runs together took 3.6 s
 description's 8 s and the bench limit of 40 s, and the bench group took 115 s
 with the build of the simulation model. The ``ready`` run grew from 125,153
 to 199,935 cycles with the new cases, and its watchdog from 200,000 to
-300,000 cycles.
+300,000 cycles. The cases of section 5 (bench of commit 7042353) then added
+one phase and 8,706 cycles to it. In the whole sign-off run B5 of revision B,
+with that bench on ``build/respin``, every run passed, all runs together took
+3.63 s, the ``ready`` run 1.04 s, and the bench group 212 s.
 
 ==============================  ======================================================  =======  ======
 Run                             Checks                                                  Cycles   Time
