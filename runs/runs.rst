@@ -34,6 +34,8 @@ A2     409a4c1 (held outline)      sign-off      +0.629     0       +0.051     0
 B1     6e06427 (ECO on A2)         ECO, partial  +0.629     0       +0.051     n/a       0      966,743      45,751
 B2     6e06427 (ECO on A2)         sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 B3     7e3a1fc (bounded window)    sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+B4     4f72555 (two free entries)  sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+B5     4f72555 (two free entries)  sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -57,7 +59,12 @@ whole run of revision B, with SIGNOFF PASS (figures recorded in commit
 could take beats into a pair being decoded (Plan Review Findings, R13 and
 R14). B3 is the whole run of the bounded window, with SIGNOFF PASS (figures
 recorded in commit 865bb64, reports in ``build/signoff_b_rec``), and is the
-database of revision B that is handed off. The change adds, removes and
+database of revision B of release 1.0. B4 and B5 are whole runs of release
+1.1, in which ready falls at exactly two free entries. B4 used the testbench
+of release 1.0 and failed its bench groups only (Plan Review Findings, R16).
+B5, with the testbench of commit 7042353, gave SIGNOFF PASS (figures recorded
+in commit 6623e50, reports in ``build/signoff_b_rec``) and is the database of
+revision B that is handed off. The change adds, removes and
 resizes no cell, so the area and cell count are A2's. It routes again only the nets that it touches, so no
 overflow figure results.
 
@@ -85,8 +92,9 @@ reaches 53.07% with 821,649 um2 of such cells.
 - The Project's Own Checks, Revision A (A2).
 - Mutant Runs and Survivors.
 - Revision B Engineering Change Record (B1).
-- Sign-off of Revision B (B2, with the clean rebuild and release runs of both
-  revisions in Sign-off of Revision A, section 3).
+- Sign-off of Revision B (B5, with B3 and B4 as history, and the clean
+  rebuild and release runs of both revisions in Sign-off of Revision A,
+  section 3).
 - XOR of the Revisions below Metal1.
 - Revision B Testbench Runs.
 - Hand-off Views, Revisions A and B.
