@@ -58,7 +58,7 @@ whole run of revision B, with SIGNOFF PASS (figures recorded in commit
 6d6a40b). The design review of revision B then found that change A's window
 could take beats into a pair being decoded (Plan Review Findings, R13 and
 R14). B3 is the whole run of the bounded window, with SIGNOFF PASS (figures
-recorded in commit 865bb64, reports in ``build/signoff_b_rec``), and is the
+recorded in commit 865bb64, reports in ``build/signoff_b3_rec``), and is the
 database of revision B of release 1.0. B4 and B5 are whole runs of release
 1.1, in which ready falls at exactly two free entries. B4 used the testbench
 of release 1.0 and failed its bench groups only (Plan Review Findings, R16).
