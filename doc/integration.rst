@@ -39,7 +39,7 @@ were built, unless a sentence names an earlier layout.
      - ``build/eco/sccd.def``, ``sccd.gds``, ``sccd.v``
    * - DEF (SHA-256)
      - c91324c7...
-     - 3a77cb4a...
+     - 9304af3e...
    * - Outline, pins, supply straps
      - Sections 2 and 4
      - As revision A
@@ -52,10 +52,10 @@ were built, unless a sentence names an earlier layout.
      - Reserved, reads 0
      - EXT_SATURATED, write 1 to clear
    * - Sign-off
-     - SIGNOFF PASS (Sign-off of Revision A, section 5, reports in
-       ``build/signoff_a_rec``)
-     - SIGNOFF PASS (Sign-off of Revision B, section 1, reports in
-       ``build/signoff_b_rec``)
+     - SIGNOFF PASS, run A2 (figures recorded in commit 1f58f67, Sign-off of
+       Revision A, section 5, reports in ``build/signoff_a_rec``)
+     - SIGNOFF PASS, run B5 (figures recorded in commit 6623e50, Sign-off of
+       Revision B, section 1, reports in ``build/signoff_b_rec``)
 
 Revision B changes only Metal1 to Metal5 and their vias, and it adds or moves
 no cell (Alnitak-SCCD Specification, section 12). Its ports, pin shapes,
@@ -69,22 +69,28 @@ revision A allows, must not be used with revision B.
 
 In revision B the paths from ``s_axis_tvalid`` and ``s_axis_tlast`` to the
 ready register pass the two gates of the first change, so their setup
-requirement grows. The timing models
-of the two revisions differ at these pins as listed below (values at zero
-transition, in ns, from ``build/handoff/a`` and ``build/handoff/b``). Every
-other arc of the models differs by 68 ps at most (``s_axis_tready``, clock to
-output at the slow corner, since ``tready_q`` also drives the window's gate
-and flop) and by 3 ps or less elsewhere, at all three corners.
+requirement grows. The timing models of the two revisions differ at these
+pins as listed below (values at zero transition, in ns, from the hand-off
+build of ``build/handoff/a`` and ``build/handoff/b`` on the layouts of runs
+A2 and B5).
 
 ==========================  ======  ==========  ==========
 Arc                         Corner  Revision A  Revision B
 ==========================  ======  ==========  ==========
-``s_axis_tvalid``, setup    slow    1.108       1.216
-``s_axis_tlast``, setup     slow    1.015       1.412
-``s_axis_tvalid``, hold     slow    0.988       0.988
-``s_axis_tvalid``, setup    fast    0.333       0.361
-``s_axis_tlast``, setup     fast    0.249       0.391
+``s_axis_tvalid``, setup    slow    1.106       1.228
+``s_axis_tlast``, setup     slow    1.029       1.401
+``s_axis_tvalid``, hold     slow    0.972       0.965
+``s_axis_tvalid``, setup    fast    0.332       0.366
+``s_axis_tlast``, setup     fast    0.252       0.387
 ==========================  ======  ==========  ==========
+
+Every other arc of the models differs by 28 ps at most, and by 3.5 ps or less
+except on two pins. The setup and hold of ``scan_in[8]`` differ by up to
+28 ps at the slow corner and 10 ps at the fast one, because the net from its
+input buffer to the first flop of chain 8 lies among wires that change A
+routed again and carries 4.4 fF more. The clock-to-output of
+``s_axis_tready`` differs by up to 10 ps, because change A rewires the
+register that drives it.
 
 2. Outline and Pins
 ===================
@@ -253,27 +259,31 @@ The top therefore clocks the demodulator's and the MAC's interface registers
 at the arrival of ``clk`` at the block's pin plus the mean insertion delay in
 the first row below, and it must not balance them to the latest or the
 earliest sink. The first two rows were measured with OpenSTA on the netlist
-and parasitic views of revision A, from an ideal edge at the ``clk`` pin and
-without derate (``build/integration/arrival_a_*.log``). The rows of latest and
-earliest sink are the clock-tree arcs of the Liberty views at zero transition.
-The last row is the mean over the 251 port registers in the last sign-off run,
-in which the pin is driven by ``sg13g2_buf_2``.
+and parasitic views of revision A of the current hand-off build, from an ideal
+edge at the ``clk`` pin and without derate (``build/integration/arrival_a_*.log``).
+The rows of latest and earliest sink are the clock-tree arcs of the same
+build's Liberty views at zero transition. The last row is the mean over the
+251 port registers in sign-off run A2, in which the pin is driven by
+``sg13g2_buf_2``.
 
 =================================================  =======  =======  =======
 Insertion delay of ``clk`` (ns), revision A        Slow     Typical  Fast
 =================================================  =======  =======  =======
-Mean over the 9,460 register clock pins            2.009    1.288    0.890
-Reference register of the SDC views                2.009    1.287    0.891
-Latest sink (``max_clock_tree_path``)              2.091    1.335    0.918
-Earliest sink, SRAM (``min_clock_tree_path``)      1.421    0.914    0.635
+Mean over the 9,460 register clock pins            2.003    1.285    0.888
+Reference register of the SDC views                2.004    1.284    0.889
+Latest sink (``max_clock_tree_path``)              2.087    1.333    0.918
+Earliest sink, SRAM (``min_clock_tree_path``)      1.415    0.909    0.632
 Port registers, sign-off, with the port driver     2.091    1.339    0.921
 =================================================  =======  =======  =======
 
-Revision B gives the same figures within 1.2 ps. The earliest sink is an SRAM
-clock pin, because the SRAM clocks lead the registers by design (section 3.3).
-The difference between the two Liberty arcs is therefore that lead, not skew.
-The Hand-off Views, Revision A record (section 3.1) found the Liberty views
-within 1.5 ps of flat timing on the same parasitics, on the previous layout.
+Revision B's views give the same figures within 3.5 ps
+(``build/integration/arrival_b_*.log``), the largest difference being its
+latest sink at the slow corner (2.091 ns), and run B5 gives 2.092, 1.340 and
+0.922 ns on its port registers. The earliest sink is an SRAM clock pin,
+because the SRAM clocks lead the registers by design (section 3.3). The
+difference between the two Liberty arcs is therefore that lead, not skew. The
+Hand-off Views, Revisions A and B record (section 3.1) finds the Liberty views
+of both revisions within 1.9 ps of flat timing on the same parasitics.
 
 3.3 Cap, skew and SRAM lead
 ---------------------------
@@ -309,16 +319,17 @@ Specification's sections 9.2 and 9.3 give the figures of an earlier layout
 --------
 
 The fabric clock drives only the front end. Its insertion delay is listed
-below, from the same sources as section 3.2. The port budgets of the AHB-Lite
-port count from the mean arrival, which the AHB-Lite fabric's registers are
-balanced to.
+below, from the same sources as section 3.2 (the current hand-off build and
+run A2). Revision B's views give the same figures within 0.1 ps. The port
+budgets of the AHB-Lite port count from the mean arrival, which the AHB-Lite
+fabric's registers are balanced to.
 
 =================================================  =======  =======  =======
 Insertion delay of ``hclk`` (ns), revision A       Slow     Typical  Fast
 =================================================  =======  =======  =======
-Mean over the 80 register clock pins               0.410    0.265    0.187
-Latest sink (``max_clock_tree_path``)              0.413    0.267    0.189
-Earliest sink (``min_clock_tree_path``)            0.405    0.260    0.180
+Mean over the 80 register clock pins               0.406    0.263    0.185
+Latest sink (``max_clock_tree_path``)              0.409    0.265    0.188
+Earliest sink (``min_clock_tree_path``)            0.401    0.257    0.179
 Port registers, sign-off, with the port driver     0.459    0.295    0.205
 =================================================  =======  =======  =======
 
@@ -509,24 +520,22 @@ unread inputs carry no statement and load no gate.
 ``build/handoff/a`` from ``build/pnr/sccd.def`` and ``sccd.gds`` and builds
 the layout first when it is out of date. ``make handoff-b`` writes
 ``build/handoff/b`` from ``build/eco`` and runs ``make eco`` first when
-needed. Each build takes about 2.5 minutes on four threads, writes the
+needed. Each build takes under three minutes on four threads, writes the
 SHA-256 of its inputs to ``logs/inputs.txt`` and ends with a check that every
 view is present and whole and that each timing model reads back with its
 leakage (15 passed, 0 failed for each revision). The current views were built
-from the DEFs below.
+from the DEFs below, which are those of section 1.
 
 ========  ===================  ===========================================
 Revision  DEF (SHA-256)        Activity of the power figures
 ========  ===================  ===========================================
 A         c91324c7...          Workload simulation of sign-off run A2
-B         9304af3e...          Workload simulation of sign-off run B3,
-                               on the previous layout of revision B
+B         9304af3e...          Workload simulation of sign-off run B5
 ========  ===================  ===========================================
 
-Revision B's DEF is the one of the new form of change A, which is newer than
-the one in section 1 and has not yet been signed off. The views are listed
-below, with the same names for both revisions, and what each holds and leaves
-out.
+Each DEF is the one that the revision's sign-off run read. The views are
+listed below, with the same names for both revisions, and what each holds and
+leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -574,10 +583,10 @@ out.
 The timing models are written one corner to a session, from the constraints
 without their port driving cells, so each arc starts at the block's pin. The
 figures that sections 1, 3.2, 3.4 and 8.2 take from the views are of the
-previous build, whose parasitics came from another extraction. Its port arcs
-differ from the current ones by 31 ps at most, and revision B's
-``s_axis_tready`` also by up to 64 ps from its new layout (Hand-off Views,
-Revisions A and B, section 3.7).
+current build. An earlier build took its parasitics from another extraction,
+and its port arcs differed from the current ones by up to 31 ps, and by
+64 ps on revision B's ``s_axis_tready`` (Hand-off Views, Revisions A and B,
+section 3.7).
 
 7.2 Corners
 -----------
@@ -593,20 +602,20 @@ typ_1p20V_25C      1.20 V, 25 C          1.20 V, 25 C       nominal
 fast_1p32V_m40C    1.32 V, -40 C         1.32 V, -55 C      cmin
 =================  ====================  =================  ============
 
-The parasitic views equal sign-off's parasitics of revision A net by net.
-An earlier build took them from the router's extractor, which read 3.6% more
-capacitance, and the views' setup then read 0.1 ns short of sign-off
-(Hand-off Views, Revisions A and B, section 3.4). The SDC views of the
-current build give the worst slacks below, all corners together, against
-those of the last sign-off run of revision A (``logs/sdc_*.log``). Setup is
+The parasitic views of each revision equal the parasitics of its sign-off
+run (A2 and B5) net by net. An earlier build took them from the router's
+extractor, which read 3.6% more capacitance, and the views' setup then read
+0.1 ns short of sign-off (Hand-off Views, Revisions A and B, section 3.4).
+The SDC views of the current build give the worst slacks below, all corners
+together, against those of runs A2 and B5 (``logs/sdc_*.log``). Setup is
 given before hold.
 
-=======  =====================  =====================  =====================
-Mode     Revision A, views      Revision B, views      Revision A, sign-off
-=======  =====================  =====================  =====================
-func     +0.628 / +0.050 ns     +0.628 / +0.050 ns     +0.629 / +0.051 ns
-shift    +5.021 / +0.051 ns     +5.020 / +0.051 ns     +5.021 / +0.051 ns
-=======  =====================  =====================  =====================
+=======  ===================  ===================  ===================  ===================
+Mode     Revision A, views    Run A2               Revision B, views    Run B5
+=======  ===================  ===================  ===================  ===================
+func     +0.628 / +0.050 ns   +0.629 / +0.051 ns   +0.628 / +0.050 ns   +0.629 / +0.051 ns
+shift    +5.021 / +0.051 ns   +5.021 / +0.051 ns   +5.020 / +0.051 ns   +5.020 / +0.051 ns
+=======  ===================  ===================  ===================  ===================
 
 7.3 Power
 ---------
@@ -621,34 +630,36 @@ leaks more than the typical one because the kit's fast libraries do.
 Revision  Slow           Typical        Fast
 ========  =============  =============  =============
 A         69.675         14.652         32.687
-B         69.697         14.655         32.692
+B         69.696         14.655         32.691
 ========  =============  =============  =============
 
 The power of the workload that sign-off's power check simulates (four frames,
 442 us at 120 MHz) is listed below for the typical corner, in mW, from the
-hand-off build's power runs (``logs/power.txt``). Each run reads the routed
-layout with the corner's parasitics view and gives every pin the rate and
-duty of that simulation.
+current hand-off build's power runs (``logs/power.txt``), beside the power
+of runs A2 and B5. Each run reads the routed layout with the corner's
+parasitics view and gives every pin the rate and duty of the simulation of
+the revision's sign-off run.
 
 ========  ==============  ========  =========  ========  ========
 Revision  Timer           Internal  Switching  Leakage   Total
 ========  ==============  ========  =========  ========  ========
 A         OpenROAD        57.665    13.290     0.015     70.970
 A         Router's timer  47.271    13.316     0.015     60.601
+A         Sign-off, A2    57.838    13.315     0.015     71.168
 B         OpenROAD        57.627    13.299     0.015     70.940
 B         Router's timer  47.266    13.324     0.015     60.605
+B         Sign-off, B5    57.803    13.324     0.015     71.141
 ========  ==============  ========  =========  ========  ========
 
-The top should use the OpenROAD figures. They are within 0.3% of sign-off
-(71.17 mW for revision A), which drove the drop of section 4, and they are
-the higher of the two. The router's timer counts the clock-pin internal
-power of an idle flip-flop once where OpenROAD counts it twice, and so gives
-10.4 mW less on the flip-flops (Hand-off Views, Revisions A and B, section
-3.8). At the other corners OpenROAD gives 48.03 mW internal and 58.98 mW in
-all at the slow corner and 71.64 and 87.69 mW at the fast corner for
-revision A, and revision B differs by 0.05 mW at most. Revision B's activity was
-simulated on its previous layout, so the nets that the new form of change A
-rewired carry their old activity.
+The top should use the OpenROAD figures. They are within 0.3% of sign-off in
+both revisions, and of the two timers they give the higher figure. Sign-off's
+figure of revision A drove the drop of section 4. The router's timer counts
+the clock-pin internal power of an idle flip-flop once where OpenROAD counts
+it twice, and so gives 10.4 mW less on the flip-flops (Hand-off Views,
+Revisions A and B, section 3.8). At the other corners OpenROAD gives
+48.03 mW internal and 58.98 mW in all at the slow corner and 71.64 and
+87.69 mW at the fast corner for revision A, and revision B differs by
+0.05 mW at most.
 
 The power figures hold no glitch power, since the activity comes from a
 simulation without delays, and no power in scan shift or in reset. The SRAMs
@@ -685,29 +696,32 @@ the block as sign-off did, and it must not derate the block's checks again.
 
 Hold at the block's ports must be checked at the fast corner. The largest
 input hold requirements and the earliest clock-to-output times of the fast
-Liberty view of revision A are listed below, measured from the clock edge at
-the block's pin, at zero transition and the table's lightest load.
+Liberty view of revision A in the current hand-off build are listed below,
+measured from the clock edge at the block's pin, at zero transition and the
+table's lightest load. Revision B's figures differ by 10 ps at most, on the
+clock-to-output of ``s_axis_tready`` (1.486 ns), and by 3 ps or less
+elsewhere.
 
 =============================================  =============================
 Ports                                          Figure at the fast corner (ns)
 =============================================  =============================
-``s_axis_tdata``, hold                         0.501 to 0.763
-``s_axis_tvalid``, ``s_axis_tlast``, hold      0.517, 0.366
-``m_axis_tready``, hold                        0.678
-AHB-Lite inputs and ``hresetn``, hold          -0.130 to 0.003
-``scan_in[7:0]``, hold                         0.572 to 0.703
-``m_axis_*``, clock to output                  1.101 or more
-``s_axis_tready``, clock to output             1.497
-AHB-Lite outputs, clock to output              0.366 or more
-``scan_out[7:0]``, ``scan_out[8]``             1.143, 0.626
+``s_axis_tdata``, hold                         0.499 to 0.760
+``s_axis_tvalid``, ``s_axis_tlast``, hold      0.512, 0.358
+``m_axis_tready``, hold                        0.676
+AHB-Lite inputs and ``hresetn``, hold          -0.129 to 0.002
+``scan_in[7:0]``, hold                         0.571 to 0.699
+``m_axis_*``, clock to output                  1.097 or more
+``s_axis_tready``, clock to output             1.496
+AHB-Lite outputs, clock to output              0.363 or more
+``scan_out[7:0]``, ``scan_out[8]``             1.140, 0.633
 =============================================  =============================
 
 In the last sign-off run, with the budgets' minimum delay of zero from the
 mean arrival, the worst hold slack at the ports is +0.082 ns on the west
 stream (``s_axis_tdata[61]``), +0.138 ns on the east stream, +0.131 ns on the
 AHB-Lite port and +0.102 ns on the test ports, all at the fast corner
-(Sign-off of Revision A, section 5). A demodulator register clocked 0.890 ns
-after the edge at the block's pin, as section 3.2 asks, has 0.127 ns in hand
+(Sign-off of Revision A, section 5). A demodulator register clocked 0.888 ns
+after the edge at the block's pin, as section 3.2 asks, has 0.128 ns in hand
 at ``s_axis_tdata[62]``, to which its own clock-to-output adds. Skew at the
 top that makes the demodulator's or the MAC's clock early against the block's
 eats into this margin.

@@ -13,24 +13,28 @@ Hand-off Views, Revisions A and B
 from ``build/pnr/sccd.def`` and ``build/pnr/sccd.gds``, and ``make handoff-b``
 writes revision B into ``build/handoff/b`` from ``build/eco``. ``make
 handoff`` builds both. The current views were built with the layout and
-engineering-change targets held (``make -o pnr-final -o eco handoff-a
-handoff-b``, each target in turn) from the inputs below, which each build
-writes to ``logs/inputs.txt``. Revision B's layout is the one of the new form
-of change A, which sign-off has not yet run. The activity is that of the last
-sign-off run of each revision (section 3.8).
+engineering-change targets held, one revision after the other, by ``make -o
+pnr-final handoff-a HANDOFF_A_ACTIVITY=build/signoff_a_rec/activity/activity.tcl``
+and ``make -o eco handoff-b``. Their inputs are listed below, as each build
+writes them to ``logs/inputs.txt``. Each layout is the one that the
+revision's recorded sign-off run read, A2 for revision A and B5 for revision
+B, and the activity is that of the same run (section 3.8). Every figure of
+sections 3 to 5 is from this build unless it names another.
 
 ========  ===========================  ===========================  ===========================
 Revision  DEF (SHA-256)                GDS (SHA-256)                Activity (SHA-256)
 ========  ===========================  ===========================  ===========================
 A         ``c91324c7...``              ``529666f4...``              ``6f672eb2...``, run A2
-B         ``9304af3e...``              ``63aa4caf...``              ``4245061c...``, run B3
+B         ``9304af3e...``              ``63aa4caf...``              ``34a366bb...``, run B5
 ========  ===========================  ===========================  ===========================
 
-Revision A's DEF is the one that run A2 read. Its GDS has been merged again
-from the same DEF since the previous build of the views (``e1d8378a...``) and
-since run A2 (``24fc8e58...``). Earlier merges of one DEF differed only in
-the time stamps of the file and cell headers. Revision B's DEF and GDS are
-newer than run B3, which read ``3a77cb4a...``. The views are listed below.
+Revision A's DEF is the one that run A2 read. Its GDS was merged again from
+the same DEF after run A2, which read ``24fc8e58...``, and an earlier build of
+the views read ``e1d8378a...``. Such merges differ only in the time stamps of
+the file and cell headers (352 of 7,724,729 records between ``e1d8378a...``
+and the current file). Revision B's DEF and GDS are the files that run B5
+read. Run B3 read the earlier form of change A (DEF ``3a77cb4a...``). The
+views are listed below.
 
 =================  ======================================  ==============================================
 View               File                                    Content
@@ -72,11 +76,12 @@ scaled (the kit's sets move it by 2.4%). The slow corner is timed with
 3. Comparison with the Block's Own Figures
 ===========================================
 
-Sections 3.1 to 3.3, 3.5 and 3.6 were measured on the views of the previous
-build, whose parasitics came from the router's extraction, and on the
-previous layout of revision B. They were not repeated on the current views.
-Section 3.4 gives the cause of the extraction difference and the current
-parasitics, section 3.7 the shift-mode models and section 3.8 the power.
+The views of section 1 are compared below with flat timing on the same
+layout and with the recorded sign-off runs, A2 for revision A and B5 for
+revision B (reports in ``build/signoff_a_rec`` and ``build/signoff_b_rec``).
+The flat sessions and their logs are kept in ``build/handoff_cmp5``. Section
+3.4 also gives the cause of the extraction difference of an earlier build,
+whose parasitics came from the router's extractor.
 
 3.1 Timing models against flat timing
 -------------------------------------
@@ -88,31 +93,35 @@ layout, parasitics and libraries, with ideal port transitions. Delay arcs
 are compared without OCV, and checks with the 5% OCV of the constraints,
 because the model writer folds the derates into setup and hold but leaves
 clock-to-output and clock-tree arcs nominal (section 5). The figures of
-revision A are listed below.
+revision A's current views are listed below (``build/handoff_cmp5/cmp_a.txt``).
 
 ==========================================  ===================  ===================  ===================
 Quantity (ns), Liberty / flat               Slow                 Typical              Fast
 ==========================================  ===================  ===================  ===================
-``clk`` insertion, latest sink              2.0906 / 2.0906      1.3347 / 1.3347      0.9185 / 0.9185
-``clk`` insertion, earliest sink            1.4207 / 1.4207      0.9137 / 0.9137      0.6353 / 0.6353
-``hclk`` insertion, latest sink             0.4131 / 0.4131      0.2675 / 0.2675      0.1892 / 0.1892
-``m_axis_tvalid`` clock-to-output, late     2.7003 / 2.7004      1.7086 / 1.7083      1.1557 / 1.1552
-``ahb_hrdata[0]`` clock-to-output, late     0.9693 / 0.9685      0.6102 / 0.6098      0.4106 / 0.4103
-``s_axis_tready`` clock-to-output, early    3.6061 / 3.6081      2.2438 / 2.2455      1.5130 / 1.5140
-``ahb_haddr[0]`` setup to ``hclk``          1.6218 / 1.6210      0.9931 / 0.9913      0.6216 / 0.6200
-``ahb_haddr[10]`` hold to ``hclk``          -0.0473 / -0.0473    -0.0124 / -0.0124    -0.0006 / -0.0006
-``s_axis_tdata[0]`` setup to ``clk``        -1.1523 / -1.1523    -0.7425 / -0.7425    -0.5281 / -0.5281
-``s_axis_tdata[0]`` hold to ``clk``         1.5193 / 1.5193      0.9787 / 0.9787      0.6761 / 0.6761
+``clk`` insertion, latest sink              2.0871 / 2.0871      1.3330 / 1.3330      0.9178 / 0.9178
+``clk`` insertion, earliest sink            1.4152 / 1.4152      0.9087 / 0.9087      0.6325 / 0.6325
+``hclk`` insertion, latest sink             0.4092 / 0.4092      0.2652 / 0.2652      0.1877 / 0.1877
+``m_axis_tvalid`` clock-to-output, late     2.6901 / 2.6897      1.7030 / 1.7022      1.1522 / 1.1516
+``ahb_hrdata[0]`` clock-to-output, late     0.9620 / 0.9614      0.6060 / 0.6057      0.4084 / 0.4080
+``s_axis_tready`` clock-to-output, early    3.6004 / 3.6023      2.2410 / 2.2427      1.5121 / 1.5129
+``ahb_haddr[0]`` setup to ``hclk``          1.5914 / 1.5906      0.9767 / 0.9749      0.6123 / 0.6107
+``ahb_haddr[10]`` hold to ``hclk``          -0.0486 / -0.0486    -0.0133 / -0.0133    -0.0012 / -0.0012
+``s_axis_tdata[0]`` setup to ``clk``        -1.1468 / -1.1468    -0.7394 / -0.7394    -0.5265 / -0.5265
+``s_axis_tdata[0]`` hold to ``clk``         1.5136 / 1.5136      0.9755 / 0.9755      0.6743 / 0.6743
 ==========================================  ===================  ===================  ===================
 
-The largest difference is 2.0 ps, on the early clock-to-output of
+The largest difference is 1.9 ps, on the early clock-to-output of
 ``s_axis_tready`` at the slow corner. The earliest ``clk`` sink is an SRAM
 clock pin (``xb3``), which the tree clocks about 0.6 ns ahead of the
-registers. Revision B's models agree with its flat timing to the same 2.0 ps.
-On the arcs above they differ from revision A's by 1.3 ps at most, except on
-``s_axis_tready``, whose clock-to-output is 52 to 68 ps longer at the slow
-corner and 13 to 17 ps longer at the fast one. In revision B ``tready_q`` also
-drives the spare flop and NOR2 of the acceptance window.
+registers. Revision B's models agree with its flat timing to 1.8 ps
+(``ahb_haddr[0]`` setup, typical corner). On the arcs above they differ from
+revision A's by 3.5 ps at most (latest ``clk`` sink, slow corner), except on
+``s_axis_tready``. Its clock-to-output is up to 9 ps longer at the slow
+corner and 6 to 10 ps shorter at the fast one, because change A rewires the
+register that drives it. The earlier build of the views, on the router's
+extraction and with run B3's layout for revision B, had the models 52 to
+68 ps apart on this pin at the slow corner. The differences over the whole
+models are given in the Alnitak-SCCD Integration Notes, section 1.
 
 3.2 Timing against sign-off
 ---------------------------
@@ -120,45 +129,50 @@ drives the spare flop and NOR2 of the acceptance window.
 Sign-off's latest register sink on ``clk`` is compared below with the
 latest sink of the models. Sign-off drives the clock port with
 ``sg13g2_buf_2``, the models do not, and the flat timing of the hand-off
-parasitics gives the share of that driver. The figures are revision A's.
+parasitics gives the share of that driver. The figures are those of revision
+A's current views against run A2.
 
 ==============  =======  ========  ==========  ============  =========
 Corner          Liberty  Sign-off  Difference  Port driver   Remainder
 ==============  =======  ========  ==========  ============  =========
-Slow            2.0906   2.1759    -0.0853     -0.0886       +0.0033
-Typical         1.3347   1.3879    -0.0532     -0.0547       +0.0015
-Fast            0.9185   0.9508    -0.0323     -0.0332       +0.0009
+Slow            2.0871   2.1759    -0.0888     -0.0883       -0.0005
+Typical         1.3330   1.3879    -0.0549     -0.0546       -0.0003
+Fast            0.9178   0.9508    -0.0330     -0.0331       +0.0001
 ==============  =======  ========  ==========  ============  =========
 
-Revision B gives the same differences and remainders within 0.2 ps, against
-the sinks of run B3 (2.1769, 1.3884 and 0.9509 ns).
+Revision B gives the same differences and remainders within 0.1 ps, against
+the sinks of run B5 (2.1794, 1.3893 and 0.9508 ns). The earlier build, on the
+router's extraction, left remainders of up to 3.3 ps.
 
 Sign-off's own written constraints (``effective.sdc`` of each corner, in fF)
-were read into OpenROAD with the hand-off parasitics in place of sign-off's.
-With sign-off's parasitics the same session gives sign-off's figures to
-0.1 ps (slow corner, every endpoint below that the slack table lists, and the
-worst slacks), so the differences below are the extraction's alone. The
-slacks are at the slow corner, in ns.
+were read into OpenROAD once with the hand-off parasitics and once with
+sign-off's. With sign-off's parasitics the session gives the slacks of
+sign-off's ``sta.tsv`` to 0.05 ps (slow corner, every endpoint below that
+``sta.tsv`` lists, and the worst slacks), in both revisions. With the
+hand-off parasitics it gives the same slacks to 0.1 ps, because the views
+now equal sign-off's parasitics net by net (section 3.4). One column for
+each revision therefore serves both. The earlier build of revision A's views
+is given beside them. The slacks are at the slow corner, in ns.
 
-====================================  ======================  ===========  ======================  ===========
-Endpoint, check                       A: sign-off, hand-off   Change (ps)  B: sign-off, hand-off   Change (ps)
-====================================  ======================  ===========  ======================  ===========
-``m_axis_tvalid``, output setup       3.6119, 3.6024          -10          3.6122, 3.6021          -10
-``m_axis_tvalid``, output hold        0.5696, 0.5779          +8           0.5693, 0.5781          +9
-``ahb_hrdata[0]``, output setup       7.5334, 7.5302          -3           7.5334, 7.5302          -3
-``s_axis_tready``, output setup       2.9756, 2.9717          -4           2.9190, 2.9008          -18
-``ahb_haddr[0]``, setup               6.0540, 6.0189          -35          6.0540, 6.0189          -35
-``ahb_haddr[10]``, hold               0.4011, 0.4041          +3           0.4011, 0.4041          +3
-``s_axis_tdata[0]``, setup            3.7797, 3.7831          +3           3.7792, 3.7831          +4
-``m_axis_tready``, setup              1.7956, 1.7738          -22          1.7954, 1.7741          -21
-Worst setup, functional mode          0.6288, 0.5282          -101         0.6288, 0.5282          -101
-Worst hold, functional mode           0.1789, 0.1821          +3           0.1789, 0.1821          +3
-====================================  ======================  ===========  ======================  ===========
+====================================  ================  ================  =====================
+Endpoint, check                       A, A2 and views   B, B5 and views   A, earlier build
+====================================  ================  ================  =====================
+``m_axis_tvalid``, output setup       3.6119            3.6125            3.6024
+``m_axis_tvalid``, output hold        0.5696            0.5691            0.5779
+``ahb_hrdata[0]``, output setup       7.5334            7.5334            7.5302
+``s_axis_tready``, output setup       2.9756            2.9677            2.9717
+``ahb_haddr[0]``, setup               6.0540            6.0540            6.0189
+``ahb_haddr[10]``, hold               0.4011            0.4011            0.4041
+``s_axis_tdata[0]``, setup            3.7797            3.7790            3.7831
+``m_axis_tready``, setup              1.7956            1.7951            1.7738
+Worst setup, functional mode          0.6288            0.6288            0.5282
+Worst hold, functional mode           0.1789            0.1789            0.1821
+====================================  ================  ================  =====================
 
-The extraction of the hand-off is 3.5 to 3.6% above sign-off's at every
-corner (section 3.4), so its slow setup reads 101 ps short on the worst path,
+The earlier build read 3.5 to 3.6% more capacitance than sign-off at every
+corner (section 3.4), so its slow setup read 101 ps short on the worst path,
 which is the inner SISO path that limits sign-off too
-(``best_zero_q[1][4]``), and within 35 ps at the ports.
+(``best_zero_q[1][4]``), and up to 35 ps off at the ports.
 
 3.3 Abstract
 ------------
@@ -212,15 +226,16 @@ The router's abstract writer already gives these areas, with the partial
 metal areas inside the block and the cumulative ratios. OpenROAD's writer on
 the same DEF gives no antenna statement at all. The project's script
 recomputes both areas and their layer for every pin, fails on any
-difference, and adds them where the abstract lacks them. On both revisions it
-agreed with the router's abstract on all 269 statements, and on OpenROAD's
-abstract it added the same 186 gate and 83 diffusion areas.
+difference, and adds them where the abstract lacks them. On the current views
+of both revisions it agreed with the router's abstract on all 269 statements,
+and on OpenROAD's abstract, which has none, it added the same 186 gate and 83
+diffusion areas (``build/handoff_cmp5/a/or_antenna.log`` and ``b``).
 
 3.4 Parasitics
 --------------
 
-The previous views read 3.5 to 3.6% more capacitance than sign-off at every
-corner. Their parasitics came from the router's own extraction engine, and
+The earlier build read 3.5 to 3.6% more capacitance than sign-off at every
+corner. Its parasitics came from the router's own extraction engine, and
 sign-off runs OpenROAD's extractor. Both read the same DEF with the same
 rules file and model, and neither input explains the gap. Sign-off sets the
 cut resistances (22 ohm for Cont, 20 ohm for Via1 to Via4, 4 and 2.2 ohm for
@@ -229,7 +244,7 @@ scales its outer corners by 1.12 and 0.88 through the capacitance unit of
 the SPEF, where the views scale each value by the same factors. Resistance
 agreed to 0.4%.
 
-``scripts/spef_compare.py`` compared the previous nominal view with sign-off's
+``scripts/spef_compare.py`` compared the earlier nominal view with sign-off's
 nominal file net by net and fitted each net's difference to its wiring in the
 DEF. Almost every net reads higher (44,119 of 44,680 by more than 0.01 fF),
 with a median ratio of 1.075 and 0.972 to 1.475 between the 1st and 99th
@@ -244,36 +259,37 @@ The router's extraction settings and its older engines were tried, and none
 came within 0.7% of sign-off's total (Alnitak-SCCD Toolset, section 7).
 
 The views are therefore extracted by OpenROAD (``scripts/handoff_parasitics.tcl``)
-with the rules and model that sign-off uses. The totals of revision A are
-compared below, before and after, with sign-off's files of run A2.
+with the rules and model that sign-off uses. The totals are compared below
+with sign-off's files, for revision A before and after the change and for
+revision B after it. The "Before" column is the earlier build on the router's
+extraction, and the others are the current build and runs A2 and B5
+(``scripts/spef_compare.py``, ``build/handoff_cmp5/spefcmp_*.txt``).
 
-==============================  ==============  ==============  ==============
-Revision A                      Before          After           Sign-off, A2
-==============================  ==============  ==============  ==============
-Nets                            44,692          44,680          44,680
-Capacitance (pF)                361.643         349.159         349.159
-To ground (pF)                  205.299         276.856         276.856
-Coupling (pF)                   156.344         72.303          72.303
-Resistance (kOhm)               8,248.3         8,278.4         8,278.4
-Nets more than 0.01 fF off      44,119          0
-cmax (slow) capacitance (pF)    405.040         391.058         391.058
-cmin (fast) capacitance (pF)    318.246         307.260         307.260
-Worst setup, func, slow (ns)    0.527           0.628           0.629
-Worst setup, shift, slow (ns)   4.982           5.021           5.021
-Worst hold, func, fast (ns)     0.052           0.050           0.051
-==============================  ==============  ==============  ==============
+==============================  ==========  ==========  ============  ==========  ============
+Figure                          A, before   A, after    Sign-off, A2  B, after    Sign-off, B5
+==============================  ==========  ==========  ============  ==========  ============
+Nets                            44,692      44,680      44,680        44,701      44,701
+Capacitance (pF)                361.643     349.159     349.159       351.789     351.789
+To ground (pF)                  205.299     276.856     276.856       278.346     278.346
+Coupling (pF)                   156.344     72.303      72.303        73.442      73.442
+Resistance (kOhm)               8,248.3     8,278.4     8,278.4       8,289.9     8,289.9
+Nets more than 0.01 fF off      44,119      0                         0
+cmax (slow) capacitance (pF)    405.040     391.058     391.058       394.003     394.003
+cmin (fast) capacitance (pF)    318.246     307.260     307.260       309.574     309.574
+Worst setup, func, slow (ns)    0.527       0.628       0.629         0.628       0.629
+Worst setup, shift, slow (ns)   4.982       5.021       5.021         5.020       5.020
+Worst hold, func, fast (ns)     0.052       0.050       0.051         0.050       0.051
+==============================  ==========  ==========  ============  ==========  ============
 
-After the change the nominal view equals sign-off's net by net, and the
-outer views differ from it by 0.5 aF at most, from the rounding of the scaled
-values. The 12 unread inputs, which have no wire, no longer appear. The
-slacks are those of the SDC sessions (``logs/sdc_*.log``), all three corners
-loaded, with the port drivers. Revision B's layout is newer than run B3, so
-the same extraction was run once on B3's DEF (``3a77cb4a...``), and it equals
-B3's nominal file net by net (351.777 pF). On the current layout of revision
-B the nominal view holds 351.789 pF, against 364.247 pF from the router's
-extraction of B3's layout. Against B3's file, 1,779 of 44,697 nets differ by
-more than 0.01 fF, up to 31.8 fF (``net17375``), from the nets that the new
-form of change A rerouted and their neighbours.
+After the change the nominal view of each revision equals sign-off's net by
+net, and the outer views differ from sign-off's by 0.5 aF at most, from the
+rounding of the scaled values. The 12 unread inputs, which have no wire, no
+longer appear. The slacks of the views are those of the SDC sessions
+(``logs/sdc_*.log``), all three corners loaded, with the port drivers.
+Revision B's nominal view holds 2.630 pF more than revision A's. Of the
+nets that both hold, 2,640 differ by more than 0.01 fF, on the nets that
+change A routed again and their neighbours, the largest being
+``u_in.write_pointer[4]`` with 147.3 fF more.
 
 3.5 Netlists, layout and constraints
 ------------------------------------
@@ -281,60 +297,67 @@ form of change A rerouted and their neighbours.
 The DEF of either revision holds 365,705 components: 319,946 fill cells and
 45,759 others (8 SRAMs, 5 antenna diodes, 3,287 tie cells). ``sccd.v`` has
 45,759 instances and ``sccd_pg.v`` 365,705, both equal to the DEF master by
-master. ``sccd.v`` links in Yosys against the Liberty views, and
-``sccd_pg.v`` parses. Each GDS view has its input's SHA-256.
+master. ``sccd.v`` links in Yosys against the Liberty views of each corner,
+and ``sccd_pg.v`` parses. Each GDS view has its input's SHA-256. These counts
+were taken again on the current views of both revisions.
 
 The SDC views were read without the sign-off helper by the standalone
-OpenSTA, on ``sccd.v`` and the SPEF view of each corner. Its worst slacks are
-compared below with sign-off's, in ns (setup / hold).
+OpenSTA, on ``sccd.v`` and the SPEF view of each corner. Its worst slacks on
+the current views are compared below with those of runs A2 and B5, in ns
+(setup / hold).
 
 ========  ==========  ===============  ===============  ===============  ===============
 Revision  Mode        Slow, hand-off   Slow, sign-off   Fast, hand-off   Fast, sign-off
 ========  ==========  ===============  ===============  ===============  ===============
-A         func        0.528 / 0.182    0.629 / 0.179    3.303 / 0.052    3.312 / 0.051
-A         shift       4.982 / 0.182    5.021 / 0.179    7.048 / 0.052    7.060 / 0.051
-B         func        0.528 / 0.182    0.629 / 0.179    3.303 / 0.052    3.312 / 0.051
-B         shift       4.982 / 0.182    5.020 / 0.179    7.048 / 0.052    7.060 / 0.051
+A         func        0.629 / 0.179    0.629 / 0.179    3.311 / 0.051    3.312 / 0.051
+A         shift       5.021 / 0.179    5.021 / 0.179    7.060 / 0.051    7.060 / 0.051
+B         func        0.629 / 0.179    0.629 / 0.179    3.311 / 0.051    3.312 / 0.051
+B         shift       5.020 / 0.179    5.020 / 0.179    7.060 / 0.051    7.060 / 0.051
 ========  ==========  ===============  ===============  ===============  ===============
 
-At the typical corner revision A's views give 2.760 / 0.115 (func) and
-6.308 / 0.115 (shift) against sign-off's 2.773 / 0.112 and 6.328 / 0.112,
-and revision B's give 2.616 / 0.115 and 6.307 / 0.115 against 2.615 / 0.112
-and 6.328 / 0.112. Each port budget refers to one register per clock for all
-three corners (``u_inner.u_buffer.g_entry[0].stored[48]$_DFF_P_`` in
-revision A and ``g_entry[0].stored[25]`` in revision B on ``clk``,
-``u_ahb.request_write_data[26]$_DFFE_PP_`` on ``hclk``), where sign-off
-picks one per corner. The driving cells name no library, so each corner
-takes its own ``sg13g2_buf_2``.
+At the typical corner revision A's views give 2.774 / 0.112 (func) and
+6.328 / 0.112 (shift) against run A2's 2.773 / 0.112 and 6.328 / 0.112, and
+revision B's give 2.626 / 0.112 and 6.328 / 0.112 against run B5's
+2.625 / 0.112 and 6.328 / 0.112. The views therefore agree with sign-off to
+1 ps in every mode and corner, where the earlier build read up to 101 ps
+less setup slack. Each port budget refers to one register per clock for all
+three corners (``u_inner.u_buffer.g_entry[0].stored[3]$_DFF_P_`` on ``clk``
+and ``u_ahb.request_write_data[18]$_DFFE_PP_`` on ``hclk``, in both
+revisions), where sign-off picks one per corner. The driving cells name no
+library, so each corner takes its own ``sg13g2_buf_2``.
 
-3.6 Clock tree and layout of revision B
----------------------------------------
+3.6 Clock tree and layout
+-------------------------
 
-The clock figures of run B3 are compared below with the same figures on the
-hand-off parasitics. They were taken by the router's timer with the block's
-functional constraints, which drive the clock ports as sign-off does, over
-the register sinks of the sign-off helper's list (9,460 on ``clk`` and 80 on
-``hclk``, without the SRAM clock pins). With sign-off's parasitics the same
-session gives run B3's figures to 0.7 ps. Times are in ns.
+The clock figures of both revisions are listed below. They were taken by the
+router's timer with the block's functional constraints, which drive the clock
+ports as sign-off does, over the register sinks of the sign-off helper's list
+(9,460 on ``clk`` and 80 on ``hclk``, without the SRAM clock pins), once on
+the hand-off parasitics and once on sign-off's (``build/handoff_cmp5/*/clock_*.log``).
+Both give the same figures to 0.1 ps in each revision, so one column each
+serves. The register skew and worst sink slew that runs A2 and B5 report are
+within 0.9 ps of these (0.170 and 0.171 ns, 50.2 ps). The column of the
+earlier build is revision B on the router's extraction and run B3's layout.
+Times are in ns.
 
-====================================  ========  ========  ==========
-Figure                                Hand-off  Sign-off  Difference
-====================================  ========  ========  ==========
-``clk`` mean arrival, slow            2.0979    2.0915    +0.0064
-``clk`` mean arrival, typical         1.3432    1.3397    +0.0035
-``clk`` mean arrival, fast            0.9236    0.9215    +0.0021
-``hclk`` mean arrival, slow           0.4635    0.4588    +0.0047
-``clk`` register skew, slow           0.1664    0.1705    -0.0041
-``clk`` register skew, fast           0.0846    0.0858    -0.0012
-``clk`` worst sink slew, typical      0.0515    0.0502    +0.0013
-====================================  ========  ========  ==========
+====================================  ============  ============  ================
+Figure                                A, A2, views  B, B5, views  B, earlier build
+====================================  ============  ============  ================
+``clk`` mean arrival, slow            2.0908        2.0915        2.0979
+``clk`` mean arrival, typical         1.3391        1.3395        1.3432
+``clk`` mean arrival, fast            0.9213        0.9215        0.9236
+``hclk`` mean arrival, slow           0.4588        0.4588        0.4635
+``clk`` register skew, slow           0.1690        0.1705        0.1664
+``clk`` register skew, fast           0.0858        0.0858        0.0846
+``clk`` worst sink slew, typical      0.0502        0.0502        0.0515
+====================================  ============  ============  ================
 
-The worst slew lies on the same pin in both
-(``u_fstore.fs_hi1.read_data[56]``). The DEF and GDS views are the files that
-run B3 read, so its placement, routing, DRC and LVS results hold for them as
-they stand. The DEF holds the 45,751 placed cells (966,743 um2) and the eight
-macros (954,336 um2) that run B3 reports. The views of that build carried no
-power. Section 3.8 gives the power of the current views.
+The worst slew lies on the same pin in every case
+(``u_fstore.fs_hi1.read_data[56]``). The DEF and GDS views of revision B are
+the files that run B5 read, so its placement, routing, DRC and LVS results
+hold for them as they stand, as run A2's do for revision A's DEF. Each DEF
+holds the 45,751 placed cells (966,743 um2) and the eight macros
+(954,336 um2) that runs A2 and B5 report.
 
 3.7 Shift-mode models
 ---------------------
@@ -346,8 +369,9 @@ every one of the 276 signal pins a group, and ``scan_en`` and ``test_mode``
 have no arc in either, since each mode holds them constant. The arcs of the
 two modes differ on ``rst_n``, which has a hold check as well in the shift
 models, because test mode takes it straight to the flip-flops. The clock-tree
-arcs are the same in both modes. The sessions' own worst slacks, without the
-port drivers, are listed below in ns (setup / hold).
+arcs are the same in both modes. The sessions' own worst slacks in the
+current build, without the port drivers, are listed below in ns
+(setup / hold, ``logs/liberty_*.log``).
 
 ========  ========  ===============  ===============  ===============
 Revision  Mode      Slow             Typical          Fast
@@ -358,11 +382,12 @@ B         func      0.628 / 0.120    2.688 / 0.068    3.342 / 0.033
 B         shift     5.020 / 0.120    6.327 / 0.068    7.060 / 0.033
 ========  ========  ===============  ===============  ===============
 
-With the new parasitics the functional port arcs of revision A moved by
-31 ps at most (``ahb_hsize[2]`` setup, slow) and the internal minimum period
-of ``clk`` by 101 ps at the slow corner. Revision B's new layout also moved
-the clock-to-output of ``s_axis_tready`` by 64 ps at the slow corner. The
-figures of sections 3.1 and 3.2 are from before these changes.
+Against the earlier build on the router's extraction, the functional port
+arcs of revision A moved by 31 ps at most (``ahb_hsize[2]`` setup, slow) and
+the internal minimum period of ``clk`` by 101 ps at the slow corner. Run B5's
+layout of revision B also moved the clock-to-output of ``s_axis_tready`` by
+64 ps at the slow corner against run B3's layout. Sections 3.1 and 3.2 give
+the arcs of the current views.
 
 3.8 Power
 ---------
@@ -399,20 +424,37 @@ On ``u_ahb.ahb_hrdata[10]$_DFFE_PN0P_``, whose D and Q stay at 0 with
 timer 1.290 uW, which is the table's 10.8 fJ times that rate. Switching power
 and leakage agree to 0.2% and 0.03%.
 
-The integration notes give both figures and direct the top to OpenROAD's,
-which are the basis of sign-off's power and drop checks and the higher of
-the two. Revision B gives 57.627 mW internal, 13.299 mW switching and
-70.940 mW in all with OpenROAD, and 47.266, 13.324 and 60.605 mW with the
-router's timer. Its activity comes from run B3's simulation of the previous
-layout's netlist, so the pins on the nets that the new form of change A
-rewired carry the activity of their old nets. The leakage that the timing
-models carry is listed below, in uW.
+Revision B is priced with the activity of run B5, which simulated the
+netlist of the same layout, and is compared below with run B5 in the same
+way, in mW.
+
+=====================  ========  =========  ========  ========  ==========
+Revision B, typical    Internal  Switching  Leakage   Total     Sequential
+=====================  ========  =========  ========  ========  ==========
+Router's timer         47.266    13.324     0.01466   60.605    18.249
+OpenROAD               57.627    13.299     0.01465   70.940    28.597
+Sign-off, run B5       57.803    13.324     0.01466   71.141    28.777
+=====================  ========  =========  ========  ========  ==========
+
+OpenROAD comes within 0.28% of run B5 (71.14 mW), as it does of run A2. The
+0.20 mW between them again lie in the sequential (0.18 mW) and SRAM
+(0.02 mW) groups. The earlier build priced revision B with run B3's activity,
+recorded on the netlist of the earlier form of change A. That activity
+differs from run B5's on 20 of its 168,484 entries, all pins of spare cells of the
+change, and no power figure of ``logs/power.txt`` moved by 0.001 mW or more
+with the new activity. Only the last digit of revision B's leakage at the slow
+and fast corners changed (69.697 to 69.696 and 32.692 to 32.691 uW).
+
+The integration notes give both timers' figures and direct the top to
+OpenROAD's, which are the basis of sign-off's power and drop checks and the
+higher of the two. The leakage that the timing models of the current build
+carry is listed below, in uW.
 
 ========  ===============  =============  ===============
 Revision  Slow             Typical        Fast
 ========  ===============  =============  ===============
 A         69.675           14.652         32.687
-B         69.697           14.655         32.692
+B         69.696           14.655         32.691
 ========  ===============  =============  ===============
 
 The fast corner leaks about twice as much as the typical one, because the
@@ -433,30 +475,36 @@ its cell and group with the name of its power run, requires every
 modes of each corner, and reads each model back in OpenSTA under a wrapper
 netlist, whose leakage must equal the stated one to 0.1%. The current views
 pass it (15 of 15 for each revision, ``logs/check.log``). ``make
-handoff-fault-power`` copies revision A's views, removes the
-``cell_leakage_power`` line of one shift model and must fail. The checks
-were seen to fail on the bad inputs below. The first two rows are from the
-layout of run A1 and were not repeated.
+handoff-fault`` builds revision A's views again into ``build/handoff/fault``
+with an empty GDS, and ``make handoff-fault-power`` copies revision A's
+views, removes the ``cell_leakage_power`` line of one shift model and checks
+the copy. Each target passes only if the check fails. The abstract check was
+given its bad input by hand, on a copy of revision A's router abstract
+(``build/handoff_cmp5/fault_abstract``). All three ran once on revision A's
+current views, with the results below. ``make handoff-fault`` ran as ``make
+-o pnr-final handoff-fault``, so that the layout was not built again, and
+took 2 min 42 s.
 
 ===========================  ====================================  ===========================================
 Check                        Bad input                             Result
 ===========================  ====================================  ===========================================
 Views present and whole      empty GDS for revision A              ``FAIL sccd.gds: empty``,
-(``handoff-fault``)                                                ``11 passed, 1 failed``, exit 1
+(``handoff-fault``)                                                ``14 passed, 1 failed``, check exit 1,
+                                                                   target exit 0
 Abstract pins and            abstract with ``ahb_haddr[0]``        two FAIL lines for ``ahb_haddr[0]``
 antenna areas                moved by 1 um and its gate area       (shapes differ from the DEF, gate area
                              raised to 0.2807                      0.2807 against the cells' 0.1807),
                                                                    exit 1, no LEF written
 Timing models and leakage    the shift model of revision A at      ``FAIL ...: no leakage`` on that model,
-(``handoff-fault-power``)    the fast corner without its           ``14 passed, 1 failed``, exit 1
-                             ``cell_leakage_power`` line
+(``handoff-fault-power``)    the fast corner without its           ``14 passed, 1 failed``, check exit 1,
+                             ``cell_leakage_power`` line           target exit 0
 ===========================  ====================================  ===========================================
 
 5. Run Times and Findings
 =========================
 
-``make -o pnr-final handoff-a`` took 2 min 29 s and ``make -o eco handoff-b``
-2 min 33 s, on four threads a session. Of that, OpenROAD's extraction takes
+``make -o pnr-final handoff-a`` took 2 min 46 s and ``make -o eco handoff-b``
+2 min 44 s, on four threads a session. Of that, OpenROAD's extraction takes
 about 15 s and each OpenROAD power run about 30 s, a third of which goes to
 setting the activity of every pin. Earlier builds without power and shift
 models took 36 s a revision.
@@ -466,8 +514,8 @@ models took 36 s a revision.
   sign-off did, and it must not derate the block's checks again.
 - The router's timer and OpenROAD's time an output budget with a reference
   pin differently. With sign-off's constraints and the same parasitics the
-  router gives 3.410 ns on ``m_axis_tvalid`` at the slow corner of revision
-  A, where OpenROAD gives 3.602 ns, because the router takes the reference
+  router gives 3.420 ns on ``m_axis_tvalid`` at the slow corner of revision
+  A, where OpenROAD gives 3.612 ns, because the router takes the reference
   pin's early clock path with credit for the shared trunk and OpenROAD the
   late one. A top-level timer other than OpenROAD may read the output budgets
   of the SDC views this way. Input budgets agree to 1 ps.
@@ -482,20 +530,16 @@ models took 36 s a revision.
 6. Open
 =======
 
-- Sections 3.1 to 3.3, 3.5 and 3.6, and the integration notes' figures
-  taken from the views (their sections 1, 3.2, 3.4 and 8.2), are of the
-  previous build. The port arcs moved by up to 31 ps with the new
-  parasitics, and ``s_axis_tready`` by up to 64 ps with revision B's new
-  layout (section 3.7). They were not measured again.
-- Revision B's activity is run B3's, on the previous layout, and the power
-  of revision B is unchecked against sign-off until revision B is signed
-  off again.
 - The views give no glitch power, no power in scan shift and no internal
   power tables in the timing models. The 0.20 mW between OpenROAD and
-  sign-off at the typical corner were not traced.
-- The clock figures of section 3.6 were taken for revision B only.
-  Revision A was compared with run A2 on its latest ``clk`` sink alone.
+  sign-off at the typical corner, in both revisions, were not traced.
+- Power was compared with sign-off at the typical corner only, which is the
+  corner that sign-off prices.
 - Static IR drop has no hand-off view, and the skew of the port registers
-  was not compared.
-- ``make handoff-fault`` (empty GDS) was not run again on the current
-  layouts.
+  was not compared with sign-off's.
+- The fault targets and the abstract's bad input exercise revision A's views
+  only. Revision B's views pass the same check and were not given a bad
+  input.
+- The abstract's bad input is made by hand and has no make target.
+- The comparison sessions of section 3 run from ``build/handoff_cmp5``,
+  outside the project, and are not part of ``make handoff``.
