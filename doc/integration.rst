@@ -297,11 +297,11 @@ late derate. Its figures on both layouts are listed below, from
 =========================================  ==============  ==============
 Figure at the slow corner (ns)             Revision A      Revision B
 =========================================  ==============  ==============
-Latest register arrival                    2.230           2.231
+Latest register arrival                    2.230           2.233
 Mean register arrival                      2.160           2.160
-Earliest register arrival                  2.075           2.079
-Register skew, latest less earliest        0.155           0.153
-Margin to the 2.7 ns cap                   0.470           0.469
+Earliest register arrival                  2.075           2.078
+Register skew, latest less earliest        0.155           0.155
+Margin to the 2.7 ns cap                   0.470           0.467
 SRAM lead on the mean, frame store         0.543 to 0.564  0.543 to 0.564
 SRAM lead on the mean, banks               0.580 to 0.600  0.580 to 0.600
 =========================================  ==============  ==============
