@@ -39,7 +39,7 @@ base netlist with the changed one.
      - 4 NAND2, 1 OAI21, 1 AOI21, 2 INV, 1 BUF, 1 scan flop
 
 The changed layout's netlist is equivalent to the patched RTL (``make
-eqcheck-eco``, 42 s). Sign-off's frozen, slack and electrical groups on
+eqcheck-eco``, 23 s with the synthesis of the patched copy). Sign-off's frozen, slack and electrical groups on
 revision B pass with setup +0.629 ns and hold +0.051 ns, the same worst
 figures as the base, whose worst paths lie in the inner SISO.
 

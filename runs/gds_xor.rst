@@ -99,14 +99,23 @@ layer below Metal1``), both files with GatPoly deleted (``FAIL
 GatPoly.drawing 5/0 is in neither layout``), a missing top cell and a missing
 file. The check of the extent failed when given the area of another place.
 
-5. Open Items
+5. Revision B
 =============
 
-``make xor`` has not yet run on revision B through its own target, because
-the target that builds revision B's GDS is not in the repository. A first
-revision B GDS, compared by the script alone, gave PASS on the same five
-layers in 73 s. The marker layers (DigiBnd, SRAM, Recog) are not mask layers
-and are left out, although a moved cell or macro would change them too. The
+``make xor`` compares revision B's signed-off GDS with revision A's in every
+``make signoff-b``. The run of release 1.1 below read the GDS of sign-off run
+B5 (``63aa4caf...``, Sign-off of Revision B, section 4) and passed on the same
+five layers, with every area equal to revision A's. Its last line reads::
+
+  PASS 5 layers below Metal1 identical over 2264.16 x 1515.78 um (3.432 mm2), 62 s
+
+Release 1.0's GDS passed in the same way in run B3's call.
+
+6. Open Items
+=============
+
+The marker layers (DigiBnd, SRAM, Recog) are not mask layers and are left
+out, although a moved cell or macro would change them too. The
 special-module front-end layers of the table (the bipolar, LDMOS and isolated
 well layers) follow Passiv in the table and fall outside the rule. None of
 them is in either file, and the script lists any such layer as not compared.
