@@ -62,7 +62,7 @@ HANDOFF_VIEWS = sccd.gds sccd.lef sccd.v sccd_pg.v \
                 $(foreach rc,$(HANDOFF_RC),sccd_$(rc).spef) \
                 $(foreach mode,$(HANDOFF_MODES),sccd_$(mode).sdc)
 
-HANDOFF_TARGETS = handoff-a handoff-b
+HANDOFF_TARGETS = handoff-a handoff-b handoff-compare
 $(HANDOFF_TARGETS): export HANDOFF_LEFS       := $(PLATFORM_LEFS)
 $(HANDOFF_TARGETS): export HANDOFF_FILL_CELLS := $(HANDOFF_FILL_CELLS)
 $(HANDOFF_TARGETS): export HANDOFF_RULES      := $(HANDOFF_RULES)
@@ -157,3 +157,97 @@ handoff-fault-power:
 	    > $(HANDOFF_DIR)/fault_power.log 2>&1
 	grep "FAIL" $(HANDOFF_DIR)/fault_power.log
 	grep -q "^FAIL sccd_shift_fast_1p32V_m40C.lib: no leakage" $(HANDOFF_DIR)/fault_power.log
+
+# ------------------------------------------------------------------------------
+# Comparison with flat timing and sign-off
+# ------------------------------------------------------------------------------
+
+# Sign-off report folders of each revision, as `make signoff` leaves them
+HANDOFF_A_SIGNOFF   ?= build/signoff/sccd
+HANDOFF_B_SIGNOFF   ?= build/signoff/sccd_respin
+HANDOFF_COMPARE_DIR ?= build/handoff_compare
+HANDOFF_STA          = sta -no_init -threads 4 -exit
+
+# Net from the buffer of scan_in[8] to the first flop of chain 8
+HANDOFF_COMPARE_NETS = rebuffer17289:X
+
+# $(1) views, $(2) corner, $(3) log folder, $(4) session, $(5) variables, $(6) script, $(7) tool
+define handoff_compare_session
+	HANDOFF_VIEWS=$(1) HANDOFF_DEF=$(1)/work/sccd.def HANDOFF_CORNER=$(2) HANDOFF_RC=$(HANDOFF_RC_$(2)) \
+	  $(5) $(7) $(6) > $(3)/$(4).log 2>&1 || { tail -n 20 $(3)/$(4).log; exit 1; }
+
+endef
+
+# $(1) views, $(2) sign-off folder, $(3) log folder, $(4) corner
+define handoff_compare_corner
+	$(foreach environment,ideal derated,$(call handoff_compare_session,$(1),$(4),$(3),flat_$(environment)_$(4),\
+	  HANDOFF_ENVIRONMENT=$(environment) HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
+	  scripts/handoff_flat.tcl,$(HANDOFF_RUN)))
+	$(call handoff_compare_session,$(1),$(4),$(3),flat_undriven_$(4),\
+	  HANDOFF_ENVIRONMENT=$(1)/work/func_undriven.sdc HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
+	  scripts/handoff_flat.tcl,$(HANDOFF_RUN))
+	$(call handoff_compare_session,$(1),$(4),$(3),flat_block_$(4),\
+	  HANDOFF_ENVIRONMENT=$(HANDOFF_SDC_func) HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
+	  scripts/handoff_flat.tcl,$(HANDOFF_RUN))
+	$(call handoff_compare_session,$(1),$(4),$(3),flat_signoff_parasitics_$(4),\
+	  HANDOFF_ENVIRONMENT=$(HANDOFF_SDC_func) HANDOFF_SPEF=$(2)/parasitics/$(4).spef,\
+	  scripts/handoff_flat.tcl,$(HANDOFF_RUN))
+	$(call handoff_compare_session,$(1),$(4),$(3),flat_effective_$(4),\
+	  HANDOFF_ENVIRONMENT=$(2)/timing/func/$(4)/effective.sdc HANDOFF_UNITS=fF \
+	  HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,scripts/handoff_flat.tcl,$(HANDOFF_RUN))
+	$(call handoff_compare_session,$(1),$(4),$(3),openroad_views_$(4),\
+	  HANDOFF_ENVIRONMENT=$(2)/timing/func/$(4)/effective.sdc HANDOFF_UNITS=fF \
+	  HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,scripts/handoff_flat.tcl,$(HANDOFF_OPENROAD))
+	$(call handoff_compare_session,$(1),$(4),$(3),openroad_signoff_$(4),\
+	  HANDOFF_ENVIRONMENT=$(2)/timing/func/$(4)/effective.sdc HANDOFF_UNITS=fF \
+	  HANDOFF_SPEF=$(2)/parasitics/$(4).spef,scripts/handoff_flat.tcl,$(HANDOFF_OPENROAD))
+	$(call handoff_compare_session,$(1),$(4),$(3),arrival_$(4),,scripts/handoff_arrival.tcl,$(HANDOFF_STA))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_compare_session,$(1),$(4),$(3),read_$(mode)_$(4),\
+	  HANDOFF_MODE=$(mode),scripts/handoff_read.tcl,$(HANDOFF_STA)))
+
+endef
+
+# $(1) views, $(2) sign-off folder, $(3) output folder
+define handoff_compare
+	rm -rf $(3)
+	mkdir -p $(3)/logs
+	sha256sum $(1)/work/sccd.def $(1)/sccd.lef $(1)/*.lib $(1)/*.spef $(1)/*.sdc \
+	  $(2)/parasitics/*.spef $(2)/timing/*/*/sta.tsv $(2)/timing/func/*/effective.sdc > $(3)/inputs.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_compare_corner,$(1),$(2),$(3)/logs,$(corner)))
+	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/spef_compare.py $(1)/sccd_$(HANDOFF_RC_$(corner)).spef \
+	  $(2)/parasitics/$(corner).spef > $(3)/spef_$(HANDOFF_RC_$(corner)).txt$(newline))
+	$(call handoff_compare_session,$(1),,$(3)/logs,abstract,HANDOFF_ABSTRACT=$(3)/logs/openroad_abstract.lef,\
+	  scripts/handoff_abstract.tcl,$(HANDOFF_OPENROAD))
+	python3 scripts/abstract_antenna.py $(3)/logs/openroad_abstract.lef $(1)/work/sccd.def \
+	  $(3)/logs/openroad_antenna.lef $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --tech $(firstword $(PLATFORM_LEFS)) --free-layer TopMetal2 > $(3)/abstract.txt
+	python3 scripts/handoff_compare.py revision $(1) $(2) $(3)/logs \
+	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) > $(3)/report.txt \
+	  || { grep "^FAIL" $(3)/report.txt; exit 1; }
+
+endef
+
+# Reads the current views and sign-off reports, and builds neither
+.PHONY: handoff-compare
+handoff-compare:
+	$(call handoff_compare,$(HANDOFF_DIR)/a,$(HANDOFF_A_SIGNOFF),$(HANDOFF_COMPARE_DIR)/a)
+	$(call handoff_compare,$(HANDOFF_DIR)/b,$(HANDOFF_B_SIGNOFF),$(HANDOFF_COMPARE_DIR)/b)
+	python3 scripts/spef_compare.py $(HANDOFF_DIR)/b/sccd_nominal.spef $(HANDOFF_DIR)/a/sccd_nominal.spef \
+	  > $(HANDOFF_COMPARE_DIR)/spef_revisions.txt
+	python3 scripts/handoff_compare.py revisions $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b \
+	  $(foreach net,$(HANDOFF_COMPARE_NETS),--net $(net)) > $(HANDOFF_COMPARE_DIR)/revisions.txt \
+	  || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions.txt; exit 1; }
+
+# A flat clock-to-output 10 ps shorter than the model must fail the comparison
+.PHONY: handoff-compare-fault
+handoff-compare-fault:
+	test -f $(HANDOFF_COMPARE_DIR)/a/report.txt
+	rm -rf $(HANDOFF_COMPARE_DIR)/fault
+	cp -r $(HANDOFF_COMPARE_DIR)/a/logs $(HANDOFF_COMPARE_DIR)/fault
+	awk '$$1 == "OUT" && $$2 == "m_axis_tvalid" { $$3 = sprintf("%.4f", $$3 + 0.010) } 1' \
+	  $(HANDOFF_COMPARE_DIR)/a/logs/flat_ideal_slow_1p08V_125C.log \
+	  > $(HANDOFF_COMPARE_DIR)/fault/flat_ideal_slow_1p08V_125C.log
+	! python3 scripts/handoff_compare.py revision $(HANDOFF_DIR)/a $(HANDOFF_A_SIGNOFF) $(HANDOFF_COMPARE_DIR)/fault \
+	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) > $(HANDOFF_COMPARE_DIR)/fault.txt
+	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault.txt
+	grep -q "^FAIL slow_1p08V_125C m_axis_tvalid clock-to-output, late" $(HANDOFF_COMPARE_DIR)/fault.txt
