@@ -72,7 +72,8 @@ ready register pass the two gates of the first change, so their setup
 requirement grows. The timing models of the two revisions differ at these
 pins as listed below (values at zero transition, in ns, from the hand-off
 build of ``build/handoff/a`` and ``build/handoff/b`` on the layouts of runs
-A2 and B5).
+A2 and B5, compared by ``make handoff-compare`` in
+``build/handoff_compare/revisions.txt``).
 
 ==========================  ======  ==========  ==========
 Arc                         Corner  Revision A  Revision B
@@ -85,7 +86,8 @@ Arc                         Corner  Revision A  Revision B
 ==========================  ======  ==========  ==========
 
 Every other arc of the models differs by 28 ps at most, and by 3.5 ps or less
-except on two pins. The setup and hold of ``scan_in[8]`` differ by up to
+except on two pins and on the hold of ``s_axis_tvalid`` at the typical corner
+(5.2 ps). The setup and hold of ``scan_in[8]`` differ by up to
 28 ps at the slow corner and 10 ps at the fast one, because the net from its
 input buffer to the first flop of chain 8 lies among wires that change A
 routed again and carries 4.4 fF more. The clock-to-output of
@@ -260,11 +262,12 @@ at the arrival of ``clk`` at the block's pin plus the mean insertion delay in
 the first row below, and it must not balance them to the latest or the
 earliest sink. The first two rows were measured with OpenSTA on the netlist
 and parasitic views of revision A of the current hand-off build, from an ideal
-edge at the ``clk`` pin and without derate (``build/integration/arrival_a_*.log``).
-The rows of latest and earliest sink are the clock-tree arcs of the same
-build's Liberty views at zero transition. The last row is the mean over the
-251 port registers in sign-off run A2, in which the pin is driven by
-``sg13g2_buf_2``.
+edge at the ``clk`` pin and without derate (``make handoff-compare``,
+``build/handoff_compare/a/report.txt``). The rows of latest and earliest sink
+are the clock-tree arcs of the same build's Liberty views at zero
+transition. The last row is the arrival at the reference register of sign-off
+run A2, the register nearest the mean over every register clock pin, with
+the pin driven by ``sg13g2_buf_2``.
 
 =================================================  =======  =======  =======
 Insertion delay of ``clk`` (ns), revision A        Slow     Typical  Fast
@@ -273,13 +276,13 @@ Mean over the 9,460 register clock pins            2.003    1.285    0.888
 Reference register of the SDC views                2.004    1.284    0.889
 Latest sink (``max_clock_tree_path``)              2.087    1.333    0.918
 Earliest sink, SRAM (``min_clock_tree_path``)      1.415    0.909    0.632
-Port registers, sign-off, with the port driver     2.091    1.339    0.921
+Sign-off reference register, with port driver      2.091    1.339    0.921
 =================================================  =======  =======  =======
 
 Revision B's views give the same figures within 3.5 ps
-(``build/integration/arrival_b_*.log``), the largest difference being its
+(``build/handoff_compare/b/report.txt``), the largest difference being its
 latest sink at the slow corner (2.091 ns), and run B5 gives 2.092, 1.340 and
-0.922 ns on its port registers. The earliest sink is an SRAM clock pin,
+0.922 ns at its reference register. The earliest sink is an SRAM clock pin,
 because the SRAM clocks lead the registers by design (section 3.3). The
 difference between the two Liberty arcs is therefore that lead, not skew. The
 Hand-off Views, Revisions A and B record (section 3.1) finds the Liberty views
@@ -330,7 +333,7 @@ Insertion delay of ``hclk`` (ns), revision A       Slow     Typical  Fast
 Mean over the 80 register clock pins               0.406    0.263    0.185
 Latest sink (``max_clock_tree_path``)              0.409    0.265    0.188
 Earliest sink (``min_clock_tree_path``)            0.401    0.257    0.179
-Port registers, sign-off, with the port driver     0.459    0.295    0.205
+Sign-off reference register, with port driver      0.459    0.295    0.205
 =================================================  =======  =======  =======
 
 The skew of the ``hclk`` port registers is 4.4 to 6.6 ps over the three
@@ -698,9 +701,9 @@ Hold at the block's ports must be checked at the fast corner. The largest
 input hold requirements and the earliest clock-to-output times of the fast
 Liberty view of revision A in the current hand-off build are listed below,
 measured from the clock edge at the block's pin, at zero transition and the
-table's lightest load. Revision B's figures differ by 10 ps at most, on the
-clock-to-output of ``s_axis_tready`` (1.486 ns), and by 3 ps or less
-elsewhere.
+table's lightest load (``build/handoff_compare/a/report.txt``). Revision B's
+figures differ by 10 ps at most, on the clock-to-output of ``s_axis_tready``
+(1.486 ns), and by 3 ps or less elsewhere.
 
 =============================================  =============================
 Ports                                          Figure at the fast corner (ns)

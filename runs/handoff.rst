@@ -79,8 +79,17 @@ scaled (the kit's sets move it by 2.4%). The slow corner is timed with
 The views of section 1 are compared below with flat timing on the same
 layout and with the recorded sign-off runs, A2 for revision A and B5 for
 revision B (reports in ``build/signoff_a_rec`` and ``build/signoff_b_rec``).
-The flat sessions and their logs are kept in ``build/handoff_cmp5``. Section
-3.4 also gives the cause of the extraction difference of an earlier build,
+``make handoff-compare`` runs the flat sessions and comparisons of this
+section for both revisions from the current views and writes their reports
+to ``build/handoff_compare``: ``a/report.txt`` and ``b/report.txt``,
+``*/spef_*.txt``, ``*/abstract.txt``, ``spef_revisions.txt`` and
+``revisions.txt``, with the session logs in ``*/logs``. Its sign-off folders
+default to ``build/signoff/sccd`` and ``build/signoff/sccd_respin``, where
+``make signoff`` leaves them, and the figures below were made with
+``HANDOFF_A_SIGNOFF=build/signoff_a_rec HANDOFF_B_SIGNOFF=build/signoff_b_rec``
+in 6 min 20 s to 6 min 53 s over three runs, on four threads a session. The target fails where a Liberty arc
+of section 3.1 is more than 5 ps from flat timing, or where a log, report or
+figure is missing. Section 3.4 also gives the cause of the extraction difference of an earlier build,
 whose parasitics came from the router's extractor.
 
 3.1 Timing models against flat timing
@@ -93,7 +102,7 @@ layout, parasitics and libraries, with ideal port transitions. Delay arcs
 are compared without OCV, and checks with the 5% OCV of the constraints,
 because the model writer folds the derates into setup and hold but leaves
 clock-to-output and clock-tree arcs nominal (section 5). The figures of
-revision A's current views are listed below (``build/handoff_cmp5/cmp_a.txt``).
+revision A's current views are listed below (``build/handoff_compare/a/report.txt``).
 
 ==========================================  ===================  ===================  ===================
 Quantity (ns), Liberty / flat               Slow                 Typical              Fast
@@ -114,7 +123,8 @@ The largest difference is 1.9 ps, on the early clock-to-output of
 ``s_axis_tready`` at the slow corner. The earliest ``clk`` sink is an SRAM
 clock pin (``xb3``), which the tree clocks about 0.6 ns ahead of the
 registers. Revision B's models agree with its flat timing to 1.8 ps
-(``ahb_haddr[0]`` setup, typical corner). On the arcs above they differ from
+(``ahb_haddr[0]`` setup at the typical corner, and the early clock-to-output
+of ``s_axis_tready`` at the slow corner). On the arcs above they differ from
 revision A's by 3.5 ps at most (latest ``clk`` sink, slow corner), except on
 ``s_axis_tready``. Its clock-to-output is up to 9 ps longer at the slow
 corner and 6 to 10 ps shorter at the fast one, because change A rewires the
@@ -229,7 +239,7 @@ recomputes both areas and their layer for every pin, fails on any
 difference, and adds them where the abstract lacks them. On the current views
 of both revisions it agreed with the router's abstract on all 269 statements,
 and on OpenROAD's abstract, which has none, it added the same 186 gate and 83
-diffusion areas (``build/handoff_cmp5/a/or_antenna.log`` and ``b``).
+diffusion areas (``build/handoff_compare/a/abstract.txt`` and ``b``).
 
 3.4 Parasitics
 --------------
@@ -263,7 +273,7 @@ with the rules and model that sign-off uses. The totals are compared below
 with sign-off's files, for revision A before and after the change and for
 revision B after it. The "Before" column is the earlier build on the router's
 extraction, and the others are the current build and runs A2 and B5
-(``scripts/spef_compare.py``, ``build/handoff_cmp5/spefcmp_*.txt``).
+(``scripts/spef_compare.py``, ``build/handoff_compare/*/spef_*.txt``).
 
 ==============================  ==========  ==========  ============  ==========  ============
 Figure                          A, before   A, after    Sign-off, A2  B, after    Sign-off, B5
@@ -286,7 +296,8 @@ net, and the outer views differ from sign-off's by 0.5 aF at most, from the
 rounding of the scaled values. The 12 unread inputs, which have no wire, no
 longer appear. The slacks of the views are those of the SDC sessions
 (``logs/sdc_*.log``), all three corners loaded, with the port drivers.
-Revision B's nominal view holds 2.630 pF more than revision A's. Of the
+Revision B's nominal view holds 2.630 pF more than revision A's
+(``build/handoff_compare/spef_revisions.txt``). Of the
 nets that both hold, 2,640 differ by more than 0.01 fF, on the nets that
 change A routed again and their neighbours, the largest being
 ``u_in.write_pointer[4]`` with 147.3 fF more.
@@ -333,7 +344,7 @@ The clock figures of both revisions are listed below. They were taken by the
 router's timer with the block's functional constraints, which drive the clock
 ports as sign-off does, over the register sinks of the sign-off helper's list
 (9,460 on ``clk`` and 80 on ``hclk``, without the SRAM clock pins), once on
-the hand-off parasitics and once on sign-off's (``build/handoff_cmp5/*/clock_*.log``).
+the hand-off parasitics and once on sign-off's (``build/handoff_compare/*/report.txt``).
 Both give the same figures to 0.1 ps in each revision, so one column each
 serves. The register skew and worst sink slew that runs A2 and B5 report are
 within 0.9 ps of these (0.170 and 0.171 ns, 50.2 ps). The column of the
@@ -479,8 +490,11 @@ handoff-fault`` builds revision A's views again into ``build/handoff/fault``
 with an empty GDS, and ``make handoff-fault-power`` copies revision A's
 views, removes the ``cell_leakage_power`` line of one shift model and checks
 the copy. Each target passes only if the check fails. The abstract check was
-given its bad input by hand, on a copy of revision A's router abstract
-(``build/handoff_cmp5/fault_abstract``). All three ran once on revision A's
+given its bad input by hand, on a copy of revision A's router abstract, in a
+folder outside the project's targets (``build/handoff_cmp5/fault_abstract``).
+``make handoff-compare-fault`` copies revision A's comparison logs, makes the
+flat clock-to-output of ``m_axis_tvalid`` at the slow corner 10 ps shorter and
+compares again. All four ran once on revision A's
 current views, with the results below. ``make handoff-fault`` ran as ``make
 -o pnr-final handoff-fault``, so that the layout was not built again, and
 took 2 min 42 s.
@@ -498,6 +512,9 @@ antenna areas                moved by 1 um and its gate area       (shapes diffe
 Timing models and leakage    the shift model of revision A at      ``FAIL ...: no leakage`` on that model,
 (``handoff-fault-power``)    the fast corner without its           ``14 passed, 1 failed``, check exit 1,
                              ``cell_leakage_power`` line           target exit 0
+Models against flat timing   flat clock-to-output of               ``FAIL`` on the late clock-to-output of
+(``handoff-compare-fault``)  ``m_axis_tvalid``, slow corner,       ``m_axis_tvalid`` (Liberty 2.6901 against
+                             10 ps shorter                         flat 2.6797 ns), exit 1, target exit 0
 ===========================  ====================================  ===========================================
 
 5. Run Times and Findings
@@ -540,6 +557,12 @@ models took 36 s a revision.
 - The fault targets and the abstract's bad input exercise revision A's views
   only. Revision B's views pass the same check and were not given a bad
   input.
-- The abstract's bad input is made by hand and has no make target.
-- The comparison sessions of section 3 run from ``build/handoff_cmp5``,
-  outside the project, and are not part of ``make handoff``.
+- Some figures of section 3 are not made by ``make handoff-compare``. The
+  GDS record count (352 of 7,724,729 records, section 1) compared a file that
+  is no longer kept. The columns and sentences on the earlier build and on
+  run B3's layout were measured on views that the current build replaced. The
+  link of ``sccd.v`` in Yosys and the parse of ``sccd_pg.v`` (section 3.5) and
+  the abstract's bad input (section 4) were run by hand and have no target.
+- ``make handoff-compare`` is not part of ``make handoff``, and its
+  comparison with flat timing is the only one that it checks against a
+  tolerance. The other figures are reported, not checked.
