@@ -88,6 +88,16 @@ now holds the outline measured at RTL freeze. The rebuilt layout has
 3. Rebuild from a clean checkout
 ================================
 
+Release 1.1 was rebuilt in the same way from a fresh clone of commit
+73cf229, with HOME unset, an empty ``build/`` and the release bars on both
+runs. It took 27 min 5 s in all, and every step passed (make exit 0).
+Revision A's DEF was again c91324c7... and revision B's 9304af3e..., both
+byte for byte those of runs A2 and B5. Every project check of both revisions
+passed (spare count 26 cells, equivalence of the changed layout, scan shift,
+latest sink 2.230 and 2.233 ns, XOR below Metal1), and the release runs gave
+SIGNOFF PASS sccd: 30 passed and SIGNOFF PASS sccd_respin: 31 passed, record
+included in both. The paragraphs below are those of release 1.0.
+
 ``make signoff`` ran in a fresh clone of commit 865bb64 with HOME unset and
 an empty ``build/``, with the release bars set on both runs (``SIGNOFF`` and
 ``SIGNOFF_B`` given ``--release`` on the make command line). It took
