@@ -10,7 +10,8 @@ SIM_SRAMS   = -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.
               -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
               -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               -v $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-SIM         = poppy sim --timescale 1ns/1ps --threads 2 --seed 1 -nospecify
+SIM_DEFINES ?=
+SIM         = poppy sim --timescale 1ns/1ps --threads 2 --seed 1 -nospecify $(addprefix -D ,$(SIM_DEFINES))
 
 UNIT_TESTS  = unit-inner-w12 unit-inner-w16 unit-inner-w20 \
               unit-outer-w12 unit-outer-w14 unit-outer-w15 unit-outer-w16 \

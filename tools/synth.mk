@@ -9,6 +9,8 @@ SYNTH_DIR  ?= build/synth
 EQ_DIR     ?= build/eq
 EQ_NETLIST ?= $(SYNTH_DIR)/sccd.v
 EQ_DEF     ?= build/pnr/results/ihp-sg13g2/sccd/base/3_place.odb.def
+SYNTH_SDC  ?= constraints/sccd_func.sdc
+DEFINES    ?=
 
 SYNTH_LIBS := \
     $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -23,10 +25,11 @@ SYNTH_LIBS := \
 
 synth: $(SYNTH_DIR)/sccd.v
 
-$(SYNTH_DIR)/sccd.v: tools/synth.tcl constraints/sccd_func.sdc $(RTL_FILES)
+$(SYNTH_DIR)/sccd.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl out $(SYNTH_DIR) window $(WINDOW) rtl "$(RTL_FILES)" \
+	    sdc $(SYNTH_SDC) define "$(DEFINES)" \
 	    2> $(SYNTH_DIR)/synth.log || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	python3 scripts/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.txt
@@ -44,7 +47,7 @@ EQ_PLACED = $(EQ_DIR)/place/$(notdir $(EQ_DEF:.def=.v))
 $(EQ_REF): $(RTL_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	gatesyn ref --top sccd -G WINDOW=$(WINDOW) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	gatesyn ref --top sccd -G WINDOW=$(WINDOW) $(addprefix -D ,$(DEFINES)) $(addprefix --lib ,$(SYNTH_LIBS)) \
 	    --remove-port scan_out --findings $(@D)/ref.found \
 	    -o $@ $(RTL_FILES) 2> $(@D)/ref.log || { tail -20 $(@D)/ref.log; exit 1; }
 

@@ -6,6 +6,8 @@
 array set option {
     out    build/synth
     window 16
+    sdc    constraints/sccd_func.sdc
+    define {}
     units  {sccd_in sccd_fstore sccd_inner sccd_xbar sccd_qpp sccd_outer sccd_ctrl sccd_out sccd_ahb}
 }
 set option(rtl) [lsort [glob -nocomplain rtl/*.sv]]
@@ -57,7 +59,11 @@ set_design_rules -same_polarity
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top sccd -parameter WINDOW=$option(window) {*}$option(rtl)
+set defines {}
+foreach name $option(define) {
+    lappend defines -define $name=1
+}
+read_rtl -top sccd -parameter WINDOW=$option(window) {*}$defines {*}$option(rtl)
 set_reset_inputs {rst_n hresetn}
 
 # Units stay modules so that cells can be counted per unit.
@@ -65,7 +71,7 @@ if {[llength $option(units)]} {
     set_keep_hierarchy {*}$option(units)
 }
 
-read_sdc -read_dir /opt/signoff constraints/sccd_func.sdc
+read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical *u_gate]
