@@ -374,9 +374,14 @@ recursions have +2.775 ns (``beta``) and +2.906 ns (``alpha``). The outer
 recursions would limit next, and the code fixes them to one cycle, so their
 add, compare and select would have to get shorter, for example by modulo
 normalization in place of the final subtraction. The SRAM reads would follow,
-and they would call for an earlier macro clock. That lead costs the same
-amount of hold at every driven SRAM input, and those inputs are already the
-five worst hold paths, so more delay cells would go on the data, address and
-mask pins with it. The port paths lose the whole change of period because
+and they would call for an earlier macro clock. Hold at a driven SRAM input
+is checked against the macro's own clock pin, as path H1 shows (data at
+1.156 ns against ``A_CLK`` at 0.730 ns plus 0.359 ns of macro hold). A larger
+lead moves that requirement earlier with the macro's edge, so it adds hold
+slack at the SRAM inputs, and costs setup there instead: the pin registers'
+data must arrive before the earlier edge. Those inputs have about 5 ns of
+setup slack, so a lead of a few tenths of a nanosecond more leaves them far
+from binding. (An earlier version of this record said that a lead costs hold
+at every driven SRAM input; that was wrong.) The port paths lose the whole change of period because
 their budgets are fixed, and they would need new budgets with the neighbouring
 blocks.
