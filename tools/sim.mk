@@ -15,9 +15,12 @@ SIM         = poppy sim --timescale 1ns/1ps --threads 2 --seed 1 -nospecify $(ad
 
 UNIT_TESTS  = unit-inner-w12 unit-inner-w16 unit-inner-w20 \
               unit-outer-w12 unit-outer-w14 unit-outer-w15 unit-outer-w16 \
+              unit-outer-extreme-w12 unit-outer-extreme-w14 unit-outer-extreme-w15 \
+              unit-outer-extreme-w16 unit-outer-extreme-140-w16 \
               unit-in unit-xbar unit-fstore unit-ahb unit-ctrl
 
-.PHONY: unit xcheck xcheck-fault scan-shift scan-shift-fault respin-unit $(UNIT_TESTS)
+.PHONY: unit unit-outer-extreme-fault xcheck xcheck-fault scan-shift scan-shift-fault \
+        respin-unit $(UNIT_TESTS)
 
 unit: $(UNIT_TESTS)
 
@@ -29,9 +32,45 @@ $(filter unit-inner-%,$(UNIT_TESTS)): unit-inner-w%:
 	$(SIM) --top sccd_inner_tb -G WINDOW=$* rtl/sccd_inner*.sv rtl/sccd_icg.sv \
 	    tests/unit/sccd_inner_tb.sv $(SIM_CELLS)
 
-$(filter unit-outer-%,$(UNIT_TESTS)): unit-outer-w%:
+$(filter unit-outer-w%,$(UNIT_TESTS)): unit-outer-w%:
 	$(SIM) --top sccd_outer_tb -G WINDOW=$* rtl/sccd_outer*.sv rtl/sccd_icg.sv \
 	    tests/unit/sccd_outer_tb.sv $(SIM_CELLS)
+
+# ------------------------------------------------------------------------------
+# Outer SISO at the largest branch metrics
+# ------------------------------------------------------------------------------
+
+# The vectors are compared with the model first, which also prints the
+# spreads of the metrics and sums that they reach
+EXTREME_RTL  ?= rtl
+EXTREME_CASE  = tests/cases/unit_outer_extreme
+EXTREME_SIM   = $(SIM) --top sccd_outer_tb -G WINDOW=$* $(EXTREME_RTL)/sccd_outer*.sv \
+                  $(EXTREME_RTL)/sccd_icg.sv tests/unit/sccd_outer_tb.sv $(SIM_CELLS) \
+                  +case=$(EXTREME_CASE)_w$*.hex +raw=$(EXTREME_CASE)_raw_w$*.hex
+
+$(filter unit-outer-extreme-w%,$(UNIT_TESTS)): unit-outer-extreme-w%:
+	python3 tests/unit/gen_outer_extreme.py --check --window $*
+	$(EXTREME_SIM)
+
+# The 140 MHz grade's form of the outer recursions
+$(filter unit-outer-extreme-140-%,$(UNIT_TESTS)): unit-outer-extreme-140-w%:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit-outer-extreme-w$* \
+	    SIM_DEFINES="$(SIM_DEFINES) SCCD_GRADE_140"
+
+# A copy of the RTL whose outer recursions drop the normalization, so that
+# state 0 is implied as zero while the metric it stood for is lost, must fail
+EXTREME_FAULT = $(SIM_DIR)/outer_extreme_fault
+
+unit-outer-extreme-fault:
+	rm -rf $(EXTREME_FAULT)
+	mkdir -p $(EXTREME_FAULT)
+	cp -r rtl $(EXTREME_FAULT)/
+	patch -s -p1 -d $(EXTREME_FAULT) < tests/unit/sccd_outer_fault.patch
+	! cmp -s rtl/sccd_outer_acs.sv $(EXTREME_FAULT)/rtl/sccd_outer_acs.sv
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit-outer-extreme-w16 \
+	    EXTREME_RTL=$(EXTREME_FAULT)/rtl > $(EXTREME_FAULT)/sim.log 2>&1
+	grep -m 5 "^ERROR pass" $(EXTREME_FAULT)/sim.log
+	grep "passed, .* failed" $(EXTREME_FAULT)/sim.log
 
 # ------------------------------------------------------------------------------
 # Memory side and control
