@@ -25,7 +25,7 @@ include tools/handoff.mk
 PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
-.PHONY: help cases cases-check bench mutants coverage early check check-fault \
+.PHONY: help cases cases-check outer-spread outer-spread-fault bench mutants coverage early check check-fault \
         ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
         spare-coverage-final bench-b drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
         handoff handoff-a handoff-b handoff-fault clean
@@ -45,6 +45,17 @@ cases:
 
 cases-check:
 	python3 model/gen_cases.py --check
+
+# Spread of the outer metrics against the 11-bit modulus of the 140 MHz
+# grade. One bit less must fail.
+outer-spread:
+	mkdir -p build
+	python3 model/outer_spread.py | tee build/outer_spread.txt
+
+outer-spread-fault:
+	mkdir -p build
+	! python3 model/outer_spread.py --bits 10 > build/outer_spread_fault.txt
+	grep "^FAIL" build/outer_spread_fault.txt
 
 # ------------------------------------------------------------------------------
 # Sign-off groups used while working
@@ -86,7 +97,7 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-CI_STEPS = cases-check unit xcheck xcheck-fault mutants coverage synth eqcheck pnr-place \
+CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            respin-tree respin-unit bench-b
 

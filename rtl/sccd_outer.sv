@@ -28,7 +28,11 @@ module sccd_outer #(
   localparam int WINDOWS       = (STEPS + WINDOW - 1) / WINDOW;
   localparam int LAST_LENGTH   = STEPS - (WINDOWS - 1) * WINDOW;
   localparam int ADDRESS_WIDTH = $clog2(WINDOW);
+`ifdef SCCD_GRADE_140
+  localparam int ENTRY_WIDTH   = 8 * 11 + 2 * 7;
+`else
   localparam int ENTRY_WIDTH   = 7 * 10 + 2 * 7;
+`endif
 
   // ---------------------------------------------------------------------------
   // Functions
@@ -52,9 +56,23 @@ module sccd_outer #(
       return 8'd127;
   endfunction
 
+`ifdef SCCD_GRADE_140
+  // Sums wrap modulo 2048, and two that are compared never lie 1024 apart
+  function automatic logic [10:0] larger(input logic [10:0] a, input logic [10:0] b);
+    logic [10:0] difference;
+    difference = a - b;
+    return difference[10] ? b : a;
+  endfunction
+
+  // Carry word over sum word of a + b + c
+  function automatic logic [21:0] carry_save(input logic [10:0] a, input logic [10:0] b, input logic [10:0] c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
+`else
   function automatic logic signed [10:0] larger(input logic signed [10:0] a, input logic signed [10:0] b);
     return (a >= b) ? a : b;
   endfunction
+`endif
 
   // ---------------------------------------------------------------------------
   // Read sequencer
@@ -190,7 +208,30 @@ module sccd_outer #(
   // Unit w mod 2 acquires over window w + 1 and then runs straight on through
   // window w, so the acquired metrics never pass a multiplexer. The two
   // streams always feed different units.
+`ifdef SCCD_GRADE_140
+  wire [1:0][7:0][10:0] beta;
+
+  // Each stream is saturated and summed once, ahead of the unit select
+  logic signed [6:0] acq_l0;
+  logic signed [6:0] acq_l1;
+  logic signed [7:0] acq_l01;
+  logic signed [7:0] acq_l1_minus_l0;
+  logic signed [6:0] main_l0;
+  logic signed [6:0] main_l1;
+  logic signed [7:0] main_l01;
+  logic signed [7:0] main_l1_minus_l0;
+
+  assign acq_l0           = saturate_input(acq_llr[7:0]);
+  assign acq_l1           = saturate_input(acq_llr[15:8]);
+  assign acq_l01          = 8'(acq_l0) + 8'(acq_l1);
+  assign acq_l1_minus_l0  = 8'(acq_l1) - 8'(acq_l0);
+  assign main_l0          = saturate_input(main_llr_late[7:0]);
+  assign main_l1          = saturate_input(main_llr_late[15:8]);
+  assign main_l01         = 8'(main_l0) + 8'(main_l1);
+  assign main_l1_minus_l0 = 8'(main_l1) - 8'(main_l0);
+`else
   wire [1:0][7:1][9:0] beta;
+`endif
   wire [1:0][6:0]      beta_l0;
   wire [1:0][6:0]      beta_l1;
 
@@ -198,6 +239,27 @@ module sccd_outer #(
     logic              take_acq;
     logic              take_main;
     logic              clear;
+`ifdef SCCD_GRADE_140
+    logic signed [6:0] l0;
+    logic signed [6:0] l1;
+    logic signed [7:0] l01;
+    logic signed [7:0] l1_minus_l0;
+    logic [7:0][10:0]  metric;
+    wire [7:0][10:0]   update;
+
+    // Stream select
+    assign take_acq  = acq_valid_pipe[4] && acq_unit_pipe[4] == 1'(u);
+    assign take_main = main_valid_pipe[5] && main_unit_pipe[5] == 1'(u);
+    assign clear     = take_acq ? acq_zero_pipe[4] : take_main && main_zero_pipe[5];
+
+    // Branch metrics
+    always_ff @(posedge clk) begin
+      l0          <= take_acq ? acq_l0 : main_l0;
+      l1          <= take_acq ? acq_l1 : main_l1;
+      l01         <= take_acq ? acq_l01 : main_l01;
+      l1_minus_l0 <= take_acq ? acq_l1_minus_l0 : main_l1_minus_l0;
+    end
+`else
     logic [15:0]       llr;
     logic signed [6:0] l0_in;
     logic signed [6:0] l1_in;
@@ -221,7 +283,20 @@ module sccd_outer #(
       l1  <= l1_in;
       l01 <= 8'(l0_in) + 8'(l1_in);
     end
+`endif
 
+`ifdef SCCD_GRADE_140
+    sccd_outer_acs #(
+      .FORWARD (1'b0)
+    ) u_acs (
+      .metric      (metric),
+      .l0          (8'(l0)),
+      .l1          (8'(l1)),
+      .l01         (l01),
+      .l1_minus_l0 (l1_minus_l0),
+      .update      (update)
+    );
+`else
     sccd_outer_acs #(
       .FORWARD (1'b0)
     ) u_acs (
@@ -231,6 +306,7 @@ module sccd_outer #(
       .l01    (l01),
       .update (update)
     );
+`endif
 
     // A unit starting an acquisition, or the last window, starts from zero
     always_ff @(posedge clk) begin
@@ -363,19 +439,43 @@ module sccd_outer #(
   logic signed [6:0] forward_l0;
   logic signed [6:0] forward_l1;
   logic signed [7:0] forward_l01;
+`ifdef SCCD_GRADE_140
+  logic signed [7:0] forward_l1_minus_l0;
+  logic [7:0][10:0]  forward_state;
+  logic [7:0][10:0]  alpha_state;
+  wire [7:0][10:0]   alpha_update;
+  wire [7:0][10:0]   forward_beta;
+  wire [7:0][10:0]   alpha;
+`else
   logic [7:1][9:0]   forward_state;
   logic [7:1][9:0]   alpha_state;
   wire [7:1][9:0]    alpha_update;
   wire [7:0][9:0]    forward_beta;
   wire [7:0][9:0]    alpha;
+`endif
 
   always_ff @(posedge clk) begin
     forward_l0    <= read_data[6:0];
     forward_l1    <= read_data[13:7];
     forward_l01   <= 8'(signed'(read_data[6:0])) + 8'(signed'(read_data[13:7]));
     forward_state <= read_data[ENTRY_WIDTH-1:14];
+`ifdef SCCD_GRADE_140
+    forward_l1_minus_l0 <= 8'(signed'(read_data[13:7])) - 8'(signed'(read_data[6:0]));
+`endif
   end
 
+`ifdef SCCD_GRADE_140
+  sccd_outer_acs #(
+    .FORWARD (1'b1)
+  ) u_forward_acs (
+    .metric      (alpha_state),
+    .l0          (8'(forward_l0)),
+    .l1          (8'(forward_l1)),
+    .l01         (forward_l01),
+    .l1_minus_l0 (forward_l1_minus_l0),
+    .update      (alpha_update)
+  );
+`else
   sccd_outer_acs #(
     .FORWARD (1'b1)
   ) u_forward_acs (
@@ -385,14 +485,20 @@ module sccd_outer #(
     .l01    (forward_l01),
     .update (alpha_update)
   );
+`endif
 
   // alpha holds alpha(n-1) while step n sits in the forward registers
   always_ff @(posedge clk) begin
     alpha_state <= (forward_active && forward_step == '0) ? '0 : alpha_update;
   end
 
+`ifdef SCCD_GRADE_140
+  assign alpha        = alpha_state;
+  assign forward_beta = forward_state;
+`else
   assign alpha        = {alpha_state, 10'd0};
   assign forward_beta = {forward_state, 10'd0};
+`endif
 
   // ---------------------------------------------------------------------------
   // Branch pairs
@@ -416,6 +522,28 @@ module sccd_outer #(
     localparam int TO0    = (BIT_IN << 2) | (FROM0 >> 1);
     localparam int TO1    = (BIT_IN << 2) | (FROM1 >> 1);
 
+`ifdef SCCD_GRADE_140
+    logic [10:0]            best;
+    logic [10:0]            difference;
+    (* keep *) logic [10:0] sum0;
+    (* keep *) logic [10:0] sum1;
+    (* keep *) logic [10:0] first_sum;
+    (* keep *) logic [10:0] first_carry;
+    (* keep *) logic [10:0] second_sum;
+    (* keep *) logic [10:0] second_carry;
+
+    assign sum0 = alpha[FROM0] + forward_beta[TO0];
+    assign sum1 = alpha[FROM1] + forward_beta[TO1];
+
+    // sum0 - sum1 in carry-save form from the registers, beside the sums
+    assign {first_carry, first_sum}   = carry_save(alpha[FROM0], forward_beta[TO0], ~alpha[FROM1]);
+    assign {second_carry, second_sum} = carry_save(first_sum, {first_carry[9:0], 1'b1}, ~forward_beta[TO1]);
+    assign difference                 = second_sum + {second_carry[9:0], 1'b1};
+
+    always_ff @(posedge clk) begin
+      best <= difference[10] ? sum1 : sum0;
+    end
+`else
     logic signed [10:0] sum0;
     logic signed [10:0] sum1;
     logic [10:0]        best;
@@ -426,6 +554,7 @@ module sccd_outer #(
     always_ff @(posedge clk) begin
       best <= larger(sum0, sum1);
     end
+`endif
 
     assign pair_best[k] = best;
   end
@@ -441,7 +570,11 @@ module sccd_outer #(
   // ---------------------------------------------------------------------------
 
   // code_best[{c1, c0}] covers both input bits, input_best[{bit, c0}] both c1
+`ifdef SCCD_GRADE_140
+  (* keep *) wire [7:0][10:0] branch_best;
+`else
   wire [7:0][10:0]   branch_best;
+`endif
   wire [3:0][10:0]   code_best;
   wire [3:0][10:0]   input_best;
   logic signed [6:0] tree_l0;
@@ -469,10 +602,28 @@ module sccd_outer #(
     logic [10:0] code_value;
     logic [10:0] input_value;
 
+`ifdef SCCD_GRADE_140
+    logic [10:0]            code_difference;
+    logic [10:0]            input_difference;
+    (* keep *) logic [10:0] input_sum;
+    (* keep *) logic [10:0] input_carry;
+
+    // The two branches of a code value carry one gain, and those of an input
+    // value differ by l1, so both comparisons start at the pair registers.
+    assign code_difference          = pair_best[i] - pair_best[i + 4];
+    assign {input_carry, input_sum} = carry_save(pair_best[LOW], ~pair_best[LOW + 2], ~11'(pair_l1));
+    assign input_difference         = input_sum + {input_carry[9:0], 1'b0} + 11'd2;
+
+    always_ff @(posedge clk) begin
+      code_value  <= code_difference[10] ? branch_best[i + 4] : branch_best[i];
+      input_value <= input_difference[10] ? branch_best[LOW + 2] : branch_best[LOW];
+    end
+`else
     always_ff @(posedge clk) begin
       code_value  <= larger(branch_best[i], branch_best[i + 4]);
       input_value <= larger(branch_best[LOW], branch_best[LOW + 2]);
     end
+`endif
 
     assign code_best[i]  = code_value;
     assign input_best[i] = input_value;
@@ -490,6 +641,57 @@ module sccd_outer #(
   // ext0_raw and ext1_raw keep the full range ahead of the saturation, and the
   // kept nets ext0_clipped and ext1_clipped mark a saturated value, so that a
   // metal-only change can tap both.
+`ifdef SCCD_GRADE_140
+  logic signed [11:0]    ext0_raw;
+  logic signed [11:0]    ext1_raw;
+  logic                  decision_raw;
+  logic                  raw_valid;
+  (* keep *) logic       ext0_clipped;
+  (* keep *) logic       ext1_clipped;
+  logic [10:0]           code_1_0;
+  logic [10:0]           code_2_0;
+  logic [10:0]           code_3_1;
+  logic [10:0]           code_3_2;
+  logic [10:0]           input_0_2;
+  logic [10:0]           input_0_3;
+  logic [10:0]           input_1_2;
+  logic [10:0]           input_1_3;
+  (* keep *) wire [1:0][3:0][10:0] outcome;
+
+  // Comparisons of the maxima
+  assign code_1_0  = code_best[1] - code_best[0];
+  assign code_2_0  = code_best[2] - code_best[0];
+  assign code_3_1  = code_best[3] - code_best[1];
+  assign code_3_2  = code_best[3] - code_best[2];
+  assign input_0_2 = input_best[0] - input_best[2];
+  assign input_0_3 = input_best[0] - input_best[3];
+  assign input_1_2 = input_best[1] - input_best[2];
+  assign input_1_3 = input_best[1] - input_best[3];
+
+  // Every candidate of an extrinsic, one maximum less a zero maximum less the
+  // lane, is formed beside the comparisons that select it. It is taken at 11
+  // bits and sign-extended, which is exact because it stays within +-1023.
+  for (genvar e = 0; e < 2; e++) begin : g_lane
+    for (genvar j = 0; j < 4; j++) begin : g_outcome
+      localparam int ONE  = (j & 2) ? 3 : 1 + e;
+      localparam int ZERO = (j & 1) ? 2 - e : 0;
+
+      logic [10:0]            lane;
+      (* keep *) logic [10:0] partial_sum;
+      (* keep *) logic [10:0] partial_carry;
+
+      assign lane                         = (e == 0) ? 11'(tree_l0) : 11'(tree_l1);
+      assign {partial_carry, partial_sum} = carry_save(code_best[ONE], ~code_best[ZERO], ~lane);
+      assign outcome[e][j]                = partial_sum + {partial_carry[9:0], 1'b0} + 11'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ext0_raw     <= 12'(signed'(outcome[0][{!code_3_1[10], !code_2_0[10]}]));
+    ext1_raw     <= 12'(signed'(outcome[1][{!code_3_2[10], !code_1_0[10]}]));
+    decision_raw <= (input_0_2[10] && input_1_2[10]) || (input_0_3[10] && input_1_3[10]);
+  end
+`else
   logic signed [10:0] c0_zero;
   logic signed [10:0] c0_one;
   logic signed [10:0] c1_zero;
@@ -515,6 +717,7 @@ module sccd_outer #(
     ext1_raw     <= 12'(c1_one) - 12'(c1_zero) - 12'(tree_l1);
     decision_raw <= bit_one > bit_zero;
   end
+`endif
 
   assign ext0_clipped = (ext0_raw > 12'sd127) || (ext0_raw < -12'sd127);
   assign ext1_clipped = (ext1_raw > 12'sd127) || (ext1_raw < -12'sd127);

@@ -5,11 +5,20 @@
 module sccd_outer_acs #(
   parameter bit FORWARD = 1'b0
 ) (
+`ifdef SCCD_GRADE_140
+  input  logic [7:0][10:0]  metric,
+  input  logic signed [7:0] l0,
+  input  logic signed [7:0] l1,
+  input  logic signed [7:0] l01,
+  input  logic signed [7:0] l1_minus_l0,
+  output wire  [7:0][10:0]  update
+`else
   input  logic [7:1][9:0]   metric,
   input  logic signed [7:0] l0,
   input  logic signed [7:0] l1,
   input  logic signed [7:0] l01,
   output wire  [7:1][9:0]   update
+`endif
 );
 
   // ---------------------------------------------------------------------------
@@ -43,6 +52,74 @@ module sccd_outer_acs #(
     return ((c1 & 1) << 1) | (c0 & 1);
   endfunction
 
+`ifdef SCCD_GRADE_140
+  // ---------------------------------------------------------------------------
+  // States 0 to 7
+  // ---------------------------------------------------------------------------
+
+  // Metrics wrap modulo 2048 and are never normalized. The sign of a wrapped
+  // difference orders two candidates exactly, because they never lie 1024 or
+  // more apart (model/outer_spread.py gives the bounds).
+  for (genvar t = 0; t < 8; t++) begin : g_state
+    localparam int SOURCE0 = source(t, 0);
+    localparam int SOURCE1 = source(t, 1);
+    localparam int CODE0   = code(t, 0);
+    localparam bit SWAP    = CODE0 >= 2;
+    localparam int LEAD    = SWAP ? SOURCE0 : SOURCE1;
+    localparam int TRAIL   = SWAP ? SOURCE1 : SOURCE0;
+
+    logic signed [7:0] gain0;
+    logic signed [7:0] gain1;
+    logic signed [7:0] gain_step;
+    logic [10:0]       step;
+    logic [10:0]       trail;
+    logic [10:0]       difference;
+
+    // Synthesis would otherwise share one adder behind the selection, or take
+    // the difference from a candidate, and either puts a second adder into
+    // the loop. The kept candidates and the kept carry-save form of the
+    // difference hold the adders apart, so only a multiplexer follows the
+    // comparison.
+    (* keep *) logic [10:0] candidate0;
+    (* keep *) logic [10:0] candidate1;
+    (* keep *) logic [10:0] partial_sum;
+    (* keep *) logic [10:0] partial_carry;
+
+    // The second branch carries the complement code
+    always_comb begin
+      case (CODE0)
+        0: begin
+          gain0 = '0;
+          gain1 = l01;
+        end
+        1: begin
+          gain0 = l0;
+          gain1 = l1;
+        end
+        2: begin
+          gain0 = l1;
+          gain1 = l0;
+        end
+        default: begin
+          gain0 = l01;
+          gain1 = '0;
+        end
+      endcase
+    end
+
+    // Gain of the leading candidate over the trailing one
+    assign gain_step     = (CODE0 == 0 || CODE0 == 3) ? l01 : l1_minus_l0;
+    assign step          = 11'(gain_step);
+    assign trail         = ~metric[TRAIL];
+    assign partial_sum   = metric[LEAD] ^ trail ^ step;
+    assign partial_carry = (metric[LEAD] & trail) | (metric[LEAD] & step) | (trail & step);
+    assign difference    = partial_sum + {partial_carry[9:0], 1'b1};
+
+    assign candidate0 = metric[SOURCE0] + 11'(gain0);
+    assign candidate1 = metric[SOURCE1] + 11'(gain1);
+    assign update[t]  = (difference[10] ^ SWAP) ? candidate0 : candidate1;
+  end
+`else
   // State 0 holds 0 after every normalization. Its branch with code 11 runs
   // to state 4 backward and comes from state 1 forward.
   localparam int ZERO_SOURCE = FORWARD ? 1 : 4;
@@ -107,5 +184,6 @@ module sccd_outer_acs #(
     // The normalized value fits 10 bits exactly
     assign update[t] = zero_upper_wins ? 10'(best - zero_upper) : 10'(best);
   end
+`endif
 
 endmodule
