@@ -28,7 +28,8 @@ PNR_GDS = $(PNR_WORK)/sccd.gds
 # ------------------------------------------------------------------------------
 
 # A changed hook or setting reruns the whole flow, which takes about a minute
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl)
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(CURDIR)/flow/config.mk \
+                            $(wildcard $(CURDIR)/flow/*.tcl)
 	rm -f $(PNR_RESULTS)/[1-6]_*
 	mkdir -p $(PNR_RESULTS)
 	cp $(PNR_NETLIST) $@
@@ -88,7 +89,8 @@ pnr-clock-report:
 	  RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock
 
 # Pictures of the stages and the congestion map, drawn by OpenROAD
-IMAGE_STAGES ?= 3_place 4_cts 6_final
+IMAGE_STAGES     ?= 3_place 4_cts 6_final
+CONGESTION_STAGE ?= 4_cts
 PNR_DRAW = $(PNR_FLOW) OPENROAD_EXE=/usr/local/bin/openroad run QT_QPA_PLATFORM=offscreen
 pnr-images:
 	for stage in $(IMAGE_STAGES); do \
@@ -97,7 +99,7 @@ pnr-images:
 	    LAYOUT_IMAGE=$(PNR_WORK)/$$stage.png RUN_LOG_NAME_STEM=$${stage}_image || exit 1; \
 	done
 	$(PNR_DRAW) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/congestion_image.tcl \
-	  LAYOUT_DEF=$(PNR_RESULTS)/4_cts.odb.def LAYOUT_IMAGE=$(PNR_WORK)/congestion.png \
+	  LAYOUT_DEF=$(PNR_RESULTS)/$(CONGESTION_STAGE).odb.def LAYOUT_IMAGE=$(PNR_WORK)/congestion.png \
 	  RUN_LOG_NAME_STEM=congestion_image
 
 pnr-clean:
