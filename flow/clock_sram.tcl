@@ -14,6 +14,11 @@ set pad_cell       sg13g2_buf_2
 set sram_lead      0.55
 set lead_tolerance 0.05
 
+# A speed grade may ask for a larger lead in its own settings
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  set sram_lead $::env(SRAM_CLOCK_LEAD)
+}
+
 # ------------------------------------------------------------------------------
 # SRAM branches
 # ------------------------------------------------------------------------------

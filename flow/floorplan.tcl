@@ -162,6 +162,12 @@ if {$bank_x < $bank_x_least || $bank_x > $bank_x_most} {
   utl::warn FLW 901 "bank column at [format %.1f $bank_x] um held within the core"
   set bank_x [expr {min(max($bank_x, $bank_x_least), $bank_x_most)}]
 }
+
+# A speed grade keeps revision A's column, and with it the north pins and the
+# grid over the banks, although its own unit areas would move the column.
+if {[info exists ::env(BANK_COLUMN_X)]} {
+  set bank_x $::env(BANK_COLUMN_X)
+}
 set bank_x [expr {$site_width * round($bank_x / $site_width)}]
 
 if {$store_y + 4 * $store_height + 3 * $channel_store + $halo > $core_y1

@@ -55,13 +55,15 @@ foreach lef $::env(CHECK_LEFS) {
 # ------------------------------------------------------------------------------
 
 set settings [dict create]
-set handle [open $::env(CHECK_CONFIG)]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config $::env(CHECK_CONFIG) {
+  set handle [open $config]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $handle
 }
-close $handle
 
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set lowest  [expr {[dict exists $settings MIN_ROUTING_LAYER] ? [dict get $settings MIN_ROUTING_LAYER] : ""}]
