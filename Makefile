@@ -28,13 +28,14 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 .PHONY: help cases cases-check bench mutants coverage early check check-fault \
         ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
         spare-coverage-final bench-b drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
-        handoff handoff-a handoff-b handoff-fault clean
+        handoff handoff-a handoff-b handoff-fault released-defs released-defs-fault clean
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
 	@echo "make unit      unit testbenches;  make bench  top-level testbench"
 	@echo "make synth, pnr-place, pnr-final   single stages"
+	@echo "make grade-synth, grade-place, grade-final   the same stages of the 140 MHz grade"
 
 # ------------------------------------------------------------------------------
 # Vectors
@@ -66,21 +67,24 @@ early: pnr-place
 # Floorplan, scan and spare-cell targets on the placed design
 # ------------------------------------------------------------------------------
 
-CHECK_ENV = CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_CONFIG=flow/config.mk \
+# The settings files are read in order, so a later one overrides
+CHECK_CONFIG ?= flow/config.mk
+CHECK_DIR    ?= build
+CHECK_ENV = CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_CONFIG="$(CHECK_CONFIG)" \
             CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
 check: pnr-place
 	$(CHECK_ENV) CHECK_PLACED_DEF=$(PLACED_DEF) \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl | tee build/check_floorplan.txt
+	    openroad -no_splash -exit scripts/check_floorplan.tcl | tee $(CHECK_DIR)/check_floorplan.txt
 	python3 scripts/spare_coverage.py $(PLACED_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    | tee build/spare_coverage.txt
+	    | tee $(CHECK_DIR)/spare_coverage.txt
 
 # A macro turned from MX to R0 must fail the floorplan check
 check-fault: pnr-place
-	sed '/fs_lo0.u_macro /s/ FS ;/ N ;/' $(PLACED_DEF) > build/check_fault.def
-	! $(CHECK_ENV) CHECK_PLACED_DEF=build/check_fault.def \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/check_fault.txt
-	grep -q "^FAIL" build/check_fault.txt
+	sed '/fs_lo0.u_macro /s/ FS ;/ N ;/' $(PLACED_DEF) > $(CHECK_DIR)/check_fault.def
+	! $(CHECK_ENV) CHECK_PLACED_DEF=$(CHECK_DIR)/check_fault.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/check_fault.txt
+	grep -q "^FAIL" $(CHECK_DIR)/check_fault.txt
 
 # ------------------------------------------------------------------------------
 # Landing checks and full sign-off
@@ -88,7 +92,8 @@ check-fault: pnr-place
 
 CI_STEPS = cases-check unit xcheck xcheck-fault mutants coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
-           respin-tree respin-unit bench-b
+           respin-tree respin-unit bench-b \
+           grade-bench grade-synth grade-place grade-eqcheck-place grade-early grade-check
 
 ci: $(CI_STEPS)
 
@@ -100,14 +105,14 @@ OWN_CHECKS = cases-check unit xcheck xcheck-fault check scan-shift-final \
              pnr-clock-report-final pnr-sram-hold spare-coverage-final
 
 scan-shift-final: pnr-final
-	$(MAKE) --no-print-directory scan-shift EQ_DEF=$(PNR_DEF) SCAN_NETLIST=build/eq/place/sccd.v
+	$(MAKE) --no-print-directory scan-shift EQ_DEF=$(PNR_DEF) SCAN_NETLIST=$(EQ_DIR)/place/sccd.v
 
 pnr-clock-report-final: pnr-final
 	$(MAKE) --no-print-directory pnr-clock-report CLOCK_STAGE=6_final
 
 spare-coverage-final: pnr-final
 	python3 scripts/spare_coverage.py $(PNR_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    | tee build/spare_coverage_final.txt
+	    | tee $(CHECK_DIR)/spare_coverage_final.txt
 
 # Revision B: the patched copy's checks, the change, its own checks, the
 # comparison with the base and its whole sign-off run
@@ -121,6 +126,8 @@ scan-shift-eco: eqcheck-eco
 signoff: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
 	$(MAKE) --no-print-directory signoff-b
+	$(MAKE) --no-print-directory released-defs released-defs-fault
+	$(MAKE) --no-print-directory signoff-140
 
 signoff-b: respin-tree $(OWN_CHECKS_B)
 	$(SIGNOFF_B)
@@ -197,6 +204,128 @@ xor-fault: pnr-final
 	     $$1 == "EXTENT" { inside = $$2 >= x0 && $$3 >= y0 && $$4 <= x1 && $$5 <= y1 } \
 	     END { print (inside ? "PASS" : "FAIL"), "xor-fault, differences inside the moved cell"; exit !inside }' \
 	    $(XOR_WORK)/fault/move.txt $(XOR_WORK)/fault/xor.txt
+
+# ------------------------------------------------------------------------------
+# Released DEFs
+# ------------------------------------------------------------------------------
+
+# Revisions A and B must rebuild from this tree to the DEFs they were
+# released with, whatever the grade's settings
+RELEASED_DEFS = signoff/released_defs.sha256
+RELEASED_WORK = build/released_fault
+
+released-defs: pnr-final eco
+	sha256sum --check --strict $(RELEASED_DEFS)
+
+# One die coordinate changed in a copy of revision A's DEF must fail the check
+released-defs-fault: pnr-final
+	mkdir -p $(RELEASED_WORK)
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' $(PNR_DEF) > $(RELEASED_WORK)/sccd.def
+	! cmp -s $(PNR_DEF) $(RELEASED_WORK)/sccd.def
+	grep ' build/pnr/sccd.def$$' $(RELEASED_DEFS) \
+	    | sed 's# build/pnr/sccd.def$$# $(RELEASED_WORK)/sccd.def#' > $(RELEASED_WORK)/released.sha256
+	! sha256sum --check --strict $(RELEASED_WORK)/released.sha256 > $(RELEASED_WORK)/check.txt 2>&1
+	cat $(RELEASED_WORK)/check.txt
+	grep -q '^$(RELEASED_WORK)/sccd.def: FAILED$$' $(RELEASED_WORK)/check.txt
+
+# ------------------------------------------------------------------------------
+# 140 MHz grade
+# ------------------------------------------------------------------------------
+
+# The grade runs the targets above in a folder of its own, with its own
+# constraints, flow settings and define
+GRADE         = build/grade140
+GRADE_DEFINES = SCCD_GRADE_140
+GRADE_SDC     = constraints/sccd_140_func.sdc
+GRADE_PNR     = $(CURDIR)/$(GRADE)/pnr
+GRADE_RESULTS = $(GRADE_PNR)/results/ihp-sg13g2/sccd/base
+GRADE_PLACED  = $(GRADE_RESULTS)/3_place.odb.def
+GRADE_DEF     = $(GRADE_PNR)/sccd.def
+SIGNOFF_140   = signoff run signoff/sccd_140.toml -j 8
+
+GRADE_MAKE = $(MAKE) --no-print-directory \
+  SYNTH_DIR=$(GRADE)/synth SYNTH_SDC=$(GRADE_SDC) DEFINES=$(GRADE_DEFINES) SIM_DEFINES=$(GRADE_DEFINES) \
+  PNR_WORK=$(GRADE_PNR) PNR_CONFIG=$(CURDIR)/flow/config_140.mk \
+  PNR_NETLIST=$(CURDIR)/$(GRADE)/synth/sccd.v PNR_SDC=$(CURDIR)/$(GRADE_SDC) \
+  EQ_DIR=$(GRADE)/eq EQ_DEF=$(GRADE_PLACED) \
+  SCAN_NETLIST=$(GRADE)/eq/place/3_place.odb.v SCAN_DIR=$(GRADE)/scan \
+  CHECK_CONFIG="flow/config.mk flow/config_140.mk" CHECK_DIR=$(GRADE)
+
+GRADE_LAYOUT = grade-floorplan grade-place grade-cts grade-grt grade-route grade-final
+GRADE_RTL    = grade-unit grade-xcheck grade-xcheck-fault
+
+.PHONY: grade-synth $(GRADE_LAYOUT) $(GRADE_RTL) grade-report grade-images grade-place-images \
+        grade-clock-report grade-sram-hold grade-eqcheck grade-eqcheck-place grade-eqcheck-final \
+        grade-scan-shift grade-scan-shift-final grade-check grade-check-fault \
+        grade-spare-coverage-final grade-bench grade-early signoff-140
+
+# Synthesis and layout stages
+grade-synth:
+	$(GRADE_MAKE) synth
+
+$(GRADE_LAYOUT): grade-%: grade-synth
+	$(GRADE_MAKE) pnr-$*
+
+# Unit testbenches and the four-state reset check with the define
+$(GRADE_RTL): grade-%:
+	$(GRADE_MAKE) $*
+
+# Reports of the placed and the final layout
+grade-report: grade-place
+	$(GRADE_MAKE) pnr-report
+
+grade-images: grade-final
+	$(GRADE_MAKE) pnr-images
+
+# Placed layout and its congestion alone, for a grade not yet routed
+grade-place-images: grade-place
+	$(GRADE_MAKE) pnr-images IMAGE_STAGES=3_place CONGESTION_STAGE=3_place
+
+grade-clock-report: grade-final
+	$(GRADE_MAKE) pnr-clock-report-final
+
+grade-sram-hold: grade-final
+	$(GRADE_MAKE) pnr-sram-hold
+
+# Equivalence of the synthesized, placed and final netlists with the grade's RTL
+grade-eqcheck: grade-synth
+	$(GRADE_MAKE) eqcheck
+
+grade-eqcheck-place: grade-place
+	$(GRADE_MAKE) eqcheck-place
+
+grade-eqcheck-final: grade-final
+	$(GRADE_MAKE) eqcheck-place EQ_DIR=$(GRADE)/eq_final EQ_DEF=$(GRADE_DEF)
+
+# Scan shift, floorplan, scan and spare-cell targets
+grade-scan-shift: grade-place
+	$(GRADE_MAKE) scan-shift
+
+grade-scan-shift-final: grade-final
+	$(GRADE_MAKE) scan-shift-final
+
+grade-check: grade-place
+	$(GRADE_MAKE) check
+
+grade-check-fault: grade-place
+	$(GRADE_MAKE) check-fault
+
+grade-spare-coverage-final: grade-final
+	$(GRADE_MAKE) spare-coverage-final
+
+# Sign-off groups of the grade
+grade-bench:
+	$(SIGNOFF_140) --only lock,design,bench --out build/signoff/bench_140
+
+grade-early: grade-place
+	$(SIGNOFF_140) --early $(GRADE_PLACED) --out build/signoff/early_140
+
+# The grade's own checks on its final layout, then its whole sign-off run
+OWN_CHECKS_140 = grade-unit grade-xcheck grade-xcheck-fault grade-check grade-eqcheck-final \
+                 grade-scan-shift-final grade-clock-report grade-sram-hold grade-spare-coverage-final
+
+signoff-140: grade-final $(OWN_CHECKS_140)
+	$(SIGNOFF_140)
 
 clean:
 	rm -rf build/*
