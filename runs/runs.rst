@@ -36,6 +36,10 @@ B2     6e06427 (ECO on A2)         sign-off      +0.629     0       +0.051     n
 B3     7e3a1fc (bounded window)    sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 B4     4f72555 (two free entries)  sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 B5     4f72555 (two free entries)  sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+G1     grade, 124384d RTL          placement     -0.214     -60.85  n/a        0         n/a    907,857 est  43,544
+G2     grade, SRAM lead 0.55       global route  +0.107     0       +0.094     0         n/a    n/a          n/a
+G3     grade, SRAM lead 0.85       global route  +0.437     0       +0.095     0         n/a    n/a          n/a
+G4     grade, SRAM lead 0.85       sign-off      +0.407     0       +0.042     0         0      981,090      46,539
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -82,6 +86,13 @@ section 3). At the floorplan of C2 the scan-inserted standard cells measured
 utilization. The floorplan holds that outline since commit 409a4c1, and A2
 reaches 53.07% with 821,649 um2 of such cells.
 
+G1 to G4 are the first layout of the 140 MHz grade, on the RTL of revision
+A with the grade's define, constraints and synthesis at 7.142 ns. G1 was
+timed with ideal clocks, so its SRAM reads have no clock lead. G2 and G3 were
+timed at the slow corner with global-route parasitics, hold at the fast
+corner. G4 is the grade's whole sign-off run, which failed only the
+testbench and the checks that run it (First Layout of the 140 MHz Grade).
+
 2. Records
 ==========
 
@@ -98,3 +109,4 @@ reaches 53.07% with 821,649 um2 of such cells.
 - XOR of the Revisions below Metal1.
 - Revision B Testbench Runs.
 - Hand-off Views, Revisions A and B.
+- First Layout of the 140 MHz Grade (G1 to G4).
