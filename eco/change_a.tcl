@@ -38,9 +38,8 @@ while {1} {
   set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
   set beat [pin_net $driver A]
 }
-if {$inverted} {
-  error "keep_beat reaches store_valid_q through an odd number of inverters"
-}
+# With an odd number of inverters the root carries keep_beat inverted, and
+# the copies of its own polarity lie behind an odd number of them
 
 # The gate taps the copy of keep_beat with a load nearest the ready flop.
 # The root runs from the west edge, and a branch of over a millimetre from it
@@ -62,7 +61,7 @@ proc beat_copies {net inverted} {
 }
 lassign [centre $ready_flop] ready_x ready_y
 set best_distance 1e12
-foreach copy [beat_copies $beat 0] {
+foreach copy [beat_copies $beat $inverted] {
   foreach iterm [$copy getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
