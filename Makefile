@@ -81,7 +81,8 @@ early: pnr-place
 # The settings files are read in order, so a later one overrides
 CHECK_CONFIG ?= flow/config.mk
 CHECK_DIR    ?= build
-CHECK_ENV = CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_CONFIG="$(CHECK_CONFIG)" \
+CHECK_UTILIZATION ?= 53.0
+CHECK_ENV = CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_UTILIZATION=$(CHECK_UTILIZATION) \
             CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF)
 
 check: pnr-place
@@ -260,7 +261,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory \
   PNR_NETLIST=$(CURDIR)/$(GRADE)/synth/sccd.v PNR_SDC=$(CURDIR)/$(GRADE_SDC) \
   EQ_DIR=$(GRADE)/eq EQ_DEF=$(GRADE_PLACED) \
   SCAN_NETLIST=$(GRADE)/eq/place/3_place.odb.v SCAN_DIR=$(GRADE)/scan \
-  CHECK_CONFIG="flow/config.mk flow/config_140.mk" CHECK_DIR=$(GRADE)
+  CHECK_CONFIG="flow/config.mk flow/config_140.mk" CHECK_DIR=$(GRADE) CHECK_UTILIZATION=54.6
 
 GRADE_LAYOUT = grade-floorplan grade-place grade-cts grade-grt grade-route grade-final
 GRADE_RTL    = grade-unit grade-xcheck grade-xcheck-fault
@@ -268,7 +269,8 @@ GRADE_RTL    = grade-unit grade-xcheck grade-xcheck-fault
 .PHONY: grade-synth $(GRADE_LAYOUT) $(GRADE_RTL) grade-report grade-images grade-place-images \
         grade-clock-report grade-sram-hold grade-eqcheck grade-eqcheck-place grade-eqcheck-final \
         grade-scan-shift grade-scan-shift-final grade-check grade-check-fault \
-        grade-spare-coverage-final grade-bench grade-early signoff-140
+        grade-spare-coverage-final grade-bench grade-early signoff-140 \
+        grade-ready-slack grade-ready-slack-fault grade-eco-trial
 
 # Synthesis and layout stages
 grade-synth:
@@ -331,12 +333,41 @@ grade-bench:
 grade-early: grade-place
 	$(SIGNOFF_140) --early $(GRADE_PLACED) --out build/signoff/early_140
 
+# Slack of the stream inputs into the ready logic, from the grade's last
+# sign-off run: a metal-only change later adds two gates there
+GRADE_FACTS = build/signoff/sccd_140/timing/func/slow_1p08V_125C/sta.tsv
+grade-ready-slack:
+	python3 scripts/port_slack.py $(GRADE_FACTS) s_axis_tvalid s_axis_tlast \
+	    --endpoint u_in. --least 0.45 | tee $(GRADE)/ready_slack.txt
+
+# A bound above the figure must fail
+grade-ready-slack-fault:
+	! python3 scripts/port_slack.py $(GRADE_FACTS) s_axis_tvalid s_axis_tlast \
+	    --endpoint u_in. --least 3.0 > $(GRADE)/ready_slack_fault.txt
+	grep "^FAIL" $(GRADE)/ready_slack_fault.txt
+
+# Revision B's change scripts tried once on the grade's routed database: the
+# spare cells each change takes, and the slack of the changed layout
+GRADE_ECO = $(CURDIR)/$(GRADE)/eco_trial
+grade-eco-trial: grade-final
+	$(GRADE_MAKE) eco ECO_WORK=$(GRADE_ECO)
+	python3 scripts/eco_gates.py $(GRADE_RESULTS)/6_final.v $(GRADE_ECO)/sccd.v \
+	    | tee $(GRADE)/eco_trial_gates.txt
+	sed -e 's#^def   = .*#def   = "$(GRADE)/eco_trial/sccd.def"#' \
+	    -e 's#^gds   = .*#gds   = "$(GRADE)/eco_trial/sccd.gds"#' signoff/sccd_140.toml \
+	    > $(GRADE_ECO)/sccd_140_trial.toml
+	grep -q 'eco_trial/sccd.def' $(GRADE_ECO)/sccd_140_trial.toml
+	signoff run $(GRADE_ECO)/sccd_140_trial.toml -j 8 --only slack --out build/signoff/eco_trial_140
+	python3 scripts/port_slack.py build/signoff/eco_trial_140/timing/func/slow_1p08V_125C/sta.tsv \
+	    s_axis_tvalid s_axis_tlast --endpoint u_in. | tee $(GRADE)/eco_trial_ready_slack.txt
+
 # The grade's own checks on its final layout, then its whole sign-off run
 OWN_CHECKS_140 = grade-unit grade-xcheck grade-xcheck-fault grade-check grade-eqcheck-final \
                  grade-scan-shift-final grade-clock-report grade-sram-hold grade-spare-coverage-final
 
 signoff-140: grade-final $(OWN_CHECKS_140)
 	$(SIGNOFF_140)
+	$(MAKE) --no-print-directory grade-ready-slack grade-ready-slack-fault
 
 clean:
 	rm -rf build/*

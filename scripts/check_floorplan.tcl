@@ -4,6 +4,10 @@
 
 # Targets
 set utilization   53.0
+# A speed grade holds revision A's outline, which its netlist fills further
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+  set utilization $::env(CHECK_UTILIZATION)
+}
 set tolerance     1.0
 set halo          20.0
 set slack_um      1.0
