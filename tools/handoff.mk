@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk   Hand-off views of both revisions, laypnr and OpenROAD
+# handoff.mk   Hand-off views of revisions and grade, laypnr and OpenROAD
 # ==============================================================================
 
 HANDOFF_TOOL ?= $(PNR_TOOL)
@@ -15,13 +15,23 @@ HANDOFF_A_GDS ?= $(PNR_GDS)
 HANDOFF_B_DEF ?= build/eco/sccd.def
 HANDOFF_B_GDS ?= build/eco/sccd.gds
 
-# Workload activity of each revision's last sign-off run
-HANDOFF_A_ACTIVITY ?= build/signoff/sccd/activity/activity.tcl
-HANDOFF_B_ACTIVITY ?= build/signoff/sccd_respin/activity/activity.tcl
+# The 140 MHz grade is a base layout of its own
+HANDOFF_GRADE_DEF ?= $(GRADE_DEF)
+HANDOFF_GRADE_GDS ?= $(GRADE_PNR)/sccd.gds
 
-HANDOFF_SDC_func  ?= constraints/sccd_func.sdc
-HANDOFF_SDC_shift ?= constraints/sccd_shift.sdc
-HANDOFF_MODES      = func shift
+# Workload activity of each layout's last sign-off run
+HANDOFF_A_ACTIVITY     ?= build/signoff/sccd/activity/activity.tcl
+HANDOFF_B_ACTIVITY     ?= build/signoff/sccd_respin/activity/activity.tcl
+HANDOFF_GRADE_ACTIVITY ?= build/signoff/sccd_140/activity/activity.tcl
+
+# Main-clock period and mode constraints, of both revisions and of the grade
+HANDOFF_PERIOD          ?= 8.333
+HANDOFF_SDC_func        ?= constraints/sccd_func.sdc
+HANDOFF_SDC_shift       ?= constraints/sccd_shift.sdc
+HANDOFF_GRADE_PERIOD    ?= 7.142
+HANDOFF_GRADE_SDC_func  ?= constraints/sccd_140_func.sdc
+HANDOFF_GRADE_SDC_shift ?= constraints/sccd_140_shift.sdc
+HANDOFF_MODES            = func shift
 
 # ------------------------------------------------------------------------------
 # Libraries and parasitics by corner
@@ -62,7 +72,7 @@ HANDOFF_VIEWS = sccd.gds sccd.lef sccd.v sccd_pg.v \
                 $(foreach rc,$(HANDOFF_RC),sccd_$(rc).spef) \
                 $(foreach mode,$(HANDOFF_MODES),sccd_$(mode).sdc)
 
-HANDOFF_TARGETS = handoff-a handoff-b handoff-compare
+HANDOFF_TARGETS = handoff-a handoff-b handoff-grade handoff-compare handoff-compare-grade
 $(HANDOFF_TARGETS): export HANDOFF_LEFS       := $(PLATFORM_LEFS)
 $(HANDOFF_TARGETS): export HANDOFF_FILL_CELLS := $(HANDOFF_FILL_CELLS)
 $(HANDOFF_TARGETS): export HANDOFF_RULES      := $(HANDOFF_RULES)
@@ -82,7 +92,7 @@ define handoff_session
 
 endef
 
-# $(1) folder, $(2) DEF, $(3) GDS, $(4) activity
+# $(1) folder, $(2) DEF, $(3) GDS, $(4) activity, $(5) stem of the mode constraints' variables
 define handoff_views
 	rm -rf $(1)
 	mkdir -p $(1)/work $(1)/logs
@@ -97,7 +107,7 @@ define handoff_views
 	  --free-layer TopMetal2 | tee $(1)/logs/abstract.log
 	$(foreach rc,$(HANDOFF_RC),python3 scripts/spef_corner.py $(1)/work/nominal.spef \
 	  $(1)/sccd_$(rc).spef --scale $(HANDOFF_SCALE_$(rc))$(newline))
-	$(foreach mode,$(HANDOFF_MODES),sed '/set_driving_cell/d' $(HANDOFF_SDC_$(mode)) \
+	$(foreach mode,$(HANDOFF_MODES),sed '/set_driving_cell/d' $($(5)_$(mode)) \
 	  > $(1)/work/$(mode)_undriven.sdc$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_session,$(1),liberty_$(mode)_$(corner),\
@@ -108,13 +118,13 @@ define handoff_views
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach timer,router openroad,\
 	  $(call handoff_session,$(1),power_$(timer)_$(corner),\
 	  HANDOFF_DEF=$(1)/work/sccd.def HANDOFF_CORNER=$(corner) HANDOFF_ACTIVITY=$(4) \
-	  HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(corner)).spef HANDOFF_SDC=$(HANDOFF_SDC_func),\
+	  HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(corner)).spef HANDOFF_SDC=$($(5)_func),\
 	  scripts/handoff_power.tcl,$(if $(filter openroad,$(timer)),$(HANDOFF_OPENROAD)))))
 	python3 scripts/handoff_power.py $(1) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) \
 	  $(foreach mode,$(HANDOFF_MODES),--library $(call handoff_library,$(mode),{corner})) \
 	  | tee $(1)/logs/power.txt
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(1),sdc_$(mode),\
-	  HANDOFF_DEF=$(1)/work/sccd.def HANDOFF_MODE=$(mode) HANDOFF_SDC=$(HANDOFF_SDC_$(mode)) \
+	  HANDOFF_DEF=$(1)/work/sccd.def HANDOFF_MODE=$(mode) HANDOFF_SDC=$($(5)_$(mode)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(1)/sccd_$(HANDOFF_RC_$(corner)).spef),\
 	  scripts/handoff_sdc.tcl))
 	python3 scripts/handoff_check.py $(1) $(HANDOFF_VIEWS) | tee $(1)/logs/check.log
@@ -129,13 +139,17 @@ endef
 # Targets
 # ------------------------------------------------------------------------------
 
-handoff: handoff-a handoff-b
+handoff: handoff-a handoff-b handoff-grade
 
 handoff-a: pnr-final
-	$(call handoff_views,$(HANDOFF_DIR)/a,$(HANDOFF_A_DEF),$(HANDOFF_A_GDS),$(HANDOFF_A_ACTIVITY))
+	$(call handoff_views,$(HANDOFF_DIR)/a,$(HANDOFF_A_DEF),$(HANDOFF_A_GDS),$(HANDOFF_A_ACTIVITY),HANDOFF_SDC)
 
 handoff-b: eco
-	$(call handoff_views,$(HANDOFF_DIR)/b,$(HANDOFF_B_DEF),$(HANDOFF_B_GDS),$(HANDOFF_B_ACTIVITY))
+	$(call handoff_views,$(HANDOFF_DIR)/b,$(HANDOFF_B_DEF),$(HANDOFF_B_GDS),$(HANDOFF_B_ACTIVITY),HANDOFF_SDC)
+
+.PHONY: handoff-grade
+handoff-grade: grade-final
+	$(call handoff_views,$(HANDOFF_DIR)/grade,$(HANDOFF_GRADE_DEF),$(HANDOFF_GRADE_GDS),$(HANDOFF_GRADE_ACTIVITY),HANDOFF_GRADE_SDC)
 
 # An empty GDS must fail the view check
 handoff-fault: pnr-final
@@ -158,15 +172,34 @@ handoff-fault-power:
 	grep "FAIL" $(HANDOFF_DIR)/fault_power.log
 	grep -q "^FAIL sccd_shift_fast_1p32V_m40C.lib: no leakage" $(HANDOFF_DIR)/fault_power.log
 
+# A diode that joins the pin on Metal5 but is stated on Metal3 must fail the
+# abstract check
+.PHONY: handoff-fault-antenna
+handoff-fault-antenna:
+	test -f $(HANDOFF_DIR)/a/work/abstract.lef
+	rm -rf $(HANDOFF_DIR)/fault_antenna
+	mkdir -p $(HANDOFF_DIR)/fault_antenna
+	sed '/^  PIN s_axis_tdata\[45\]$$/,/^  END /s/\(ANTENNADIFFAREA [0-9.]*\) LAYER Metal5/\1 LAYER Metal3/' \
+	  $(HANDOFF_DIR)/a/work/abstract.lef > $(HANDOFF_DIR)/fault_antenna/abstract.lef
+	! cmp -s $(HANDOFF_DIR)/a/work/abstract.lef $(HANDOFF_DIR)/fault_antenna/abstract.lef
+	! python3 scripts/abstract_antenna.py $(HANDOFF_DIR)/fault_antenna/abstract.lef $(HANDOFF_DIR)/a/work/sccd.def \
+	  $(HANDOFF_DIR)/fault_antenna/sccd.lef $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --tech $(firstword $(PLATFORM_LEFS)) --free-layer TopMetal2 > $(HANDOFF_DIR)/fault_antenna.log
+	grep "^FAIL" $(HANDOFF_DIR)/fault_antenna.log
+	grep -q "^FAIL s_axis_tdata\[45\]: the abstract gives ANTENNADIFFAREA 2.0154 on Metal3, the cells 2.0154 on Metal5" \
+	  $(HANDOFF_DIR)/fault_antenna.log
+	test ! -f $(HANDOFF_DIR)/fault_antenna/sccd.lef
+
 # ------------------------------------------------------------------------------
 # Comparison with flat timing and sign-off
 # ------------------------------------------------------------------------------
 
-# Sign-off report folders of each revision, as `make signoff` leaves them
-HANDOFF_A_SIGNOFF   ?= build/signoff/sccd
-HANDOFF_B_SIGNOFF   ?= build/signoff/sccd_respin
-HANDOFF_COMPARE_DIR ?= build/handoff_compare
-HANDOFF_STA          = sta -no_init -threads 4 -exit
+# Sign-off report folders of each layout, as `make signoff` leaves them
+HANDOFF_A_SIGNOFF     ?= build/signoff/sccd
+HANDOFF_B_SIGNOFF     ?= build/signoff/sccd_respin
+HANDOFF_GRADE_SIGNOFF ?= build/signoff/sccd_140
+HANDOFF_COMPARE_DIR   ?= build/handoff_compare
+HANDOFF_STA            = sta -no_init -threads 4 -exit
 
 # Net from the buffer of scan_in[8] to the first flop of chain 8
 HANDOFF_COMPARE_NETS = rebuffer17289:X
@@ -178,19 +211,20 @@ define handoff_compare_session
 
 endef
 
-# $(1) views, $(2) sign-off folder, $(3) log folder, $(4) corner
+# $(1) views, $(2) sign-off folder, $(3) log folder, $(4) corner, $(5) main-clock period,
+# $(6) stem of the mode constraints' variables
 define handoff_compare_corner
 	$(foreach environment,ideal derated,$(call handoff_compare_session,$(1),$(4),$(3),flat_$(environment)_$(4),\
-	  HANDOFF_ENVIRONMENT=$(environment) HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
+	  HANDOFF_ENVIRONMENT=$(environment) HANDOFF_PERIOD=$(5) HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
 	  scripts/handoff_flat.tcl,$(HANDOFF_RUN)))
 	$(call handoff_compare_session,$(1),$(4),$(3),flat_undriven_$(4),\
 	  HANDOFF_ENVIRONMENT=$(1)/work/func_undriven.sdc HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
 	  scripts/handoff_flat.tcl,$(HANDOFF_RUN))
 	$(call handoff_compare_session,$(1),$(4),$(3),flat_block_$(4),\
-	  HANDOFF_ENVIRONMENT=$(HANDOFF_SDC_func) HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
+	  HANDOFF_ENVIRONMENT=$($(6)_func) HANDOFF_SPEF=$(1)/sccd_$(HANDOFF_RC_$(4)).spef,\
 	  scripts/handoff_flat.tcl,$(HANDOFF_RUN))
 	$(call handoff_compare_session,$(1),$(4),$(3),flat_signoff_parasitics_$(4),\
-	  HANDOFF_ENVIRONMENT=$(HANDOFF_SDC_func) HANDOFF_SPEF=$(2)/parasitics/$(4).spef,\
+	  HANDOFF_ENVIRONMENT=$($(6)_func) HANDOFF_SPEF=$(2)/parasitics/$(4).spef,\
 	  scripts/handoff_flat.tcl,$(HANDOFF_RUN))
 	$(call handoff_compare_session,$(1),$(4),$(3),flat_effective_$(4),\
 	  HANDOFF_ENVIRONMENT=$(2)/timing/func/$(4)/effective.sdc HANDOFF_UNITS=fF \
@@ -201,19 +235,21 @@ define handoff_compare_corner
 	$(call handoff_compare_session,$(1),$(4),$(3),openroad_signoff_$(4),\
 	  HANDOFF_ENVIRONMENT=$(2)/timing/func/$(4)/effective.sdc HANDOFF_UNITS=fF \
 	  HANDOFF_SPEF=$(2)/parasitics/$(4).spef,scripts/handoff_flat.tcl,$(HANDOFF_OPENROAD))
-	$(call handoff_compare_session,$(1),$(4),$(3),arrival_$(4),,scripts/handoff_arrival.tcl,$(HANDOFF_STA))
+	$(call handoff_compare_session,$(1),$(4),$(3),arrival_$(4),HANDOFF_PERIOD=$(5),\
+	  scripts/handoff_arrival.tcl,$(HANDOFF_STA))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_compare_session,$(1),$(4),$(3),read_$(mode)_$(4),\
 	  HANDOFF_MODE=$(mode),scripts/handoff_read.tcl,$(HANDOFF_STA)))
 
 endef
 
-# $(1) views, $(2) sign-off folder, $(3) output folder
+# $(1) views, $(2) sign-off folder, $(3) output folder, $(4) main-clock period,
+# $(5) stem of the mode constraints' variables
 define handoff_compare
 	rm -rf $(3)
 	mkdir -p $(3)/logs
 	sha256sum $(1)/work/sccd.def $(1)/sccd.lef $(1)/*.lib $(1)/*.spef $(1)/*.sdc \
 	  $(2)/parasitics/*.spef $(2)/timing/*/*/sta.tsv $(2)/timing/func/*/effective.sdc > $(3)/inputs.txt
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_compare_corner,$(1),$(2),$(3)/logs,$(corner)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_compare_corner,$(1),$(2),$(3)/logs,$(corner),$(4),$(5)))
 	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/spef_compare.py $(1)/sccd_$(HANDOFF_RC_$(corner)).spef \
 	  $(2)/parasitics/$(corner).spef > $(3)/spef_$(HANDOFF_RC_$(corner)).txt$(newline))
 	$(call handoff_compare_session,$(1),,$(3)/logs,abstract,HANDOFF_ABSTRACT=$(3)/logs/openroad_abstract.lef,\
@@ -221,24 +257,29 @@ define handoff_compare
 	python3 scripts/abstract_antenna.py $(3)/logs/openroad_abstract.lef $(1)/work/sccd.def \
 	  $(3)/logs/openroad_antenna.lef $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
 	  --tech $(firstword $(PLATFORM_LEFS)) --free-layer TopMetal2 > $(3)/abstract.txt
-	python3 scripts/handoff_compare.py revision $(1) $(2) $(3)/logs \
+	python3 scripts/handoff_compare.py revision $(1) $(2) $(3)/logs --period $(4) \
 	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) > $(3)/report.txt \
 	  || { grep "^FAIL" $(3)/report.txt; exit 1; }
 
 endef
 
 # Reads the current views and sign-off reports, and builds neither
-.PHONY: handoff-compare
+.PHONY: handoff-compare handoff-compare-grade
 handoff-compare:
-	$(call handoff_compare,$(HANDOFF_DIR)/a,$(HANDOFF_A_SIGNOFF),$(HANDOFF_COMPARE_DIR)/a)
-	$(call handoff_compare,$(HANDOFF_DIR)/b,$(HANDOFF_B_SIGNOFF),$(HANDOFF_COMPARE_DIR)/b)
+	$(call handoff_compare,$(HANDOFF_DIR)/a,$(HANDOFF_A_SIGNOFF),$(HANDOFF_COMPARE_DIR)/a,$(HANDOFF_PERIOD),HANDOFF_SDC)
+	$(call handoff_compare,$(HANDOFF_DIR)/b,$(HANDOFF_B_SIGNOFF),$(HANDOFF_COMPARE_DIR)/b,$(HANDOFF_PERIOD),HANDOFF_SDC)
 	python3 scripts/spef_compare.py $(HANDOFF_DIR)/b/sccd_nominal.spef $(HANDOFF_DIR)/a/sccd_nominal.spef \
 	  > $(HANDOFF_COMPARE_DIR)/spef_revisions.txt
 	python3 scripts/handoff_compare.py revisions $(HANDOFF_DIR)/a $(HANDOFF_DIR)/b \
 	  $(foreach net,$(HANDOFF_COMPARE_NETS),--net $(net)) > $(HANDOFF_COMPARE_DIR)/revisions.txt \
 	  || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions.txt; exit 1; }
+	$(MAKE) --no-print-directory handoff-compare-grade
 
-# A flat clock-to-output 10 ps shorter than the model must fail the comparison
+handoff-compare-grade:
+	$(call handoff_compare,$(HANDOFF_DIR)/grade,$(HANDOFF_GRADE_SIGNOFF),$(HANDOFF_COMPARE_DIR)/grade,$(HANDOFF_GRADE_PERIOD),HANDOFF_GRADE_SDC)
+
+# A flat clock-to-output 10 ps shorter than the model must fail the comparison,
+# and so must revision A's views compared at the grade's period
 .PHONY: handoff-compare-fault
 handoff-compare-fault:
 	test -f $(HANDOFF_COMPARE_DIR)/a/report.txt
@@ -248,6 +289,11 @@ handoff-compare-fault:
 	  $(HANDOFF_COMPARE_DIR)/a/logs/flat_ideal_slow_1p08V_125C.log \
 	  > $(HANDOFF_COMPARE_DIR)/fault/flat_ideal_slow_1p08V_125C.log
 	! python3 scripts/handoff_compare.py revision $(HANDOFF_DIR)/a $(HANDOFF_A_SIGNOFF) $(HANDOFF_COMPARE_DIR)/fault \
-	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) > $(HANDOFF_COMPARE_DIR)/fault.txt
+	  --period $(HANDOFF_PERIOD) $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) > $(HANDOFF_COMPARE_DIR)/fault.txt
 	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault.txt
 	grep -q "^FAIL slow_1p08V_125C m_axis_tvalid clock-to-output, late" $(HANDOFF_COMPARE_DIR)/fault.txt
+	! python3 scripts/handoff_compare.py revision $(HANDOFF_DIR)/a $(HANDOFF_A_SIGNOFF) $(HANDOFF_COMPARE_DIR)/a/logs \
+	  --period $(HANDOFF_GRADE_PERIOD) $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  > $(HANDOFF_COMPARE_DIR)/fault_period.txt
+	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault_period.txt
+	grep -q "^FAIL clk period $(HANDOFF_GRADE_PERIOD) ns" $(HANDOFF_COMPARE_DIR)/fault_period.txt
