@@ -13,8 +13,8 @@ link_design sccd
 read_spef $views/sccd_$::env(HANDOFF_RC).spef
 
 # Ideal edges at the clock pins, without derate
-create_clock -name clk  -period 8.333  [get_ports clk]
-create_clock -name hclk -period 16.667 [get_ports hclk]
+create_clock -name clk  -period $::env(HANDOFF_PERIOD) [get_ports clk]
+create_clock -name hclk -period 16.667                 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -11,7 +11,8 @@ import sys
 from pathlib import Path
 
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
-PERIODS = {"clk": 8.333, "hclk": 16.667}
+CLOCKS = ("clk", "hclk")
+HCLK_PERIOD = 16.667
 OUTPUTS = {"m_axis_tvalid": ("clk", 0.020), "ahb_hrdata[0]": ("hclk", 0.010), "s_axis_tready": ("clk", 0.010)}
 INPUTS = {"ahb_haddr[0]": "hclk", "ahb_haddr[10]": "hclk", "s_axis_tdata[0]": "clk"}
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
@@ -141,8 +142,17 @@ def signoff_table(path):
 # Revision reports
 # ------------------------------------------------------------------------------
 
+def view_period(args, clock):
+    text = read(f"{args.views}/sccd_func.sdc")
+    match = re.search(rf"^create_clock -name {re.escape(clock)} -period (\S+)", text, re.M)
+    if not match:
+        raise Missing(f"{args.views}/sccd_func.sdc: no clock {clock}")
+    return float(match.group(1))
+
+
 def models_report(args, out, failures):
     """Timing models against flat timing on the same parasitics (ns)."""
+    periods = {"clk": args.period, "hclk": HCLK_PERIOD}
     out.append("Timing models against flat timing, Liberty / flat (ns)")
     largest = (0.0, "", "")
     for corner in CORNERS:
@@ -151,7 +161,7 @@ def models_report(args, out, failures):
         derated = session(f"{args.work}/flat_derated_{corner}.log")
         undriven = session(f"{args.work}/flat_undriven_{corner}.log")
         rows = []
-        for clock in PERIODS:
+        for clock in CLOCKS:
             sinks = undriven[f"SINK {clock}"]
             rows.append((f"{clock} insertion, latest sink",
                          model.values(clock, "max_clock_tree_path", False)[0], sinks["max"]))
@@ -161,12 +171,12 @@ def models_report(args, out, failures):
             load += model.capacitance(port)
             rows.append((f"{port} clock-to-output, late",
                          max(model.values(port, "rising_edge", False, load)),
-                         PERIODS[clock] - nominal[port][0]))
+                         periods[clock] - nominal[port][0]))
             rows.append((f"{port} clock-to-output, early",
                          min(model.values(port, "rising_edge", True, load)), nominal[port][1]))
         for port, clock in INPUTS.items():
             rows.append((f"{port} setup to {clock}", max(model.values(port, "setup_rising", False)),
-                         PERIODS[clock] - derated[port][0]))
+                         periods[clock] - derated[port][0]))
             rows.append((f"{port} hold to {clock}", max(model.values(port, "hold_rising", False)),
                          -derated[port][1]))
         out.append(f"== {corner}")
@@ -231,7 +241,7 @@ def clock_report(args, out):
     for corner in CORNERS:
         for source in ("block", "signoff_parasitics"):
             figures = session(f"{args.work}/flat_{source}_{corner}.log")
-            for clock in PERIODS:
+            for clock in CLOCKS:
                 registers = figures[f"REGISTERS {clock}"]
                 slew, pin = figures[f"SLEW {clock}"]
                 out.append(f"  {corner:16s} {source:18s} {clock:4s} n {registers['n']:5.0f} "
@@ -248,7 +258,7 @@ def arrival_report(args, out):
         model = Liberty(f"{args.views}/sccd_{corner}.lib")
         rows = signoff_table(f"{args.signoff}/timing/func/{corner}/sta.tsv")
         reference = {row[1]: float(row[3]) for row in rows if row[0] == "reference"}
-        for clock in PERIODS:
+        for clock in CLOCKS:
             registers = figures[f"REG {clock}"]
             out.append(f"  {corner:16s} {clock:4s} registers {registers['n']:5.0f} mean {registers['mean']:.4f} "
                        f"min {registers['min']:.4f} max {registers['max']:.4f} "
@@ -393,6 +403,12 @@ def constraints_report(args, out):
 
 def revision(args):
     out, failures = [], []
+
+    # The flat sessions' ideal clock must be the one that the views were built for
+    stated = view_period(args, "clk")
+    if abs(stated - args.period) > 5e-4:
+        return out, [f"clk period {args.period} ns given, {stated} ns in the views' functional SDC"]
+
     models_report(args, out, failures)
     signoff_report(args, out)
     clock_report(args, out)
@@ -464,6 +480,8 @@ def main():
     one.add_argument("signoff")
     one.add_argument("work", help="folder of the comparison sessions' logs")
     one.add_argument("--lef", action="append", required=True)
+    one.add_argument("--period", type=float, required=True,
+                     help="main-clock period in ns of the flat sessions' ideal clock")
     one.add_argument("--tolerance", type=float, default=0.005,
                      help="largest difference in ns between a model arc and flat timing")
     two = commands.add_parser("revisions", help="revision B's models against revision A's")
@@ -477,7 +495,8 @@ def main():
     except (Missing, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL {type(error).__name__}: {error}")
         return 1
-    print("\n".join(out))
+    if out:
+        print("\n".join(out))
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0

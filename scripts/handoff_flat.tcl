@@ -26,8 +26,8 @@ set ::clock_tree_built 1
 set environment $::env(HANDOFF_ENVIRONMENT)
 if {$environment in {ideal derated}} {
   # Ideal ports at zero budget with the views' loads, so each slack is an arc
-  create_clock -name clk  -period 8.333  [get_ports clk]
-  create_clock -name hclk -period 16.667 [get_ports hclk]
+  create_clock -name clk  -period $::env(HANDOFF_PERIOD) [get_ports clk]
+  create_clock -name hclk -period 16.667                 [get_ports hclk]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
