@@ -487,8 +487,9 @@ Supply pins                     2      none
 ==============================  =====  ===================================  ==================
 
 The inputs with a diode are ``s_axis_tdata[40]``, ``[45]``, ``[50]``, ``[52]``
-and ``[61]``. Each statement stands on the highest layer of the pin's wiring
-inside the block, and the pin also carries the partial metal, side and cut
+and ``[61]``. Each statement stands on the layer at which its cells join the
+pin, which on both revisions is the highest layer of the pin's wiring inside
+the block, and the pin also carries the partial metal, side and cut
 areas of that wiring and the cumulative ratios that they give
 (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``, ``ANTENNAMAXCUTCAR``). For
 example, ``ahb_haddr[0]`` states a gate area of 0.1807 um2 on Metal3 and an
@@ -497,9 +498,9 @@ area ratio of 44.7.
 The router's abstract writer gives these statements. The hand-off build then
 recomputes the gate and diffusion areas with ``scripts/abstract_antenna.py``
 from the cell LEFs of every cell that the pin's net reaches in the DEF, and
-the layer from the net's wiring. It fails on any difference, on a pin shape
-that differs from the DEF and on any shape on TopMetal2, and it adds a
-statement that the writer left out. On both revisions it reports ``pins 278
+the layer by tracing the net's wiring from the pin to each cell. It fails on
+any difference, on a pin shape that differs from the DEF and on any shape on
+TopMetal2, and it adds a statement that the writer left out. On both revisions it reports ``pins 278
 (DEF 278), supply 2, gate area 186, diffusion area 83 (5 from diodes),
 reaching no cell 12``. Inside the block, the last sign-off run found no net
 that breaks an antenna rule.
@@ -519,14 +520,14 @@ unread inputs carry no statement and load no gate.
 7.1 Files
 ---------
 
-``make handoff`` builds the views of both revisions. ``make handoff-a`` writes
-``build/handoff/a`` from ``build/pnr/sccd.def`` and ``sccd.gds`` and builds
-the layout first when it is out of date. ``make handoff-b`` writes
-``build/handoff/b`` from ``build/eco`` and runs ``make eco`` first when
-needed. Each build takes under three minutes on four threads, writes the
-SHA-256 of its inputs to ``logs/inputs.txt`` and ends with a check that every
-view is present and whole and that each timing model reads back with its
-leakage (15 passed, 0 failed for each revision). The current views were built
+``make handoff`` builds the views of both revisions and of the 140 MHz grade
+(section 9.6). ``make handoff-a`` writes ``build/handoff/a`` from
+``build/pnr/sccd.def`` and ``sccd.gds`` and builds the layout first when it
+is out of date. ``make handoff-b`` writes ``build/handoff/b`` from
+``build/eco`` and runs ``make eco`` first when needed. Each build takes
+under three minutes on four threads, writes the SHA-256 of its inputs to
+``logs/inputs.txt`` and ends with a check that every view is present and
+whole and that each timing model reads back with its leakage (15 passed, 0 failed for each revision). The current views were built
 from the DEFs below, which are those of section 1.
 
 ========  ===================  ===========================================
@@ -772,3 +773,208 @@ must check that the demodulator runs in this mode, and its flat timing must
 use revision B's views, whose ``s_axis_tvalid`` and ``s_axis_tlast`` arcs
 differ from revision A's (section 1). Software that reads STATUS must treat
 bit 1 as EXT_SATURATED (Interface Description, section 8.2).
+
+9. 140 MHz Grade
+================
+
+9.1 Grade and revisions
+-----------------------
+
+The 140 MHz grade is a second base layout of ``sccd`` with ``clk`` at
+7.142 ns. It takes the place of revision A at the chip top. It keeps revision
+A's outline, ports, pin sides, supply straps and behaviour at the ports and
+registers, and its passes and frames take exactly as many ``clk`` cycles as
+in revision A (Alnitak-SCCD Interface Description). A frame of eight
+iterations therefore takes 6/7 of revision A's time, and the MAC must accept
+the decoded words at up to 7/6 of revision A's rate. Revision B's two changes
+are not part of the grade in this release.
+
+The grade's layout is not final yet. Every figure of this section that rests
+on it is marked as [G1] to [G25], and section 9.7 names the report from which
+each is taken. The differences that the top sees are listed below.
+
+=================================  =========================  ==============================
+Item                               Revision A                 140 MHz grade
+=================================  =========================  ==============================
+Built by                           ``make pnr-final``         ``make grade-final``
+Layout                             ``build/pnr/sccd.def``     ``build/grade140/pnr/sccd.def``
+DEF (SHA-256)                      c91324c7...                [G1]
+Views                              ``make handoff-a``,        ``make handoff-grade``,
+                                   ``build/handoff/a``        ``build/handoff/grade``
+Sign-off                           SIGNOFF PASS, run A2       [G2]
+``clk`` in mode ``func``           8.333 ns                   7.142 ns
+Bound on the crossings             8.333 ns                   7.142 ns
+``rst_n`` to its synchronizer      5.0 ns                     3.8 ns
+SRAM clock lead, target            0.55 ns                    0.85 ns
+Workload power, typical, OpenROAD  70.97 mW                   [G3]
+=================================  =========================  ==============================
+
+Every other constraint of sections 3 to 5 holds for the grade unchanged:
+``hclk`` at 16.667 ns, scan shift at 40 ns on both clocks, the uncertainty,
+the derate, and the port budgets, drivers and loads. The port budgets are
+given in ns, so the top's own share of each interface path keeps its length
+and the block's share shrinks by 1.191 ns.
+
+9.2 Outline and pins
+--------------------
+
+The floorplan holds the bank column at revision A's position, so the
+outline, core, rows, macros and supply straps of sections 2 and 4 are those
+of revision A. The pins that move against revision A's DEF are [G4], and the
+tables of sections 2 and 4 otherwise hold for the grade as they stand.
+
+The abstract carries the antenna statements of section 6, computed from the
+grade's own wiring. It has [G5] inputs with a diode. A statement stands on
+the layer at which its cells join the pin, which is the highest layer of the
+pin's wiring unless a diode joins on a lower one. The inputs whose diode is
+stated below the gate's layer are [G6].
+
+9.3 Clocks
+----------
+
+The insertion delay of ``clk`` is listed below in ns, measured as in section
+3.2 on the grade's views (``make handoff-compare-grade``,
+``build/handoff_compare/grade/report.txt``). The top clocks the
+demodulator's and the MAC's interface registers at the mean in the first
+row, as for revision A.
+
+=================================================  ========  ========  ========
+Insertion delay of ``clk`` (ns), 140 MHz grade     Slow      Typical   Fast
+=================================================  ========  ========  ========
+Mean over the register clock pins                  [G7]      [G7]      [G7]
+Reference register of the SDC views                [G8]      [G8]      [G8]
+Latest sink (``max_clock_tree_path``)              [G9]      [G9]      [G9]
+Earliest sink, SRAM (``min_clock_tree_path``)      [G10]     [G10]     [G10]
+Sign-off reference register, with port driver      [G11]     [G11]     [G11]
+=================================================  ========  ========  ========
+
+The grade clocks its SRAMs about 0.85 ns ahead of the register mean, where
+revision A leads by about 0.55 ns, because the SRAM reads limit the shorter
+period. The earliest sink of the Liberty views is therefore about 0.3 ns
+earlier against the latest sink than in revision A, and that difference is
+the lead, not skew. The figures of the project's clock report at the slow
+corner, with the port driver and the 5% late derate, are listed below
+(``make grade-clock-report``,
+``build/grade140/pnr/logs/ihp-sg13g2/sccd/base/6_final_clock.log``).
+
+=========================================  ==============  ==============
+Figure at the slow corner (ns)             Revision A      140 MHz grade
+=========================================  ==============  ==============
+Latest register arrival                    2.230           [G12]
+Mean register arrival                      2.160           [G12]
+Register skew, latest less earliest        0.155           [G12]
+Margin to the 2.7 ns cap                   0.470           [G12]
+SRAM lead on the mean, frame store         0.543 to 0.564  [G13]
+SRAM lead on the mean, banks               0.580 to 0.600  [G13]
+=========================================  ==============  ==============
+
+The mean insertion delay of ``hclk`` is [G14] at the slow corner, against
+0.406 ns in revision A (section 3.4).
+
+9.4 Timing models and constraints
+---------------------------------
+
+The grade's views are built as those of revision A (section 7), from its own
+constraints (``constraints/sccd_140_func.sdc`` and
+``constraints/sccd_140_shift.sdc``) at its own period, with the same file
+names, library names and cell name. The top therefore selects the grade by
+the folder that it reads, and it must not mix the grade's views with those of
+revision A. Each Liberty view agrees with flat timing on the same parasitics
+to [G15], and the SDC views give the worst slacks of the grade's sign-off run
+to [G16].
+
+The hold requirements and earliest clock-to-output times at the fast corner
+are listed below beside those of section 8.2, measured in the same way
+(``build/handoff_compare/grade/report.txt``).
+
+=============================================  ===============  ==============
+Ports, fast corner (ns)                        Revision A       140 MHz grade
+=============================================  ===============  ==============
+``s_axis_tdata``, hold                         0.499 to 0.760   [G17]
+``s_axis_tvalid``, ``s_axis_tlast``, hold      0.512, 0.358     [G17]
+``m_axis_tready``, hold                        0.676            [G17]
+AHB-Lite inputs and ``hresetn``, hold          -0.129 to 0.002  [G17]
+``scan_in[7:0]``, hold                         0.571 to 0.699   [G17]
+``m_axis_*``, clock to output                  1.097 or more    [G18]
+``s_axis_tready``, clock to output             1.496            [G18]
+AHB-Lite outputs, clock to output              0.363 or more    [G18]
+=============================================  ===============  ==============
+
+In flat timing the top keeps the block's bounds on its own crossings at
+7.142 ns, as the grade's SDC views give them (section 8.1). The checks of
+section 8 apply to the grade as to revision A, with the grade's views.
+
+9.5 Power and supply
+--------------------
+
+The grade runs the workload of section 7.3, the same four frames, in
+[G19] us instead of 442 us. Its energy for the workload is [G25] nJ, against
+31,459 nJ in revision A, so its power rises nearly with the clock. The figures at the typical corner are listed
+below in mW (``build/handoff/grade/logs/power.txt`` and the power check of
+the grade's sign-off run).
+
+==============  ========  =========  ========  ========
+Timer           Internal  Switching  Leakage   Total
+==============  ========  =========  ========  ========
+OpenROAD        [G20]     [G20]      [G20]     [G20]
+Router's timer  [G20]     [G20]      [G20]     [G20]
+Sign-off        [G21]     [G21]      [G21]     [G21]
+==============  ========  =========  ========  ========
+
+The top should use the OpenROAD figures, as for revision A. At the slow and
+fast corners OpenROAD gives [G22] mW in all. The timing models carry the
+grade's own leakage at each corner [G23]. The grade's static drop at the
+workload's power is [G24], against the 3% of section 4, and the top adds its
+own grid's drop as section 8.6 says.
+
+9.6 Views
+---------
+
+``make handoff-grade`` writes the views of section 7.1 into
+``build/handoff/grade`` from ``build/grade140/pnr/sccd.def`` and
+``sccd.gds``, and it builds the layout first when it is out of date. The
+power figures take the activity of the grade's last sign-off run
+(``build/signoff/sccd_140/activity/activity.tcl``). ``make handoff`` builds
+the views of both revisions and of the grade, and ``make handoff-compare``
+compares the grade's views with its sign-off run after those of the two
+revisions.
+
+9.7 Figures pending the final layout
+------------------------------------
+
+The placeholders of sections 9.1 to 9.5 are taken from the reports below,
+once the grade's final layout and its whole sign-off run are built. This
+section is removed when they are filled in.
+
+=======  ==============================================================================
+Mark     Report and figure
+=======  ==============================================================================
+G1       ``build/handoff/grade/logs/inputs.txt``, first line
+G2       Verdict of ``signoff run signoff/sccd_140.toml`` (``make signoff-140``)
+G3       ``build/handoff/grade/logs/power.txt``, ``typ_1p20V_25C openroad``, Total
+G4       PINS sections of ``build/grade140/pnr/sccd.def`` and ``build/pnr/sccd.def``,
+         compared entry by entry, and the tables of ``scripts/pin_table.py`` from each
+G5       ``build/handoff/grade/logs/abstract.log``, diodes
+G6       ``ANTENNADIFFAREA`` lines of ``build/handoff/grade/sccd.lef`` on a layer below
+         the pin's ``ANTENNAGATEAREA``
+G7       ``build/handoff_compare/grade/report.txt``, clock arrival, ``clk`` mean
+G8       Same report and line, reference
+G9       Same report and line, latest
+G10      Same report and line, earliest
+G11      Same report and line, sign-off mean
+G12      ``6_final_clock.log`` of the grade, register arrivals and skew, ``PASS`` line
+G13      Same log, SRAM clock pins, lead
+G14      ``build/handoff_compare/grade/report.txt``, clock arrival, ``hclk``
+G15      Same report, largest difference of the models against flat timing
+G16      Same report, SDC views read alone
+G17      Same report, hold at the fast corner
+G18      Same report, clock to output at the fast corner
+G19      ``workload_ns`` of ``build/signoff/sccd_140/report.json``
+G20      ``build/handoff/grade/logs/power.txt``, ``typ_1p20V_25C``
+G21      ``build/signoff/sccd_140/report.json``, ``*power_mw`` figures
+G22      ``build/handoff/grade/logs/power.txt``, ``slow_1p08V_125C`` and
+         ``fast_1p32V_m40C openroad``, Total
+G23      ``build/handoff/grade/logs/check.log``, leakage lines
+G24      ``build/signoff/sccd_140/report.json``, ``ir_drop_mv`` and ``ir_drop_pct``
+G25      ``workload_energy_nj`` of ``build/signoff/sccd_140/report.json``
+=======  ==============================================================================

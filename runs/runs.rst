@@ -110,3 +110,4 @@ testbench and the checks that run it (First Layout of the 140 MHz Grade).
 - Revision B Testbench Runs.
 - Hand-off Views, Revisions A and B.
 - First Layout of the 140 MHz Grade (G1 to G4).
+- Hand-off Views of the 140 MHz Grade (on a development layout).
