@@ -13,6 +13,20 @@ sccd,setup_slack_ns,0.628757
 sccd,synth_cells,33592
 sccd,timed_endpoints,39887
 sccd,wire_length_um,2.58454e+06
+sccd_140,bench_frame_cycles,13008
+sccd_140,cell_area_um2,1.02986e+06
+sccd_140,core_area_um2,3.34622e+06
+sccd_140,die_area_um2,3.43197e+06
+sccd_140,excepted_endpoints,354
+sccd_140,exceptions,14
+sccd_140,hold_slack_ns,0.050848
+sccd_140,max_delays_ns,10.942
+sccd_140,period_ns,7.142
+sccd_140,power_mw,83.0336
+sccd_140,setup_slack_ns,0.477446
+sccd_140,synth_cells,36906
+sccd_140,timed_endpoints,41421
+sccd_140,wire_length_um,2.80979e+06
 sccd_respin,bench_frame_cycles,13011
 sccd_respin,cell_area_um2,966743
 sccd_respin,core_area_um2,3.34622e+06
