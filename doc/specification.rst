@@ -1352,3 +1352,166 @@ Revision B uses 16 spare cells for change A and 10 for change B. The map, the
 equivalence of the changed layout to the patched RTL and revision B's
 sign-off are given in the Revision B Engineering Change Record and the
 Sign-off of Revision B.
+
+13. Speed Grade at 140 MHz
+==========================
+
+13.1 Scope
+----------
+
+The 140 MHz grade is a second base layout of the block, for terminals with a
+higher symbol rate. ``clk`` runs at 7.142 ns. Every other target of this
+specification holds unchanged: ``hclk`` at 60 MHz and asynchronous, scan
+shift at 25 MHz, 0.25 ns of setup and 50 ps of hold uncertainty, 5% on-chip
+variation, setup at the slow corner and hold at the fast corner too, the
+west, east and AHB-Lite budgets of 3.3, 3.75 and 8.3 ns, at most 2.7 ns of
+main-clock insertion, Metal1 to Metal5 for signals, static IR drop within 3%
+per rail, spare cells of at least 2% of the cell area within 150 um of every
+core point, full scan, clock gating, and at most 14,000 cycles per frame at
+eight iterations.
+
+The grade drops into the chip top in the place of revision A. It keeps the
+outline (die 2,264.16 x 1,515.78 um, section 8.1), the pin sides, the macro
+arrangement of section 8.2 and, where timing allows, the pin positions. It
+keeps revision A's cycle timing at every port (section 6): an inner pass of
+525 + W cycles, an outer pass of 1,036 + 2W, one iteration of 1,577 + 3W and
+a frame interval of I x 1,625 + 8 cycles at W = 16 in a back-to-back stream.
+No pipeline register adds a cycle to a pass. The same testbench, unchanged,
+checks that figure for every frame.
+
+The grade's revision B (the two metal-only changes of section 12) is tried
+once on its routed database and not signed off in this release.
+
+13.2 How the grade is built
+---------------------------
+
+The 120 MHz part stays as released, and both of its revisions rebuild to the
+DEFs of their sign-off runs byte for byte. The grade's differences therefore
+live where the 120 MHz build does not read them:
+
+- RTL: code under the define ``SCCD_GRADE_140``, which only the grade's design
+  description (``design_140.json``) and its make targets set. A define keeps
+  one source for both parts, so every fix reaches both, and revision A's
+  preprocessed text, and with it its netlist, is unchanged. A patch on a copy,
+  as revision B uses, would suit a change made after release; the grade is a
+  new base, and its differences are tested as part of the sources.
+- Constraints: its own SDC of each mode, ``constraints/sccd_140_func.sdc``
+  and ``constraints/sccd_140_shift.sdc``. They differ from revision A's in the
+  period of ``clk``, the bounds on the crossings (one main-clock period,
+  7.142 ns) and the bound on ``rst_n`` (3.8 ns, what the south budget leaves of
+  one period).
+- Flow: its own settings, ``flow/config_140.mk``, which read revision A's and
+  change only what follows from the period, the SRAM clock lead among them.
+- Sign-off: ``signoff/sccd_140.toml``, which includes the limits of the grade.
+
+``make signoff`` checks revision A's and revision B's DEFs against their
+recorded hashes before it builds the grade.
+
+13.3 Outer SISO: modulo normalization
+-------------------------------------
+
+At 7.142 ns revision A's outer recursions miss by about 0.4 ns. They stay
+one cycle per step, so their add, compare and select gets shorter: under the
+define the subtraction of state 0's metric goes, and the metrics wrap
+around instead. Every register and every window-buffer entry then carries
+all eight states, since a wrap-around form that implied state 0 as zero
+would read every pair sum through state 0 low (Alnitak-SCCD Plan Review
+Findings, G3). Every compare takes the sign of a wrapped difference, which is
+exact while the two values lie less than half the modulus apart.
+
+The spreads that the compares see follow from the argument of section 3.2,
+counted per code bit: any state reaches any other by exactly one path of
+three steps, so two metrics differ by at most 63 times the number of code
+bits in which two such paths differ. ``model/outer_spread.py`` computes the
+bounds from the trellis, searches every metric vector reachable from equal
+metrics with inputs of 0 and +-63, and fails when a bound reaches half the
+modulus (``make outer-spread``; at 10 bits it fails, ``make
+outer-spread-fault``).
+
+========================================  =====  =====  ===============
+Spread                                    Bound  Model  Half the modulus
+========================================  =====  =====  ===============
+Metrics across states                     315    252    1,024
+ACS candidates                            441    378    1,024
+alpha + beta within a branch pair         504    441    1,024
+Branch sums, trees and decision           693    630    1,024
+Extrinsic before saturation               630    315    1,024
+========================================  =====  =====  ===============
+
+The plan's 10-bit metrics do not serve: a sum of two 10-bit wrapped values
+is known only modulo 1,024, and the branch sums reach 630, above 511. The
+grade's metrics, buffer entries and compares are therefore 11 bits wide, and
+a buffer entry is 8 x 11 + 14 = 102 bits against 84. The compare in the ACS
+is the sign of the leading minus the trailing metric plus the gain step,
+kept apart from the two candidate adders, so only a multiplexer follows it in
+the loop. ``ext0_raw`` and ``ext1_raw`` are taken as the wrapped difference
+of the two maxima less the lane and sign-extended; they equal revision A's
+values, which change B reads. The outer SISO grows from 9,290 to 11,955
+cells, 384 of them registers, most of them in the window buffer.
+
+13.4 Inner SISO
+---------------
+
+Revision A's record places the inner maxima tree and the posterior adder at
+about -0.56 and -0.51 ns at 7.142 ns, taken as revision A's slack less the
+change of period. Synthesized at 7.142 ns, the same RTL builds them faster:
+at placement they read +0.31 (posterior) and +0.52 ns (maxima), and at
+sign-off +0.478 ns, level with the SRAM reads. Two rebudgets were built under
+the define and measured to sign-off, with no cycle added and bit-exact
+results:
+
+- both outcomes of every posterior summed ahead of the choice, the tone-pair
+  gaps registered a stage earlier, and the first compare of the maxima moved
+  back into the posterior stage, where it waits only for the path choices;
+- the sums alpha + beta and alpha - beta and the tone-pair gaps formed a
+  cycle early, from the next alpha of the forward recursion and the window
+  buffer's read data, so that every choice of the posterior stage starts at
+  registers.
+
+Both read worse at sign-off than the unchanged stages (+0.257 and +0.282 ns,
+both on the posterior stage), because the wider operand fan-out of the state
+metrics cost more in wire than the logic saved. The grade keeps revision A's
+inner SISO, and the two forms are kept as patches beside their runs
+(Runs of the Layout, 140 MHz grade).
+
+13.5 Clocks and the SRAM clock lead
+-----------------------------------
+
+The clock tree is built as in section 9. The grade's settings raise the SRAM
+clock lead from 0.55 to 0.85 ns. Hold at a driven SRAM input is checked
+against the macro's own clock pin, so a larger lead moves that requirement
+earlier with the edge, adds hold slack there and costs setup at the SRAM
+inputs, which keep over 3.7 ns. The read paths gain the lead:
+7.142 + 0.85 - 6.61 - 0.3 - 0.25 = 0.83 ns at the worst clock to output. At
+0.55 ns the frame-store reads were the worst paths of the grade at global
+route (+0.107 ns); at 0.85 ns they read +0.437 ns.
+
+13.6 Floorplan and pins
+-----------------------
+
+The grade keeps revision A's outline, regions, channels and macro
+arrangement. The floorplan script would place the bank column by the unit
+areas, 3.36 um east of revision A's for the grade's larger netlist, which
+would move the north pins; the grade's settings hold it at revision A's
+1,362.80 um. Every pin then stands where revision A's does: the pin section
+of the grade's DEF equals revision A's. The grade's netlist fills the held
+outline to 54.6% at the floorplan (scan flops in, tie cells out), against
+53.07% for revision A, and the floorplan check holds it to that figure
+within one point.
+
+The paths from ``s_axis_tvalid`` and ``s_axis_tlast`` into the ready logic
+keep at least 0.45 ns of slack, so that change A's two spare gates fit later
+(Alnitak-SCCD Plan Review Findings, G2). ``make grade-ready-slack`` reads it
+from the grade's sign-off run.
+
+13.7 Cycle timing and tests
+---------------------------
+
+No pipeline register is added: an inner pass takes 525 + W cycles, an outer
+pass 1,036 + 2W, and the workload run of the released testbench reports
+``frame_cycles`` 13,008 on the grade's RTL and netlists. The testbench runs
+unchanged; its run ``malformed`` fails at the grade's period through a fault
+of the bench's source (Grade Testbench Failure) and stands in the pending
+list with its gate-level, coverage and mutant items. The outer SISO's unit
+benches, among them the directed case at the largest branch metrics, run
+with and without the define.
