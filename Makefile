@@ -270,7 +270,7 @@ GRADE_RTL    = grade-unit grade-xcheck grade-xcheck-fault
         grade-clock-report grade-sram-hold grade-eqcheck grade-eqcheck-place grade-eqcheck-final \
         grade-scan-shift grade-scan-shift-final grade-check grade-check-fault \
         grade-spare-coverage-final grade-bench grade-early signoff-140 \
-        grade-ready-slack grade-ready-slack-fault grade-eco-trial
+        grade-ready-slack grade-ready-slack-fault grade-eco-trial grade-respin-unit
 
 # Synthesis and layout stages
 grade-synth:
@@ -361,9 +361,15 @@ grade-eco-trial: grade-final
 	python3 scripts/port_slack.py build/signoff/eco_trial_140/timing/func/slow_1p08V_125C/sta.tsv \
 	    s_axis_tvalid s_axis_tlast --endpoint u_in. | tee $(GRADE)/eco_trial_ready_slack.txt
 
+# Revision B's patched unit testbenches, which compare the unsaturated outer
+# extrinsics that change B reads, on the grade's RTL
+grade-respin-unit: respin-tree
+	$(MAKE) --no-print-directory respin-unit SIM_DEFINES=$(GRADE_DEFINES)
+
 # The grade's own checks on its final layout, then its whole sign-off run
 OWN_CHECKS_140 = grade-unit grade-xcheck grade-xcheck-fault grade-check grade-eqcheck-final \
-                 grade-scan-shift-final grade-clock-report grade-sram-hold grade-spare-coverage-final
+                 grade-scan-shift-final grade-clock-report grade-sram-hold grade-spare-coverage-final \
+                 grade-respin-unit
 
 signoff-140: grade-final $(OWN_CHECKS_140)
 	$(SIGNOFF_140)

@@ -262,3 +262,146 @@ faults found in the testbench and the documents, and their cover.
        source rule.
      - Unit testbench case of a one-cycle-late source behind a decoding
        frame, and the ``ready`` run's STATUS read while the last beat waits.
+
+4. 140 MHz Grade
+================
+
+The plan of the grade (specification, section 13) carries five findings of
+its own review, G1 to G5, listed first with the test or run that covers each
+in the grade as built. The grade was then reviewed again from the
+requirements, the plan and the grade's RTL, by working the largest metric
+spreads against the modulus, compares across a wrap, the first steps after
+reset and at frame and window starts, early stop, the saturation that
+change B reads, the inner stage budgets and SRAM input setup and hold under
+the lead, with model runs, unit testbench runs and copies of the RTL with
+planted faults. Its findings are R23 to R31. The review ran no layout, timing
+or sign-off run of its own; its slack figures were synthesis estimates, and
+the figures below that come from layouts name their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A pipeline register between two levels of the inner maxima adds a
+       cycle per pass: an eight-iteration frame takes 13,016 cycles against
+       the bench's 13,008.
+     - serious
+     - No register is added to any pass (section 13.7).
+     - The released testbench, unchanged, on the grade's RTL and both
+       netlists: ``frame_cycles`` 13,008 in run G8.
+   * - G2
+     - Change A's port path would read -0.028 ns at 7.142 ns, and a
+       metal-only change cannot resize or move a cell.
+     - serious
+     - The base paths from ``s_axis_tvalid`` and ``s_axis_tlast`` into the
+       ready logic keep at least 0.45 ns; revision B's change scripts are
+       tried once on the grade's routed database.
+     - ``make grade-ready-slack`` on run G8: +0.972 ns (``s_axis_tlast`` to
+       ``tready_q``) and +1.144 ns (``s_axis_tvalid``); trial G9 with both
+       changes: +0.571 and +1.088 ns, 15 and 10 spare cells (Sign-off of
+       the 140 MHz Grade, section 5).
+   * - G3
+     - A wrap-around form that implies state 0 as zero reads every pair sum
+       through state 0 low (126 after one step at L0 = L1 = +63).
+     - serious
+     - Every register and buffer entry carries all eight states at 11 bits
+       (section 13.3).
+     - The directed unit case at the largest branch metrics, with and
+       without the define, and its planted fault (7 of 8 passes fail);
+       ``make outer-spread`` and its fault at 10 bits; bit-exact extrinsics
+       in the released testbench.
+   * - G4
+     - The inner maxima and posterior stages are consecutive; moving work
+       between them leaves one short.
+     - minor
+     - Both stages and the forward recursion were budgeted together; two
+       rebudgets were built and measured (section 13.4).
+     - Runs G6 and G7 (+0.257 and +0.282 ns on the posterior stage) against
+       G5 and G8 (+0.478 ns with revision A's inner SISO), so the grade keeps
+       revision A's form.
+   * - G5
+     - Nothing carries the grade's period: revision A's SDC and clock-tree
+       script hold 8.333 ns and the lead.
+     - serious
+     - The grade has its own SDC of each mode, flow settings and define.
+     - ``make released-defs`` in ``make signoff`` (revisions A and B against
+       their hashes; an altered DEF fails); run G8 at 7.142 ns.
+   * - R23
+     - The outer unit testbench is given the unsaturated extrinsics but
+       compares only the saturated byte, which is equal for 127 and 128. A
+       copy of the RTL that reports 127 where the value is 128 passes the
+       directed case.
+     - serious
+     - Revision B's patched unit testbench compares ``ext0_raw`` and
+       ``ext1_raw`` at every valid step; it now also runs on the grade's RTL
+       with the define.
+     - ``make grade-respin-unit`` (all unit benches of the patched copy with
+       the define, the raw compare among them). The base unit testbench,
+       whose block has no change B, still compares the byte only.
+   * - R24
+     - The plan's form, 10-bit metrics with sums compared modulo 2^11, is
+       unsound: a sum of two 10-bit wrapped values is known only modulo
+       1,024. At L0 = L1 = +63, step 1, pair 5 it picks the smaller sum; over
+       the directed vectors it gives 2,265 wrong raw extrinsics.
+     - minor
+     - The grade uses 11 bits, for the bounds of section 13.3.
+     - ``make outer-spread`` and its fault at 10 bits.
+   * - R25
+     - Sections 3.2 and 3.3 bound the raw extrinsic by 1,827, beyond the
+       +-1,023 that an 11-bit wrapped difference recovers.
+     - minor
+     - Section 13.3 gives the bound the grade relies on, 630, from the same
+       per-bit argument.
+     - The extrinsic row of ``make outer-spread``; R23's compare.
+   * - R26
+     - The outer change adds 2,665 cells and takes the held outline to 54.6%
+       at the floorplan, and had no layout when reviewed.
+     - minor
+     - Laid out and measured: the outer recursions went from +0.433 and
+       +0.507 ns (G4, revision A's RTL) to +2.145 and +1.878 ns (G8), and the
+       worst path from +0.407 to +0.477 ns, so the change is kept. The
+       grade's floorplan check expects 54.6% in the held outline.
+     - Runs G4 and G8; the grade's floorplan check.
+   * - R27
+     - The read-path margin of sections 9.3 and 13.5 left out the 5% late
+       derate on the SRAM's clock to output (0.33 ns).
+     - minor
+     - Section 13.5 gives 7.142 + 0.85 - 1.05 x 6.61 - 0.3 - 0.25 = 0.50 ns
+       and the measured figures. Section 9.3 still gives the figure without
+       the derate; its measured slack is in revision A's record.
+     - SRAM read classes of run G8 (+0.477 banks, +0.502 frame store).
+   * - R28
+     - Section 9.3 reasons SRAM input hold with the slow-corner lead, while
+       the worst hold is at the fast corner, where the lead is about
+       0.15 ns.
+     - note
+     - Open in section 9.3. The SRAM hold check runs at both corners.
+     - ``make grade-sram-hold`` and ``pnr-sram-hold``, both corners.
+   * - R29
+     - At 7.142 ns the ``resets`` run fails in a four-state simulator for
+       seeds 4, 5, 7 and 13 on both the grade's and revision A's RTL: the
+       source takes its reset count 1 ns after an edge, and a reset that
+       falls in that gap is missed.
+     - minor
+     - Bench fault; the testbench is locked. Sign-off runs it in Verilator,
+       where seed 13 passes at 7.142 ns.
+     - Grade Testbench Failure, section 3.
+   * - R30
+     - The first inner rebudget is bit-exact but reads slower at synthesis
+       (maxima stage -0.98 against -0.57 ns before repair).
+     - note
+     - Not taken into the grade (section 13.4); kept as a patch beside its
+       run.
+     - Run G6.
+   * - R31
+     - The last line of the plan's review of the grade says that revision
+       A's record states the opposite about the lead.
+     - note
+     - Revision A's record states it correctly since it was corrected.
+     - Runs G2 and G3 (lead 0.55 and 0.85 ns).

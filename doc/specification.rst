@@ -1445,8 +1445,10 @@ a buffer entry is 8 x 11 + 14 = 102 bits against 84. The compare in the ACS
 is the sign of the leading minus the trailing metric plus the gain step,
 kept apart from the two candidate adders, so only a multiplexer follows it in
 the loop. ``ext0_raw`` and ``ext1_raw`` are taken as the wrapped difference
-of the two maxima less the lane and sign-extended; they equal revision A's
-values, which change B reads. The outer SISO grows from 9,290 to 11,955
+of the two maxima less the lane and sign-extended. The 1,827 of section 3.2
+would not fit that form; the per-bit argument bounds the value by 630, within
+the +-1,023 that 11 bits recover, so both equal revision A's values, which
+change B reads. The outer SISO grows from 9,290 to 11,955
 cells, 384 of them registers, most of them in the window buffer.
 
 13.4 Inner SISO
@@ -1482,9 +1484,11 @@ clock lead from 0.55 to 0.85 ns. Hold at a driven SRAM input is checked
 against the macro's own clock pin, so a larger lead moves that requirement
 earlier with the edge, adds hold slack there and costs setup at the SRAM
 inputs, which keep over 3.7 ns. The read paths gain the lead:
-7.142 + 0.85 - 6.61 - 0.3 - 0.25 = 0.83 ns at the worst clock to output. At
-0.55 ns the frame-store reads were the worst paths of the grade at global
-route (+0.107 ns); at 0.85 ns they read +0.437 ns.
+7.142 + 0.85 - 1.05 x 6.61 - 0.3 - 0.25 = 0.50 ns at the worst clock to
+output with the 5% late derate. At 0.55 ns the frame-store reads were the
+worst paths of the grade at global route (+0.107 ns); at 0.85 ns they read
++0.437 ns there, and +0.502 ns (frame store) and +0.477 ns (banks) at
+sign-off (run G8).
 
 13.6 Floorplan and pins
 -----------------------

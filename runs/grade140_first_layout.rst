@@ -134,8 +134,9 @@ grade yet. The same binary passes that run at 8.333, 7.5 and 7.0 ns and fails
 it at 7.142 ns whatever the simulator's seed, and a build with one more
 monitoring module failed it at 7.0 ns too. The outcome therefore depends on
 the order in which the main-clock and fabric-clock events meet at this
-ratio of the periods. Whether the testbench or the design is at fault was
-not found.
+ratio of the periods. The cause was found later in the testbench's source,
+which counts a beat one edge late when it starts in the second half of a
+clock cycle (Grade Testbench Failure).
 
 5. Open Points
 ==============
@@ -145,4 +146,5 @@ not found.
   that change A needs, only because it sits far from the control unit's
   critical paths. If the grade's RTL takes that margin, its registers can be
   held near the west pins in channel CH_M by a placement region.
-- The revision B changes were not tried on the grade's database.
+- The revision B changes were not tried on this database; they were tried
+  on run G8's (Sign-off of the 140 MHz Grade, section 5).

@@ -40,6 +40,11 @@ G1     grade, 124384d RTL          placement     -0.214     -60.85  n/a        0
 G2     grade, SRAM lead 0.55       global route  +0.107     0       +0.094     0         n/a    n/a          n/a
 G3     grade, SRAM lead 0.85       global route  +0.437     0       +0.095     0         n/a    n/a          n/a
 G4     grade, SRAM lead 0.85       sign-off      +0.407     0       +0.042     0         0      981,090      46,539
+G5     grade, 90ef503 (outer mod)  sign-off      +0.477     0       +0.051     0         n/a    n/a          n/a
+G6     grade, inner parallel       sign-off      +0.257     0       +0.047     0         n/a    n/a          n/a
+G7     grade, inner early sums     sign-off      +0.282     0       +0.082     0         n/a    n/a          n/a
+G8     grade, 3f9ed19              sign-off      +0.477     0       +0.051     0         0      1,029,855    49,940
+G9     grade, ECO trial on G8      sign-off      +0.477     0       +0.051     n/a       n/a    n/a          n/a
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -93,6 +98,17 @@ timed at the slow corner with global-route parasitics, hold at the fast
 corner. G4 is the grade's whole sign-off run, which failed only the
 testbench and the checks that run it (First Layout of the 140 MHz Grade).
 
+G5 to G9 were timed by sign-off's slack check (G5 to G7 and G9) or its whole
+run (G8). G5 added the outer SISO's modulo normalization: the outer
+recursions rose from +0.433 and +0.507 ns to above +1.8 ns. G6 and G7 tried
+two rebudgets of the inner posterior and maxima stages on top of G5 (the
+patches ``runs/patches/grade140_inner_parallel.patch`` and
+``grade140_inner_early_sums.patch``); both read worse on the posterior stage
+and were dropped, so G8 is G5's RTL. G8 is the grade's recorded whole run,
+SIGNOFF OPEN on the testbench (Sign-off of the 140 MHz Grade). G9 is
+revision B's change scripts tried on G8's database. Area and cells of G8
+are sign-off's standard-cell area and placed cells.
+
 2. Records
 ==========
 
@@ -110,4 +126,6 @@ testbench and the checks that run it (First Layout of the 140 MHz Grade).
 - Revision B Testbench Runs.
 - Hand-off Views, Revisions A and B.
 - First Layout of the 140 MHz Grade (G1 to G4).
-- Hand-off Views of the 140 MHz Grade (on a development layout).
+- Sign-off of the 140 MHz Grade (G5 to G9).
+- Grade Testbench Failure.
+- Hand-off Views of the 140 MHz Grade (G8's layout).
