@@ -114,10 +114,11 @@ pnr-sram-hold:
 	done
 
 # Small picture of the routed block for the README
+README_IMAGE ?= $(CURDIR)/doc/images/sccd_layout.png
 pnr-readme-image:
 	mkdir -p $(CURDIR)/doc/images
 	$(PNR_DRAW) RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl LAYOUT_DEF=$(PNR_RESULTS)/6_final.def \
-	  LAYOUT_IMAGE=$(CURDIR)/doc/images/sccd_layout.png LAYOUT_WIDTH=720 RUN_LOG_NAME_STEM=readme_image
+	  LAYOUT_IMAGE=$(README_IMAGE) LAYOUT_WIDTH=720 RUN_LOG_NAME_STEM=readme_image
 
 # ------------------------------------------------------------------------------
 # Revision B
