@@ -294,6 +294,10 @@ grade-images: grade-final
 grade-place-images: grade-place
 	$(GRADE_MAKE) pnr-images IMAGE_STAGES=3_place CONGESTION_STAGE=3_place
 
+# Small picture of the grade's routed layout for the README
+grade-readme-image: grade-final
+	$(GRADE_MAKE) pnr-readme-image README_IMAGE=$(CURDIR)/doc/images/sccd_140_layout.png
+
 grade-clock-report: grade-final
 	$(GRADE_MAKE) pnr-clock-report-final
 
