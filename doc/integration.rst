@@ -789,24 +789,28 @@ iterations therefore takes 6/7 of revision A's time, and the MAC must accept
 the decoded words at up to 7/6 of revision A's rate. Revision B's two changes
 are not part of the grade in this release.
 
-The grade's layout is not final yet. Every figure of this section that rests
-on it is marked as [G1] to [G25], and section 9.7 names the report from which
-each is taken. The differences that the top sees are listed below.
+The figures of this section are those of the grade's final layout, of its
+views and of its sign-off run G8 (Sign-off of the 140 MHz Grade). Run G8 ends
+SIGNOFF OPEN. Twenty-five of its checks pass, while the testbench,
+gate-level simulation, coverage and mutant checks stay open on one run of
+the testbench, ``test=malformed,seed=14``, which fails at 7.142 ns through a fault of the
+bench's source (Grade Testbench Failure). The grade is therefore not signed
+off. The differences that the top sees are listed below.
 
 =================================  =========================  ==============================
 Item                               Revision A                 140 MHz grade
 =================================  =========================  ==============================
 Built by                           ``make pnr-final``         ``make grade-final``
 Layout                             ``build/pnr/sccd.def``     ``build/grade140/pnr/sccd.def``
-DEF (SHA-256)                      c91324c7...                [G1]
+DEF (SHA-256)                      c91324c7...                900e93fd...
 Views                              ``make handoff-a``,        ``make handoff-grade``,
                                    ``build/handoff/a``        ``build/handoff/grade``
-Sign-off                           SIGNOFF PASS, run A2       [G2]
+Sign-off                           SIGNOFF PASS, run A2       SIGNOFF OPEN, run G8
 ``clk`` in mode ``func``           8.333 ns                   7.142 ns
 Bound on the crossings             8.333 ns                   7.142 ns
 ``rst_n`` to its synchronizer      5.0 ns                     3.8 ns
 SRAM clock lead, target            0.55 ns                    0.85 ns
-Workload power, typical, OpenROAD  70.97 mW                   [G3]
+Workload power, typical, OpenROAD  70.97 mW                   82.80 mW
 =================================  =========================  ==============================
 
 Every other constraint of sections 3 to 5 holds for the grade unchanged:
@@ -820,14 +824,20 @@ and the block's share shrinks by 1.191 ns.
 
 The floorplan holds the bank column at revision A's position, so the
 outline, core, rows, macros and supply straps of sections 2 and 4 are those
-of revision A. The pins that move against revision A's DEF are [G4], and the
-tables of sections 2 and 4 otherwise hold for the grade as they stand.
+of revision A. The PINS sections of the grade's DEF and of revision A's are
+equal entry by entry for all 278 pins, the two supply pins included, and
+``scripts/pin_table.py`` gives the same tables from both. No pin moves, and
+the tables of sections 2 and 4 hold for the grade as they stand.
 
 The abstract carries the antenna statements of section 6, computed from the
-grade's own wiring. It has [G5] inputs with a diode. A statement stands on
-the layer at which its cells join the pin, which is the highest layer of the
-pin's wiring unless a diode joins on a lower one. The inputs whose diode is
-stated below the gate's layer are [G6].
+grade's own wiring. It has seven inputs with a diode, ``s_axis_tdata[32]``,
+``[37]``, ``[39]``, ``[43]``, ``[44]``, ``[47]`` and ``[52]``, and otherwise
+the counts of section 6 (186 gate statements, 78 outputs, 12 unread
+inputs). A statement stands on the layer at which its cells join the pin,
+which is the highest layer of the pin's wiring unless a diode joins on a
+lower one. The inputs whose diode is stated below the gate's layer are
+``s_axis_tdata[43]`` and ``[44]``, with the diode on Metal3 and the gate on
+Metal5.
 
 9.3 Clocks
 ----------
@@ -841,34 +851,34 @@ row, as for revision A.
 =================================================  ========  ========  ========
 Insertion delay of ``clk`` (ns), 140 MHz grade     Slow      Typical   Fast
 =================================================  ========  ========  ========
-Mean over the register clock pins                  [G7]      [G7]      [G7]
-Reference register of the SDC views                [G8]      [G8]      [G8]
-Latest sink (``max_clock_tree_path``)              [G9]      [G9]      [G9]
-Earliest sink, SRAM (``min_clock_tree_path``)      [G10]     [G10]     [G10]
-Sign-off reference register, with port driver      [G11]     [G11]     [G11]
+Mean over the 9,844 register clock pins            1.955     1.249     0.861
+Reference register of the SDC views                1.954     1.249     0.860
+Latest sink (``max_clock_tree_path``)              2.040     1.300     0.894
+Earliest sink, SRAM (``min_clock_tree_path``)      1.111     0.710     0.496
+Sign-off reference register, with port driver      2.043     1.303     0.894
 =================================================  ========  ========  ========
 
 The grade clocks its SRAMs about 0.85 ns ahead of the register mean, where
 revision A leads by about 0.55 ns, because the SRAM reads limit the shorter
-period. The earliest sink of the Liberty views is therefore about 0.3 ns
-earlier against the latest sink than in revision A, and that difference is
-the lead, not skew. The figures of the project's clock report at the slow
-corner, with the port driver and the 5% late derate, are listed below
-(``make grade-clock-report``,
+period. The earliest sink of the Liberty views therefore lies 0.26 ns
+further from the latest sink than in revision A at the slow corner, and that
+difference is the lead, not skew. The figures of the project's clock report
+at the slow corner, with the port driver and the 5% late derate, are listed
+below (``make grade-clock-report``,
 ``build/grade140/pnr/logs/ihp-sg13g2/sccd/base/6_final_clock.log``).
 
 =========================================  ==============  ==============
 Figure at the slow corner (ns)             Revision A      140 MHz grade
 =========================================  ==============  ==============
-Latest register arrival                    2.230           [G12]
-Mean register arrival                      2.160           [G12]
-Register skew, latest less earliest        0.155           [G12]
-Margin to the 2.7 ns cap                   0.470           [G12]
-SRAM lead on the mean, frame store         0.543 to 0.564  [G13]
-SRAM lead on the mean, banks               0.580 to 0.600  [G13]
+Latest register arrival                    2.230           2.192
+Mean register arrival                      2.160           2.108
+Register skew, latest less earliest        0.155           0.201
+Margin to the 2.7 ns cap                   0.470           0.508
+SRAM lead on the mean, frame store         0.543 to 0.564  0.855 to 0.860
+SRAM lead on the mean, banks               0.580 to 0.600  0.810 to 0.853
 =========================================  ==============  ==============
 
-The mean insertion delay of ``hclk`` is [G14] at the slow corner, against
+The mean insertion delay of ``hclk`` is 0.375 ns at the slow corner, against
 0.406 ns in revision A (section 3.4).
 
 9.4 Timing models and constraints
@@ -880,25 +890,28 @@ constraints (``constraints/sccd_140_func.sdc`` and
 names, library names and cell name. The top therefore selects the grade by
 the folder that it reads, and it must not mix the grade's views with those of
 revision A. Each Liberty view agrees with flat timing on the same parasitics
-to [G15], and the SDC views give the worst slacks of the grade's sign-off run
-to [G16].
+to 2.8 ps, the largest difference being the late clock-to-output of
+``s_axis_tready`` at the slow corner. The SDC views give the worst slacks of
+run G8 to 2 ps. They equal them at the slow and typical corners, and at the
+fast corner they give +2.123 / +0.049 ns against +2.121 / +0.051 ns in
+``func`` and a hold of +0.049 ns against +0.051 ns in ``shift``.
 
 The hold requirements and earliest clock-to-output times at the fast corner
 are listed below beside those of section 8.2, measured in the same way
 (``build/handoff_compare/grade/report.txt``).
 
-=============================================  ===============  ==============
+=============================================  ===============  ================
 Ports, fast corner (ns)                        Revision A       140 MHz grade
-=============================================  ===============  ==============
-``s_axis_tdata``, hold                         0.499 to 0.760   [G17]
-``s_axis_tvalid``, ``s_axis_tlast``, hold      0.512, 0.358     [G17]
-``m_axis_tready``, hold                        0.676            [G17]
-AHB-Lite inputs and ``hresetn``, hold          -0.129 to 0.002  [G17]
-``scan_in[7:0]``, hold                         0.571 to 0.699   [G17]
-``m_axis_*``, clock to output                  1.097 or more    [G18]
-``s_axis_tready``, clock to output             1.496            [G18]
-AHB-Lite outputs, clock to output              0.363 or more    [G18]
-=============================================  ===============  ==============
+=============================================  ===============  ================
+``s_axis_tdata``, hold                         0.499 to 0.760   0.601 to 0.755
+``s_axis_tvalid``, ``s_axis_tlast``, hold      0.512, 0.358     0.619, 0.473
+``m_axis_tready``, hold                        0.676            0.645
+AHB-Lite inputs and ``hresetn``, hold          -0.129 to 0.002  -0.121 to -0.009
+``scan_in[7:0]``, hold                         0.571 to 0.699   0.630 to 0.687
+``m_axis_*``, clock to output                  1.097 or more    1.075 or more
+``s_axis_tready``, clock to output             1.496            1.359
+AHB-Lite outputs, clock to output              0.363 or more    0.376 or more
+=============================================  ===============  ================
 
 In flat timing the top keeps the block's bounds on its own crossings at
 7.142 ns, as the grade's SDC views give them (section 8.1). The checks of
@@ -907,25 +920,27 @@ section 8 apply to the grade as to revision A, with the grade's views.
 9.5 Power and supply
 --------------------
 
-The grade runs the workload of section 7.3, the same four frames, in
-[G19] us instead of 442 us. Its energy for the workload is [G25] nJ, against
-31,459 nJ in revision A, so its power rises nearly with the clock. The figures at the typical corner are listed
-below in mW (``build/handoff/grade/logs/power.txt`` and the power check of
-the grade's sign-off run).
+The grade runs the workload of section 7.3, the same four frames, in 379 us
+instead of 442 us. Its energy for the workload is 31,467 nJ, against
+31,459 nJ in revision A, so its power rises nearly with the clock. The
+figures at the typical corner are listed below in mW
+(``build/handoff/grade/logs/power.txt`` and the power check of run G8).
 
 ==============  ========  =========  ========  ========
 Timer           Internal  Switching  Leakage   Total
 ==============  ========  =========  ========  ========
-OpenROAD        [G20]     [G20]      [G20]     [G20]
-Router's timer  [G20]     [G20]      [G20]     [G20]
-Sign-off        [G21]     [G21]      [G21]     [G21]
+OpenROAD        66.364    16.418     0.016     82.798
+Router's timer  54.202    16.447     0.016     70.664
+Sign-off, G8    66.571    16.447     0.016     83.034
 ==============  ========  =========  ========  ========
 
 The top should use the OpenROAD figures, as for revision A. At the slow and
-fast corners OpenROAD gives [G22] mW in all. The timing models carry the
-grade's own leakage at each corner [G23]. The grade's static drop at the
-workload's power is [G24], against the 3% of section 4, and the top adds its
-own grid's drop as section 8.6 says.
+fast corners OpenROAD gives 68.85 and 102.21 mW in all. The timing models
+carry the grade's own leakage at each corner, 74.601 uW at the slow,
+15.653 uW at the typical and 34.707 uW at the fast corner, in both modes.
+The grade's static drop at the workload's power is 1.275 mV (0.106%) on
+``VDD`` and 1.16 mV (0.096%) on ``VSS``, against the 3% of section 4, and
+the top adds its own grid's drop as section 8.6 says.
 
 9.6 Views
 ---------
@@ -938,43 +953,3 @@ power figures take the activity of the grade's last sign-off run
 the views of both revisions and of the grade, and ``make handoff-compare``
 compares the grade's views with its sign-off run after those of the two
 revisions.
-
-9.7 Figures pending the final layout
-------------------------------------
-
-The placeholders of sections 9.1 to 9.5 are taken from the reports below,
-once the grade's final layout and its whole sign-off run are built. This
-section is removed when they are filled in.
-
-=======  ==============================================================================
-Mark     Report and figure
-=======  ==============================================================================
-G1       ``build/handoff/grade/logs/inputs.txt``, first line
-G2       Verdict of ``signoff run signoff/sccd_140.toml`` (``make signoff-140``)
-G3       ``build/handoff/grade/logs/power.txt``, ``typ_1p20V_25C openroad``, Total
-G4       PINS sections of ``build/grade140/pnr/sccd.def`` and ``build/pnr/sccd.def``,
-         compared entry by entry, and the tables of ``scripts/pin_table.py`` from each
-G5       ``build/handoff/grade/logs/abstract.log``, diodes
-G6       ``ANTENNADIFFAREA`` lines of ``build/handoff/grade/sccd.lef`` on a layer below
-         the pin's ``ANTENNAGATEAREA``
-G7       ``build/handoff_compare/grade/report.txt``, clock arrival, ``clk`` mean
-G8       Same report and line, reference
-G9       Same report and line, latest
-G10      Same report and line, earliest
-G11      Same report and line, sign-off mean
-G12      ``6_final_clock.log`` of the grade, register arrivals and skew, ``PASS`` line
-G13      Same log, SRAM clock pins, lead
-G14      ``build/handoff_compare/grade/report.txt``, clock arrival, ``hclk``
-G15      Same report, largest difference of the models against flat timing
-G16      Same report, SDC views read alone
-G17      Same report, hold at the fast corner
-G18      Same report, clock to output at the fast corner
-G19      ``workload_ns`` of ``build/signoff/sccd_140/report.json``
-G20      ``build/handoff/grade/logs/power.txt``, ``typ_1p20V_25C``
-G21      ``build/signoff/sccd_140/report.json``, ``*power_mw`` figures
-G22      ``build/handoff/grade/logs/power.txt``, ``slow_1p08V_125C`` and
-         ``fast_1p32V_m40C openroad``, Total
-G23      ``build/handoff/grade/logs/check.log``, leakage lines
-G24      ``build/signoff/sccd_140/report.json``, ``ir_drop_mv`` and ``ir_drop_pct``
-G25      ``workload_energy_nj`` of ``build/signoff/sccd_140/report.json``
-=======  ==============================================================================

@@ -63,23 +63,30 @@ equals its recorded ``sccd.lef``. ``make handoff-fault``,
 ``handoff-fault-power`` and ``handoff-compare-fault`` passed on revision A's
 views.
 
-3. Development Layout
-=====================
+3. Final Layout
+===============
 
-The grade's final layout has not been built. The views were developed on a
-layout of commit 44de02b, built once by ``make grade-final`` in 2 min 14 s
-on eight threads (DEF ``900e93fd...``). Its sign-off was run only for the
-groups that the views need, by ``signoff run signoff/sccd_140.toml -j 4
---only slack,clocks,power``, which passed all three in 4 min 53 s. Every
-figure of this section is of that layout and will change with the final
-one.
+The views were built from the grade's final layout, the DEF of sign-off run
+G8 (``900e93fd...``). That DEF was first built by ``make grade-final`` from
+commit 44de02b in 2 min 14 s on eight threads, and the build of run G8 from
+commit 3f9ed19 gave it again byte for byte. The views were compared with a
+sign-off run of only the groups that they need, ``signoff run
+signoff/sccd_140.toml -j 4 --only slack,clocks,power``, which passed all
+three in 4 min 53 s on the same DEF.
+
+That run stands for run G8. Its inputs (DEF, constraints, design
+description, RTL and testbench) have run G8's hashes, its 44 figures equal
+run G8's, and the files that the comparison reads from it equal run G8's but
+for the ``*DATE`` line of each parasitics file and the path of the
+constraint files in each ``sta.tsv``. The power runs took run G8's activity
+(``19c3dece...``). The figures below therefore hold against run G8.
 
 ``make -o grade-final handoff-grade`` took 3 min 50 s and passed its view
 check (15 passed, 0 failed), and ``make handoff-compare-grade`` took
-4 min 32 s and passed. The views' figures against sign-off are listed below.
+4 min 32 s and passed. The views' figures against run G8 are listed below.
 
 ==========================================  ===================  ===================
-Figure                                      Views                Sign-off
+Figure                                      Views                Run G8
 ==========================================  ===================  ===================
 Worst setup / hold, func, slow (ns)         +0.477 / +0.157      +0.477 / +0.157
 Worst setup / hold, func, fast (ns)         +2.123 / +0.049      +2.121 / +0.051
@@ -96,14 +103,18 @@ Leakage slow / typical / fast (uW)          74.601 / 15.653 /    15.653 (typical
 
 The workload took 378,972 ns against revision A's 442,048 ns, with
 31,467 nJ against 31,459 nJ, so the power rose with the clock. The PINS
-section of the development DEF equals revision A's entry by entry for all
-278 pins, supply straps included, and ``scripts/pin_table.py`` gives the same
+section of the grade's DEF equals revision A's entry by entry for all 278
+pins, supply straps included, and ``scripts/pin_table.py`` gives the same
 tables from both. The clock report (``make -o grade-final grade-clock-report
 NUM_CORES=4``) gave a latest register arrival of 2.192 ns, a register skew of
 0.201 ns and SRAM leads of 0.855 to 0.860 ns on the frame store and 0.810 to
-0.853 ns on the banks. Its call of the final stage merged the GDS again, so
-the GDS now in ``build/grade140/pnr`` (``5d816bf5...``) differs from the one
-that the views copied (``0c1f72a9...``), while the DEF is unchanged.
+0.853 ns on the banks, the same figures as the clock report of run G8's
+build.
+
+Each call of the final stage merges the GDS again. The views copied
+``0c1f72a9...``, and run G8 checked ``c37468b2...``, merged later from the
+same DEF. A record-by-record comparison of the two files finds them equal
+but for the dates of the library and of its 352 structures.
 
 4. Abstract of the Grade
 ========================
@@ -127,8 +138,8 @@ and B but not here.
 ``scripts/abstract_antenna.py`` now traces each net's routed wiring from
 the pin's shape to each cell's pin shapes and states the gate and diffusion
 areas on the highest layer along that path. Where no path is found it falls
-back to the highest layer of the net and says so. On the development layout
-every cell was reached, and the check agreed with the writer on all
+back to the highest layer of the net and says so. On the final layout every
+cell was reached, and the check agreed with the writer on all
 statements (7 diodes, 85 diffusion and 186 gate statements). It was seen to
 fail in both directions, as listed below.
 
@@ -145,13 +156,13 @@ Metal5 to Metal3 (``make handoff-fault-antenna``)   written, target exit 0
 5. Open
 =======
 
-- The views and figures of section 3 are of a development layout. The
-  grade's final layout, its whole sign-off run and its views are still to
-  be built, and the integration notes hold placeholders for their figures.
-- The grade's testbench run that fails at 7.142 ns (First Layout of the
-  140 MHz Grade, section 4) was not part of the runs here. The power
+- The grade is not signed off. Run G8 ends SIGNOFF OPEN on the testbench's
+  run ``test=malformed,seed=14``, which fails at 7.142 ns (Grade Testbench
+  Failure). The views and the comparison do not use that run, and the power
   check's workload passed.
-- The raised diode of section 4 was tried by hand on the development
-  layout only. A target on it would depend on where the final layout puts
-  its diodes.
+- ``make handoff-compare-grade`` was not run on run G8's own folder. It ran
+  on the three-group run of section 3, whose files equal run G8's as stated
+  there.
+- The raised diode of section 4 was tried by hand only, and no target
+  covers it.
 - Revision B's views were not built again in this build.
