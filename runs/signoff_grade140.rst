@@ -24,6 +24,12 @@ Frozen, rebuilt, levels and faults had nothing to judge, and record wrote
 the first row of the grade. The grade is therefore not signed off: SIGNOFF
 PASS needs a testbench that passes at its period.
 
+The routed database of run G8 had no setup, hold, slew, capacitance, fanout
+or router violation left, so the grade needed no closing change on the
+routed database; the flow's own repair after the clock tree and at global
+route was enough once the outer recursions were shortened and the SRAM lead
+raised (runs G3 and G5).
+
 2. Figures
 ==========
 
