@@ -153,5 +153,20 @@ whole run was made on it.
 ==================
 
 The kit's extra rules were run once on the grade's GDS by ``make drc-full
-DRC_CONFIG=signoff/sccd_140.toml``. The result is given in section 7 when the
-run has ended.
+DRC_CONFIG=signoff/sccd_140.toml``. On the GDS that run G8 read (SHA-256
+c37468b2...) all 862 rules ran with no marker, in 4,098 s. The decks'
+density rules are not run by sign-off, and the SRAMs are checked at their
+boundary only.
+
+7. Release
+==========
+
+``make signoff`` ran once from a fresh clone of commit 18affaf with HOME
+unset and build/ empty, every configuration under the release bars, in
+53 min 36 s. Revision A gave SIGNOFF PASS (30 checks) and revision B SIGNOFF
+PASS (31); ``make released-defs`` found both DEFs equal to their released
+hashes and failed an altered copy. The grade rebuilt to the DEF of run G8
+(900e93fd...), its own checks passed, and its run under the release bars gave
+SIGNOFF FAIL: 26 checks passed, record among them, and bench, coverage,
+mutants and gatesim failed on the testbench run of section 1, since the
+release bars allow no pending row.
