@@ -21,7 +21,8 @@ PNR_DEF = $(PNR_WORK)/sccd.def
 PNR_GDS = $(PNR_WORK)/sccd.gds
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final eco eco-map eco-clock-report \
-        pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-readme-image pnr-clean
+        pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-sram-read pnr-sram-read-fault \
+        pnr-readme-image pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -112,6 +113,20 @@ pnr-sram-hold:
 	  $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl HOLD_CORNER=$$corner \
 	    REPORT_STAGE=$(HOLD_STAGE) RUN_LOG_NAME_STEM=$(HOLD_STAGE)_hold_$$corner || exit 1; \
 	done
+
+# Setup slack of the SRAM read paths at the slow corner, with 5% variation
+pnr-sram-read:
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sram_read.tcl \
+	  REPORT_STAGE=$(HOLD_STAGE) RUN_LOG_NAME_STEM=$(HOLD_STAGE)_read
+
+# A main clock of 6.5 ns leaves the reads short, so the check must fail
+READ_FAULT_SDC = $(PNR_WORK)/sram_read_fault.sdc
+pnr-sram-read-fault:
+	sed 's/^create_clock -name clk  -period [0-9.]*/create_clock -name clk  -period 6.5/' $(PNR_SDC) > $(READ_FAULT_SDC)
+	grep -q 'period 6.5 ' $(READ_FAULT_SDC)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr-sram-read PNR_SDC=$(READ_FAULT_SDC) \
+	    > $(PNR_WORK)/sram_read_fault.log 2>&1
+	grep "^FAIL sram_read" $(PNR_WORK)/sram_read_fault.log
 
 # Small picture of the routed block for the README
 README_IMAGE ?= $(CURDIR)/doc/images/sccd_layout.png
