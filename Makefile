@@ -114,7 +114,7 @@ ci-steps:
 
 # The project's own checks on the final layout, then the whole sign-off run
 OWN_CHECKS = cases-check unit xcheck xcheck-fault check scan-shift-final \
-             pnr-clock-report-final pnr-sram-hold spare-coverage-final
+             pnr-clock-report-final pnr-sram-hold pnr-sram-read pnr-sram-read-fault spare-coverage-final
 
 scan-shift-final: pnr-final
 	$(MAKE) --no-print-directory scan-shift EQ_DEF=$(PNR_DEF) SCAN_NETLIST=$(EQ_DIR)/place/sccd.v
@@ -267,7 +267,7 @@ GRADE_LAYOUT = grade-floorplan grade-place grade-cts grade-grt grade-route grade
 GRADE_RTL    = grade-unit grade-xcheck grade-xcheck-fault
 
 .PHONY: grade-synth $(GRADE_LAYOUT) $(GRADE_RTL) grade-report grade-images grade-place-images \
-        grade-clock-report grade-sram-hold grade-eqcheck grade-eqcheck-place grade-eqcheck-final \
+        grade-clock-report grade-sram-hold grade-sram-read grade-eqcheck grade-eqcheck-place grade-eqcheck-final \
         grade-scan-shift grade-scan-shift-final grade-check grade-check-fault \
         grade-spare-coverage-final grade-bench grade-early signoff-140 \
         grade-ready-slack grade-ready-slack-fault grade-eco-trial grade-respin-unit
@@ -303,6 +303,9 @@ grade-clock-report: grade-final
 
 grade-sram-hold: grade-final
 	$(GRADE_MAKE) pnr-sram-hold
+
+grade-sram-read: grade-final
+	$(GRADE_MAKE) pnr-sram-read
 
 # Equivalence of the synthesized, placed and final netlists with the grade's RTL
 grade-eqcheck: grade-synth
@@ -372,7 +375,7 @@ grade-respin-unit: respin-tree
 
 # The grade's own checks on its final layout, then its whole sign-off run
 OWN_CHECKS_140 = grade-unit grade-xcheck grade-xcheck-fault grade-check grade-eqcheck-final \
-                 grade-scan-shift-final grade-clock-report grade-sram-hold grade-spare-coverage-final \
+                 grade-scan-shift-final grade-clock-report grade-sram-hold grade-sram-read grade-spare-coverage-final \
                  grade-respin-unit
 
 signoff-140: grade-final $(OWN_CHECKS_140)

@@ -373,15 +373,18 @@ the figures below that come from layouts name their run.
        derate on the SRAM's clock to output (0.33 ns).
      - minor
      - Section 13.5 gives 7.142 + 0.85 - 1.05 x 6.61 - 0.3 - 0.25 = 0.50 ns
-       and the measured figures. Section 9.3 still gives the figure without
-       the derate; its measured slack is in revision A's record.
-     - SRAM read classes of run G8 (+0.477 banks, +0.502 frame store).
+       and section 9.3 gives 8.333 + 0.55 - 1.05 x 6.61 - 0.3 - 0.25 =
+       1.39 ns, each with the measured read slack.
+     - SRAM read classes of run G8 (+0.477 banks, +0.502 frame store);
+       ``make pnr-sram-read`` and ``grade-sram-read`` with the 5% variation
+       (revision A +1.364 ns, the grade +0.467 ns).
    * - R28
      - Section 9.3 reasons SRAM input hold with the slow-corner lead, while
        the worst hold is at the fast corner, where the lead is about
        0.15 ns.
      - note
-     - Open in section 9.3. The SRAM hold check runs at both corners.
+     - Section 9.3 reasons hold at the fast corner, with the lead of
+       0.16 ns and the hold time of 0.36 ns found at the worst pin.
      - ``make grade-sram-hold`` and ``pnr-sram-hold``, both corners.
    * - R29
      - At 7.142 ns the ``resets`` run fails in a four-state simulator for

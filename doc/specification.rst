@@ -1149,34 +1149,46 @@ pins face, ending in an sg13g2_buf_8 in that channel. Delay buffers
 again after each round, until the branch leads the mean register arrival by
 0.55 ns within 0.05 ns. The lead is set on placement parasitics.
 
-The early edge adds setup slack to the read path. With the worst clock to
-output of 6.61 ns, a capture setup of about 0.3 ns and 0.25 ns of
-uncertainty, the read path keeps 8.333 + 0.55 - 6.61 - 0.3 - 0.25 = 1.72 ns at
-the target lead.
+The early edge adds setup slack to the read path. Sign-off applies 5% of
+late variation to the SRAM's clock to output as to every cell, which makes
+the worst 6.61 ns into 6.94 ns. With a capture setup of about 0.3 ns and
+0.25 ns of uncertainty, the read path keeps
+8.333 + 0.55 - 1.05 x 6.61 - 0.3 - 0.25 = 1.39 ns at the target lead.
 
-The early edge also covers part of the input hold requirement. A pin register
-launches 0.55 ns after the SRAM edge, so its data must only stay for the hold
-time less 0.55 ns plus 0.05 ns of uncertainty. For the nominal 0.99 ns of the
-data pins that is 0.49 ns against a clock to output of about 0.3 ns, and one
-delay cell (about 0.55 ns at the slow corner) closes it. One or two delay
-cells are budgeted on every driven SRAM input net, on paths with about
-5 ns of setup slack.
+The early edge also covers part of the input hold requirement, and hold is
+worst at the fast corner. There the branch's delay buffers are about twice
+as fast as at the slow corner, so the lead at the worst pin falls to about
+0.16 ns, while the data pins need a hold time of 0.36 ns. A pin register
+launches 0.16 ns after the SRAM edge, so its data must stay for
+0.36 - 0.16 + 0.05 = 0.25 ns after its own clock edge, against a clock to
+output of about 0.15 ns. One hold buffer of 0.07 to 0.10 ns on the net
+closes the gap. At the slow corner the lead is larger and the hold time is
+0.73 ns, against a clock to output of about 0.37 ns, and the same buffer
+leaves more slack there. One or two delay cells are budgeted on every
+driven SRAM input net, on paths with about 5 ns of setup slack.
 
 The routed layout of commit 409a4c1 has three to eight delay buffers in each
-branch. Its clock report and the project's SRAM hold check give the figures
-below.
+branch. Its clock report and the project's SRAM hold and read checks
+(``make pnr-sram-hold`` and ``make pnr-sram-read``, on the rebuild of
+release 1.2.1 to the same DEF) give the figures below. The read check
+applies the 5% variation of sign-off.
 
 =========================================  ======  ==============
 Figure                                     Corner  Value (ns)
 =========================================  ======  ==============
 SRAM lead, frame store                     slow    0.543 to 0.564
 SRAM lead, banks                           slow    0.580 to 0.600
+SRAM lead at the worst hold pin            fast    0.159
+Worst read slack, frame store              slow    +1.364
+Worst read slack, banks                    slow    +1.434
 Worst hold slack at a driven SRAM input    slow    +0.157
 Worst hold slack at a driven SRAM input    fast    +0.068
 =========================================  ======  ==============
 
-After routing every branch leads by 0.543 to 0.600 ns, within 0.05 ns of
-the target, so the read path keeps at least 1.72 ns.
+After routing every branch leads by 0.543 to 0.600 ns at the slow corner,
+within 0.05 ns of the target. The worst read keeps +1.364 ns, 0.03 ns below
+the estimate, because the frame store's branches lead a little less than
+the target.
 
 10. Power Grid
 ==============
