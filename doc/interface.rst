@@ -329,6 +329,45 @@ RESULT.ITERATIONS and RESULT.FRAMES change when the decoded frame's pair is
 released, and STATUS.SENDING falls one cycle after the last word of a frame is
 accepted.
 
+5.4 Clock phases
+----------------
+
+``clk`` and ``hclk`` are asynchronous. The block assumes no ratio of their
+periods and no phase between their edges, and sections 3, 5 and 6 hold at
+every phase, including an ``hclk`` edge that falls in the same instant as a
+``clk`` edge. The phase changes only the number of cycles that a crossing
+takes, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Guarantee at every phase
+   * - Register transfer
+     - The request and its acknowledge each pass two synchronizer stages.
+       Where the receiving edge falls against the change decides whether each
+       takes one cycle of its receiving clock more, so only the length of the
+       transfer depends on the phase. The address, write data and read data
+       are held for the whole handshake, so the data that a transfer returns
+       or writes does not.
+   * - Settings written while a frame loads
+     - A write has reached the register file before ``ahb_hreadyout`` rises.
+       Every frame whose first beat is accepted after that ``hclk`` edge takes
+       the new settings, and a frame whose first beat was accepted before the
+       write's address phase keeps the old ones. A first beat accepted while
+       the write crosses takes either the old or the new settings, all of
+       them from the same write.
+   * - Main-domain reset
+     - ``rst_n`` acts at once, whatever the phase, and a beat counts as
+       accepted only at a ``clk`` rise before the assertion. The release is
+       synchronized to ``clk`` and the front end's view of it to ``hclk``, so
+       the bounds of section 6.1 hold at every phase.
+   * - Fabric reset
+     - ``hresetn`` acts only on the ``hclk`` domain. A request that crosses
+       when it asserts completes in the main domain with its own address and
+       data, or not at all, at every phase.
+
 6. Resets
 =========
 
