@@ -356,8 +356,8 @@ takes, as given below.
        Every frame whose first beat is accepted after that ``hclk`` edge takes
        the new settings, and a frame whose first beat was accepted before the
        write's address phase keeps the old ones. A first beat accepted while
-       the write crosses takes either the old or the new settings, all of
-       them from the same write.
+       the write crosses takes either the register's old or its new value,
+       never a mixture of the two.
    * - Main-domain reset
      - ``rst_n`` acts at once, whatever the phase, and a beat counts as
        accepted only at a ``clk`` rise before the assertion. The release is
