@@ -140,3 +140,29 @@ scan-shift-fault: $(SCAN_NETLIST)
 	    | tee $(SCAN_DIR)/fault/chains.txt
 	! $(SCAN_SHIFT) -f $(SCAN_DIR)/fault/chains.f $(SCAN_DIR)/fault/sccd.v > $(SCAN_DIR)/fault/shift.log 2>&1
 	grep "failed" $(SCAN_DIR)/fault/shift.log
+
+# ------------------------------------------------------------------------------
+# Top testbench in the four-state simulator
+# ------------------------------------------------------------------------------
+
+# One run of the top testbench, as the clock-phase sweep fills it in. The
+# simulator compiles in about 0.2 s, so each run compiles on its own.
+SWEEP_FOUR_STATE       = poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 \
+                           -nospecify --top @TOP@ @DEFINES@ @FILES@ $(SIM_CELLS) $(SIM_SRAMS) @PLUSARGS@
+SWEEP_FOUR_STATE_ERROR = ^ERROR:
+
+# One run through the sweep script, with its log, for example
+# make bench-four-state BENCH_RUN="+test=malformed +seed=14" BENCH_PERIOD=7.142
+BENCH_DESIGN ?= design.json
+BENCH_RUN    ?= +test=workload
+BENCH_PERIOD ?= 8.333
+BENCH_OFFSET ?= 5.3
+BENCH_DIR    ?= build/sweep
+
+.PHONY: bench-four-state
+
+bench-four-state:
+	python3 scripts/phase_sweep.py --design $(BENCH_DESIGN) --variant single --out $(BENCH_DIR) \
+	    --run "$(BENCH_RUN)" --periods $(BENCH_PERIOD) --offsets $(BENCH_OFFSET) --jobs 1 \
+	    --simulator four-state "" "$(SWEEP_FOUR_STATE)" --error four-state '$(SWEEP_FOUR_STATE_ERROR)' \
+	    || (tail -n 40 $(BENCH_DIR)/single/four-state/logs/*.log; exit 1)
