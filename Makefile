@@ -379,5 +379,64 @@ signoff-140: grade-final $(OWN_CHECKS_140)
 	$(SIGNOFF_140)
 	$(MAKE) --no-print-directory grade-ready-slack grade-ready-slack-fault
 
+# ------------------------------------------------------------------------------
+# Clock-phase sweep of the top testbench
+# ------------------------------------------------------------------------------
+
+# Every run of each variant's testbench at every main clock period and hclk
+# start offset, in Verilator and in the four-state simulator. Outside CI.
+SWEEP_DIR     ?= build/sweep
+SWEEP_JOBS    ?= 7
+SWEEP_TIMEOUT ?= 120
+SWEEP_PERIODS ?= 6.90:8.40:0.05 7.142 8.333
+SWEEP_OFFSETS ?= 5.3 0.9 3.1 7.7
+
+# Built as sign-off builds the testbench, once for each variant's sources
+SWEEP_VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                          -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+                          -j $(SWEEP_JOBS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+                          --Mdir @WORK@ -o bench --top-module @TOP@ @DEFINES@ \
+                          $(SIM_CELLS) $(SIM_SRAMS) @FILES@
+SWEEP_VERILATOR_RUN   = @WORK@/bench +verilator+seed+1 @PLUSARGS@
+
+SWEEP = python3 scripts/phase_sweep.py --out $(SWEEP_DIR) --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) \
+          --periods $(SWEEP_PERIODS) --offsets $(SWEEP_OFFSETS) \
+          --simulator verilator "$(SWEEP_VERILATOR_BUILD)" "$(SWEEP_VERILATOR_RUN)" \
+          --error verilator '%Error' --ignore verilator '^- ' \
+          --simulator four-state "" "$(SWEEP_FOUR_STATE)" --error four-state '$(SWEEP_FOUR_STATE_ERROR)'
+
+.PHONY: phase-sweep phase-sweep-a phase-sweep-b phase-sweep-140 phase-sweep-fault
+
+phase-sweep-a:
+	$(SWEEP) --variant a --design design.json
+
+phase-sweep-b: respin-tree
+	$(SWEEP) --variant b --design $(RESPIN_TREE)/design.json
+
+phase-sweep-140:
+	$(SWEEP) --variant 140 --design design_140.json
+
+# All three variants, then one table of every run; fails if any run failed
+phase-sweep: respin-tree
+	status=0; \
+	for variant in a b 140; do \
+	  $(MAKE) --no-print-directory phase-sweep-$$variant -o respin-tree || status=1; \
+	done; \
+	head -n 1 $(SWEEP_DIR)/a.csv > $(SWEEP_DIR)/sweep.csv; \
+	for variant in a b 140; do tail -n +2 $(SWEEP_DIR)/$$variant.csv >> $(SWEEP_DIR)/sweep.csv; done; \
+	exit $$status
+
+# An unknown test name and a run cut short by the time-out must each be
+# reported as a failure in both simulators
+phase-sweep-fault:
+	mkdir -p $(SWEEP_DIR)
+	! $(SWEEP) --variant fault --design design.json --periods 8.333 --offsets 5.3 \
+	    --run "+test=unknown" > $(SWEEP_DIR)/fault.txt 2>&1
+	test $$(grep -c ',fail,.*unknown test unknown' $(SWEEP_DIR)/fault.csv) -eq 2
+	! $(SWEEP) --variant timeout --design design.json --periods 8.333 --offsets 5.3 \
+	    --run "+test=workload" --timeout 0.1 > $(SWEEP_DIR)/timeout.txt 2>&1
+	test $$(grep -c ',timeout,' $(SWEEP_DIR)/timeout.csv) -eq 2
+	grep -h "^FAIL\|^TIMEOUT" $(SWEEP_DIR)/fault.txt $(SWEEP_DIR)/timeout.txt
+
 clean:
 	rm -rf build/*
