@@ -137,10 +137,10 @@ def build_simulator(name, template, values, work, root, timeout):
 # Verdict
 # ------------------------------------------------------------------------------
 
-def judge(log_path, status, timed_out, errors, ignore):
+def judge(log_path, status, timed_out, seconds, errors, ignore):
     """Returns verdict, simulated time (us) and the first failing line."""
     if timed_out:
-        return "timeout", "", ""
+        return "timeout", "", f"stopped after {seconds:.1f} s"
     if not log_path.exists():
         return "missing", "", ""
     lines = [line.rstrip() for line in log_path.read_text(errors="replace").splitlines()]
@@ -266,7 +266,8 @@ def main():
             status, timed_out, seconds = execute(command, root, log, arguments.timeout)
         else:
             status, timed_out, seconds = None, False, 0.0
-        verdict, simulated, first = judge(log, status, timed_out, errors[name], ignore[name])
+        verdict, simulated, first = judge(log, status, timed_out, seconds, errors[name],
+                                           ignore[name])
         row = dict(variant=arguments.variant, simulator=name, run=run, period_ns=period,
                    offset_ns=offset, verdict=verdict, simulated_us=simulated,
                    wall_s=f"{seconds:.2f}", first_fail=first)
