@@ -25,7 +25,8 @@ include tools/handoff.mk
 PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
-.PHONY: help cases cases-check outer-spread outer-spread-fault bench mutants coverage early check check-fault \
+.PHONY: help cases cases-check outer-spread outer-spread-fault bench bench-phase-fault mutants coverage early \
+        check check-fault \
         ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
         spare-coverage-final bench-b drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
         handoff handoff-a handoff-b handoff-fault released-defs released-defs-fault clean
@@ -73,6 +74,29 @@ coverage:
 
 early: pnr-place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+
+# A copy of the testbench that starts one reset pulse 1 ns early, built as
+# sign-off builds the bench, must fail on that task's phase check
+PHASE_FAULT      = build/bench_phase_fault
+PHASE_FAULT_RTL  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PHASE_FAULT_SRAM = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                     RM_IHPSG13_2P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+bench-phase-fault:
+	rm -rf $(PHASE_FAULT)
+	mkdir -p $(PHASE_FAULT)/tb
+	cp tb/sccd_tb.sv $(PHASE_FAULT)/tb/
+	patch -s -p1 -d $(PHASE_FAULT) < tests/bench/sccd_tb_mistimed.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 6 \
+	    --Mdir $(PHASE_FAULT)/obj --top-module sccd_tb -o bench \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(PHASE_FAULT_RTL) \
+	    tb/sccd_axis_monitor.sv tb/sccd_ahb_monitor.sv $(PHASE_FAULT)/tb/sccd_tb.sv \
+	    > $(PHASE_FAULT)/build.log 2>&1
+	$(PHASE_FAULT)/obj/bench +test=malformed +seed=14 +period_ns=8.333 > $(PHASE_FAULT)/run.log 2>&1
+	! grep "^BENCH PASS" $(PHASE_FAULT)/run.log
+	grep "^BENCH FAIL .*clock phase: reset_pulse started 1000 ps after a hclk rise" $(PHASE_FAULT)/run.log
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan and spare-cell targets on the placed design
