@@ -52,7 +52,8 @@
       "+test=malformed +seed=14",
       "+test=extreme",
       "+test=params",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=resets +seed=13 +hclk_start_ns=9.5"
     ]
   },
   "spec": "doc/specification.rst",
