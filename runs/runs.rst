@@ -128,4 +128,5 @@ are sign-off's standard-cell area and placed cells.
 - First Layout of the 140 MHz Grade (G1 to G4).
 - Sign-off of the 140 MHz Grade (G5 to G9).
 - Grade Testbench Failure.
+- Testbench Clock Phases.
 - Hand-off Views of the 140 MHz Grade (G8's layout).
