@@ -134,14 +134,15 @@ twelfth run, ``+test=resets +seed=13 +hclk_start_ns=9.5``, whose first
 ``hclk`` rise falls 9 ps before a ``clk`` rise at 7.142 ns. The results are
 given in the table below.
 
-=====================  =========================  =============================================
-Configuration          Output folder              Result
-=====================  =========================  =============================================
-Revision A             ``build/signoff/bench_a``  SIGNOFF PARTIAL, 12 of 12 runs pass
-140 MHz grade          ``build/signoff/bench_140``  12 of 12 runs pass, bench FAIL on the stale
-                                                  pending row of ``test=malformed,seed=14``
-Revision B             ``build/signoff/bench_b``  SIGNOFF PARTIAL, 12 of 12 runs pass
-=====================  =========================  =============================================
+=====================  ===========================  =============================================
+Configuration          Output folder                Result
+=====================  ===========================  =============================================
+Revision A             ``build/signoff/bench_a``    SIGNOFF PARTIAL, 12 of 12 runs pass
+140 MHz grade          ``build/signoff/bench_140``  SIGNOFF FAIL, 12 of 12 runs pass, the bench
+                                                    group fails on the stale pending row of
+                                                    ``test=malformed,seed=14``
+Revision B             ``build/signoff/bench_b``    SIGNOFF PARTIAL, 12 of 12 runs pass
+=====================  ===========================  =============================================
 
 The wall time of each run, repeated one after another from the ``.cmd``
 files of these folders, is given in the table below. All runs together took
