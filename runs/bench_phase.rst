@@ -82,7 +82,9 @@ Clocks                              Halves in integer picoseconds, ``+hclk_start
                                     through the ``clk`` cycle at both periods.
 Phase arithmetic                    ``clk_phase_ps`` and ``hclk_phase_ps`` replace ``last_clk_rise``, which
                                     read old or new at the edge itself. Edge checks on both clocks.
-``avoid_clk_edge``                  Same 0.3 ns rule, on the arithmetic phase.
+``avoid_clk_edge``                  Keeps 0.3 ns clear of both ``clk`` edges, on the arithmetic phase. The
+                                    fall was added after the first sweep (section 6): a reset asserted in
+                                    the time step of a fall raced the monitors, which sample there.
 ``clk_align``, ``hclk_settle``      Move to rise + 1 ns of their clock, at once when already there.
 Coverage line                       Closest ``hclk`` rise before and after a ``clk`` rise and the widest
                                     phase gap, printed by ``finish_run``.
@@ -94,7 +96,7 @@ Coverage line                       Closest ``hclk`` rise before and after a ``c
                                     0.3 to 1.0 ns after the accepting edge restarts the frame.
 ``send_frame``, ``send_beats``      Align before each beat and take the reset count when they start.
 ``reset_pulse``                     Checks ``hclk`` rise + 2 ns. The release also keeps 0.3 ns clear of a
-                                    ``clk`` rise, since with a walking phase four ``hclk`` cycles no longer
+                                    ``clk`` edge, since with a walking phase four ``hclk`` cycles no longer
                                     return to the phase of the assertion.
 ``drain``                           Returns at ``clk`` rise + 1 ns, never in the time step of an edge, and
                                     after its time-out also.
