@@ -1525,9 +1525,67 @@ from the grade's sign-off run.
 
 No pipeline register is added: an inner pass takes 525 + W cycles, an outer
 pass 1,036 + 2W, and the workload run of the released testbench reports
-``frame_cycles`` 13,008 on the grade's RTL and netlists. The testbench runs
-unchanged; its run ``malformed`` fails at the grade's period through a fault
-of the bench's source (Grade Testbench Failure) and stands in the pending
-list with its gate-level, coverage and mutant items. The outer SISO's unit
-benches, among them the directed case at the largest branch metrics, run
-with and without the define.
+``frame_cycles`` 13,008 on the grade's RTL and netlists. The grade runs
+the same testbench as revision A with its own period, and every run passes
+at 7.142 ns since the bench's clock phases were fixed (section 14). The
+outer SISO's unit benches, among them the directed case at the largest
+branch metrics, run with and without the define.
+
+14. Verification
+================
+
+14.1 Testbench clocks
+---------------------
+
+The top-level testbench drives both clocks on whole picoseconds, its time
+precision. The ``clk`` period is the run's period rounded up to an even
+number of picoseconds, which gives 8,334 ps at 8.333 ns and 7,142 ps at
+7.142 ns. ``hclk`` runs at 16,667 ps plus a period offset, and starts
+toggling after a start offset. Both are run parameters, listed below.
+
+=============================  =======  ======================================================
+Parameter                      Default  Use
+=============================  =======  ======================================================
+``+period_ns``                 8.333    ``clk`` period, appended by sign-off to every run
+``+hclk_start_ns``             5.3      Time of the first ``hclk`` toggle
+``+hclk_period_offset_ps``     25       Added to 16,667 ps; the bench fails an offset beyond 1%
+=============================  =======  ======================================================
+
+With the default offset ``hclk`` is 16,692 ps. At 8.333 ns that is
+2 x 8,334 + 24 ps, so each ``hclk`` rise falls 24 ps later in the ``clk``
+cycle than the one before, and the phase sweeps the whole cycle in 347
+``hclk`` cycles (5.8 us). At 7.142 ns three rises span seven ``clk`` cycles
+plus 82 ps (3 x 16,692 - 7 x 7,142), so the three interleaved sequences of
+rises drift by 82 ps and sweep the cycle in 261 ``hclk`` cycles (4.4 us).
+The shortest run lasts 158 us, so every run sweeps the phase more than 30
+times, with ``hclk`` rises within a few picoseconds before and after ``clk``
+rises. Each run prints the closest approach and the widest gap of the
+phases it reached.
+
+The released testbench of releases 1.0 to 1.2 had no period offset. Its
+``hclk`` half period of 8.3335 ns rounded to 8,334 ps, so at 8.333 ns the
+clocks kept exactly 2:1 and every crossing of revision A and revision B was
+simulated with each ``hclk`` edge 2.133 ns after a ``clk`` rise.
+
+14.2 Phase rules of the testbench
+---------------------------------
+
+The stream source drives 1 ns after a ``clk`` rise, the bus master 1 ns
+after an ``hclk`` rise and a reset pulse starts 2 ns after an ``hclk`` rise.
+Each task that assumes such a phase checks it and fails the run when it is
+entered at another, and the stream source aligns itself to its clock before
+each beat. Reset edges keep 0.3 ns clear of both ``clk`` edges, and nothing
+is driven in the time step of a clock edge. ``make bench-phase-fault`` runs
+a copy with one mistimed reset pulse, which must fail on the phase check.
+
+14.3 Runs at other phases
+-------------------------
+
+Revision A and the grade add a twelfth run, ``resets`` with seed 13 and
+``hclk`` started at 9.5 ns, whose first ``hclk`` rise falls 9 ps before a
+``clk`` rise at 7.142 ns. Revision B already has the twelve runs that
+sign-off allows, so its run ``resets`` with seed 23 takes that start offset.
+``make phase-sweep`` repeats every run of the three variants (revision A's
+RTL, revision B's patched copy and the grade's RTL) at 33 periods from 6.9
+to 8.4 ns, including 7.142 and 8.333 ns, and four ``hclk`` start offsets,
+in Verilator and in the four-state simulator.
