@@ -126,7 +126,7 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants coverage synth eqcheck pnr-place \
+CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants bench-phase-fault coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            respin-tree respin-unit bench-b \
            grade-bench grade-synth grade-place grade-eqcheck-place grade-early grade-check
