@@ -408,3 +408,258 @@ the figures below that come from layouts name their run.
      - note
      - Revision A's record states it correctly since it was corrected.
      - Runs G2 and G3 (lead 0.55 and 0.85 ns).
+
+5. Testbench Clock Phases
+=========================
+
+The top-level testbench as released and revision B's patch of it were read
+in full for every place where the bench acts on one clock after waiting on
+the other, samples a signal in the time step that changes it, assumes a fixed
+phase after a clock edge, or checks a value that depends on the phase between
+the clocks. Each place was worked through at 8.333 and 7.142 ns with an
+``hclk`` rise just before, at and just after a ``clk`` rise, and with each
+clock edge just before and after the change that it meets. Suspected faults
+were confirmed in Verilator on copies of the released bench whose ``hclk``
+start was made a run parameter (0.2 to 8.2 ns), and one in the four-state
+simulator. The reading was made from the released sources, independently of
+the phase fix, which was read afterwards and run at the same phases. The RTL
+of the front end, the register file, the input stream unit and the
+synchronizers was read against section 5.4 of the Interface Description.
+
+The table gives the faults found, the fix and the test, assertion or run that
+covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - With 1 ps rounding the released bench ran ``clk`` at 8.334 ns and
+       ``hclk`` at 16.668 ns, exactly 2:1. At 8.333 ns every ``hclk`` rise
+       fell 1.133 ns after a ``clk`` rise and every drive timed from it
+       2.133 ns after, so each crossing of revisions A and B was simulated at
+       one phase, although the bench's comment claimed a drift. Most faults
+       below showed in Verilator only at 7.142 ns, where the phase walks.
+     - serious
+     - Both clocks on whole picoseconds, ``hclk`` at 16.667 ns plus
+       ``+hclk_period_offset_ps`` (25 ps by default) from
+       ``+hclk_start_ns``, so the rise walks through the ``clk`` cycle by
+       24 ps a cycle at 8.333 ns and 82 ps every third cycle at 7.142 ns.
+       A coverage line closes each run.
+     - The drifting default in every run (closest 5 ps after and 1 ps
+       before a ``clk`` rise at 8.333 ns, 1 ps and 1 ps at 7.142 ns), the
+       twelfth run with ``hclk`` from 9.5 ns, ``make phase-sweep``
+       (outside CI).
+   * - R33
+     - Revision A's source entered after a register access, 1 ns after an
+       ``hclk`` rise, while ``send_beat`` assumes 1 ns after a ``clk`` rise.
+       In the second half of a ``clk`` cycle the block takes the beat at the
+       next rise and the source counts it one rise later, so it goes in
+       twice. Run ``malformed`` turns the 511-beat case into a legal frame,
+       and the frame that closes the case "reset after beat 200" into 513
+       beats, which are discarded (hidden in the grade's record behind the
+       first miss). ``malformed`` failed for every ``hclk`` rise 3.2 to
+       7.3 ns after a ``clk`` rise at 8.333 ns.
+     - serious
+     - The source moves to ``clk`` rise + 1 ns before each beat, and
+       ``send_beat`` checks that phase.
+     - ``expect_phase`` in ``send_beat`` (exactly 1,000 ps), ``clk_align``
+       in ``send_frame`` and ``send_beats``. Runs ``malformed``,
+       ``resets`` and ``registers`` of the fixed bench passed at ten start
+       offsets at both periods (80 runs).
+   * - R34
+     - Revision B's source counts a beat at the first rise after it raises
+       valid, so no beat goes in twice. The ready checker and the input
+       monitor sample valid at the ``clk`` fall, however, and miss a beat
+       raised after it, and the checker's pair model then runs one beat
+       short. Runs ``ready``, ``saturation`` and ``malformed`` of the
+       released patch failed at 8.333 ns with ``hclk`` started at 0.6, 1.8,
+       2.6 and 7.8 ns, first in the second "tlast on beat 510" case.
+     - serious
+     - The same alignment in B's source and in ``send_paused``.
+     - As R33, in the regenerated ``eco/bench.patch``. All twelve runs of
+       revision B passed at those four start offsets and at 7.142 ns.
+   * - R35
+     - ``drain`` returned in the time step of a ``clk`` rise, and run
+       ``malformed`` started the decoding frame of its last case there.
+       The four-state simulator takes that beat at the same rise and again
+       one rise later, and the frame is discarded ("early tlast during
+       decoding: 1 frames still owed" on the released bench at 8.333 ns).
+     - serious
+     - ``drain`` returns at ``clk`` rise + 1 ns.
+     - ``clk_align`` at the end of ``drain`` and the phase check of
+       ``send_beat``. Run ``malformed`` of the fixed bench passed in the
+       four-state simulator at 8.333 and 7.142 ns.
+   * - R36
+     - ``check_idle_status`` returns in the time step of a ``clk`` fall, and
+       run ``ready`` of revision B started ``send_frame`` there twice ("late
+       source, last two entries" and "valid kept high"). Valid then rose in
+       the step in which the ready checker, the input monitor and the
+       source's view of ready sample it. Both simulators ordered it
+       favourably.
+     - minor
+     - The source aligns before each beat.
+     - ``clk_align`` in B's ``send_frame`` and the phase check of
+       ``send_beat``.
+   * - R37
+     - ``send_beat`` took the main reset count when it was called, 1 ns
+       after the edge that took the previous beat. A reset 0.3 to 1.0 ns
+       after that edge was missed, and the source went on with a frame that
+       the block had discarded. Run ``resets`` (seeds 13 and 23) failed for
+       ``hclk`` rises 6.0 to 7.3 ns after a ``clk`` rise at 8.333 ns, and
+       in 18 of 36 runs at 7.142 ns with 18 start offsets. Revision B's
+       source checked ``rst_n`` at the next rise, which left only a beat
+       taken in the cycle in which ready fell.
+     - serious
+     - The count is taken when the beats start and at the accepting edge,
+       in both benches.
+     - Runs ``resets`` with seeds 13 and 23 and the twelfth run, in each
+       configuration, and the 80 runs of R33.
+   * - R38
+     - A reset was kept 0.3 ns clear of ``clk`` rises only. The stream
+       monitors sample at the fall, and a reset asserted in that time step
+       made the input monitor see the block's ready before the asynchronous
+       reset cleared it ("s_axis: ready asserted while the main domain is
+       in reset"), at 7.142 ns with ``hclk`` from 2.5 ns (revision A,
+       seed 13) and from 3.4 ns (revision B, seed 23).
+     - minor
+     - ``avoid_clk_edge`` keeps 0.3 ns clear of both ``clk`` edges.
+     - The same change, which the first sweep found independently (4 of
+       3,168 runs), and every run of ``resets``.
+   * - R39
+     - ``reset_pulse`` released both resets with the shift chosen for the
+       assertion four ``hclk`` cycles earlier. With a walking phase the
+       release can fall in the time step of a ``clk`` rise, where the
+       bench's release counts and the block's synchronizer may take that
+       edge differently, and the checks of sections 6.1 and 6.4 judge one
+       edge off. No release fell exactly on a rise at 8.333 or 7.142 ns with
+       the released start.
+     - minor
+     - The release also passes ``avoid_clk_edge``.
+     - The same change, every run of ``resets``.
+   * - R40
+     - The crossing sweep of ``resets`` compares every step with one wait
+       count measured at its start. A fabric reset that aborts a write at
+       offset ``crossing_waits + 1`` fails the run when that write took one
+       wait more. With the default offset a write takes 5 waits at every
+       phase at both periods, because acknowledge rises at most four ``clk``
+       periods after the request, before the second ``hclk`` rise. The
+       fixed bench still failed ("write aborted by a fabric reset in cycle
+       6, after it had ended") at 8.4 ns (``+seed=23 +hclk_start_ns=7.2``)
+       and at 8.333 ns with offsets of -100 and -150 ps, which the bench
+       accepts (seed 13 from 9.1 ns, seed 23 from 5.3 ns).
+     - minor
+     - Compare each step with the wait count of its own write, or allow one
+       wait more.
+     - open
+   * - R41
+     - No run puts an ``hclk`` rise on a ``clk`` rise, although section 5.4
+       names that instant. With the default offset the phases reached are
+       5 modulo 6 ps at 8.333 ns and odd at 7.142 ns, and the start of
+       9.5 ns keeps both classes. A start of 5.301 ns reaches the
+       coincidence at both periods, and every run of revision A at both
+       periods and of revision B at 8.333 ns passed there in Verilator.
+     - note
+     - One run with ``+hclk_start_ns=5.301``.
+     - open
+   * - R42
+     - Specification section 14.1 says that the released bench had each
+       ``hclk`` edge 2.133 ns after a ``clk`` rise. The rise fell 1.133 ns
+       after it, and 2.133 ns is the bus master's drive 1 ns later.
+     - documentation
+     - Section 14.1 to give 1.133 ns for the edge.
+     - open
+   * - R43
+     - A write whose address phase falls in the first ``hclk`` cycle after
+       both resets are released together ends with ERROR and still takes
+       effect, at every phase. The front end's view of the main domain
+       resets to running, so it raises the request, and the main domain has
+       left reset when the request arrives. Sections 5.2 (ERROR without
+       effect) and 6.4 (ERROR only while the main domain is in reset) are
+       wrong for this case. A directed bench of this review wrote 0x41 to
+       CONTROL there and read 0x41 back, at both periods and four start
+       offsets.
+     - minor
+     - Sections 5.2 and 6.4 to state the case, or a change of the front
+       end decided together with them.
+     - open
+   * - R44
+     - Section 6.1 says that a request crossing when ``rst_n`` asserts ends
+       with ERROR. In the last two ``hclk`` cycles of a crossing the front
+       end has already captured acknowledge, and the write ends OKAY. The
+       crossing sweep logs this (OKAY from offset 3 of 5 waits) and allows
+       it.
+     - documentation
+     - Section 6.1 to say that such a request ends with ERROR or OKAY.
+     - open
+
+The remaining places were found safe at every phase, for the reasons below.
+
+- The bus master drives 1 ns after an ``hclk`` rise and samples at the fall,
+  and every access takes the bus through ``ahb_lock``, which waits for a
+  rise, so accesses started after a wait on ``clk`` are aligned. The STATUS
+  reads while a frame is received, decoded or sent, the idle checks and the
+  late-beat read of run ``ready`` leave hundreds of cycles of margin.
+- The output sink and the stream monitors work on ``clk`` alone.
+- The RESULT check reads within 700 cycles of a frame's last word, and the
+  next result is written at least one outer pass later.
+- The settings writer of ``play`` writes at least one ``hclk`` cycle after
+  the previous frame's first beat, and the next frame waits for the
+  read-back.
+- The discard-against-clear sweep of ``registers`` and revision B's
+  saturation-against-clear sweep judge by the real times of the write's
+  address phase and response, which enclose the serving edge at every phase.
+  A one-beat frame taken twice at delay 0 is decided by the later take,
+  which is the one the source records.
+- The crossing sweep accepts the old or the new register value, and its
+  check of an OKAY write under a main reset stops two cycles short of the
+  earliest OKAY, so one wait more or less does not matter there.
+- Loops that test a block output in the time step of a ``clk`` rise, and the
+  release of ``output_hold`` at rise + 1 ns, move an event by one cycle that
+  no count depends on.
+- The frame of the long main reset in ``resets`` started from an ``hclk``
+  edge, but ready stayed low for the whole reset. Revision B's four reset
+  pulses at ``hclk`` rise + 1 ns had no transfer in flight.
+
+The table below gives each guarantee of section 5.4 of the Interface
+Description with the runs that exercise it in the fixed bench and what they
+leave out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Guarantee
+     - Exercised by
+     - Left out
+   * - Register transfer
+     - Every access of every run, read back against the model, now at
+       walking phases (one phase at 8.333 ns before the fix).
+     - The instant of an ``hclk`` rise on a ``clk`` rise (R41).
+   * - Settings written while a frame loads
+     - Runs ``registers`` and ``params``: settings written after the
+       previous frame's first beat and the next frame sent after the
+       read-back, both frames checked bit for bit.
+     - A first beat accepted while the write crosses, which takes the old or
+       the new value, is never produced.
+   * - Main-domain reset
+     - Run ``resets`` (three resets in traffic, every cycle of a crossing
+       write and read, a long reset) and ``malformed``. The ``clk`` bounds
+       of sections 6.1 and 6.4 are checked at every reset.
+     - The ``hclk`` bounds of section 6.1 (reset seen within three cycles,
+       running again within five) are not measured, because
+       ``ahb_read_settled`` retries up to 12 times.
+   * - Fabric reset
+     - Run ``resets``: each reset in every ``hclk`` cycle of a crossing
+       write and read, every register checked afterwards.
+     - Nothing further.
+
+The ``hclk`` bounds of section 6.1 rest on three ``clk`` cycles and two
+``hclk`` cycles fitting in five ``hclk`` cycles, which holds while ``clk``
+is at least as fast as ``hclk``. Section 5.4 says that the block assumes no
+ratio of the periods, so that condition belongs beside the bounds.
