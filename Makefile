@@ -25,7 +25,7 @@ include tools/handoff.mk
 PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
-.PHONY: help cases cases-check outer-spread outer-spread-fault bench bench-phase-fault mutants coverage early \
+.PHONY: help cases cases-check outer-spread outer-spread-fault bench bench-phase-fault reset-release-write mutants coverage early \
         check check-fault \
         ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
         spare-coverage-final bench-b drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
@@ -97,6 +97,29 @@ bench-phase-fault:
 	$(PHASE_FAULT)/obj/bench +test=malformed +seed=14 +period_ns=8.333 > $(PHASE_FAULT)/run.log 2>&1
 	! grep "^BENCH PASS" $(PHASE_FAULT)/run.log
 	grep "^BENCH FAIL .*clock phase: reset_pulse started 1000 ps after a hclk rise" $(PHASE_FAULT)/run.log
+
+# A write in the first hclk cycle after both resets release together, at both
+# periods and four hclk start offsets. It fails today: the block answers ERROR
+# and still takes the write (Reset Release Write, a listed miss), so it stays
+# out of CI.
+RELEASE_WRITE = build/reset_release_write
+reset-release-write:
+	rm -rf $(RELEASE_WRITE)
+	mkdir -p $(RELEASE_WRITE)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -j 6 \
+	    --Mdir $(RELEASE_WRITE)/obj --top-module sccd_reset_release_tb -o bench \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(PHASE_FAULT_RTL) tests/bench/sccd_reset_release_tb.sv \
+	    > $(RELEASE_WRITE)/build.log 2>&1
+	status=0; \
+	for period in 8.333 7.142; do \
+	  for start in 0.9 3.1 5.3 7.7; do \
+	    $(RELEASE_WRITE)/obj/bench +period_ns=$$period +hclk_start_ns=$$start > $(RELEASE_WRITE)/run.log 2>&1; \
+	    echo "$$period ns, hclk from $$start ns: $$(grep -v '^-' $(RELEASE_WRITE)/run.log | tail -n 2 | tr '\n' ' ')"; \
+	    tail -n 1 $(RELEASE_WRITE)/run.log | grep -q '^BENCH PASS$$' || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan and spare-cell targets on the placed design

@@ -556,7 +556,9 @@ covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
      - minor
      - Compare each step with the wait count of its own write, or allow one
        wait more.
-     - open
+     - Open: a listed weakness of the testbench in its pending list
+       (``bench-crossing-waits``). The check is kept as it is, and no
+       sign-off run or sweep point of release 1.2.1 meets it.
    * - R41
      - No run puts an ``hclk`` rise on a ``clk`` rise, although section 5.4
        names that instant. With the default offset the phases reached are
@@ -572,8 +574,8 @@ covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
        ``hclk`` edge 2.133 ns after a ``clk`` rise. The rise fell 1.133 ns
        after it, and 2.133 ns is the bus master's drive 1 ns later.
      - documentation
-     - Section 14.1 to give 1.133 ns for the edge.
-     - open
+     - Section 14.1 gives 1.133 ns for the edge.
+     - Specification, section 14.1.
    * - R43
      - A write whose address phase falls in the first ``hclk`` cycle after
        both resets are released together ends with ERROR and still takes
@@ -585,9 +587,11 @@ covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
        CONTROL there and read 0x41 back, at both periods and four start
        offsets.
      - minor
-     - Sections 5.2 and 6.4 to state the case, or a change of the front
-       end decided together with them.
-     - open
+     - Interface section 6.4 states the deviation and what software should
+       do. The RTL is not changed in release 1.2.1, so the fault stands as a
+       listed miss (``reset-release-write`` in the pending list).
+     - ``make reset-release-write``, which fails at 8.333 and 7.142 ns and
+       four start offsets (Reset Release Write).
    * - R44
      - Section 6.1 says that a request crossing when ``rst_n`` asserts ends
        with ERROR. In the last two ``hclk`` cycles of a crossing the front
@@ -595,8 +599,9 @@ covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
        crossing sweep logs this (OKAY from offset 3 of 5 waits) and allows
        it.
      - documentation
-     - Section 6.1 to say that such a request ends with ERROR or OKAY.
-     - open
+     - Section 6.1 says that such a request ends with ERROR, or with OKAY
+       once its acknowledge has reached the front end.
+     - Interface section 6.1; the crossing sweep of run ``resets``.
 
 The remaining places were found safe at every phase, for the reasons below.
 

@@ -332,10 +332,11 @@ accepted.
 5.4 Clock phases
 ----------------
 
-``clk`` and ``hclk`` are asynchronous. The block assumes no ratio of their
-periods and no phase between their edges, and sections 3, 5 and 6 hold at
-every phase, including an ``hclk`` edge that falls in the same instant as a
-``clk`` edge. The phase changes only the number of cycles that a crossing
+``clk`` and ``hclk`` are asynchronous. The block assumes no phase between
+their edges and only that ``clk`` runs at least as fast as ``hclk``, and
+sections 3, 5 and 6 hold at every phase, including an ``hclk`` edge that
+falls in the same instant as a ``clk`` edge, with the one deviation that
+section 6.4 gives. The phase changes only the number of cycles that a crossing
 takes, as given below.
 
 .. list-table::
@@ -381,7 +382,8 @@ frame-store pairs are empty, any frame in flight is lost, and the registers
 return to their reset values. A frame whose beats continue after the reset is
 taken as a new frame and normally discarded for its length. The AHB-Lite front
 end sees the reset within three ``hclk`` cycles. A request that is crossing then
-ends with ERROR, and requests during the reset end with ERROR. The front end
+ends with ERROR, or with OKAY when its acknowledge has already reached the
+front end, and requests during the reset end with ERROR. The front end
 sees the main domain running again up to five ``hclk`` cycles after ``rst_n``
 rises, and transfers end with ERROR until then.
 
@@ -410,6 +412,14 @@ After ``rst_n`` rises, ``s_axis_tready`` rises within four ``clk`` cycles when n
 frame is pending, and a beat offered in the first cycle waits for it. After
 ``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken. It ends with
 ERROR if the main domain is still in reset, or else normally.
+
+One case deviates from this and from section 5.2. When ``rst_n`` and
+``hresetn`` rise together, a write in the first ``hclk`` cycle after them ends
+with ERROR and still takes effect, because the main domain leaves reset and
+serves it before the front end sees that the main domain had been in reset.
+Software should not take ERROR there as "not written": it should wait five
+``hclk`` cycles after releasing both resets before the first access, or write
+the register again.
 
 7. Modes
 ========

@@ -1565,7 +1565,8 @@ phases it reached.
 The released testbench of releases 1.0 to 1.2 had no period offset. Its
 ``hclk`` half period of 8.3335 ns rounded to 8,334 ps, so at 8.333 ns the
 clocks kept exactly 2:1 and every crossing of revision A and revision B was
-simulated with each ``hclk`` edge 2.133 ns after a ``clk`` rise.
+simulated with each ``hclk`` rise 1.133 ns after a ``clk`` rise, and each
+bus drive 1 ns later.
 
 14.2 Phase rules of the testbench
 ---------------------------------
