@@ -83,7 +83,7 @@ Clocks                              Halves in integer picoseconds, ``+hclk_start
 Phase arithmetic                    ``clk_phase_ps`` and ``hclk_phase_ps`` replace ``last_clk_rise``, which
                                     read old or new at the edge itself. Edge checks on both clocks.
 ``avoid_clk_edge``                  Keeps 0.3 ns clear of both ``clk`` edges, on the arithmetic phase. The
-                                    fall was added after the first sweep (section 6): a reset asserted in
+                                    fall was added after the first sweep (section 7): a reset asserted in
                                     the time step of a fall raced the monitors, which sample there.
 ``clk_align``, ``hclk_settle``      Move to rise + 1 ns of their clock, at once when already there.
 Coverage line                       Closest ``hclk`` rise before and after a ``clk`` rise and the widest
@@ -199,12 +199,53 @@ that fell while it idled. The count is now taken when a frame starts, in both
 benches. B already has twelve runs, so the start offset of 9.5 ns goes to its
 existing run ``+test=resets +seed=23``.
 
-7. Not Checked
-==============
+7. Sweep
+========
 
-The four-state simulator was not run on the fixed bench, so the race of
-``drain`` and the ``resets`` miss at 8.4 ns in that simulator (Grade
-Testbench Failure, section 4) are fixed by construction only. The single
-``crossing_waits`` count measured per run is still compared against every
-crossing offset. It passed in every Verilator run above, but it was not
-analysed against the walking phase.
+``make phase-sweep`` repeated every run of the three variants at 33 periods
+(6.90 to 8.40 ns in 0.05 ns steps, 7.142 and 8.333 ns) and four ``hclk``
+start offsets (0.9, 3.1, 5.3 and 7.7 ns, default period offset), in
+Verilator and in the four-state simulator. Revision A and the grade have
+twelve runs each and revision B twelve of its own, so each variant made
+3,168 runs. The runs that carry ``+hclk_start_ns=9.5`` keep that start at
+every offset of the sweep.
+
+The first sweep of revision A and the grade, on the bench of commit
+48cdb1f, failed 4 of 3,168 runs of each, all in ``resets`` ("s_axis: ready
+asserted while the main domain is in reset"), three in Verilator (7.35 ns
+offset 3.1, 6.95 ns offset 7.7, 7.45 ns offset 3.1) and one in the
+four-state simulator (8.35 ns offset 0.9). A probe of the run at 6.95 ns
+showed the cause: a reset pulse started 2.0 ns after an ``hclk`` rise that
+fell exactly on a ``clk`` fall, where the stream monitor samples, and the
+monitor saw ``rst_n`` low before the block's ready had fallen in the same
+time step. ``avoid_clk_edge`` now keeps 0.3 ns clear of the fall too (commit
+a09aac5). The sweep of the fixed bench, on the testbench of commit a09aac5,
+which release 1.2.1 carries unchanged, gave the results below.
+
+=========================  ==========  ===============  =============  =================
+Variant                    Simulator   Runs             Passed         Wall time, 12 jobs
+=========================  ==========  ===============  =============  =================
+Revision A                 Verilator   1,584            1,584          644 s both
+Revision A                 four-state  1,584            1,584
+140 MHz grade              Verilator   1,584            1,584          648 s both
+140 MHz grade              four-state  1,584            1,584
+Revision B                 Verilator   1,584            1,584          919 s both
+Revision B                 four-state  1,584            1,584
+=========================  ==========  ===============  =============  =================
+
+The ``resets`` miss at 8.4 ns in the four-state simulator and the race after
+``drain`` no longer show at any period or offset. The independent reading of
+the bench found that the ``resets`` miss compares a crossing write against
+the one wait count measured per run, which a walking phase can exceed by one
+(Plan Review Findings, R40). It shows only at period offsets and starts
+outside this sweep, and it stands as a listed weakness of the bench.
+
+8. Open
+=======
+
+The check of R40 is kept as it is and stays a listed weakness. No run of the
+sweep puts an ``hclk`` rise exactly on a ``clk`` rise at the default offset
+(R41), which the sweep at a start of 5.301 ns covers. The independent reading
+also found a fault of the block, a write answered ERROR that takes effect
+after both resets release together (Reset Release Write), which no run of
+this bench reaches.
