@@ -567,8 +567,10 @@ covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
        coincidence at both periods, and every run of revision A at both
        periods and of revision B at 8.333 ns passed there in Verilator.
      - note
-     - One run with ``+hclk_start_ns=5.301``.
-     - open
+     - A sweep at a start of 5.301 ns, outside sign-off.
+     - ``make phase-sweep-a``, ``-140`` and ``-b`` with
+       ``SWEEP_OFFSETS=5.301``: 792 of 792 runs of each variant pass in
+       both simulators (Testbench Clock Phases, section 8).
    * - R42
      - Specification section 14.1 says that the released bench had each
        ``hclk`` edge 2.133 ns after a ``clk`` rise. The rise fell 1.133 ns

@@ -244,8 +244,12 @@ outside this sweep, and it stands as a listed weakness of the bench.
 =======
 
 The check of R40 is kept as it is and stays a listed weakness. No run of the
-sweep puts an ``hclk`` rise exactly on a ``clk`` rise at the default offset
-(R41), which the sweep at a start of 5.301 ns covers. The independent reading
+sweep above puts an ``hclk`` rise exactly on a ``clk`` rise (R41): at the
+default offset the phases reached are 5 modulo 6 ps at 8.333 ns and odd at
+7.142 ns. A start of 5.301 ns reaches the exact coincidence at both periods,
+and the sweep at that start (``make phase-sweep-a``, ``-140`` and ``-b`` with
+``SWEEP_OFFSETS=5.301``, 33 periods, both simulators) passed 792 of 792 runs
+of each variant. The independent reading
 also found a fault of the block, a write answered ERROR that takes effect
 after both resets release together (Reset Release Write), which no run of
 this bench reaches.
