@@ -8,7 +8,7 @@ sccd,exceptions,14
 sccd,hold_slack_ns,0.050609
 sccd,max_delays_ns,13.333
 sccd,period_ns,8.333
-sccd,power_mw,71.1675
+sccd,power_mw,71.1655
 sccd,setup_slack_ns,0.628757
 sccd,synth_cells,33592
 sccd,timed_endpoints,39887
@@ -22,7 +22,7 @@ sccd_140,exceptions,14
 sccd_140,hold_slack_ns,0.050848
 sccd_140,max_delays_ns,10.942
 sccd_140,period_ns,7.142
-sccd_140,power_mw,83.0336
+sccd_140,power_mw,83.0323
 sccd_140,setup_slack_ns,0.477446
 sccd_140,synth_cells,36906
 sccd_140,timed_endpoints,41421
@@ -36,7 +36,7 @@ sccd_respin,exceptions,14
 sccd_respin,hold_slack_ns,0.050596
 sccd_respin,max_delays_ns,13.333
 sccd_respin,period_ns,8.333
-sccd_respin,power_mw,71.1413
+sccd_respin,power_mw,71.1408
 sccd_respin,setup_slack_ns,0.628757
 sccd_respin,synth_cells,33570
 sccd_respin,timed_endpoints,39899
