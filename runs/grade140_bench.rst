@@ -107,3 +107,11 @@ and mutant items of ``tb/pending``. The block needs no change. Revision A
 passes the bench at its own period only because the two clocks keep one
 phase there; a source that starts beats at any time of the cycle is served
 alike by both parts.
+
+6. Since Release 1.2.1
+======================
+
+Release 1.2.1 fixed the bench at each of these causes and let the clock
+phase walk through the ``clk`` cycle in every run (Testbench Clock Phases).
+Every run passes at 7.142 ns, the grade's pending rows were removed, and its
+whole run G10 gives SIGNOFF PASS (Sign-off of Release 1.2.1).

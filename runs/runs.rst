@@ -45,6 +45,9 @@ G6     grade, inner parallel       sign-off      +0.257     0       +0.047     0
 G7     grade, inner early sums     sign-off      +0.282     0       +0.082     0         n/a    n/a          n/a
 G8     grade, 3f9ed19              sign-off      +0.477     0       +0.051     0         0      1,029,855    49,940
 G9     grade, ECO trial on G8      sign-off      +0.477     0       +0.051     n/a       n/a    n/a          n/a
+A3     439c0f2 (phase bench, A2)   sign-off      +0.629     0       +0.051     0         0      966,743      45,751
+B6     439c0f2 (phase bench, B5)   sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+G10    439c0f2 (phase bench, G8)   sign-off      +0.477     0       +0.051     0         0      1,029,855    49,940
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -109,6 +112,11 @@ SIGNOFF OPEN on the testbench (Sign-off of the 140 MHz Grade). G9 is
 revision B's change scripts tried on G8's database. Area and cells of G8
 are sign-off's standard-cell area and placed cells.
 
+A3, B6 and G10 are the whole runs of release 1.2.1 on the databases of A2,
+B5 and G8, rebuilt byte for byte, with the testbench whose clock phases walk
+through the ``clk`` cycle. Each gave SIGNOFF PASS (figures recorded in commit
+d010228, Sign-off of Release 1.2.1). G10 is the grade's first signed-off run.
+
 2. Records
 ==========
 
@@ -128,5 +136,7 @@ are sign-off's standard-cell area and placed cells.
 - First Layout of the 140 MHz Grade (G1 to G4).
 - Sign-off of the 140 MHz Grade (G5 to G9).
 - Grade Testbench Failure.
-- Testbench Clock Phases.
+- Testbench Clock Phases (sweep of the three variants).
+- Reset Release Write (design finding of the clock-phase review).
+- Sign-off of Release 1.2.1 (A3, B6, G10).
 - Hand-off Views of the 140 MHz Grade (G8's layout).
