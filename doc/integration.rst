@@ -790,12 +790,13 @@ the decoded words at up to 7/6 of revision A's rate. Revision B's two changes
 are not part of the grade in this release.
 
 The figures of this section are those of the grade's final layout, of its
-views and of its sign-off run G8 (Sign-off of the 140 MHz Grade). Run G8 ends
-SIGNOFF OPEN. Twenty-five of its checks pass, while the testbench,
-gate-level simulation, coverage and mutant checks stay open on one run of
-the testbench, ``test=malformed,seed=14``, which fails at 7.142 ns through a fault of the
-bench's source (Grade Testbench Failure). The grade is therefore not signed
-off. The differences that the top sees are listed below.
+views and of its sign-off run G8 (Sign-off of the 140 MHz Grade). Run G8
+ended SIGNOFF OPEN on a fault of the testbench's source. With the testbench
+of release 1.2.1 the whole run G10 on the same layout gives SIGNOFF PASS, so
+the grade is signed off from release 1.2.1 (Sign-off of Release 1.2.1). The
+deviation of the Interface Description, section 6.4, after both resets holds
+for the grade as for revision A. The differences that the top sees are
+listed below.
 
 =================================  =========================  ==============================
 Item                               Revision A                 140 MHz grade
@@ -805,7 +806,7 @@ Layout                             ``build/pnr/sccd.def``     ``build/grade140/p
 DEF (SHA-256)                      c91324c7...                900e93fd...
 Views                              ``make handoff-a``,        ``make handoff-grade``,
                                    ``build/handoff/a``        ``build/handoff/grade``
-Sign-off                           SIGNOFF PASS, run A2       SIGNOFF OPEN, run G8
+Sign-off                           SIGNOFF PASS, runs A2, A3  SIGNOFF PASS, run G10
 ``clk`` in mode ``func``           8.333 ns                   7.142 ns
 Bound on the crossings             8.333 ns                   7.142 ns
 ``rst_n`` to its synchronizer      5.0 ns                     3.8 ns

@@ -21,8 +21,11 @@ and mutants are open on the rows of ``tb/pending``. All four stand on one
 run of the released testbench, ``test=malformed,seed=14``, which fails at
 7.142 ns through a fault of the bench's source (Grade Testbench Failure).
 Frozen, rebuilt, levels and faults had nothing to judge, and record wrote
-the first row of the grade. The grade is therefore not signed off: SIGNOFF
-PASS needs a testbench that passes at its period.
+the first row of the grade. The grade was therefore not signed off at
+release 1.2: SIGNOFF PASS needed a testbench that passes at its period.
+Release 1.2.1 fixed the testbench, and run G10 on the same layout gives
+SIGNOFF PASS with every run, coverage and mutant item passing (Sign-off of
+Release 1.2.1).
 
 The routed database of run G8 had no setup, hold, slew, capacitance, fanout
 or router violation left, so the grade needed no closing change on the
