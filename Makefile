@@ -90,6 +90,7 @@ bench-phase-fault:
 	patch -s -p1 -d $(PHASE_FAULT) < tests/bench/sccd_tb_mistimed.patch
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 6 \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	    --Mdir $(PHASE_FAULT)/obj --top-module sccd_tb -o bench \
 	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(PHASE_FAULT_RTL) \
 	    tb/sccd_axis_monitor.sv tb/sccd_ahb_monitor.sv $(PHASE_FAULT)/tb/sccd_tb.sv \
@@ -107,7 +108,7 @@ reset-release-write:
 	rm -rf $(RELEASE_WRITE)
 	mkdir -p $(RELEASE_WRITE)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -j 6 \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -j 6 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	    --Mdir $(RELEASE_WRITE)/obj --top-module sccd_reset_release_tb -o bench \
 	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(PHASE_FAULT_RTL) tests/bench/sccd_reset_release_tb.sv \
 	    > $(RELEASE_WRITE)/build.log 2>&1
