@@ -50,4 +50,19 @@ testbench weakness of review R40.
 2. Release Run
 ==============
 
-The release run is given in the README, with its time.
+Release 1.2.1 is built from commit ff3c08b. ``make signoff`` ran from a fresh
+clone of it with HOME unset and build/ empty, each configuration with
+``--release``, in 64 min 5 s. The results are given below.
+
+=============  ====================  ==================================
+Configuration  Verdict (--release)   DEF (SHA-256)
+=============  ====================  ==================================
+sccd           SIGNOFF PASS, 30      c91324c7..., equal to run A2
+sccd_respin    SIGNOFF PASS, 31      9304af3e..., equal to run B5
+sccd_140       SIGNOFF PASS, 30      900e93fd..., equal to run G8
+=============  ====================  ==================================
+
+``make released-defs`` passed for both revisions, and its copy of revision
+A's DEF with one die coordinate changed failed it. The project's own checks
+on each final layout passed, among them the SRAM read check and its fault,
+and the grade's ready-slack check with its fault.
