@@ -141,29 +141,34 @@ pnr-readme-image:
 
 # The metal-only change runs on the routed base as a variant of its own. The
 # flow's final report and GDS merge then take the changed database as they
-# took the base.
-ECO_WORK    = $(CURDIR)/build/eco
-ECO_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/sccd/eco
-ECO_FLOW    = $(PNR_FLOW) FLOW_VARIANT=eco
+# took the base. Revision B's changes are the default; the revisions with
+# change C name their own variant, base database and changes.
+ECO_WORK     ?= $(CURDIR)/build/eco
+ECO_VARIANT  ?= eco
+ECO_BASE     ?= $(PNR_RESULTS)/6_1_fill.odb
+ECO_CHANGES  ?= a b
+ECO_RESULTS   = $(PNR_WORK)/results/ihp-sg13g2/sccd/$(ECO_VARIANT)
+ECO_FLOW      = $(PNR_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco: $(ECO_WORK)/sccd.def
 
-$(ECO_WORK)/sccd.def: $(PNR_RESULTS)/6_1_fill.odb eco/eco.tcl eco/change_a.tcl eco/change_b.tcl
+$(ECO_WORK)/sccd.def: $(ECO_BASE) eco/eco.tcl $(foreach change,$(ECO_CHANGES),eco/change_$(change).tcl)
 	rm -rf $(ECO_RESULTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(PNR_RESULTS)/6_1_fill.odb \
-	  ECO_OUT=$(ECO_RESULTS) ECO_APPLY=1 RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(ECO_BASE) \
+	  ECO_OUT=$(ECO_RESULTS) ECO_APPLY=1 ECO_CHANGES="$(ECO_CHANGES)" RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_WORK)/sccd.v
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/sccd.gds
 	cp $(ECO_RESULTS)/6_final.def $@
 
 # Spare-cell map of both changes, without routing
-eco-map: $(PNR_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(PNR_RESULTS)/6_1_fill.odb \
-	  ECO_APPLY=0 RUN_LOG_NAME_STEM=6_0_eco_map | grep "^ECO" > $(CURDIR)/build/eco_map.txt
+ECO_MAP ?= $(CURDIR)/build/eco_map.txt
+eco-map: $(ECO_BASE)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_BASE=$(ECO_BASE) ECO_CHANGES="$(ECO_CHANGES)" \
+	  ECO_APPLY=0 RUN_LOG_NAME_STEM=6_0_eco_map | grep "^ECO" > $(ECO_MAP)
 
 # Clock tree of revision B, against the same limit as the base
 eco-clock-report: eco
