@@ -212,7 +212,8 @@ drc-full:
 
 # The eco/ patches applied to a copy of the sources; the base stays as frozen
 RESPIN_TREE    = build/respin
-RESPIN_PATCHES = eco/change_a.patch eco/change_b.patch $(sort $(wildcard eco/bench*.patch))
+RESPIN_PATCHES = eco/change_a.patch eco/change_b.patch eco/bench.patch
+RESPIN_DESIGN  = design.json
 
 # Spare cells used by each change, counted from the two netlists
 eco-gates: eco
@@ -229,11 +230,11 @@ eco-gates-fault: eco
 respin-tree:
 	rm -rf $(RESPIN_TREE)
 	mkdir -p $(RESPIN_TREE)
-	cp -r rtl tb tests model doc design.json $(RESPIN_TREE)/
+	cp -r rtl tb tests model doc design.json design_140.json $(RESPIN_TREE)/
 	for patch in $(RESPIN_PATCHES); do \
 	  patch -s -p1 -d $(RESPIN_TREE) < $$patch || exit 1; \
 	done
-	python3 scripts/respin_design.py $(RESPIN_TREE)
+	python3 scripts/respin_design.py $(RESPIN_TREE) $(RESPIN_DESIGN)
 
 # ------------------------------------------------------------------------------
 # GDS comparison
@@ -429,6 +430,117 @@ OWN_CHECKS_140 = grade-unit grade-xcheck grade-xcheck-fault grade-check grade-eq
 signoff-140: grade-final $(OWN_CHECKS_140)
 	$(SIGNOFF_140)
 	$(MAKE) --no-print-directory grade-ready-slack grade-ready-slack-fault
+
+# ------------------------------------------------------------------------------
+# Revisions with change C
+# ------------------------------------------------------------------------------
+
+# Revision A1 is revision A's routed base with change C, revision B1 is
+# revision B's database with change C, and the grade's A1 is the grade's
+# routed base with change C. Each has a patched copy of the sources, built as
+# revision B's is, and the checks that revision B has.
+REVISIONS = a1 b1 140-a1
+
+BENCH_C_PATCHES   =
+BENCH_C_B_PATCHES =
+
+TREE_a1         = build/rev_a1
+TREE_b1         = build/rev_b1
+TREE_140-a1     = build/rev_140_a1
+PATCHES_a1      = eco/change_c.patch $(BENCH_C_PATCHES)
+PATCHES_b1      = $(RESPIN_PATCHES) eco/change_c.patch $(BENCH_C_B_PATCHES)
+PATCHES_140-a1  = eco/change_c.patch $(BENCH_C_PATCHES)
+DESIGN_a1       = design.json
+DESIGN_b1       = design.json
+DESIGN_140-a1   = design_140.json
+CONFIG_a1       = signoff/sccd_a1.toml
+CONFIG_b1       = signoff/sccd_b1.toml
+CONFIG_140-a1   = signoff/sccd_140_a1.toml
+
+# Layout: the make of its base, the changed database and the change's inputs
+LAYOUT_a1        = $(MAKE) --no-print-directory
+LAYOUT_b1        = $(MAKE) --no-print-directory
+LAYOUT_140-a1    = $(GRADE_MAKE)
+ECO_a1           = $(CURDIR)/build/eco_a1
+ECO_b1           = $(CURDIR)/build/eco_b1
+ECO_140-a1       = $(CURDIR)/$(GRADE)/eco_a1
+ECO_ARGS_a1      = ECO_VARIANT=eco_a1 ECO_CHANGES=c
+ECO_ARGS_b1      = ECO_VARIANT=eco_b1 ECO_CHANGES=c ECO_BASE=$(PNR_WORK)/results/ihp-sg13g2/sccd/eco/6_1_fill.odb
+ECO_ARGS_140-a1  = ECO_VARIANT=eco_a1 ECO_CHANGES=c
+SIM_DEFINES_140-a1 = $(GRADE_DEFINES)
+
+# Against the base: the netlist for the gate count and the GDS for the XOR
+BASE_NETLIST_a1     = $(PNR_RESULTS)/6_final.v
+BASE_NETLIST_b1     = $(PNR_RESULTS)/6_final.v
+BASE_NETLIST_140-a1 = $(GRADE_RESULTS)/6_final.v
+BASE_GDS_a1         = $(PNR_GDS)
+BASE_GDS_b1         = $(PNR_GDS)
+BASE_GDS_140-a1     = $(GRADE_PNR)/sccd.gds
+GATE_CHANGES_a1     = c
+GATE_CHANGES_b1     = a,b,c
+GATE_CHANGES_140-a1 = c
+
+REVISION_TARGETS = rev-tree rev-unit rev-synth rev-eco rev-eco-gates rev-eqcheck rev-scan-shift \
+                   rev-clock-report rev-xor rev-spare-coverage rev-bench signoff
+REVISION_CHECKS  = rev-unit rev-eco-gates rev-eqcheck rev-scan-shift rev-clock-report rev-xor \
+                   rev-spare-coverage
+
+.PHONY: $(foreach target,$(REVISION_TARGETS),$(addprefix $(target)-,$(REVISIONS))) signoff-c
+
+$(addprefix rev-tree-,$(REVISIONS)): rev-tree-%:
+	$(MAKE) --no-print-directory respin-tree RESPIN_TREE=$(TREE_$*) RESPIN_PATCHES="$(PATCHES_$*)" \
+	    RESPIN_DESIGN=$(DESIGN_$*)
+
+# The patched unit testbenches inside the copy
+$(addprefix rev-unit-,$(REVISIONS)): rev-unit-%: rev-tree-%
+	$(MAKE) --no-print-directory respin-unit RESPIN_TREE=$(TREE_$*) SIM_DEFINES="$(SIM_DEFINES_$*)"
+
+# The patched RTL synthesized for sign-off's logic checks
+$(addprefix rev-synth-,$(REVISIONS)): rev-synth-%: rev-tree-%
+	$(LAYOUT_$*) synth RTL_FILES="$$(echo $(TREE_$*)/rtl/*.sv)" SYNTH_DIR=$(TREE_$*)/synth
+
+# The metal-only change on the routed database
+rev-eco-a1: pnr-final
+rev-eco-b1: eco
+rev-eco-140-a1: grade-final
+$(addprefix rev-eco-,$(REVISIONS)): rev-eco-%:
+	$(LAYOUT_$*) eco ECO_WORK=$(ECO_$*) $(ECO_ARGS_$*)
+
+$(addprefix rev-eco-gates-,$(REVISIONS)): rev-eco-gates-%: rev-eco-% rev-tree-%
+	python3 scripts/eco_gates.py $(BASE_NETLIST_$*) $(ECO_$*)/sccd.v --changes $(GATE_CHANGES_$*) \
+	    | tee $(TREE_$*)/eco_gates.txt
+
+# The changed layout's netlist proved against the patched RTL
+$(addprefix rev-eqcheck-,$(REVISIONS)): rev-eqcheck-%: rev-synth-% rev-eco-%
+	$(LAYOUT_$*) eqcheck-place RTL_FILES="$$(echo $(TREE_$*)/rtl/*.sv)" SYNTH_DIR=$(TREE_$*)/synth \
+	    EQ_DIR=$(TREE_$*)/eq EQ_DEF=$(ECO_$*)/sccd.def
+
+$(addprefix rev-scan-shift-,$(REVISIONS)): rev-scan-shift-%: rev-eqcheck-%
+	$(LAYOUT_$*) scan-shift EQ_DIR=$(TREE_$*)/eq EQ_DEF=$(ECO_$*)/sccd.def \
+	    SCAN_NETLIST=$(TREE_$*)/eq/place/sccd.v SCAN_DIR=$(TREE_$*)/scan
+
+# Clock tree as built, against the base's limit
+$(addprefix rev-clock-report-,$(REVISIONS)): rev-clock-report-%: rev-eco-%
+	$(LAYOUT_$*) eco-clock-report ECO_WORK=$(ECO_$*) $(ECO_ARGS_$*)
+
+# The changed GDS may differ from its base only from Metal1 upward
+$(addprefix rev-xor-,$(REVISIONS)): rev-xor-%: rev-eco-% rev-tree-%
+	$(XOR_PYTHON) scripts/gds_xor.py $(BASE_GDS_$*) $(ECO_$*)/sccd.gds | tee $(TREE_$*)/xor.txt
+
+$(addprefix rev-spare-coverage-,$(REVISIONS)): rev-spare-coverage-%: rev-eco-% rev-tree-%
+	python3 scripts/spare_coverage.py $(ECO_$*)/sccd.def $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    | tee $(TREE_$*)/spare_coverage.txt
+
+# Lock, design and testbench groups on the copy
+$(addprefix rev-bench-,$(REVISIONS)): rev-bench-%: rev-tree-%
+	signoff run $(CONFIG_$*) -j 8 --only lock,design,bench --out build/signoff/bench_$*
+
+# Own checks, then the whole sign-off run of each revision
+$(addprefix signoff-,$(REVISIONS)): signoff-%: rev-tree-%
+	$(MAKE) --no-print-directory $(addsuffix -$*,$(REVISION_CHECKS)) -o rev-tree-$*
+	signoff run $(CONFIG_$*) -j 8
+
+signoff-c: $(addprefix signoff-,$(REVISIONS))
 
 # ------------------------------------------------------------------------------
 # Clock-phase sweep of the top testbench

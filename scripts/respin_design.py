@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# respin_design.py   Design description of the revision B copy
+# respin_design.py   Design description of a patched copy
 # ==============================================================================
 
-"""Rewrites design.json of the patched copy so that its paths, read from the
-project's root, name the copy's files, and tells the testbench where the
-copy's cases are."""
+"""Rewrites the design description of a patched copy (design.json, or the one
+named second) so that its paths, read from the project's root, name the
+copy's files, and tells the testbench where the copy's cases are."""
 
 import json
 import sys
@@ -14,7 +14,7 @@ from pathlib import Path
 
 def main() -> int:
     tree = Path(sys.argv[1])
-    path = tree / "design.json"
+    path = tree / (sys.argv[2] if len(sys.argv) > 2 else "design.json")
     design = json.loads(path.read_text())
     prefix = tree.as_posix().rstrip("/") + "/"
 

@@ -1,0 +1,45 @@
+# ==============================================================================
+# sccd_b1.toml   Sign-off configuration of revision B1
+# ==============================================================================
+
+include = ["signoff/sccd.limits.toml", "signoff/sccd_common.toml"]
+design  = "build/rev_b1/design.json"
+
+# The netlist synthesized from the patched RTL stands for the functional change
+[files]
+synth = "build/rev_b1/synth/sccd.v"
+def   = "build/eco_b1/sccd.def"
+gds   = "build/eco_b1/sccd.gds"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/pnr/sccd.def"
+keep   = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "revision B1 rewires spare cells of revision A's routed base on Metal1 to Metal5 and their vias, so the cells, fill and supply straps stay as built"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
