@@ -568,7 +568,8 @@ SWEEP = python3 scripts/phase_sweep.py --out $(SWEEP_DIR) --jobs $(SWEEP_JOBS) -
           --error verilator '%Error' --ignore verilator '^- ' \
           --simulator four-state "" "$(SWEEP_FOUR_STATE)" --error four-state '$(SWEEP_FOUR_STATE_ERROR)'
 
-.PHONY: phase-sweep phase-sweep-a phase-sweep-b phase-sweep-140 phase-sweep-fault
+.PHONY: phase-sweep phase-sweep-a phase-sweep-b phase-sweep-140 phase-sweep-fault phase-sweep-c \
+        $(addprefix phase-sweep-,$(REVISIONS))
 
 phase-sweep-a:
 	$(SWEEP) --variant a --design design.json
@@ -578,6 +579,19 @@ phase-sweep-b: respin-tree
 
 phase-sweep-140:
 	$(SWEEP) --variant 140 --design design_140.json
+
+# The revisions with change C, each on its patched copy
+$(addprefix phase-sweep-,$(REVISIONS)): phase-sweep-%: rev-tree-%
+	$(SWEEP) --variant $* --design $(TREE_$*)/$(DESIGN_$*)
+
+phase-sweep-c: $(addprefix rev-tree-,$(REVISIONS))
+	status=0; \
+	for variant in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory phase-sweep-$$variant -o rev-tree-$$variant || status=1; \
+	done; \
+	head -n 1 $(SWEEP_DIR)/a1.csv > $(SWEEP_DIR)/sweep_c.csv; \
+	for variant in $(REVISIONS); do tail -n +2 $(SWEEP_DIR)/$$variant.csv >> $(SWEEP_DIR)/sweep_c.csv; done; \
+	exit $$status
 
 # All three variants, then one table of every run; fails if any run failed
 phase-sweep: respin-tree

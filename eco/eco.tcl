@@ -1,10 +1,10 @@
 # ==============================================================================
-# eco.tcl   Revision B by spare-cell rewiring on the routed base
+# eco.tcl   Metal-only changes by spare-cell rewiring
 # ==============================================================================
 
 # Environment
-#   ECO_BASE   routed base database (6_1_fill.odb of revision A)
-#   ECO_OUT    folder of the revision B database, 6_1_fill.odb of its variant
+#   ECO_BASE   routed database to change (6_1_fill.odb of a base or revision)
+#   ECO_OUT    folder of the changed database, 6_1_fill.odb of its variant
 #   ECO_APPLY  0 maps the changes and reports them, 1 also routes and writes
 #   ECO_CHANGES  the changes to make, a b by default
 
