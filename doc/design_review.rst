@@ -670,3 +670,193 @@ The ``hclk`` bounds of section 6.1 rest on three ``clk`` cycles and two
 ``hclk`` cycles fitting in five ``hclk`` cycles, which holds while ``clk``
 is at least as fast as ``hclk``. Section 5.4 says that the block assumes no
 ratio of the periods, so that condition belongs beside the bounds.
+
+6. Change C
+===========
+
+Change C gives the front end's synchronizer of the main domain's running
+flag a reset value of 0, so that after ``hresetn`` rises no transfer is taken
+before the flag has crossed (R43). Its RTL patch was read with the front end,
+both synchronizers, the register file and the top, changes A and B, the
+Interface Description, sections 5.2 to 6.4, and the plan's paragraph on
+resets. The spare-cell plan was traced on the routed netlists of revision A
+and the grade. Each reset alone and both together were worked edge by edge
+through the front end, with ``clk`` from the speed of ``hclk`` to eight times
+it, the receiving edge just before, at and after each change, and
+``rst_n`` released up to one ``hclk`` cycle before and 40 ns after
+``hresetn``. The cases were confirmed in Verilator on copies of revision A's
+RTL with and without the patch, with the bench of ``make
+reset-release-write``, the released top testbench (run ``resets``, seed 13,
+8.333 ns), the front end's unit testbench (seeds 1 and 7), and a directed
+bench of this review, ``tests/bench/sccd_reset_first_access_tb.sv``. Each of
+its runs works 350 cases, a write or a read at each of the first seven
+``hclk`` rises after each reset kind and release shift. It ran at ``clk``
+periods of 16.5, 8.333, 7.142, 4.1 and 2.05 ns, each with six ``hclk``
+start offsets from 0.2 to 15.1 ns.
+
+Change C removes the fault of R43 and meets the rule of the request in every
+case worked. No access ended OKAY without effect, ERROR with effect, hung or
+returned wrong data. Revision A's RTL failed every one of the 30 runs, and the
+patched RTL passed all of them. The findings below concern the tests and
+documents that must follow the change, and the layout script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - The released testbenches expect a transfer in the first ``hclk``
+       cycle after a fabric reset alone to be taken. With change C the
+       front end answers it with ERROR, so revisions A1 and B1 have no
+       passing run. Run ``resets`` failed 33 times ("access after a fabric
+       clock reset answered ERROR"). The unit testbench failed 119 checks,
+       among them the read after power-up and the read in the first cycle
+       after each of the 40 fabric resets of its crossing sweep. Its model
+       then takes the refused read's data as the register value, so
+       further reads of the same register also fail.
+     - serious
+     - The C revisions' bench patch changes ``first_access`` in the top
+       testbench and the fabric-reset cases of the unit testbench. An
+       address phase at the first or second rise after ``hresetn`` rises
+       must end with the two-cycle ERROR and leave every register as it
+       was. One at the third rise must end OKAY while the main domain runs.
+       A refused read is never written into the model. No RTL change.
+     - Run ``resets`` in the C revisions' bench patch and the front end's
+       unit testbench, both still to be written. Until then this is not
+       covered.
+   * - R46
+     - The documents still describe revision A's behaviour. The Interface
+       Description, section 6.2 says that an address phase in the first
+       cycle after ``hresetn`` rises is taken, and section 6.4 adds that
+       it ends normally once the main domain runs and gives the deviation.
+       The Specification, section 7.2 repeats the first-cycle rule (from
+       R10), and section 7.3 has the running synchronizer resetting to
+       "running". The integration notes, section 9.1, carry the deviation
+       into the grade. In A1 and B1, software that accesses the block just
+       after a fabric reset gets a bus error while the main domain is
+       decoding.
+     - minor
+     - A section for the C revisions, in the way that section 8 covers
+       revision B, replaces the first-cycle sentences of sections 6.2 and
+       6.4. After ``hresetn`` rises, alone or with ``rst_n``, an address
+       phase at the first or second rise ends with the two-cycle ERROR and
+       has no effect. From the third rise a transfer is taken, and it ends
+       with ERROR while the front end sees the main domain in reset. The
+       deviation of section 6.4 does not apply to A1 and B1. Specification
+       sections 7.2 and 7.3 and the integration notes say the same. R10
+       keeps its reason, since the refused phase ends with ERROR and not
+       with OKAY.
+     - Review of the Interface Description against the directed bench's
+       fabric-reset cases (ERROR at rises 1 and 2, OKAY from rise 3, in all
+       30 runs).
+   * - R47
+     - ``make reset-release-write`` builds revision A's RTL from the
+       design list, so it keeps failing as a listed miss and never runs on
+       the patched RTL. No target checks R43's fix, or the first accesses
+       after a fabric reset alone, on A1 or B1.
+     - minor
+     - A target for the C revisions runs the bench of
+       ``reset-release-write`` and the directed bench of this review on the
+       patched copy at both periods, in their CI. Revision A, revision B
+       and the grade keep the present target as their listed miss.
+     - The proposed target over ``sccd_reset_first_access_tb`` (A fails
+       all 30 runs, A + C passes all 30), and the bench of
+       ``reset-release-write`` on A + C (8 of 8 pass).
+   * - R48
+     - The plan names revision A's cells. In the grade the two flops are
+       sg13g2_sdfrbpq_2, the old inverter is ``u_ahb._360_``, the second
+       stage's Q reaches the next chain flop ``request_write_data[3]`` and
+       five gates, one of them the repair cell ``remap19954``, and the
+       first stage's D net is ``u_ahb._176_``. A script that lists revision
+       A's instances would miss loads in the grade's A1.
+     - note
+     - The script for change C finds the old inverter as the driver of the
+       first stage's D and moves every load of the second stage's Q except
+       the chain's SCD pin. In B1 it runs after changes A and B, so that
+       their 26 spares stay as in revision B and change C takes a free
+       inverter.
+     - Equivalence checking of each C revision against the patched RTL,
+       and ``make eco-gates`` on B1 (27 spares, none added or moved).
+
+The cases below were worked and found nothing that needs a change. The
+directed bench's figures are for A + C unless revision A is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Both resets released together
+     - Address phases at the first and second rise end with the two-cycle
+       ERROR and have no effect, at every ratio and phase. The first OKAY
+       comes at the third rise when the flag rose before the first, and by
+       the sixth rise when ``clk`` runs at the speed of ``hclk``. Every OKAY
+       write took effect, and every OKAY read returned the reset value.
+       Revision A wrote the register with ERROR at the first rise in every
+       run.
+   * - ``rst_n`` released up to one ``hclk`` cycle before or 40 ns after
+       ``hresetn``
+     - No failure. Revision A failed at the first rise for every shift
+       tried, from 16 ns before to 40 ns after, at one ratio or another.
+       With the reset value 0 the front end sees 0 for two rises, and then
+       the flag as sampled from the first rise. The flag rises once after
+       each main reset and falls only when ``rst_n`` asserts, so the front
+       end cannot see it running and then see a stale low level. A sample
+       that resolves late moves the first OKAY by one cycle.
+   * - ``hresetn`` alone, the main domain decoding
+     - ERROR without effect at rises 1 and 2, OKAY with effect from rise 3,
+       in all 30 runs (R45, R46).
+   * - ``hresetn`` alone, then ``rst_n`` asserted 0.3 to 40 ns after the
+       release
+     - Every access at rises 1 to 7 ends with ERROR and no effect. A
+       transfer taken at rise 3 on a flag sampled before the assertion is
+       dropped at rise 4 or 5. The main domain is still in reset then and
+       never sees the request.
+   * - ``rst_n`` alone
+     - Unchanged from revision A, since the synchronizer is reset only by
+       ``hresetn``. ERROR at rises 1 to 3 after the release at 8.333 ns,
+       OKAY after, and the bounds of section 6.1 hold.
+   * - Either reset asserted in READY, DATA, WAIT, CROSSING or ERROR, or
+       with acknowledge or the flag in flight
+     - The assertion paths are unchanged. ``hresetn`` clears the state,
+       ``request`` and the acknowledge synchronizer, and the main side's
+       acknowledge falls within four ``clk`` edges, before the release. The
+       first request after the release now rises at the fourth ``hclk``
+       rise at the earliest, and the acknowledge synchronizer has sampled
+       the real level from the first rise on.
+   * - Changes A and B
+     - They touch the input stream, the outer SISO and STATUS, and share no
+       net with the front end or the flag. Spare group 101 holds three of
+       change B's cells, and its inverter ``spare_101_2b`` is not among
+       them.
+   * - Netlist mapping and scan shift
+     - Traced on revision A's routed netlist. The first stage's D comes
+       from ``u_ahb._369_``, whose input is the flag's Q, which also feeds
+       the SCD pin of ``interleaver_f1[8]``. The first stage's Q feeds the
+       second stage and the chain (``request_address[3]``). The second
+       stage's Q feeds five gates and the chain (``request_write_data[0]``).
+       After the change the flops store the RTL value, and the new inverter
+       gives the five gates their present polarity. The chain keeps its
+       order, length and polarity, so the shift simulation is unaffected.
+       It is run again on the C netlists.
+   * - Test mode
+     - ``test_mode`` changes only the main side's reset path. The flag then
+       rises one ``clk`` edge after ``rst_n``, and the front end's reset
+       is direct in both modes. Both resets are high during shift.
+   * - Timing of the rewired nets
+     - The crossing loses the inverter and stays under the one-period
+       bound of each mode. The flag's Q now drives the wire to the front
+       end itself, and the new ``hclk`` path runs through one spare inverter
+       within a 16.667 ns period. Slew, capacitance and the crossing bound
+       are checked in the C revisions' sign-off. The old inverter keeps its
+       input and drives no load, which is harmless.
+   * - What the master sees
+     - Every refused access showed the two-cycle ERROR, and no access
+       waited more than a few cycles. ``ahb_hrdata`` is not valid on
+       ERROR, and no OKAY read returned a value other than the register's.
