@@ -317,6 +317,13 @@ The cases below end with a two-cycle ERROR response (``ahb_hreadyout`` low with
 - ``ahb_haddr[1:0]`` other than 0,
 - the main domain is in reset, as seen by the front end.
 
+In the revisions with change C (section 9), the front end takes the main
+domain to be in reset from the assertion of ``hresetn`` until the running flag
+has crossed after its release. An address phase at the first or second
+``hclk`` rise after ``hresetn`` rises therefore ends with ERROR in those
+revisions, whatever the state of the main domain. Revisions A and B and the
+140 MHz grade keep one deviation from this section, given in section 6.4.
+
 5.3 Meeting requests
 --------------------
 
@@ -385,14 +392,19 @@ end sees the reset within three ``hclk`` cycles. A request that is crossing then
 ends with ERROR, or with OKAY when its acknowledge has already reached the
 front end, and requests during the reset end with ERROR. The front end
 sees the main domain running again up to five ``hclk`` cycles after ``rst_n``
-rises, and transfers end with ERROR until then.
+rises, and transfers end with ERROR and have no effect until then. This
+holds when ``hresetn`` is released together with ``rst_n`` in the revisions
+with change C, and in the other revisions except for the write of section 6.4.
 
 6.2 Fabric reset
 ----------------
 
 ``hresetn`` resets the AHB-Lite front end directly. It is released
-synchronously to ``hclk``, so an address phase in the first cycle after the
-release is taken. The main domain keeps decoding. The address and write-data
+synchronously to ``hclk``. In revisions A and B and the grade an address phase
+in the first cycle after the release is taken. In the revisions with change C
+the front end first waits two ``hclk`` cycles for the main domain's running
+flag to cross, and an address phase at the first or second ``hclk`` rise after
+the release ends with ERROR and has no effect. The main domain keeps decoding. The address and write-data
 holding registers have no reset, so a request that was crossing completes in
 the main domain with the data it was sent with or not at all.
 
@@ -410,16 +422,39 @@ Each reset must be held low for at least four ``hclk`` cycles. This covers the
 synchronizers of both domains and lets the front end see a main-domain reset.
 After ``rst_n`` rises, ``s_axis_tready`` rises within four ``clk`` cycles when no
 frame is pending, and a beat offered in the first cycle waits for it. After
-``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken. It ends with
-ERROR if the main domain is still in reset, or else normally.
+``hresetn`` rises, the first transfer is served as the table gives. Every
+transfer that ``hresetn`` does not cut short either ends with OKAY and takes
+effect, or ends with ERROR and leaves the registers as they would be without
+it, except for the deviation below.
 
-One case deviates from this and from section 5.2. When ``rst_n`` and
-``hresetn`` rise together, a write in the first ``hclk`` cycle after them ends
-with ERROR and still takes effect, because the main domain leaves reset and
-serves it before the front end sees that the main domain had been in reset.
-Software should not take ERROR there as "not written": it should wait five
-``hclk`` cycles after releasing both resets before the first access, or write
-the register again.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Address phase after ``hresetn`` rises
+     - Revisions A and B, the grade
+     - Revisions with change C
+   * - First ``hclk`` rise
+     - Taken. ERROR if the main domain is still in reset, or else normal
+     - ERROR, no effect
+   * - Second ``hclk`` rise
+     - ERROR while the front end sees the main domain in reset, or else
+       normal
+     - ERROR, no effect
+   * - Third ``hclk`` rise and later
+     - ERROR while the front end sees the main domain in reset, or else
+       normal
+     - ERROR while the front end sees the main domain in reset, or else
+       normal
+
+Revisions A and B and the 140 MHz grade deviate from this and from section
+5.2 in one case. When ``rst_n`` and ``hresetn`` rise together, a write in the
+first ``hclk`` cycle after them ends with ERROR and still takes effect,
+because the main domain leaves reset and serves it before the front end sees
+that the main domain had been in reset. Software should not take ERROR there
+as "not written": it should wait five ``hclk`` cycles after releasing both
+resets before the first access, or write the register again. The revisions
+with change C do not have this deviation.
 
 7. Modes
 ========
@@ -518,3 +553,60 @@ before saturation sets it, and a value of exactly 127 or -127 does not. A
 saturation in the cycle in which a write of 1 is served keeps the flag set. A
 write of 0 to bit 1 leaves it unchanged, and a main-domain reset clears it. A
 read returns the flag as it stood when the main domain served the request.
+
+9. Change C and the Revisions
+=============================
+
+9.1 Change C
+------------
+
+Change C removes the deviation of section 6.4. It is made in metal only on
+each released base, with one spare cell. The front end's synchronizer of the
+main domain's running flag resets to "in reset" instead of "running", so after
+``hresetn`` rises the front end takes no transfer until it has seen the main
+domain running. A write can then no longer be taken while the main domain is
+leaving a reset that the front end has not yet seen. The cost is two ``hclk``
+cycles after a fabric reset alone in which address phases end with ERROR
+(section 6.2). Everything else at the ports and registers is unchanged.
+
+9.2 Revisions
+-------------
+
+The table below lists every revision, its changes and whether it carries the
+deviation of section 6.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Revision
+     - Base
+     - Changes
+     - Reset-release deviation (section 6.4)
+   * - A
+     - Revision A
+     - None
+     - Yes
+   * - B
+     - Revision A
+     - A, B
+     - Yes
+   * - 140 MHz grade
+     - The grade
+     - None
+     - Yes
+   * - A1
+     - Revision A
+     - C
+     - No
+   * - B1
+     - Revision A
+     - A, B, C
+     - No
+   * - The grade's A1
+     - The grade
+     - C
+     - No
+
+Revision B1 behaves as revision B (section 8) in every other respect, and the
+grade's A1 as the grade.

@@ -796,7 +796,9 @@ it, and datapath flops have no reset.
 ``hresetn`` resets the front end's flops directly. The bus releases it
 synchronously to ``hclk``, and its recovery and removal are timed like the bus
 inputs, so a transfer in the first cycle after the release is taken
-(Alnitak-SCCD Plan Review Findings, R10). What each reset does at the ports is
+(Alnitak-SCCD Plan Review Findings, R10). In the revisions with change C
+(section 12) the front end answers that transfer and the next with ERROR
+until the running flag has crossed. What each reset does at the ports is
 given in the Alnitak-SCCD Interface Description, section 6.
 
 Each reset must be held low for at least four ``hclk`` cycles (66.7 ns, eight
@@ -848,7 +850,8 @@ settle before the synchronized edge that qualifies them.
        acknowledge rises
    * - ``running``
      - clk to hclk
-     - Level cleared only by the main reset, two stages resetting to "running"
+     - Level cleared only by the main reset, two stages (``u_running_sync``)
+       resetting to "running", or to "in reset" with change C
    * - ``rst_n``
      - to clk
      - Asynchronous assertion, two-stage release
@@ -1364,6 +1367,31 @@ Revision B uses 16 spare cells for change A and 10 for change B. The map, the
 equivalence of the changed layout to the patched RTL and revision B's
 sign-off are given in the Revision B Engineering Change Record and the
 Sign-off of Revision B.
+
+Change C removes the reset-release write (Alnitak-SCCD Plan Review Findings,
+R43; Alnitak-SCCD Interface Description, section 6.4). The front end's
+synchronizer of the main domain's running flag, ``u_running_sync``, resets to
+0 instead of 1 under ``hresetn``. With both resets released together, the
+front end then refuses every transfer until the main domain's running flag
+has crossed, instead of taking a write that the main domain serves on leaving
+reset and then ending it with ERROR when the flag's low level from during the
+reset arrives. After a fabric reset alone, address phases at the first and
+second ``hclk`` rise end with ERROR. No crossing is added.
+
+Synthesis built the reset value of 1 from reset-only scan flops that hold the
+flag inverted: the first stage samples an inverter of ``running``, and the
+second stage's output is the inverted ``running_seen`` that the front end's
+logic reads. Change C rewires the first stage's data pin to ``running``
+itself, so both flops hold the true value and their reset gives 0, and one
+spare inverter (``sg13g2_inv_2``) on the second stage's output drives the
+front end's five gates that read the inverted value. The scan chain keeps the
+second stage's output, so shifted data passes no inverter, and the inverter
+that fed the first stage keeps its input and loses its load. The change is
+made on three databases, each with one spare cell: revision A's routed base
+(revision A1), revision B's database (revision B1, whose changes A and B leave
+the spare free) and the grade's routed base (the grade's revision A1). The
+script finds the registers, nets and spare by query and stops if the
+synchronizer no longer holds the inverted flag.
 
 13. Speed Grade at 140 MHz
 ==========================
