@@ -527,8 +527,9 @@ $(addprefix rev-clock-report-,$(REVISIONS)): rev-clock-report-%: rev-eco-%
 $(addprefix rev-xor-,$(REVISIONS)): rev-xor-%: rev-eco-% rev-tree-%
 	$(XOR_PYTHON) scripts/gds_xor.py $(BASE_GDS_$*) $(ECO_$*)/sccd.gds | tee $(TREE_$*)/xor.txt
 
+# Spares that the changes leave free, against the same reach and share
 $(addprefix rev-spare-coverage-,$(REVISIONS)): rev-spare-coverage-%: rev-eco-% rev-tree-%
-	python3 scripts/spare_coverage.py $(ECO_$*)/sccd.def $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	python3 scripts/spare_coverage.py $(ECO_$*)/sccd.def $(addprefix --lef ,$(PLATFORM_LEFS)) --free \
 	    | tee $(TREE_$*)/spare_coverage.txt
 
 # Lock, design and testbench groups on the copy

@@ -53,6 +53,27 @@ def read_def(path):
     return rows, components
 
 
+# A spare is in use when its output drives a net that something reads, or,
+# for a flop, which is always on a chain, when its data pin is off its tie
+def used_spares(path, components):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M).group(1)
+    master_of = {name: master for name, master, *_ in components}
+    used = set()
+    for match in re.finditer(r"^\s*-\s+\S+((?:\s+\(\s*\S+\s+\S+\s*\))*)", section, re.M):
+        pins = [(name.replace("\\", ""), pin) for name, pin in
+                re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(1))]
+        for name, pin in pins:
+            if not name.startswith("spare_"):
+                continue
+            if pin in ("X", "Y") and len(pins) > 1:
+                used.add(name)
+            if pin == "D" and not any("tie" in master_of.get(other, "") for other, _ in pins):
+                used.add(name)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell reach and area of a placed DEF")
     parser.add_argument("def_file")
@@ -61,6 +82,7 @@ def main():
     parser.add_argument("--raster", type=float, default=10.0)
     parser.add_argument("--share", type=float, default=2.0, help="least spare area, percent of cell area")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--free", action="store_true", help="count only the spares that no change uses")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -74,9 +96,12 @@ def main():
     core_x1 = max(row[3] for row in rows)
     core_y1 = max(row[4] for row in rows)
 
+    used = used_spares(args.def_file, components) if args.free else set()
+
     # Groups and areas
     pattern = re.compile(re.escape(args.prefix) + r"(\d+)_")
     groups = {}
+    logic_groups = set()
     cell_area = 0.0
     spare_area = 0.0
     for name, master_name, x, y, orient in components:
@@ -89,15 +114,18 @@ def main():
         area = master["width"] * master["height"]
         cell_area += area
         found = pattern.match(name)
-        if not found:
+        if not found or name in used:
             continue
         if master["subclass"] not in ("TIEHIGH", "TIELOW") and "tie" not in master_name:
             spare_area += area
+            logic_groups.add(found.group(1))
         box = groups.setdefault(found.group(1), [x, y, x + master["width"], y + master["height"]])
         box[0] = min(box[0], x)
         box[1] = min(box[1], y)
         box[2] = max(box[2], x + master["width"])
         box[3] = max(box[3], y + master["height"])
+    # A group whose logic spares are all in use reaches nothing
+    groups = {group: box for group, box in groups.items() if group in logic_groups}
     if not groups:
         print("FAIL no spare groups named", args.prefix + "N_*")
         return 1
@@ -123,6 +151,8 @@ def main():
                 farthest_point = (x, y)
 
     share = 100.0 * spare_area / cell_area
+    if args.free:
+        print(f"{'spares in use':<24} {len(used):>10d}")
     print(f"{'groups':<24} {len(groups):>10d}")
     print(f"{'spare area':<24} {spare_area:>10.1f} um2")
     print(f"{'cell area':<24} {cell_area:>10.1f} um2")
