@@ -93,7 +93,7 @@ Check                      A1                      B1                      The g
 Spare cells, limit 30      1                       16, 10 and 1            1
 Added, removed, resized    0                       0                       0
 Equivalent to patched RTL  Yes                     Yes                     Yes
-Scan shift, 9 chains       2,382 shifts pass       2,382 shifts pass       Pass
+Scan shift, 9 chains       2,382 shifts pass       2,382 shifts pass       2,478 shifts pass
 Latest clock sink          2.230 ns                2.233 ns                2.192 ns
 Register skew              0.155 ns                0.155 ns                0.201 ns
 Least SRAM lead            0.543 ns                0.543 ns                0.810 ns
