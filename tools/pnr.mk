@@ -68,11 +68,12 @@ pnr-route: pnr-grt
 	$(PNR_FLOW) $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route.sdc
 	$(call stage_def,5_route)
 
-# Final database, its DEF for sign-off and the merged GDS
+# Final database, its DEF for sign-off and the merged GDS. They are copied
+# only when they differ, since sign-off runs may be reading them.
 pnr-final: pnr-route
 	$(PNR_FLOW) finish
-	cp $(PNR_RESULTS)/6_final.def $(PNR_DEF)
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_GDS)
+	cmp -s $(PNR_RESULTS)/6_final.def $(PNR_DEF) || cp $(PNR_RESULTS)/6_final.def $(PNR_DEF)
+	cmp -s $(PNR_RESULTS)/6_final.gds $(PNR_GDS) || cp $(PNR_RESULTS)/6_final.gds $(PNR_GDS)
 
 # Slow-corner timing with placement parasitics, in a session of its own
 pnr-report:
