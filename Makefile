@@ -14,8 +14,10 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                 $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
-SIGNOFF   = signoff run signoff/sccd.toml -j 8
-SIGNOFF_B = signoff run signoff/sccd_respin.toml -j 8
+SIGNOFF_JOBS  = 8
+SIGNOFF_FLAGS =
+SIGNOFF   = signoff run signoff/sccd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+SIGNOFF_B = signoff run signoff/sccd_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 include tools/sim.mk
 include tools/synth.mk
@@ -183,11 +185,32 @@ scan-shift-eco: eqcheck-eco
 	$(MAKE) --no-print-directory scan-shift EQ_DIR=$(RESPIN_EQ) EQ_DEF=$(ECO_WORK)/sccd.def \
 	    SCAN_NETLIST=$(RESPIN_EQ)/place/sccd.v SCAN_DIR=build/scan_eco
 
-signoff: synth pnr-final $(OWN_CHECKS)
-	$(SIGNOFF)
-	$(MAKE) --no-print-directory signoff-b
+# Every layout is built first, one after the other. Three chains then run
+# side by side, each on folders of its own and with its own checks ahead of
+# each sign-off run: revisions A and A1, revisions B and B1, and the grade and
+# its A1. SIGNOFF_FLAGS passes --release or --record to every run.
+SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory -j 3 signoff-chain-a signoff-chain-b signoff-chain-140 SIGNOFF_JOBS=5
 	$(MAKE) --no-print-directory released-defs released-defs-fault
-	$(MAKE) --no-print-directory signoff-140
+
+.PHONY: signoff-a signoff-chain-a signoff-chain-b signoff-chain-140
+signoff-chain-a:
+	$(MAKE) --no-print-directory -j 1 signoff-a
+	$(MAKE) --no-print-directory -j 1 signoff-a1
+
+signoff-chain-b:
+	$(MAKE) --no-print-directory -j 1 signoff-b
+	$(MAKE) --no-print-directory -j 1 signoff-b1
+
+signoff-chain-140:
+	$(MAKE) --no-print-directory -j 1 signoff-140
+	$(MAKE) --no-print-directory -j 1 signoff-140-a1
+
+signoff-a: synth pnr-final $(OWN_CHECKS)
+	$(SIGNOFF)
 
 signoff-b: respin-tree $(OWN_CHECKS_B)
 	$(SIGNOFF_B)
@@ -270,12 +293,12 @@ xor-fault: pnr-final
 # Released DEFs
 # ------------------------------------------------------------------------------
 
-# Revisions A and B must rebuild from this tree to the DEFs they were
-# released with, whatever the grade's settings
+# Every released revision must rebuild from this tree to the DEF it was
+# released with
 RELEASED_DEFS = signoff/released_defs.sha256
 RELEASED_WORK = build/released_fault
 
-released-defs: pnr-final eco
+released-defs: pnr-final eco grade-final rev-eco-a1 rev-eco-b1 rev-eco-140-a1
 	sha256sum --check --strict $(RELEASED_DEFS)
 
 # One die coordinate changed in a copy of revision A's DEF must fail the check
@@ -302,7 +325,7 @@ GRADE_PNR     = $(CURDIR)/$(GRADE)/pnr
 GRADE_RESULTS = $(GRADE_PNR)/results/ihp-sg13g2/sccd/base
 GRADE_PLACED  = $(GRADE_RESULTS)/3_place.odb.def
 GRADE_DEF     = $(GRADE_PNR)/sccd.def
-SIGNOFF_140   = signoff run signoff/sccd_140.toml -j 8
+SIGNOFF_140   = signoff run signoff/sccd_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 GRADE_MAKE = $(MAKE) --no-print-directory \
   SYNTH_DIR=$(GRADE)/synth SYNTH_SDC=$(GRADE_SDC) DEFINES=$(GRADE_DEFINES) SIM_DEFINES=$(GRADE_DEFINES) \
@@ -419,8 +442,9 @@ grade-eco-trial: grade-final
 
 # Revision B's patched unit testbenches, which compare the unsaturated outer
 # extrinsics that change B reads, on the grade's RTL
-grade-respin-unit: respin-tree
-	$(MAKE) --no-print-directory respin-unit SIM_DEFINES=$(GRADE_DEFINES)
+grade-respin-unit:
+	$(MAKE) --no-print-directory respin-tree RESPIN_TREE=$(GRADE)/respin
+	$(MAKE) --no-print-directory respin-unit RESPIN_TREE=$(GRADE)/respin SIM_DEFINES=$(GRADE_DEFINES)
 
 # The grade's own checks on its final layout, then its whole sign-off run
 OWN_CHECKS_140 = grade-unit grade-xcheck grade-xcheck-fault grade-check grade-eqcheck-final \
@@ -534,12 +558,12 @@ $(addprefix rev-spare-coverage-,$(REVISIONS)): rev-spare-coverage-%: rev-eco-% r
 
 # Lock, design and testbench groups on the copy
 $(addprefix rev-bench-,$(REVISIONS)): rev-bench-%: rev-tree-%
-	signoff run $(CONFIG_$*) -j 8 --only lock,design,bench --out build/signoff/bench_$*
+	signoff run $(CONFIG_$*) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench_$*
 
 # Own checks, then the whole sign-off run of each revision
 $(addprefix signoff-,$(REVISIONS)): signoff-%: rev-tree-%
 	$(MAKE) --no-print-directory $(addsuffix -$*,$(REVISION_CHECKS)) -o rev-tree-$*
-	signoff run $(CONFIG_$*) -j 8
+	signoff run $(CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-c: $(addprefix signoff-,$(REVISIONS))
 
