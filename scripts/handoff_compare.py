@@ -469,6 +469,83 @@ def revisions(args):
 
 
 # ------------------------------------------------------------------------------
+# Revision with change C against its released counterpart
+# ------------------------------------------------------------------------------
+
+GROUPS = {"stream": r"[sm]_axis_\w+(\[\d+\])?",
+          "bus": r"ahb_\w+(\[\d+\])?|hresetn",
+          "clocks": r"clk|hclk",
+          "test": r"rst_n|scan_en|test_mode|scan_(in|out)\[\d+\]"}
+
+
+def group(pin):
+    return next((name for name, pattern in GROUPS.items() if re.fullmatch(pattern, pin)), "other")
+
+
+def leakage(model):
+    found = re.search(r"^\s*cell_leakage_power\s*:\s*(\S+)\s*;", model.text, re.M)
+    if not found:
+        raise Missing(f"{model.path}: no leakage")
+    return float(found.group(1)) * 1e-6
+
+
+def change(args):
+    out, failures = [], []
+    first_name, second_name = args.names
+    periods = [re.search(r"^create_clock -name clk -period (\S+)", read(f"{folder}/sccd_func.sdc"), re.M)
+               for folder in (args.first, args.second)]
+    if not all(periods):
+        raise Missing("no clk in a functional SDC view")
+    periods = [float(period.group(1)) for period in periods]
+    if abs(periods[0] - periods[1]) > 5e-4:
+        return out, [f"clk period {periods[0]:g} ns in {first_name}, {periods[1]:g} ns in {second_name}"]
+
+    out.append(f"Timing models of {second_name} against those of {first_name}, "
+               f"first table values, clk at {periods[0]:g} ns")
+    out.append(f"  an arc moves when it differs by {1000 * args.moved:.2f} ps or more")
+    for mode in ("func", "shift"):
+        for corner in CORNERS:
+            library = f"sccd_{'' if mode == 'func' else 'shift_'}{corner}.lib"
+            first = Liberty(f"{args.first}/{library}")
+            second = Liberty(f"{args.second}/{library}")
+            a, b = first.firsts(), second.firsts()
+            only = a.keys() ^ b.keys()
+            out.append(f"== {mode} {corner}, arcs {len(a)} and {len(b)}, in one only {len(only)}, "
+                       f"leakage {leakage(first):.3f} and {leakage(second):.3f} uW")
+            for key in sorted(only):
+                failures.append(f"{mode} {corner} arc in one revision only: {' '.join(map(str, key))}")
+            largest = {}
+            for key in a.keys() & b.keys():
+                difference = b[key] - a[key]
+                pin_kind = (key[0], key[2])
+                if abs(difference) >= abs(largest.get(pin_kind, 0.0)):
+                    largest[pin_kind] = difference
+            for name in list(GROUPS) + ["other"]:
+                members = {pin_kind: value for pin_kind, value in largest.items() if group(pin_kind[0]) == name}
+                if not members:
+                    continue
+                moved = sorted((pin_kind for pin_kind, value in members.items() if abs(value) >= args.moved),
+                               key=lambda pin_kind: (-abs(members[pin_kind]), pin_kind))
+                widest = max(abs(value) for value in members.values())
+                out.append(f"  {name:7s} pins {len({pin for pin, _ in members}):3d}, arcs by pin and type "
+                           f"{len(members):4d}, moved {len(moved):3d}, largest {1000 * widest:6.2f} ps")
+                for pin, kind in moved[:args.largest]:
+                    out.append(f"    {pin:18s} {kind:22s} {1000 * members[(pin, kind)]:+7.2f} ps")
+                if len(moved) > args.largest:
+                    out.append(f"    and {len(moved) - args.largest} more")
+                if name in args.still and widest > args.tolerance:
+                    failures.append(f"{mode} {corner} {name} moved by {1000 * widest:.2f} ps, "
+                                    f"more than {1000 * args.tolerance:.2f} ps")
+
+    out.append("")
+    same = read(f"{args.first}/sccd.lef") == read(f"{args.second}/sccd.lef")
+    out.append(f"abstracts {'identical' if same else 'DIFFER'}")
+    if not same:
+        failures.append("the abstracts differ")
+    return out, failures
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -488,10 +565,20 @@ def main():
     two.add_argument("first")
     two.add_argument("second")
     two.add_argument("--net", action="append", default=[], help="INSTANCE:PIN driving a net to compare")
+    three = commands.add_parser("change", help="a revision with change C against its released counterpart")
+    three.add_argument("first")
+    three.add_argument("second")
+    three.add_argument("--names", nargs=2, default=("A", "A1"), help="names of the two revisions")
+    three.add_argument("--still", action="append", default=[], choices=list(GROUPS) + ["other"],
+                       help="port group whose arcs must not move")
+    three.add_argument("--tolerance", type=float, default=0.0001,
+                       help="largest move in ns of an arc of those groups")
+    three.add_argument("--moved", type=float, default=0.00005, help="smallest difference in ns listed as a move")
+    three.add_argument("--largest", type=int, default=12, help="moved arcs listed per group")
     args = parser.parse_args()
 
     try:
-        out, failures = revision(args) if args.command == "revision" else revisions(args)
+        out, failures = {"revision": revision, "revisions": revisions, "change": change}[args.command](args)
     except (Missing, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL {type(error).__name__}: {error}")
         return 1
