@@ -24,6 +24,19 @@ HANDOFF_A_ACTIVITY     ?= build/signoff/sccd/activity/activity.tcl
 HANDOFF_B_ACTIVITY     ?= build/signoff/sccd_respin/activity/activity.tcl
 HANDOFF_GRADE_ACTIVITY ?= build/signoff/sccd_140/activity/activity.tcl
 
+# Revisions with change C: A1 on revision A's base, B1 on revision B's
+# database, the grade's A1 on the grade's base
+HANDOFF_A1_DEF     ?= build/eco_a1/sccd.def
+HANDOFF_A1_GDS     ?= build/eco_a1/sccd.gds
+HANDOFF_B1_DEF     ?= build/eco_b1/sccd.def
+HANDOFF_B1_GDS     ?= build/eco_b1/sccd.gds
+HANDOFF_140_A1_DEF ?= $(GRADE)/eco_a1/sccd.def
+HANDOFF_140_A1_GDS ?= $(GRADE)/eco_a1/sccd.gds
+
+HANDOFF_A1_ACTIVITY     ?= build/signoff/sccd_a1/activity/activity.tcl
+HANDOFF_B1_ACTIVITY     ?= build/signoff/sccd_b1/activity/activity.tcl
+HANDOFF_140_A1_ACTIVITY ?= build/signoff/sccd_140_a1/activity/activity.tcl
+
 # Main-clock period and mode constraints, of both revisions and of the grade
 HANDOFF_PERIOD          ?= 8.333
 HANDOFF_SDC_func        ?= constraints/sccd_func.sdc
@@ -72,7 +85,8 @@ HANDOFF_VIEWS = sccd.gds sccd.lef sccd.v sccd_pg.v \
                 $(foreach rc,$(HANDOFF_RC),sccd_$(rc).spef) \
                 $(foreach mode,$(HANDOFF_MODES),sccd_$(mode).sdc)
 
-HANDOFF_TARGETS = handoff-a handoff-b handoff-grade handoff-compare handoff-compare-grade
+HANDOFF_TARGETS = handoff-a handoff-b handoff-grade handoff-compare handoff-compare-grade \
+                  handoff-a1 handoff-b1 handoff-140-a1 handoff-compare-c
 $(HANDOFF_TARGETS): export HANDOFF_LEFS       := $(PLATFORM_LEFS)
 $(HANDOFF_TARGETS): export HANDOFF_FILL_CELLS := $(HANDOFF_FILL_CELLS)
 $(HANDOFF_TARGETS): export HANDOFF_RULES      := $(HANDOFF_RULES)
@@ -151,6 +165,18 @@ handoff-b: eco
 handoff-grade: grade-final
 	$(call handoff_views,$(HANDOFF_DIR)/grade,$(HANDOFF_GRADE_DEF),$(HANDOFF_GRADE_GDS),$(HANDOFF_GRADE_ACTIVITY),HANDOFF_GRADE_SDC)
 
+.PHONY: handoff-c handoff-a1 handoff-b1 handoff-140-a1
+handoff-c: handoff-a1 handoff-b1 handoff-140-a1
+
+handoff-a1: rev-eco-a1
+	$(call handoff_views,$(HANDOFF_DIR)/a1,$(HANDOFF_A1_DEF),$(HANDOFF_A1_GDS),$(HANDOFF_A1_ACTIVITY),HANDOFF_SDC)
+
+handoff-b1: rev-eco-b1
+	$(call handoff_views,$(HANDOFF_DIR)/b1,$(HANDOFF_B1_DEF),$(HANDOFF_B1_GDS),$(HANDOFF_B1_ACTIVITY),HANDOFF_SDC)
+
+handoff-140-a1: rev-eco-140-a1
+	$(call handoff_views,$(HANDOFF_DIR)/140_a1,$(HANDOFF_140_A1_DEF),$(HANDOFF_140_A1_GDS),$(HANDOFF_140_A1_ACTIVITY),HANDOFF_GRADE_SDC)
+
 # An empty GDS must fail the view check
 handoff-fault: pnr-final
 	mkdir -p $(HANDOFF_DIR)
@@ -198,6 +224,9 @@ handoff-fault-antenna:
 HANDOFF_A_SIGNOFF     ?= build/signoff/sccd
 HANDOFF_B_SIGNOFF     ?= build/signoff/sccd_respin
 HANDOFF_GRADE_SIGNOFF ?= build/signoff/sccd_140
+HANDOFF_A1_SIGNOFF     ?= build/signoff/sccd_a1
+HANDOFF_B1_SIGNOFF     ?= build/signoff/sccd_b1
+HANDOFF_140_A1_SIGNOFF ?= build/signoff/sccd_140_a1
 HANDOFF_COMPARE_DIR   ?= build/handoff_compare
 HANDOFF_STA            = sta -no_init -threads 4 -exit
 
@@ -278,6 +307,29 @@ handoff-compare:
 handoff-compare-grade:
 	$(call handoff_compare,$(HANDOFF_DIR)/grade,$(HANDOFF_GRADE_SIGNOFF),$(HANDOFF_COMPARE_DIR)/grade,$(HANDOFF_GRADE_PERIOD),HANDOFF_GRADE_SDC)
 
+# Each revision with change C against its sign-off run, then against its
+# released counterpart, whose views must be built. The stream ports' arcs must
+# not move, since change C lies wholly in the front end.
+HANDOFF_CHANGE = python3 scripts/handoff_compare.py change --still stream
+
+# $(1) released views, $(2) changed views, $(3) names, $(4) report stem
+define handoff_compare_change
+	python3 scripts/spef_compare.py $(2)/sccd_nominal.spef $(1)/sccd_nominal.spef \
+	  > $(HANDOFF_COMPARE_DIR)/spef_$(4).txt
+	$(HANDOFF_CHANGE) $(1) $(2) --names $(3) > $(HANDOFF_COMPARE_DIR)/$(4).txt \
+	  || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/$(4).txt; exit 1; }
+
+endef
+
+.PHONY: handoff-compare-c
+handoff-compare-c:
+	$(call handoff_compare,$(HANDOFF_DIR)/a1,$(HANDOFF_A1_SIGNOFF),$(HANDOFF_COMPARE_DIR)/a1,$(HANDOFF_PERIOD),HANDOFF_SDC)
+	$(call handoff_compare,$(HANDOFF_DIR)/b1,$(HANDOFF_B1_SIGNOFF),$(HANDOFF_COMPARE_DIR)/b1,$(HANDOFF_PERIOD),HANDOFF_SDC)
+	$(call handoff_compare,$(HANDOFF_DIR)/140_a1,$(HANDOFF_140_A1_SIGNOFF),$(HANDOFF_COMPARE_DIR)/140_a1,$(HANDOFF_GRADE_PERIOD),HANDOFF_GRADE_SDC)
+	$(call handoff_compare_change,$(HANDOFF_DIR)/a,$(HANDOFF_DIR)/a1,A A1,revisions_a1)
+	$(call handoff_compare_change,$(HANDOFF_DIR)/b,$(HANDOFF_DIR)/b1,B B1,revisions_b1)
+	$(call handoff_compare_change,$(HANDOFF_DIR)/grade,$(HANDOFF_DIR)/140_a1,grade grade-A1,revisions_140_a1)
+
 # A flat clock-to-output 10 ps shorter than the model must fail the comparison,
 # and so must revision A's views compared at the grade's period
 .PHONY: handoff-compare-fault
@@ -297,3 +349,28 @@ handoff-compare-fault:
 	  > $(HANDOFF_COMPARE_DIR)/fault_period.txt
 	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault_period.txt
 	grep -q "^FAIL clk period $(HANDOFF_GRADE_PERIOD) ns" $(HANDOFF_COMPARE_DIR)/fault_period.txt
+
+# Revision A1 with the first hold value of s_axis_tdata[0] 1 ps later in its
+# slow model must fail the comparison with revision A, and so must the
+# grade's A1 compared with revision A, whose clock differs
+.PHONY: handoff-compare-c-fault
+handoff-compare-c-fault:
+	test -f $(HANDOFF_COMPARE_DIR)/revisions_a1.txt
+	rm -rf $(HANDOFF_COMPARE_DIR)/fault_c
+	mkdir -p $(HANDOFF_COMPARE_DIR)/fault_c
+	cp $(HANDOFF_DIR)/a1/*.lib $(HANDOFF_DIR)/a1/*.sdc $(HANDOFF_DIR)/a1/sccd.lef $(HANDOFF_COMPARE_DIR)/fault_c/
+	awk '/^    pin\("s_axis_tdata\[0\]"\)/ { inside = 1 } \
+	     inside && !done && match($$0, /values\("-?[0-9.]+/) { \
+	       value = substr($$0, RSTART + 8, RLENGTH - 8); \
+	       sub(/values\("-?[0-9.]+/, sprintf("values(\"%.5f", value + 0.001)); done = 1 } 1' \
+	  $(HANDOFF_DIR)/a1/sccd_slow_1p08V_125C.lib > $(HANDOFF_COMPARE_DIR)/fault_c/sccd_slow_1p08V_125C.lib
+	! cmp -s $(HANDOFF_DIR)/a1/sccd_slow_1p08V_125C.lib $(HANDOFF_COMPARE_DIR)/fault_c/sccd_slow_1p08V_125C.lib
+	! $(HANDOFF_CHANGE) $(HANDOFF_DIR)/a $(HANDOFF_COMPARE_DIR)/fault_c --names A A1 \
+	  > $(HANDOFF_COMPARE_DIR)/fault_c.txt
+	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault_c.txt
+	grep -q "^FAIL func slow_1p08V_125C stream moved by 1.00 ps" $(HANDOFF_COMPARE_DIR)/fault_c.txt
+	! $(HANDOFF_CHANGE) $(HANDOFF_DIR)/a $(HANDOFF_DIR)/140_a1 --names A grade-A1 \
+	  > $(HANDOFF_COMPARE_DIR)/fault_c_period.txt
+	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault_c_period.txt
+	grep -q "^FAIL clk period $(HANDOFF_PERIOD) ns in A, $(HANDOFF_GRADE_PERIOD) ns in grade-A1" \
+	  $(HANDOFF_COMPARE_DIR)/fault_c_period.txt
