@@ -795,8 +795,8 @@ ended SIGNOFF OPEN on a fault of the testbench's source. With the testbench
 of release 1.2.1 the whole run G10 on the same layout gives SIGNOFF PASS, so
 the grade is signed off from release 1.2.1 (Sign-off of Release 1.2.1). The
 deviation of the Interface Description, section 6.4, after both resets holds
-for the grade as for revision A. The differences that the top sees are
-listed below.
+for the grade as for revision A. The grade's revision A1 removes it (section
+10). The differences that the top sees are listed below.
 
 =================================  =========================  ==============================
 Item                               Revision A                 140 MHz grade
@@ -954,3 +954,139 @@ power figures take the activity of the grade's last sign-off run
 the views of both revisions and of the grade, and ``make handoff-compare``
 compares the grade's views with its sign-off run after those of the two
 revisions.
+
+10. Revisions with Change C
+===========================
+
+10.1 Revisions
+--------------
+
+Release 1.3 adds three revisions, each made by change C in metal only on one
+of the released layouts (Alnitak-SCCD Interface Description, section 9). The
+top integrates revision A1 in place of revision A, revision B1 in place of
+revision B and the grade's revision A1 in place of the 140 MHz grade. Each
+keeps the outline, pins, supply straps and behaviour of the revision that
+it replaces, with two exceptions at the AHB-Lite port, and its port timing
+differs only at that port, by a few ps (section 10.2). The
+deviation of the Interface Description, section 6.4, is gone, so a write in
+the first ``hclk`` cycle after both resets rise together ends with ERROR and
+has no effect, and software need not wait five ``hclk`` cycles before its
+first access. After a fabric reset alone, address phases at the first and
+second ``hclk`` rise after ``hresetn`` rises end with ERROR and have no effect
+(Interface Description, section 6.2). A bus master that accesses the block
+right after ``hresetn`` must therefore retry on ERROR or wait two ``hclk``
+cycles. Every revision is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 9 13 21 11 16
+
+   * - Revision
+     - Base
+     - Changes
+     - DEF (SHA-256)
+     - Built by
+     - Deviation, section 6.4
+     - Sign-off run
+   * - A
+     - Routed base
+     - None
+     - c91324c7...
+     - ``make pnr-final``
+     - Yes
+     - A2, A3
+   * - B
+     - Revision A
+     - A, B
+     - 9304af3e...
+     - ``make eco``
+     - Yes
+     - B5, B6
+   * - 140 MHz grade
+     - Routed base of the grade
+     - None
+     - 900e93fd...
+     - ``make grade-final``
+     - Yes
+     - G10
+   * - A1
+     - Revision A
+     - C
+     - 4ce141df...
+     - ``make rev-eco-a1``
+     - No
+     - A1-1
+   * - B1
+     - Revision B's database
+     - A, B, C
+     - 36b3ff75...
+     - ``make rev-eco-b1``
+     - No
+     - B1-1
+   * - The grade's A1
+     - The grade
+     - C
+     - 3ed9d2de...
+     - ``make rev-eco-140-a1``
+     - No
+     - GA1-1
+
+Revision A1 lies in ``build/eco_a1``, revision B1 in ``build/eco_b1`` and
+the grade's A1 in ``build/grade140/eco_a1``, each as ``sccd.def``,
+``sccd.gds`` and ``sccd.v``. Change C rewires two flip-flops of the front
+end's synchronizer and one spare inverter, and it adds, removes, moves or
+resizes no cell. Revision B1 behaves as revision B in every other respect,
+so section 8.7 holds for it, and the grade's A1 behaves as the grade, so
+section 9 holds for it.
+
+10.2 Views
+----------
+
+``make handoff-c`` writes the views of the three revisions into
+``build/handoff/a1``, ``b1`` and ``140_a1``, with the same fifteen files and
+names as section 7.1. ``make handoff-a1``, ``handoff-b1`` and
+``handoff-140-a1`` each build one, after the layout. The grade's A1 takes the
+grade's period and constraints, as in section 9.4. The top selects a revision
+by the folder that it reads. The abstract of each revision equals that of the
+revision it replaces byte for byte, so sections 2, 4 and 6 hold as they
+stand, and the pin and supply tables of the grade hold for the grade's A1.
+
+The timing models differ from those of the replaced revision only at the
+AHB-Lite port, and no arc of the streams moves. The largest differences at
+each corner are listed below, in ps, from ``make handoff-compare-c``
+(``build/handoff_compare/revisions_*.txt``). A negative value is a smaller
+requirement in the new revision.
+
+==========================  ===================  ===================  ===================
+Pins, largest move (ps)     A1 against A         B1 against B         Grade's A1 against
+                                                                      the grade
+==========================  ===================  ===================  ===================
+Streams, slow to fast       0.00                 0.00                 0.00
+AHB-Lite port, slow         -5.33                -5.46                +2.39
+AHB-Lite port, typical      -3.28                -3.41                -1.37
+AHB-Lite port, fast         -2.00                -2.07                -0.71
+Clock tree of either clock  under 0.05           under 0.05           under 0.05
+Reset and test pins         0.04                 0.10                 0.02
+==========================  ===================  ===================  ===================
+
+In revisions A1 and B1 the setup of ``ahb_haddr[1:0]`` and ``ahb_hsize``
+falls by up to 5.5 ps at the slow corner and that of ``ahb_haddr[10]``,
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` rises by 2 to 3 ps. In the
+grade's A1 the hold and setup of ``ahb_hwdata[3]`` move by 2.4 ps and the
+hold of ``hresetn`` grows by 1.9 ps. The fast-corner figures of section 8.2
+hold for revisions A1 and B1 as they stand, and those of section 9.4 for the
+grade's A1. The top's flat timing must read the new revision's ``sccd.v`` and
+SPEF views, because the front end's wiring differs.
+
+The worst slacks of the SDC views stay as in the replaced revision, except
+the worst setup of shift mode, which falls by 3 ps in revision A1, 11 ps in
+revision B1 and 2 ps in the grade's A1, on the bounded crossing from the
+front end's address register into the main domain (+5.018, +5.009 and
++3.102 ns). The leakage of each timing model
+differs by 2 nW at most, and the workload power at the typical corner by
+under 0.001 mW, so sections 7.3 and 9.5 hold for the new revisions.
+
+The figures of this section were measured against partial sign-off runs on
+the same DEFs, not against runs A1-1, B1-1 and GA1-1, whose folders
+``make handoff-compare-c`` reads by default (Hand-off Views, Revisions with
+Change C).
