@@ -441,8 +441,8 @@ signoff-140: grade-final $(OWN_CHECKS_140)
 # revision B's is, and the checks that revision B has.
 REVISIONS = a1 b1 140-a1
 
-BENCH_C_PATCHES   =
-BENCH_C_B_PATCHES =
+BENCH_C_PATCHES   = eco/bench_c.patch
+BENCH_C_B_PATCHES = eco/bench_c.patch
 
 TREE_a1         = build/rev_a1
 TREE_b1         = build/rev_b1

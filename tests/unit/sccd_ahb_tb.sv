@@ -15,6 +15,10 @@ module sccd_ahb_tb;
   localparam int      RESET_HCLKS = 4;
   localparam int      TIMEOUT     = 200;
 
+  // Set where the front end refuses transfers until the main domain's
+  // running flag has crossed after hresetn rises (change C)
+  localparam bit FRONT_END_WAITS = 1'b0;
+
   logic    clk;
   logic    hclk;
   logic    rst_n     = 1'b1;
@@ -345,6 +349,17 @@ module sccd_ahb_tb;
     rst_n = 1'b1;
   endtask
 
+  // A write at the first or second hclk rise after hresetn rises must end
+  // ERROR and leave the register as it was. The caller reads it back.
+  task automatic refused_write(input logic [11:0] address, input string what);
+    result_t     result;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    value = model_read(address) ^ (address == CONTROL ? 32'h0000_0010 : 32'h0002_0002);
+    access(address, 1'b1, value, 3'b010, result, rdata);
+    check(result == ERROR, $sformatf("write of %03h just after %s ends ERROR", address, what));
+  endtask
+
   // After a main reset the front end answers ERROR until it sees the main
   // domain running again; the first OKAY must find the reset values.
   task automatic access_after_main_reset();
@@ -383,6 +398,8 @@ module sccd_ahb_tb;
     repeat (6) @(negedge hclk);
     hresetn       = 1'b1;
     monitor_armed = 1'b1;
+    if (FRONT_END_WAITS)
+      refused_write(CONTROL, "the power-up reset");
     read_all();
     check_settings();
 
@@ -517,7 +534,13 @@ module sccd_ahb_tb;
             end
           join
 
-          // First access in the first cycle after release
+          // First access in the first cycle after release. Where the front
+          // end waits, a refused write at the first or second rise goes first.
+          if (FRONT_END_WAITS) begin
+            if (cycle % 2 == 1)
+              @(negedge hclk);
+            refused_write(address, $sformatf("a fabric reset in cycle %0d", cycle));
+          end
           access(address, 1'b0, 32'd0, 3'b010, result, rdata);
           check(result == OKAY, $sformatf("read after a fabric reset in cycle %0d ends OKAY", cycle));
           check(rdata == old_value || (write == 1 && rdata == new_value),
@@ -567,6 +590,8 @@ module sccd_ahb_tb;
         end
       join
       model_reset();
+      if (FRONT_END_WAITS)
+        refused_write(CONTROL, $sformatf("both resets in cycle %0d", cycle));
       access_after_main_reset();
       read_all();
     end
