@@ -19,7 +19,7 @@ UNIT_TESTS  = unit-inner-w12 unit-inner-w16 unit-inner-w20 \
               unit-outer-extreme-w16 unit-outer-extreme-140-w16 \
               unit-in unit-xbar unit-fstore unit-ahb unit-ctrl
 
-.PHONY: unit unit-outer-extreme-fault xcheck xcheck-fault scan-shift scan-shift-fault \
+.PHONY: unit unit-outer-extreme-fault unit-ahb-c-fault xcheck xcheck-fault scan-shift scan-shift-fault \
         respin-unit $(UNIT_TESTS)
 
 unit: $(UNIT_TESTS)
@@ -90,6 +90,21 @@ unit-fstore:
 unit-ahb:
 	$(SIM) --top sccd_ahb_tb rtl/sccd_ahb.sv rtl/sccd_ctrl.sv rtl/sccd_sync.sv \
 	    rtl/sccd_rst_sync.sv rtl/sccd_icg.sv tests/unit/sccd_ahb_tb.sv $(SIM_CELLS)
+
+# The front end's unit testbench of the revisions with change C on revision
+# A's RTL must fail on the first-cycle writes after a fabric reset
+AHB_C_FAULT = $(SIM_DIR)/ahb_c_fault
+
+unit-ahb-c-fault:
+	rm -rf $(AHB_C_FAULT)
+	mkdir -p $(AHB_C_FAULT)/tests/unit
+	cp tests/unit/sccd_ahb_tb.sv $(AHB_C_FAULT)/tests/unit/
+	patch -s -p1 -d $(AHB_C_FAULT) < <(sed -n '/^diff .*tests\/unit\/sccd_ahb_tb.sv/,$$p' eco/bench_c.patch)
+	! cmp -s tests/unit/sccd_ahb_tb.sv $(AHB_C_FAULT)/tests/unit/sccd_ahb_tb.sv
+	! $(SIM) --top sccd_ahb_tb rtl/sccd_ahb.sv rtl/sccd_ctrl.sv rtl/sccd_sync.sv rtl/sccd_rst_sync.sv \
+	    rtl/sccd_icg.sv $(AHB_C_FAULT)/tests/unit/sccd_ahb_tb.sv $(SIM_CELLS) > $(AHB_C_FAULT)/sim.log 2>&1
+	grep -m 1 "^FAIL .* write of 000 just after a fabric reset in cycle 0 ends ERROR" $(AHB_C_FAULT)/sim.log
+	grep -m 1 "^FAIL .* CONTROL after a main reset" $(AHB_C_FAULT)/sim.log
 
 unit-ctrl:
 	$(SIM) --top sccd_ctrl_tb rtl/sccd_ctrl.sv rtl/sccd_out.sv rtl/sccd_sync.sv \
