@@ -25,7 +25,8 @@ include tools/handoff.mk
 PLACED_DEF    = $(PNR_RESULTS)/3_place.odb.def
 FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
 
-.PHONY: help cases cases-check outer-spread outer-spread-fault bench bench-phase-fault reset-release-write mutants coverage early \
+.PHONY: help cases cases-check outer-spread outer-spread-fault bench bench-phase-fault bench-c-fault reset-release-write \
+        mutants coverage early \
         check check-fault \
         ci ci-steps signoff signoff-b scan-shift-final scan-shift-eco pnr-clock-report-final \
         spare-coverage-final bench-b drc-full eco-gates eco-gates-fault respin-tree xor xor-fault \
@@ -100,27 +101,78 @@ bench-phase-fault:
 	grep "^BENCH FAIL .*clock phase: reset_pulse started 1000 ps after a hclk rise" $(PHASE_FAULT)/run.log
 
 # A write in the first hclk cycle after both resets release together, at both
-# periods and four hclk start offsets. It fails today: the block answers ERROR
-# and still takes the write (Reset Release Write, a listed miss), so it stays
-# out of CI.
-RELEASE_WRITE = build/reset_release_write
+# periods and four hclk start offsets, on the sources in RELEASE_WRITE_TREE.
+# Revisions A and B and the grade answer ERROR and still take the write
+# (Reset Release Write, a listed miss), so the target fails on their sources
+# and must pass on each revision with change C.
+RELEASE_WRITE          ?= build/reset_release_write
+RELEASE_WRITE_TREE     ?= .
+RELEASE_WRITE_DEFINES  ?=
+RELEASE_WRITE_PERIODS  ?= 8.333 7.142
+RELEASE_WRITE_STARTS   ?= 0.9 3.1 5.3 7.7
+RELEASE_WRITE_RTL       = $(addprefix $(RELEASE_WRITE_TREE)/,$(PHASE_FAULT_RTL))
+
 reset-release-write:
 	rm -rf $(RELEASE_WRITE)
 	mkdir -p $(RELEASE_WRITE)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -j 6 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RELEASE_WRITE_DEFINES)) -j 6 \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	    --Mdir $(RELEASE_WRITE)/obj --top-module sccd_reset_release_tb -o bench \
-	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(PHASE_FAULT_RTL) tests/bench/sccd_reset_release_tb.sv \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(RELEASE_WRITE_RTL) tests/bench/sccd_reset_release_tb.sv \
 	    > $(RELEASE_WRITE)/build.log 2>&1
 	status=0; \
-	for period in 8.333 7.142; do \
-	  for start in 0.9 3.1 5.3 7.7; do \
+	for period in $(RELEASE_WRITE_PERIODS); do \
+	  for start in $(RELEASE_WRITE_STARTS); do \
 	    $(RELEASE_WRITE)/obj/bench +period_ns=$$period +hclk_start_ns=$$start > $(RELEASE_WRITE)/run.log 2>&1; \
 	    echo "$$period ns, hclk from $$start ns: $$(grep -v '^-' $(RELEASE_WRITE)/run.log | tail -n 2 | tr '\n' ' ')"; \
-	    tail -n 1 $(RELEASE_WRITE)/run.log | grep -q '^BENCH PASS$$' || status=1; \
+	    cat $(RELEASE_WRITE)/run.log >> $(RELEASE_WRITE)/runs.log; \
+	    grep -v '^- ' $(RELEASE_WRITE)/run.log | tail -n 1 | grep -q '^BENCH PASS$$' || status=1; \
 	  done; \
 	done; \
 	exit $$status
+
+# Both directions in CI: revision A's sources must fail with the write taken
+# under ERROR, and revision A1's copy must pass at every period and offset
+.PHONY: reset-release-write-fault reset-release-write-b-fault reset-release-write-140-fault
+
+reset-release-write-fault:
+	! $(MAKE) --no-print-directory reset-release-write RELEASE_WRITE=build/reset_release_write_a \
+	    RELEASE_WRITE_PERIODS=8.333 RELEASE_WRITE_STARTS=5.3
+	grep "^BENCH FAIL: the write answered ERROR and took effect" build/reset_release_write_a/runs.log
+
+# Revision B and the grade, outside CI
+reset-release-write-b-fault: respin-tree
+	! $(MAKE) --no-print-directory reset-release-write RELEASE_WRITE=build/reset_release_write_b \
+	    RELEASE_WRITE_TREE=$(RESPIN_TREE) RELEASE_WRITE_PERIODS=8.333 RELEASE_WRITE_STARTS=5.3
+	grep "^BENCH FAIL: the write answered ERROR and took effect" build/reset_release_write_b/runs.log
+
+reset-release-write-140-fault:
+	! $(MAKE) --no-print-directory reset-release-write RELEASE_WRITE=build/reset_release_write_140 \
+	    RELEASE_WRITE_DEFINES=$(GRADE_DEFINES) RELEASE_WRITE_PERIODS=7.142 RELEASE_WRITE_STARTS=5.3
+	grep "^BENCH FAIL: the write answered ERROR and took effect" build/reset_release_write_140/runs.log
+
+# The testbench of the revisions with change C on revision A's RTL: a write in
+# the first cycle after a fabric reset is taken, and one after both resets
+# answers ERROR and takes effect, so the run must fail on both lines
+BENCH_C_FAULT = build/bench_c_fault
+
+bench-c-fault:
+	rm -rf $(BENCH_C_FAULT)
+	mkdir -p $(BENCH_C_FAULT)
+	cp -r tb tests $(BENCH_C_FAULT)/
+	patch -s -p1 -d $(BENCH_C_FAULT) < eco/bench_c.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 6 \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	    --Mdir $(BENCH_C_FAULT)/obj --top-module sccd_tb -o bench \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(PHASE_FAULT_RTL) \
+	    $(addprefix $(BENCH_C_FAULT)/tb/,sccd_axis_monitor.sv sccd_ahb_monitor.sv sccd_tb.sv) \
+	    > $(BENCH_C_FAULT)/build.log 2>&1
+	$(BENCH_C_FAULT)/obj/bench +test=resets +seed=13 +period_ns=8.333 > $(BENCH_C_FAULT)/run.log 2>&1
+	! grep "^BENCH PASS" $(BENCH_C_FAULT)/run.log
+	grep -m 1 "^BENCH FAIL .*write at hclk rise 1 after reset 2 ended OKAY, expected ERROR" $(BENCH_C_FAULT)/run.log
+	grep -m 1 "^BENCH FAIL .*write at hclk rise 1 after reset 3 answered ERROR and took effect" $(BENCH_C_FAULT)/run.log
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan and spare-cell targets on the placed design
@@ -150,7 +202,8 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants bench-phase-fault coverage synth eqcheck pnr-place \
+CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants bench-phase-fault bench-c-fault \
+           unit-ahb-c-fault reset-release-write-fault reset-release-write-a1 coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            respin-tree respin-unit bench-b \
            grade-bench grade-synth grade-place grade-eqcheck-place grade-early grade-check
@@ -494,6 +547,17 @@ $(addprefix rev-tree-,$(REVISIONS)): rev-tree-%:
 # The patched unit testbenches inside the copy
 $(addprefix rev-unit-,$(REVISIONS)): rev-unit-%: rev-tree-%
 	$(MAKE) --no-print-directory respin-unit RESPIN_TREE=$(TREE_$*) SIM_DEFINES="$(SIM_DEFINES_$*)"
+
+# The write just after both resets, which must pass on each copy; the grade's
+# A1 runs at its own period
+RELEASE_WRITE_PERIODS_140-a1 = 7.142
+
+.PHONY: $(addprefix reset-release-write-,$(REVISIONS))
+
+$(addprefix reset-release-write-,$(REVISIONS)): reset-release-write-%: rev-tree-%
+	$(MAKE) --no-print-directory reset-release-write RELEASE_WRITE=build/reset_release_write_$* \
+	    RELEASE_WRITE_TREE=$(TREE_$*) RELEASE_WRITE_DEFINES="$(SIM_DEFINES_$*)" \
+	    $(if $(RELEASE_WRITE_PERIODS_$*),RELEASE_WRITE_PERIODS=$(RELEASE_WRITE_PERIODS_$*))
 
 # The patched RTL synthesized for sign-off's logic checks
 $(addprefix rev-synth-,$(REVISIONS)): rev-synth-%: rev-tree-%
