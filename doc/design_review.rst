@@ -556,9 +556,10 @@ covers each in the fixed bench (Testbench Clock Phases, sections 2 and 3).
      - minor
      - Compare each step with the wait count of its own write, or allow one
        wait more.
-     - Open: a listed weakness of the testbench in its pending list
-       (``bench-crossing-waits``). The check is kept as it is, and no
-       sign-off run or sweep point of release 1.2.1 meets it.
+     - Run ``resets`` compares each step with its own write's wait count
+       (Front-End Bench, section 3). Its three runs pass at offsets of -150
+       to +150 ps, both periods and the starts named here, on revisions A
+       and A1.
    * - R41
      - No run puts an ``hclk`` rise on a ``clk`` rise, although section 5.4
        names that instant. With the default offset the phases reached are
@@ -652,15 +653,15 @@ leave out.
      - Runs ``registers`` and ``params``: settings written after the
        previous frame's first beat and the next frame sent after the
        read-back, both frames checked bit for bit.
-     - A first beat accepted while the write crosses, which takes the old or
-       the new value, is never produced.
+     - Nothing further. Run ``registers`` takes a first beat at each of 20
+       ``clk`` cycles around an INTERLEAVER write (Front-End Bench,
+       section 5).
    * - Main-domain reset
      - Run ``resets`` (three resets in traffic, every cycle of a crossing
        write and read, a long reset) and ``malformed``. The ``clk`` bounds
        of sections 6.1 and 6.4 are checked at every reset.
-     - The ``hclk`` bounds of section 6.1 (reset seen within three cycles,
-       running again within five) are not measured, because
-       ``ahb_read_settled`` retries up to 12 times.
+     - Nothing further. The ``hclk`` bounds of section 6.1 are measured at
+       every transfer (Front-End Bench, section 4).
    * - Fabric reset
      - Run ``resets``: each reset in every ``hclk`` cycle of a crossing
        write and read, every register checked afterwards.
