@@ -263,6 +263,13 @@ released figures, and the three survivors are those of the Mutants record.
 The lines left uncovered are the front end's and the register file's
 default state arms, as before.
 
+CI was not run as a whole. Its four new steps took 28 s (``bench-c-fault``,
+mostly the build), 6 s and 8 s (``reset-release-write-fault`` and ``-a1``)
+and under 1 s (``unit-ahb-c-fault``). Revision A's ``bench`` and ``mutants``
+groups alone took 126 s and 214 s before and 144 s and 236 s after, on the
+same machine. With the benches of B and the grade about 1.5 minutes are
+added to the 15 minutes of CI.
+
 7. Not Measured
 ===============
 
