@@ -113,6 +113,7 @@ RELEASE_WRITE_DEFINES  ?=
 RELEASE_WRITE_PERIODS  ?= 8.333 7.142
 RELEASE_WRITE_STARTS   ?= 0.9 3.1 5.3 7.7
 RELEASE_WRITE_RTL       = $(addprefix $(RELEASE_WRITE_TREE)/,$(PHASE_FAULT_RTL))
+RELEASE_WRITE_TOP      ?= sccd_reset_release_tb
 
 reset-release-write:
 	rm -rf $(RELEASE_WRITE)
@@ -120,8 +121,8 @@ reset-release-write:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RELEASE_WRITE_DEFINES)) -j 6 \
 	    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-	    --Mdir $(RELEASE_WRITE)/obj --top-module sccd_reset_release_tb -o bench \
-	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(RELEASE_WRITE_RTL) tests/bench/sccd_reset_release_tb.sv \
+	    --Mdir $(RELEASE_WRITE)/obj --top-module $(RELEASE_WRITE_TOP) -o bench \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(RELEASE_WRITE_RTL) tests/bench/$(RELEASE_WRITE_TOP).sv \
 	    > $(RELEASE_WRITE)/build.log 2>&1
 	status=0; \
 	for period in $(RELEASE_WRITE_PERIODS); do \
@@ -205,7 +206,7 @@ check-fault: pnr-place
 # ------------------------------------------------------------------------------
 
 CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants bench-phase-fault bench-c-fault \
-           unit-ahb-c-fault reset-release-write-fault reset-release-write-a1 coverage synth eqcheck pnr-place \
+           unit-ahb-c-fault reset-release-write-fault reset-release-write-a1 reset-first-access-fault reset-first-access-a1 coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            respin-tree respin-unit bench-b \
            grade-bench grade-synth grade-place grade-eqcheck-place grade-early grade-check
@@ -582,6 +583,22 @@ $(addprefix reset-release-write-,$(REVISIONS)): reset-release-write-%: rev-tree-
 	$(MAKE) --no-print-directory reset-release-write RELEASE_WRITE=build/reset_release_write_$* \
 	    RELEASE_WRITE_TREE=$(TREE_$*) RELEASE_WRITE_DEFINES="$(SIM_DEFINES_$*)" \
 	    $(if $(RELEASE_WRITE_PERIODS_$*),RELEASE_WRITE_PERIODS=$(RELEASE_WRITE_PERIODS_$*))
+
+# Every first access after each reset kind and release shift (Plan Review
+# Findings, R47), on the same builder: it must pass on each revision with
+# change C and fail on revision A's sources
+FIRST_ACCESS = RELEASE_WRITE_TOP=sccd_reset_first_access_tb RELEASE_WRITE_STARTS="0.2 3.1 5.3 7.7 11.9 15.1"
+
+.PHONY: $(addprefix reset-first-access-,$(REVISIONS)) reset-first-access-fault
+$(addprefix reset-first-access-,$(REVISIONS)): reset-first-access-%: rev-tree-%
+	$(MAKE) --no-print-directory reset-release-write $(FIRST_ACCESS) RELEASE_WRITE=build/reset_first_access_$* \
+	    RELEASE_WRITE_TREE=$(TREE_$*) RELEASE_WRITE_DEFINES="$(SIM_DEFINES_$*)" \
+	    $(if $(RELEASE_WRITE_PERIODS_$*),RELEASE_WRITE_PERIODS=$(RELEASE_WRITE_PERIODS_$*))
+
+reset-first-access-fault:
+	! $(MAKE) --no-print-directory reset-release-write $(FIRST_ACCESS) RELEASE_WRITE=build/reset_first_access_a \
+	    RELEASE_WRITE_PERIODS=8.333 RELEASE_WRITE_STARTS=5.3
+	grep -m 1 "^FAIL: kind .*: write ERROR with effect" build/reset_first_access_a/runs.log
 
 # The patched RTL synthesized for sign-off's logic checks
 $(addprefix rev-synth-,$(REVISIONS)): rev-synth-%: rev-tree-%
