@@ -727,9 +727,9 @@ documents that must follow the change, and the layout script.
        must end with the two-cycle ERROR and leave every register as it
        was. One at the third rise must end OKAY while the main domain runs.
        A refused read is never written into the model. No RTL change.
-     - Run ``resets`` in the C revisions' bench patch and the front end's
-       unit testbench, both still to be written. Until then this is not
-       covered.
+     - Run ``resets`` and the unit testbench with ``eco/bench_c.patch``
+       (Front-End Bench, section 2), seen to fail on revision A's RTL by
+       ``make bench-c-fault`` and ``make unit-ahb-c-fault``.
    * - R46
      - The documents still describe revision A's behaviour. The Interface
        Description, section 6.2 says that an address phase in the first
@@ -752,9 +752,10 @@ documents that must follow the change, and the layout script.
        sections 7.2 and 7.3 and the integration notes say the same. R10
        keeps its reason, since the refused phase ends with ERROR and not
        with OKAY.
-     - Review of the Interface Description against the directed bench's
-       fabric-reset cases (ERROR at rises 1 and 2, OKAY from rise 3, in all
-       30 runs).
+     - Interface Description, sections 5.2, 6.1, 6.2, 6.4 and 9,
+       Specification, sections 7.2, 7.3 and 12, and the integration notes,
+       sections 9.1 and 10, read against the directed bench's fabric-reset
+       cases (ERROR at rises 1 and 2, OKAY from rise 3, in all 30 runs).
    * - R47
      - ``make reset-release-write`` builds revision A's RTL from the
        design list, so it keeps failing as a listed miss and never runs on
@@ -765,9 +766,11 @@ documents that must follow the change, and the layout script.
        ``reset-release-write`` and the directed bench of this review on the
        patched copy at both periods, in their CI. Revision A, revision B
        and the grade keep the present target as their listed miss.
-     - The proposed target over ``sccd_reset_first_access_tb`` (A fails
-       all 30 runs, A + C passes all 30), and the bench of
-       ``reset-release-write`` on A + C (8 of 8 pass).
+     - ``make reset-first-access-a1``, ``-b1`` and ``-140-a1`` and
+       ``make reset-release-write-a1``, ``-b1`` and ``-140-a1`` on the
+       patched copies, with ``reset-first-access-fault`` and
+       ``reset-release-write-fault`` failing on revision A. The A1 and A
+       targets run in CI.
    * - R48
      - The plan names revision A's cells. In the grade the two flops are
        sg13g2_sdfrbpq_2, the old inverter is ``u_ahb._360_``, the second
@@ -782,7 +785,8 @@ documents that must follow the change, and the layout script.
        their 26 spares stay as in revision B and change C takes a free
        inverter.
      - Equivalence checking of each C revision against the patched RTL,
-       and ``make eco-gates`` on B1 (27 spares, none added or moved).
+       and ``make rev-eco-gates-b1`` (27 spares, none added, moved or
+       resized; Change C Engineering Change Record).
 
 The cases below were worked and found nothing that needs a change. The
 directed bench's figures are for A + C unless revision A is named.
