@@ -241,8 +241,9 @@ scan-shift-eco: eqcheck-eco
 
 # Every layout is built first, one after the other. Three chains then run
 # side by side, each on folders of its own and with its own checks ahead of
-# each sign-off run: revisions A and A1, revisions B and B1, and the grade and
-# its A1. SIGNOFF_FLAGS passes --release or --record to every run.
+# each sign-off run: revisions A and A1, revision B and the grade's A1, and
+# the grade and revision B1, which pairs the two longest runs with the two
+# shortest. SIGNOFF_FLAGS passes --release or --record to every run.
 SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1
 
 signoff:
@@ -257,11 +258,11 @@ signoff-chain-a:
 
 signoff-chain-b:
 	$(MAKE) --no-print-directory -j 1 signoff-b
-	$(MAKE) --no-print-directory -j 1 signoff-b1
+	$(MAKE) --no-print-directory -j 1 signoff-140-a1
 
 signoff-chain-140:
 	$(MAKE) --no-print-directory -j 1 signoff-140
-	$(MAKE) --no-print-directory -j 1 signoff-140-a1
+	$(MAKE) --no-print-directory -j 1 signoff-b1
 
 signoff-a: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
