@@ -27,6 +27,48 @@ sccd_140,setup_slack_ns,0.477446
 sccd_140,synth_cells,36906
 sccd_140,timed_endpoints,41421
 sccd_140,wire_length_um,2.80979e+06
+sccd_140_a1,bench_frame_cycles,13008
+sccd_140_a1,cell_area_um2,1.02986e+06
+sccd_140_a1,core_area_um2,3.34622e+06
+sccd_140_a1,die_area_um2,3.43197e+06
+sccd_140_a1,excepted_endpoints,354
+sccd_140_a1,exceptions,14
+sccd_140_a1,hold_slack_ns,0.050848
+sccd_140_a1,max_delays_ns,10.942
+sccd_140_a1,period_ns,7.142
+sccd_140_a1,power_mw,83.0325
+sccd_140_a1,setup_slack_ns,0.477446
+sccd_140_a1,synth_cells,36853
+sccd_140_a1,timed_endpoints,41421
+sccd_140_a1,wire_length_um,2.80989e+06
+sccd_a1,bench_frame_cycles,13008
+sccd_a1,cell_area_um2,966743
+sccd_a1,core_area_um2,3.34622e+06
+sccd_a1,die_area_um2,3.43197e+06
+sccd_a1,excepted_endpoints,354
+sccd_a1,exceptions,14
+sccd_a1,hold_slack_ns,0.050609
+sccd_a1,max_delays_ns,13.333
+sccd_a1,period_ns,8.333
+sccd_a1,power_mw,71.1655
+sccd_a1,setup_slack_ns,0.628757
+sccd_a1,synth_cells,33428
+sccd_a1,timed_endpoints,39887
+sccd_a1,wire_length_um,2.58475e+06
+sccd_b1,bench_frame_cycles,13011
+sccd_b1,cell_area_um2,966743
+sccd_b1,core_area_um2,3.34622e+06
+sccd_b1,die_area_um2,3.43197e+06
+sccd_b1,excepted_endpoints,358
+sccd_b1,exceptions,14
+sccd_b1,hold_slack_ns,0.050596
+sccd_b1,max_delays_ns,13.333
+sccd_b1,period_ns,8.333
+sccd_b1,power_mw,71.1409
+sccd_b1,setup_slack_ns,0.628757
+sccd_b1,synth_cells,33479
+sccd_b1,timed_endpoints,39899
+sccd_b1,wire_length_um,2.60009e+06
 sccd_respin,bench_frame_cycles,13011
 sccd_respin,cell_area_um2,966743
 sccd_respin,core_area_um2,3.34622e+06
