@@ -48,6 +48,12 @@ G9     grade, ECO trial on G8      sign-off      +0.477     0       +0.051     n
 A3     439c0f2 (phase bench, A2)   sign-off      +0.629     0       +0.051     0         0      966,743      45,751
 B6     439c0f2 (phase bench, B5)   sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
 G10    439c0f2 (phase bench, G8)   sign-off      +0.477     0       +0.051     0         0      1,029,855    49,940
+A4     656ef6d (bench 1.3, A2)     sign-off      +0.629     0       +0.051     0         0      966,743      45,751
+B7     656ef6d (bench 1.3, B5)     sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+G11    656ef6d (bench 1.3, G8)     sign-off      +0.477     0       +0.051     0         0      1,029,855    49,940
+A1-1   656ef6d (change C on A2)    sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+B1-1   656ef6d (change C on B5)    sign-off      +0.629     0       +0.051     n/a       0      966,743      45,751
+GA1-1  656ef6d (change C on G8)    sign-off      +0.477     0       +0.051     n/a       0      1,029,855    49,940
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -117,6 +123,15 @@ B5 and G8, rebuilt byte for byte, with the testbench whose clock phases walk
 through the ``clk`` cycle. Each gave SIGNOFF PASS (figures recorded in commit
 d010228, Sign-off of Release 1.2.1). G10 is the grade's first signed-off run.
 
+A4, B7 and G11 are the whole runs of release 1.3 on the databases of A2, B5
+and G8 with the strengthened front-end testbench. A1-1, B1-1 and GA1-1 are
+the first whole runs of revisions A1, B1 and the grade's A1, change C made
+on the databases of A2, B5 and G8 (Change C Engineering Change Record). A run
+name such as A1-1 counts the runs of a revision, and is not run A1 above.
+All six gave SIGNOFF PASS (figures recorded in commit 661e001, Sign-off of
+Release 1.3). Partial runs of the three new revisions before their testbench
+was ready (logic, layout, decks and timing groups) gave the same timing.
+
 2. Records
 ==========
 
@@ -139,4 +154,8 @@ d010228, Sign-off of Release 1.2.1). G10 is the grade's first signed-off run.
 - Testbench Clock Phases (sweep of the three variants).
 - Reset Release Write (design finding of the clock-phase review).
 - Sign-off of Release 1.2.1 (A3, B6, G10).
+- Change C Engineering Change Record (A1-1, B1-1, GA1-1 layouts).
+- Front-End Bench.
+- Sign-off of Release 1.3 (A4, B7, G11, A1-1, B1-1, GA1-1).
+- Hand-off Views, Revisions with Change C.
 - Hand-off Views of the 140 MHz Grade (G8's layout).
