@@ -994,21 +994,21 @@ cycles. Every revision is listed below.
      - c91324c7...
      - ``make pnr-final``
      - Yes
-     - A2, A3
+     - A2, A4 (release 1.3)
    * - B
      - Revision A
      - A, B
      - 9304af3e...
      - ``make eco``
      - Yes
-     - B5, B6
+     - B5, B7 (release 1.3)
    * - 140 MHz grade
      - Routed base of the grade
      - None
      - 900e93fd...
      - ``make grade-final``
      - Yes
-     - G10
+     - G10, G11 (release 1.3)
    * - A1
      - Revision A
      - C
@@ -1087,6 +1087,7 @@ differs by 2 nW at most, and the workload power at the typical corner by
 under 0.001 mW, so sections 7.3 and 9.5 hold for the new revisions.
 
 The figures of this section were measured against partial sign-off runs on
-the same DEFs, not against runs A1-1, B1-1 and GA1-1, whose folders
-``make handoff-compare-c`` reads by default (Hand-off Views, Revisions with
-Change C).
+the same DEFs. Their slack tables, constraints, parasitics and activity equal
+those of runs A1-1, B1-1 and GA1-1 except for dates and paths, so the
+figures hold for the recorded runs, whose folders ``make handoff-compare-c``
+reads by default (Hand-off Views, Revisions with Change C).

@@ -53,10 +53,17 @@ A1), the spare inverter of change C included.
 2. Sign-off Reports
 ===================
 
-The recorded runs A1-1, B1-1 and GA1-1 were not yet available. All the
-sign-off figures of this record therefore come from partial runs on the same
-DEFs, listed below. Each holds ``parasitics/`` and ``timing/`` as a whole run
-does.
+The recorded runs A1-1, B1-1 and GA1-1 were not yet available when the
+views were compared, so the comparison read partial runs on the same DEFs,
+listed below. Each holds ``parasitics/`` and ``timing/`` as a whole run
+does. The recorded runs were compared with them afterwards, file by file.
+For A1 and the grade's A1 the slow-corner SPEF differs only in its date
+line, and the slack tables (``sta.tsv``) of the slow and fast corners, the
+effective SDC and the activity are equal byte for byte. For B1 the slack
+tables differ only in the path of the worktree in 22 lines that name the SDC
+file, and the activity is equal. The figures of this record are therefore
+also those of runs A1-1, B1-1 and GA1-1. The views were not built again from
+the recorded runs' folders.
 
 ===============  ================================================  ====================================
 Revision         Report folder                                     Run
