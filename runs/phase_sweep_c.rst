@@ -74,9 +74,10 @@ options.
 ==========
 
 The four-state simulator took 3.8 to 6.0 s a run on the shared machine, so
-at the four offsets only A1 was swept at every period. B1 and the grade's A1
-were run there at the two release periods, 7.142 and 8.333 ns, and their
-other 31 periods are missing (section 7). Every other part is complete.
+at the four offsets B1 and the grade's A1 were first run there at the two
+release periods, 7.142 and 8.333 ns only. Their other 31 periods were run
+afterwards with the same command, ``--periods 6.90:8.40:0.05`` and 4 jobs,
+into ``build/sweep_rest``, beside the release run. The sweep is complete.
 
 The results are given in the table below. The time is that of the runs
 alone, on 3 jobs, with a machine load of 6 to 20 on 15 cores, so it does not
@@ -94,6 +95,10 @@ B1            four-state   four offsets,     96      96      0       192       5
 Grade's A1    Verilator    four offsets      1,584   1,584   0       305       0.58 s
 Grade's A1    four-state   four offsets,     96      96      0       154       4.76 s
                            two periods
+B1            four-state   four offsets,     1,488   1,488   0       2,113     5.68 s
+                           31 periods, 4 jobs
+Grade's A1    four-state   four offsets,     1,488   1,488   0       1,585     4.26 s
+                           31 periods, 4 jobs
 A1            Verilator    5.301             396     396     0       72        0.54 s
 A1            four-state   5.301             396     396     0       569       4.30 s
 B1            Verilator    5.301             396     396     0       102       0.77 s
@@ -102,7 +107,8 @@ Grade's A1    Verilator    5.301             396     396     0       71        0
 Grade's A1    four-state   5.301             396     396     0       539       4.08 s
 ============  ===========  ================  ======  ======  ======  ========  ==========
 
-All 8,904 runs passed. The Verilator half of all three variants at both
+All 11,880 runs passed, 3,168 of each variant at the four offsets and 792
+at 5.301 ns, as in the sweep of release 1.2.1. The Verilator half of all three variants at both
 starts took 27 minutes with the builds of B1 and the grade's A1, the
 four-state half 70 minutes, and
 the whole 100 minutes with the first try. The closing line of each summary
@@ -182,11 +188,6 @@ testbench. No log holds a ``BENCH FAIL`` line or a simulator error.
 
 The parts below were not run and are open.
 
-- B1 and the grade's A1 in the four-state simulator at the four offsets and
-  the 31 periods other than 7.142 and 8.333 ns, 1,488 runs of each. At the
-  mean run times above they take about 50 and 40 minutes on 3 jobs
-  (``make phase-sweep-b1`` and ``phase-sweep-140-a1``, or their four-state
-  half alone).
 - Revisions A and B and the grade on the testbench of release 1.3, which
   leaves ``FRONT_END_WAITS`` clear (``make phase-sweep``). Their last sweep
   was on the testbench of release 1.2.1, and the new testbench has run on
