@@ -66,7 +66,20 @@ for the one write in the first cycle after the release. Writing the
 register again, or waiting five ``hclk`` cycles after the release before the
 first access, avoids it. A fix would give the synchronizer a reset value of
 0 when ``rst_n`` is also low, or answer OKAY once a request has been served.
-Either changes the RTL and the layout, so it is left to a later revision.
+Either changes the RTL and the layout, so it was left to a later revision.
 The testbench's ``resets`` run does not see the case, because its first
 access after a both-resets pulse is a read of a register that the reset has
 already set to its reset value.
+
+5. Fix in Release 1.3
+=====================
+
+Release 1.3 fixes the fault by change C in revisions A1, B1 and the grade's
+A1, made in metal only on each released base (Change C Engineering Change
+Record; Alnitak-SCCD Interface Description, section 9). The synchronizer now
+resets to 0, as section 4 proposes, so the front end refuses the write until
+the main domain's running flag has crossed. The bench of this record passes
+on all three at both periods and every start offset (``make
+reset-release-write-a1``, ``-b1`` and ``-140-a1``), and still fails on
+revisions A and B and the grade, which keep the deviation as released
+(``make reset-release-write-fault``, ``-b-fault`` and ``-140-fault``).
