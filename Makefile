@@ -40,6 +40,7 @@ help:
 	@echo "make unit      unit testbenches;  make bench  top-level testbench"
 	@echo "make synth, pnr-place, pnr-final   single stages"
 	@echo "make grade-synth, grade-place, grade-final   the same stages of the 140 MHz grade"
+	@echo "make power-breakdown   power of revision A1 by unit and group, and the low-power estimate"
 
 # ------------------------------------------------------------------------------
 # Vectors
@@ -721,6 +722,68 @@ phase-sweep-fault:
 	    --run "+test=workload" --timeout 0.1 > $(SWEEP_DIR)/timeout.txt 2>&1
 	test $$(grep -c ',timeout,' $(SWEEP_DIR)/timeout.csv) -eq 2
 	grep -h "^FAIL\|^TIMEOUT" $(SWEEP_DIR)/fault.txt $(SWEEP_DIR)/timeout.txt
+
+# ------------------------------------------------------------------------------
+# Power breakdown of revision A1
+# ------------------------------------------------------------------------------
+
+# Revision A1's sign-off layout, its typical parasitics and its workload
+# activity, all from the folder of its last sign-off run
+POWER_DIR      ?= build/power
+POWER_RUN      ?= build/signoff/sccd_a1
+POWER_DEF      ?= build/eco_a1/sccd.def
+POWER_SPEF      = $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
+POWER_ACTIVITY  = $(POWER_RUN)/activity/activity.tcl
+POWER_REPORT    = $(POWER_RUN)/report.json
+POWER_SDC      ?= constraints/sccd_func.sdc
+POWER_INPUTS    = $(POWER_DEF) $(POWER_SPEF) $(POWER_ACTIVITY) $(POWER_REPORT)
+
+include tools/power.mk
+
+.PHONY: power-busy power-breakdown power-breakdown-fault
+
+# Busy cycles of each unit over the workload run, on revision A1's sources,
+# built as sign-off builds the bench
+POWER_BUSY = $(POWER_DIR)/busy
+power-busy: rev-tree-a1
+	rm -rf $(POWER_BUSY)
+	mkdir -p $(POWER_BUSY)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 6 \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	    --Mdir $(POWER_BUSY)/obj --top-module sccd_busy_tb -o bench \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(addprefix $(TREE_a1)/,$(PHASE_FAULT_RTL)) \
+	    $(addprefix $(TREE_a1)/tb/,sccd_axis_monitor.sv sccd_ahb_monitor.sv sccd_tb.sv) \
+	    tests/power/sccd_busy_tb.sv > $(POWER_BUSY)/build.log 2>&1
+	$(POWER_BUSY)/obj/bench +test=workload +period_ns=8.333 > $(POWER_BUSY)/run.log 2>&1
+	grep "^BENCH PASS" $(POWER_BUSY)/run.log
+
+# Both timers price every instance, then the parts are summed by unit and
+# group and must give each timer's total within 0.5%
+power-breakdown: power-busy
+	for file in $(POWER_INPUTS); do test -s $$file || { echo "FAIL power-breakdown: no $$file"; exit 1; }; done
+	sha256sum $(POWER_INPUTS) $(POWER_SDC) > $(POWER_DIR)/inputs.txt
+	$(call power_dumps,$(POWER_DIR),$(POWER_DEF),$(POWER_SPEF),$(POWER_ACTIVITY))
+	python3 scripts/power_breakdown.py $(POWER_DIR)/openroad.tsv $(POWER_DIR)/router.tsv \
+	    --activity $(POWER_ACTIVITY) --busy $(POWER_BUSY)/run.log --signoff $(POWER_REPORT) \
+	    --json $(POWER_DIR)/breakdown.json | tee $(POWER_DIR)/breakdown.txt
+	python3 scripts/power_estimate.py $(POWER_DIR)/openroad.tsv $(POWER_DIR)/router.tsv \
+	    --activity $(POWER_ACTIVITY) --busy $(POWER_BUSY)/run.log \
+	    --json $(POWER_DIR)/estimate.json | tee $(POWER_DIR)/estimate.txt
+
+# A unit that matches no instance, and a dump without one bank's SRAM, must
+# each fail
+power-breakdown-fault:
+	! python3 scripts/power_breakdown.py $(POWER_DIR)/openroad.tsv $(POWER_DIR)/router.tsv \
+	    --activity $(POWER_ACTIVITY) --busy $(POWER_BUSY)/run.log --unit u_in --unit u_nonesuch \
+	    --json $(POWER_DIR)/fault.json > $(POWER_DIR)/fault_unit.txt 2>&1
+	grep "^FAIL power_breakdown: unit u_nonesuch matches no instance" $(POWER_DIR)/fault_unit.txt
+	grep -v "^instance	u_xbar.xb0.u_macro	" $(POWER_DIR)/openroad.tsv > $(POWER_DIR)/fault.tsv
+	cp $(POWER_DIR)/openroad.tsv.report $(POWER_DIR)/fault.tsv.report
+	! python3 scripts/power_breakdown.py $(POWER_DIR)/fault.tsv $(POWER_DIR)/router.tsv \
+	    --activity $(POWER_ACTIVITY) --busy $(POWER_BUSY)/run.log \
+	    --json $(POWER_DIR)/fault.json > $(POWER_DIR)/fault_sum.txt 2>&1
+	grep "^FAIL power_breakdown: .*parts add up to" $(POWER_DIR)/fault_sum.txt
 
 clean:
 	rm -rf build/*
