@@ -649,6 +649,14 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%: rev-tree-%
 
 signoff-c: $(addprefix signoff-,$(REVISIONS))
 
+# Small picture of revision A1's routed layout for the README
+.PHONY: readme-image-a1
+README_IMAGE_A1 = $(CURDIR)/doc/images/sccd_a1_layout.png
+readme-image-a1: rev-eco-a1
+	mkdir -p $(dir $(README_IMAGE_A1))
+	$(PNR_DRAW) RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl LAYOUT_DEF=$(ECO_a1)/sccd.def \
+	  LAYOUT_IMAGE=$(README_IMAGE_A1) LAYOUT_WIDTH=720 RUN_LOG_NAME_STEM=readme_image_a1
+
 # ------------------------------------------------------------------------------
 # Clock-phase sweep of the top testbench
 # ------------------------------------------------------------------------------
