@@ -129,7 +129,7 @@ pnr-sram-read-fault:
 	    > $(PNR_WORK)/sram_read_fault.log 2>&1
 	grep "^FAIL sram_read" $(PNR_WORK)/sram_read_fault.log
 
-# Small picture of the routed block for the README
+# Small picture of the routed block for the documents
 README_IMAGE ?= $(CURDIR)/doc/images/sccd_layout.png
 pnr-readme-image:
 	mkdir -p $(CURDIR)/doc/images
