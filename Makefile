@@ -421,7 +421,7 @@ grade-images: grade-final
 grade-place-images: grade-place
 	$(GRADE_MAKE) pnr-images IMAGE_STAGES=3_place CONGESTION_STAGE=3_place
 
-# Small picture of the grade's routed layout for the README
+# Small picture of the grade's routed layout for the Release Notes
 grade-readme-image: grade-final
 	$(GRADE_MAKE) pnr-readme-image README_IMAGE=$(CURDIR)/doc/images/sccd_140_layout.png
 

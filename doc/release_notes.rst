@@ -1,0 +1,475 @@
+.. ============================================================================
+.. release_notes.rst   Releases of the block and their sign-off
+.. ============================================================================
+
+==========================
+Alnitak-SCCD Release Notes
+==========================
+
+1. Release 1.3
+==============
+
+1.1 Content
+-----------
+
+Release 1.3 fixes the reset-release write of release 1.2.1 (section 2.2) by a
+third metal-only change, change C, on every released base, and closes the
+front end's testbench gaps. Revisions A and B and the grade stay as released,
+with their DEFs, and keep the fault as a documented deviation (Interface
+Description, section 6.4). The revisions with change C are the ones to
+integrate (Integration Notes, section 10).
+
+Change C resets the front end's synchronizer of the main domain's running
+flag to "in reset", so after ``hresetn`` rises no transfer is taken before the
+flag has crossed. It takes one spare inverter on each database and rewires
+the synchronizer's first stage and five gates of the front end on Metal1 to
+Metal5 (Change C Engineering Change Record). Revision B1 is made on revision
+B's database and leaves 3.39% of the cell area in free spares, with every
+point within 143.5 um of a group. In the revisions with change C an address
+phase at the first or second ``hclk`` rise after ``hresetn`` rises ends with
+ERROR and has no effect.
+
+1.2 Revisions
+-------------
+
+The six revisions handed over in release 1.3 are listed below.
+
+==============  ==========  =======  =============  ===================  ===================
+Revision        Base        Changes  DEF (SHA-256)  Reset-release write  Sign-off run, 1.3
+==============  ==========  =======  =============  ===================  ===================
+A               Revision A  None     c91324c7...    Deviation            A4, SIGNOFF PASS
+B               Revision A  A, B     9304af3e...    Deviation            B7, SIGNOFF PASS
+Grade, 140 MHz  The grade   None     900e93fd...    Deviation            G11, SIGNOFF PASS
+A1              Revision A  C        4ce141df...    Fixed                A1-1, SIGNOFF PASS
+B1              Revision A  A, B, C  36b3ff75...    Fixed                B1-1, SIGNOFF PASS
+Grade's A1      The grade   C        3ed9d2de...    Fixed                GA1-1, SIGNOFF PASS
+==============  ==========  =======  =============  ===================  ===================
+
+The layouts of revisions A and B and the grade are those of runs A2, B5 and
+G8. Runs A4, B7 and G11 read them with the strengthened testbench and gave
+the same figures as runs A3, B6 and G10 of release 1.2.1. The six whole
+sign-off runs with ``--record`` (A4, B7, G11, A1-1, B1-1, GA1-1) each give
+SIGNOFF PASS, with the figures of the README, section 2 (Sign-off of Release
+1.3). The figures of runs A1-1, B1-1 and GA1-1 were recorded in commit
+661e001.
+
+1.3 Verification
+----------------
+
+An independent review of change C before its layout (Plan Review Findings,
+section 6, R45 to R48) found the change right in every case worked and asked
+for the testbench, document, test-target and script changes that this
+release makes.
+
+The testbench checks every access in the first cycles after each reset and
+in each cycle of a crossing in the revisions with change C. It judges each
+step of the crossing sweep by its own write's wait count (review R40),
+measures the front end's bounds of the Interface Description, section 6.1,
+and takes a first beat while a settings write crosses (Front-End Bench).
+
+``make phase-sweep-c`` ran every testbench run of A1, B1 and the grade's A1 at
+33 periods from 6.9 to 8.4 ns and four ``hclk`` start offsets, in Verilator and
+in the four-state simulator, 3,168 runs of each, and 792 more of each at the
+start of 5.301 ns. All 11,880 runs pass (Clock-Phase Sweep, Revisions with
+Change C).
+
+1.4 Release run
+---------------
+
+Release 1.3 is built from commit 661e001. ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of that commit with HOME unset
+and build/ empty rebuilt every layout and ran all six configurations under
+the release bars in 81 min 48 s. The CI test command ran beside it for its
+first 25 minutes, and a phase sweep on four jobs throughout. The results are
+listed below.
+
+==========================================  =======================================================
+Item                                        Result
+==========================================  =======================================================
+sccd, sccd_140                              SIGNOFF PASS, 30 checks each
+sccd_respin, sccd_a1, sccd_b1, sccd_140_a1  SIGNOFF PASS, 31 checks each
+Setup, every configuration                  +0.629 ns (+0.477 ns for the grade and its A1)
+Hold, every configuration                   +0.051 ns
+The six DEFs                                Equal to the hashes of ``signoff/released_defs.sha256``
+An altered DEF                              Fails the hash check
+==========================================  =======================================================
+
+The commits after 661e001 add the records and documents, the step list of
+the tools' README and the picture target of revision A1, which the layouts,
+the project's checks and the sign-off runs do not use.
+
+1.5 Sign-off build
+------------------
+
+``make signoff`` builds every layout from a clean checkout, one after the
+other, and then runs three chains side by side with five threads each:
+revisions A and A1, revision B and the grade's A1, and the grade and revision
+B1. Each runs the project's own checks of its configuration ahead of its
+whole sign-off run, and ``SIGNOFF_FLAGS`` passes ``--record`` or
+``--release`` to every run. The own checks of each configuration are listed
+below.
+
+- Revision A: scan shift, four-state reset check, insertion delay, SRAM input
+  hold at both corners, SRAM read slack with 5% variation and its fault,
+  spare-cell reach and floorplan targets, all on the final layout.
+- Revision B: the patched copy is built, the change is made on the routed
+  base, and the checks are the spare-cell count, the equivalence of the
+  changed layout to the patched RTL, the scan shift, the clock report and the
+  XOR of both GDS below Metal1, each count and XOR with a planted fault. The
+  whole run is that of ``signoff/sccd_respin.toml``.
+- The 140 MHz grade, built in ``build/grade140``: unit testbenches and the
+  four-state check with its define, floorplan and spare-cell checks,
+  equivalence of the final netlist, scan shift, insertion delay, SRAM input
+  hold and read slack on its final layout, and the whole run of
+  ``signoff/sccd_140.toml``. The grade's stages and reports have targets of
+  their own (``make grade-synth``, ``grade-place``, ``grade-final``,
+  ``grade-report``, ``grade-images``).
+- Each revision with change C (``make signoff-a1``, ``signoff-b1``,
+  ``signoff-140-a1``): the unit testbenches of its patched copy, the
+  spare-cell count, the equivalence of the changed layout to the patched
+  RTL, the scan shift, the clock report, the XOR against its base's GDS and
+  the free-spare coverage.
+
+The DEFs of all six are then checked against the hashes of their release in
+``signoff/released_defs.sha256`` (``make released-defs``, with an altered
+copy that must fail).
+
+``make handoff`` builds the views of revisions A and B and of the 140 MHz
+grade for the chip top: GDS, LEF with antenna data, Liberty of the functional
+and the scan shift mode at three corners with the block's leakage, netlists
+with and without supply pins, SPEF at three RC corners extracted as sign-off
+extracts, SDC of each mode, and the workload power (Integration Notes,
+sections 7 and 9). It reads the workload activity of each configuration's
+sign-off run. ``make handoff-c`` builds the same views of the revisions with
+change C (Integration Notes, section 10). ``make handoff-compare`` compares
+the views with the sign-off runs (Hand-off Views, Revisions A and B, and
+Hand-off Views of the 140 MHz Grade).
+
+1.6 Tests
+---------
+
+The test command, ``bash .ci/run``, runs the steps of ``make ci`` one by one
+and prints a pass and fail count. At release 1.3 they are the vector check,
+the outer spread proof and its fault, the unit testbenches, the four-state
+reset check and its fault, the top-level testbench with mutants and coverage
+(sign-off groups ``lock``, ``design``, ``bench``, ``mutants``, ``coverage``),
+the copy of the testbench with one mistimed reset pulse, the checks of change
+C listed below, synthesis with the pin-register check, equivalence of the
+synthesized and of the placed netlist (and a planted fault), the scan shift
+on the placed netlist (and a cut chain), the early sign-off on the placed
+DEF, and the floorplan, scan and spare-cell checks (and a turned macro). For
+revision B they build the patched copy and run its unit testbenches and its
+``lock``, ``design`` and ``bench`` groups. For the 140 MHz grade they run its
+``lock``, ``design`` and ``bench`` groups, its synthesis and placement, the
+equivalence of its placed netlist, its early sign-off and its floorplan check.
+
+Release 1.3 adds six steps to the landing checks: the testbench checks of
+change C and the directed benches of the reset-release write and of every
+first access after a reset, each on revision A (which must fail) and on A1.
+These are ``make bench-c-fault``, ``unit-ahb-c-fault``,
+``reset-release-write-fault``, ``reset-release-write-a1``,
+``reset-first-access-fault`` and ``reset-first-access-a1``, which show the
+testbench checks of change C failing on revision A and the fix passing on A1
+(Front-End Bench; Plan Review Findings, R47). On a fresh clone of commit
+a089c34 with HOME unset all 34 steps passed in 19 min 47 s, with a four-job
+phase sweep running beside the first eight minutes. Revision B's testbench
+groups (``bench-b``) took 4 min 37 s of it and the mutants 4 min 8 s.
+
+Outside CI, ``make phase-sweep`` repeats every testbench run of the three
+released variants over periods, ``hclk`` start offsets and both simulators
+(``SWEEP_PERIODS``, ``SWEEP_OFFSETS``, ``SWEEP_JOBS``, about 37 minutes on 12
+jobs), and ``make phase-sweep-fault`` shows that it reports a failing and a
+timed-out run. ``make phase-sweep-c`` sweeps the three revisions with change
+C as ``make phase-sweep`` sweeps the released ones (Clock-Phase Sweep,
+Revisions with Change C). ``make reset-release-write`` runs the directed
+bench of the listed design finding and fails on revision A (``-b-fault`` and
+``-140-fault`` for revision B and the grade), and ``make
+reset-release-write-a1``, ``-b1`` and ``-140-a1`` pass on the revisions with
+change C.
+
+1.7 Open items
+--------------
+
+The items below stand at release 1.3. The README lists them in short.
+
+- Revisions A and B and the grade keep the reset-release write as released:
+  a register write in the first ``hclk`` cycle after ``rst_n`` and ``hresetn``
+  are released together ends with ERROR and still takes effect (Reset Release
+  Write). It stands as a deviation in the Interface Description, section 6.4,
+  and as a listed miss (``reset-release-write`` in ``tb/pending``). ``make
+  reset-release-write-fault``, ``-b-fault`` and ``-140-fault`` fail on their
+  sources as expected. The revisions with change C fix it and should be
+  integrated in their place.
+- In the revisions with change C, address phases at the first two ``hclk``
+  rises after a fabric reset alone end with ERROR while the main domain
+  decodes (Interface Description, section 6.2). Software that accesses the
+  block right after ``hresetn`` must retry or wait two cycles.
+- The testbench checks of change C run on the RTL of A1, B1 and the grade's
+  A1 and are seen to fail on revision A's. They were not run on revision B's
+  or the grade's RTL, which the directed benches of ``make
+  reset-release-write`` cover instead. A first beat against a crossing
+  CONTROL write is not made, since its two fields show only through the
+  iteration count (Front-End Bench).
+- Revisions A and B and the grade were not swept over clock phases again with
+  the testbench of release 1.3. It ran on them at the default phase in their
+  sign-off runs and in CI, and their last sweep used the testbench of release
+  1.2.1 (Clock-Phase Sweep, Revisions with Change C, section 7).
+- CI took 19 min 47 s on a fresh clone beside a four-job sweep, close to its
+  bound of 20 minutes. Revision B's testbench groups and the mutants take over
+  40% of it.
+- The hand-off views of the revisions with change C were compared with
+  partial sign-off runs whose timing, constraints, parasitics and activity
+  equal those of runs A1-1, B1-1 and GA1-1 file by file, and were not built
+  again from the recorded runs' folders (Hand-off Views, Revisions with Change
+  C).
+- The kit's extra DRC rules ran once on the signed-off GDS of revisions A and
+  B and of the grade, and were not run on the GDS of the revisions with
+  change C.
+- The grade's revision B was tried once on its routed database (15 and 10
+  spare cells, west stream +0.571 ns) and is not signed off.
+- The grade keeps revision A's inner SISO. Two rebudgets of its posterior and
+  maxima stages were built bit-exact and read worse at sign-off (runs G6 and
+  G7). The inner posterior and maxima (+0.478, +0.490 ns) and the bank reads
+  (+0.477 ns) limit the grade.
+- The grade's netlist fills revision A's outline to 54.59% at the floorplan,
+  above the 53% for which the outline was sized. The outline is held as the
+  chip top requires.
+- The outer unit testbench compares the saturated extrinsics only. The raw
+  values are compared by revision B's patched unit testbench, which runs on
+  revision A's RTL and, since review R23, on the grade's (``make
+  grade-respin-unit``).
+
+2. Release 1.2.1
+================
+
+2.1 Content
+-----------
+
+Release 1.2.1 signs off all three configurations of the block with a
+testbench whose clock phases walk through the whole ``clk`` cycle in every
+run. The design is unchanged from release 1.2, and each configuration
+rebuilds to its released DEF byte for byte.
+
+Revision A (run A3) and revision B (run B6), the 120 MHz part, and the
+140 MHz grade (run G10) each give SIGNOFF PASS in their whole sign-off run
+(29, 30 and 29 checks), with every one of their twelve testbench runs passing
+on the RTL and on both netlists. The figures are recorded in commit d010228
+(Sign-off of Release 1.2.1). The grade is signed off for the first time. Its
+revision B stays a trial (run G9) and is not signed off.
+
+The testbench of releases 1.0 to 1.2 rounded both clocks to exactly 2:1 at
+8.333 ns. The crossings of revision A and revision B (the register
+handshake, settings written while a frame loads, and each reset in
+mid-transfer) were therefore simulated with every ``hclk`` rise 1.133 ns after
+a ``clk`` rise and at no other phase. Its figures for those releases stand,
+but those phases were not exercised. The fixed testbench, its phase checks
+and its default ``hclk`` period offset of 25 ps are described in the
+Specification, section 14, and in Testbench Clock Phases.
+
+``make phase-sweep`` ran every testbench run of the three variants at 33
+periods from 6.9 to 8.4 ns and four ``hclk`` start offsets, in Verilator and
+in the four-state simulator: 3,168 runs of each variant, all passing, and 792
+more of each at the start of 5.301 ns, where rises coincide exactly.
+
+2.2 Reset-release write
+-----------------------
+
+An independent reading of the testbench (Plan Review Findings, section 5)
+found a fault of the block. A register write in the first ``hclk`` cycle
+after both resets are released together ends with ERROR and still takes
+effect (Reset Release Write, ``make reset-release-write``). It is present in
+all three configurations and is not fixed in release 1.2.1. It stands as a
+listed miss in the pending list and as a deviation in the Interface
+Description, section 6.4. Release 1.3 fixes it in the revisions with change
+C.
+
+2.3 Layout of the grade
+-----------------------
+
+The picture below is generated by ``make grade-readme-image``
+(``scripts/layout_image.tcl``) from the grade's routed layout of run G8, which
+run G10 signs off.
+
+.. image:: images/sccd_140_layout.png
+   :width: 600
+   :alt: Routed layout of the 140 MHz grade, the same macro arrangement as revision A
+
+2.4 Release run
+---------------
+
+Release 1.2.1 is built from commit ff3c08b. ``make signoff`` from a fresh
+clone of that commit with HOME unset and build/ empty, each configuration run
+under the release bars (``--release``), took 64 min 5 s, with the CI test
+command running beside it for 22 of those minutes. The results are listed
+below.
+
+=============  ====================  =======================================
+Configuration  Verdict (--release)   DEF (SHA-256)
+=============  ====================  =======================================
+sccd           SIGNOFF PASS, 30      c91324c7..., equal to that of run A2
+sccd_respin    SIGNOFF PASS, 31      9304af3e..., equal to that of run B5
+sccd_140       SIGNOFF PASS, 30      900e93fd..., equal to that of run G8
+=============  ====================  =======================================
+
+An altered DEF failed the hash check. The commits after ff3c08b add the
+records and documents, and build the two directed benches of the Makefile
+without C++ optimization. None of them touches the RTL, the testbench, the
+constraints, the flow or a sign-off configuration.
+
+2.5 Tests
+---------
+
+Release 1.2.1 adds ``make bench-phase-fault`` to the landing checks, a copy of
+the testbench with one mistimed reset pulse that must fail on the phase
+check. On a fresh clone of commit 0a457b9 with HOME unset all 28 steps passed
+in 17 min 1 s, on an otherwise idle machine.
+
+3. Release 1.2
+==============
+
+3.1 Content
+-----------
+
+Release 1.2 adds the 140 MHz speed grade, a second base layout of the block
+with ``clk`` at 7.142 ns that drops into the chip top in the place of
+revision A, with the same outline, macros and pins (Specification, section
+13). Its outer SISO uses modulo normalization on 11-bit metrics, under the
+define ``SCCD_GRADE_140`` that only the grade's design description sets. Its
+other units are revision A's. Its own SDC of each mode and its flow settings
+(SRAM clock lead 0.85 ns) are named only by its configuration and its make
+targets. At release 1.2 its whole run was SIGNOFF OPEN on a fault of the
+testbench's source (Grade Testbench Failure), which release 1.2.1 fixes.
+
+3.2 Release run
+---------------
+
+Release 1.2 is built from commit 18affaf. ``make signoff`` from a fresh clone
+of that commit with HOME unset and build/ empty, each configuration run under
+the release bars (``--release``), took 53 min 36 s. The results are listed
+below.
+
+=============  ==================================  ====================================
+Configuration  Verdict (--release)                 DEF (SHA-256)
+=============  ==================================  ====================================
+sccd           SIGNOFF PASS, 30                    Equal to its released hash
+sccd_respin    SIGNOFF PASS, 31                    Equal to its released hash
+sccd_140       SIGNOFF FAIL, 26 checks passed      900e93fd..., that of run G8
+=============  ==================================  ====================================
+
+An altered DEF failed the hash check. The grade's bench, coverage, mutants
+and gatesim checks failed, since the release bars allow no pending row.
+
+3.3 Tests
+---------
+
+Release 1.2 adds the outer spread proof and its fault to the landing checks,
+and six steps of the 140 MHz grade: its ``lock``, ``design`` and ``bench``
+groups (OPEN on the listed testbench miss, which ends with exit 0), its
+synthesis and placement, the equivalence of its placed netlist, its early
+sign-off and its floorplan check. On a fresh clone of commit 18affaf with
+HOME unset all 27 steps passed in 11 min 57 s, beside a full rebuild running
+on the same machine.
+
+4. Release 1.1
+==============
+
+4.1 Content
+-----------
+
+Release 1.1 holds both revisions of the block, each signed off by the whole
+sign-off run (SIGNOFF PASS) at the targets of the specification.
+
+- Revision A is the routed base, unchanged from release 1.0. Its figures were
+  recorded in commit 1f58f67 (run A2).
+- Revision B is revision A with the two metal-only changes of the Interface
+  Description, section 8 (a ready for a stream source that registers it, and
+  STATUS.EXT_SATURATED), made on the routed base by the engineering-change
+  scripts in ``eco/``. In release 1.1 its ready falls at exactly two free
+  entries of the filling pair: after a cycle with 510 beats or more held, or
+  509 and a beat taken, while the other pair is busy. Change A takes 16 spare
+  cells and change B 10, against 30 each. No cell is added, moved or resized,
+  and the two GDS are identical below Metal1. Its figures were recorded in
+  commit 6623e50 (run B5), and its extra DRC rules ran on the GDS that run B5
+  read.
+
+The picture below is generated by ``make pnr-readme-image``
+(``scripts/layout_image.tcl``) from the routed revision A layout, the database
+behind the figures of run A2.
+
+.. image:: images/sccd_layout.png
+   :width: 600
+   :alt: Routed layout of revision A, frame-store SRAMs on the west, extrinsic banks in the middle
+
+4.2 Release run
+---------------
+
+Release 1.1 is built from commit 73cf229. ``make signoff`` rebuilt both
+revisions from a fresh clone of that commit, with HOME unset, to the same
+DEFs byte for byte. Both runs under the release bars (``--release``) gave
+SIGNOFF PASS, sccd with 30 checks and sccd_respin with 31, in 27 min 5 s
+(Sign-off of Revision A, section 3). The commits after it add the hand-off
+comparison (``make handoff-compare``) and complete the documents and
+records. They change only the hand-off make include and scripts, the
+documents and the records, which synthesis, the layout, the change, the
+project's checks and the sign-off runs do not use.
+
+4.3 Tests
+---------
+
+At release 1.1 the landing checks had 19 steps. On a fresh clone of commit
+63fc0cb with HOME unset all 19 passed in 7 min 50 s.
+
+4.4 Deviations and weak points
+------------------------------
+
+The deviations and weak points below stand since release 1.1, with the
+figures of runs A2 and B5. The README lists them in short.
+
+- In revision B the stream source must register ready and see it one or two
+  cycles late, and offer a beat only one or two cycles after ready was high.
+  A source that holds a beat while it sees ready low, as revision A allows, is
+  not supported, also not after a reset, and the port is no AXI4-Stream
+  handshake (Interface Description, section 8.1).
+- With a source that sees ready one cycle late, revision B's last beat of a
+  frame waits for the release of the decoding pair, with STATUS.RECEIVING high
+  until then. The workload's frame time is 13,011 cycles in revision B
+  against 13,008 in revision A (limit 14,000).
+- Three directed cases of revision B's testbench (back-to-back beats through
+  509 and 510, tlast on the 510th beat, a two-cycle-late source filling the
+  last two entries) cannot tell release 1.0's ready from release 1.1's, since
+  both fall alike whenever a beat is taken at 509. They were shown to fail on
+  two other faults of the fall (Revision B Testbench Runs, section 4). The
+  cases of the second review of change A run at unit level, and the race
+  assertions do not see a change 1 ps away from a clock edge.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out, and no power is given for scan shift or reset. The hand-off power
+  figures lie 0.2 mW under sign-off's, which was not traced. The router's
+  timer reads 10.4 mW less on the same activity, because it counts an idle
+  flip-flop's clock-pin power once where OpenROAD, which matches sign-off,
+  counts it twice.
+- The timing models hold no arcs on ``scan_en`` and ``test_mode``, no
+  crossing between the clocks and no internal or switching power. The LEF
+  obstructs every layer up to TopMetal1, and the GDS holds no metal fill
+  (Integration Notes, section 7).
+- The GDS merged from one DEF differs between merges in its time stamps, so
+  GDS files are compared by their layers, not byte for byte.
+- The density rules are not run by sign-off's decks, and the kit's extra
+  rules run outside the whole run, once per signed-off GDS (``make
+  drc-full``).
+- The spare-cell groups exceed the planned minimum (131 groups, 3.44%),
+  because a bank's centre line needs groups about 100 um apart.
+- Eight surviving mutants change no port value and are argued in the mutant
+  record instead of being killed.
+
+5. Release 1.0
+==============
+
+Release 1.0 is built from commit 865bb64 and stays buildable from it. There,
+revision B's ready fell with two or three free entries, and the hand-off
+views had no shift-mode timing, no power, and parasitics 3.5% above
+sign-off's. It was rebuilt and signed off under the release bars in the same
+way as release 1.1, in 30 min 32 s.
+
+The RTL was frozen at commit a41fa8e. Commit af76131 then kept five existing
+nets by name for the metal-only changes, for the reason given in the
+Engineering Change Record of revision B, section 3.
