@@ -35,7 +35,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
         handoff handoff-a handoff-b handoff-fault released-defs released-defs-fault clean
 
 help:
-	@echo "make ci        checks run on every landing (README, section Tests)"
+	@echo "make ci        checks run on every landing (README, section 3)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
 	@echo "make unit      unit testbenches;  make bench  top-level testbench"
 	@echo "make synth, pnr-place, pnr-final   single stages"
