@@ -35,7 +35,7 @@ FLOORPLAN_DEF = $(PNR_RESULTS)/2_floorplan.odb.def
         handoff handoff-a handoff-b handoff-fault released-defs released-defs-fault clean
 
 help:
-	@echo "make ci        checks run on every landing (README, section Tests)"
+	@echo "make ci        checks run on every landing (README, section 3)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
 	@echo "make unit      unit testbenches;  make bench  top-level testbench"
 	@echo "make synth, pnr-place, pnr-final   single stages"
@@ -422,7 +422,7 @@ grade-images: grade-final
 grade-place-images: grade-place
 	$(GRADE_MAKE) pnr-images IMAGE_STAGES=3_place CONGESTION_STAGE=3_place
 
-# Small picture of the grade's routed layout for the README
+# Small picture of the grade's routed layout for the Release Notes
 grade-readme-image: grade-final
 	$(GRADE_MAKE) pnr-readme-image README_IMAGE=$(CURDIR)/doc/images/sccd_140_layout.png
 
@@ -649,6 +649,14 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%: rev-tree-%
 	signoff run $(CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-c: $(addprefix signoff-,$(REVISIONS))
+
+# Small picture of revision A1's routed layout for the README
+.PHONY: readme-image-a1
+README_IMAGE_A1 = $(CURDIR)/doc/images/sccd_a1_layout.png
+readme-image-a1: rev-eco-a1
+	mkdir -p $(dir $(README_IMAGE_A1))
+	$(PNR_DRAW) RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl LAYOUT_DEF=$(ECO_a1)/sccd.def \
+	  LAYOUT_IMAGE=$(README_IMAGE_A1) LAYOUT_WIDTH=720 RUN_LOG_NAME_STEM=readme_image_a1
 
 # ------------------------------------------------------------------------------
 # Clock-phase sweep of the top testbench
