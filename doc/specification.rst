@@ -1618,3 +1618,273 @@ sign-off allows, so its run ``resets`` with seed 23 takes that start offset.
 RTL, revision B's patched copy and the grade's RTL) at 33 periods from 6.9
 to 8.4 ns, including 7.142 and 8.333 ns, and four ``hclk`` start offsets,
 in Verilator and in the four-state simulator.
+
+15. Low-Power Base
+==================
+
+15.1 Scope
+----------
+
+The low-power base, revision L, is a third base layout of the 120 MHz part
+for the next full-layer tapeout. Its level is ``sccd_lp`` and its sign-off
+configuration ``signoff/sccd_lp.toml``. It takes the place of revision A1 at
+the chip top: same outline, pin positions, macro placement, supply pins,
+clocks, modes and port budgets, change C's function, and the same cycles at
+every port as revision A1 on the workload (13,008 per frame). Only the clock
+distribution of the registers and the write data of the window buffers
+change. The power goal of its limits is set from the estimate of section
+15.4.
+
+15.2 Where the power goes
+-------------------------
+
+Revision A1's sign-off layout (run A1-1, commit 661e001) was priced at the
+typical corner with its own parasitics and the activity of its workload
+simulation, every instance by itself, in the timer whose counting sign-off's
+power follows (Power Breakdown of Revision A1). That timer gives 70.97 mW,
+0.28% under sign-off's 71.17 mW. The groups below add up to its total.
+
+===================================  ======  ==========  ================
+Group                                Cells   Power (mW)  Clock pins (mW)
+===================================  ======  ==========  ================
+Registers on ungated clocks           3,710   21.93       16.03
+SRAMs                                8       21.90       n/a
+Main-clock tree buffers              1,022   12.53       n/a
+Logic                                        7.15        n/a
+Inner window buffer registers        3,152   3.41        0.26
+Outer window buffer registers        1,344   3.17        0.21
+Buffers below clock gates            1,291   0.48        n/a
+Other (gates, ``hclk`` tree, gated)  1,418   0.42        0.03
+Total                                        70.97
+===================================  ======  ==========  ================
+
+The units are busy as follows over the workload (four frames of eight
+iterations, 53,030 cycles), counted at every ``clk`` rise of an RTL run of
+the same bench run.
+
+==========  ======================================  =============  ==========
+Unit        Busy while                              Busy fraction  Power (mW)
+==========  ======================================  =============  ==========
+u_in        a frame is being received               0.039          1.01
+u_fstore    a frame-store write or read             0.319          8.32
+u_inner     start pulse to done pulse of a pass     0.327          14.82
+u_xbar      a bank read or write                    0.969          18.83
+u_outer     start pulse to done pulse of a pass     0.645          12.02
+u_ctrl      main domain running                     1.000          1.01
+u_out       send start to send done                 0.003          0.18
+u_ahb       a transfer taken, of ``hclk`` cycles    0.0003         0.19
+==========  ======================================  =============  ==========
+
+The clock tree (13.17 mW) and the spare flip-flops (1.41 mW) come on top.
+Three findings set the measures. The clock pins of registers on ungated
+clocks draw 16.0 mW, 10.9 mW of it in ``u_inner``, ``u_outer`` and
+``u_fstore``, which idle for much of the workload. The window buffers are
+gated per entry and their clock pins draw only 0.46 mW, but the D pins of
+all 16 entries follow the shared write data, each bit of which makes 0.19
+(inner) and 0.44 (outer) transitions a cycle, and draw 6.08 mW. The 268 spare flip-flops,
+which never load, draw 1.37 mW on their clock pins. The SRAMs draw power
+only when enabled (their clock pins carry no power with the memory enable
+low), and their enables already follow real accesses, so they give nothing.
+The decision buffer, gated per word, draws 0.06 mW.
+
+Sign-off's timer counts two clock-pin tables of an idle scan flip-flop,
+where the router's timer counts one (Alnitak-SCCD Integration Notes,
+section 7.3). It counts the D pin of a flip-flop whose clock is stopped in
+the same way. The router's timer therefore gives 60.60 mW for the same
+layout, and every saving below is stated in both.
+
+15.3 Measures
+-------------
+
+The base takes the measures below. A measure gates the registers of a unit
+or register group only on taps where the group has at least 8 registers;
+the few others stay on their tap. The saving is that of the clock pins and
+of the tree below the tap in the share of the gated registers, in the
+cycles the gate is closed, less the gates' own power at the mean of the 65
+gates of revision A1 (1.99 uW each). The isolation's saving is three
+quarters of the D-pin power of the window buffers less the AND gates,
+charged at one output transition for every change of the write data.
+
+====================================================  =========  =====  ==========  ==========  ==========
+Measure                                               Registers  Cells  Open        Saving      Other timer
+====================================================  =========  =====  ==========  ==========  ==========
+Unit gates, ``u_inner`` outside the window buffers    1,342      13     0.335       6.21 mW     4.73 mW
+Unit gates, ``u_outer`` outside the window buffers    774        5      0.653       1.76 mW     1.37 mW
+Frame store's pin, request and capture registers      429        8      0.638       0.91 mW     0.62 mW
+Control's settings, request and result registers      103        4      0.024       0.70 mW     0.45 mW
+Spare flip-flops, enable tied off                     216        22     0           1.64 mW     1.08 mW
+Inner window buffer write data, 4 groups              3,152      788    n/a         2.24 mW     1.13 mW
+Outer window buffer write data, 4 groups              1,344      336    n/a         2.09 mW     1.04 mW
+Total                                                 7,360      1,176              15.54 mW    10.41 mW
+====================================================  =========  =====  ==========  ==========  ==========
+
+Without any saving in the tree, the same measures give 11.43 mW. The frame
+store's gates are counted open in twice the cycles the store is accessed,
+and control's in IDLE, TO_INNER and 0.1% more, which bounds both from
+above.
+
+The following were weighed and are not taken:
+
+- Smaller trunk and tap buffers. The 73 held buffers (``sg13g2_buf_16``)
+  draw 2.04 mW, and ``sg13g2_buf_8`` would save about half of that, but each
+  trunk stage would slow by more than the 0.13 ns that the gates leave to
+  the insertion cap (section 15.6).
+- Gates on the stream units and the front end. A beat can arrive or leave in
+  any cycle, so a gate would need a port event to open (Low-Power Base
+  Review, L3). ``u_in``'s beat register (128 flip-flops, 0.59 mW) and
+  ``u_out``'s output register (0.13 mW) load on a port handshake, and the
+  front end draws 0.19 mW in all.
+- The crossbar's registers (2.39 mW), busy in 97% of the cycles.
+- Operand isolation in the SISOs' logic, whose inputs already hold still in
+  an idle pass (6.4 mW of logic in both SISOs, most of it while busy).
+
+15.4 Estimate and goal
+----------------------
+
+The estimate of revision L on the sign-off workload, in sign-off's figure,
+is 71.17 - 15.54 = 55.6 mW, and 59.7 mW if no tree power is saved at all.
+The measures add about 1,180 cells (3.7% of the logic cells, most of them
+two-input ANDs), which moves utilization by about 0.3%. The proposed goal
+on ``power_mw`` is 60.0 mW, 15.7% under revision A1. It keeps 4.4 mW
+(28% of the estimated saving) against the estimate, for the tree that the
+builder makes again below the new gates, the balancing of gated and ungated
+leaves, and the wiring of the isolated write data, and it still holds if
+the tree saves nothing. In the router's timer the same layout would read
+about 50.2 mW.
+
+15.5 Gates and enables
+----------------------
+
+Every gate is ``sccd_icg`` (``sg13g2_slgcp_1``) with its test enable on
+``scan_en``, so scan shift clocks every flip-flop. Its enable is an output
+of a main-domain register, or one gate's function of at most three such
+outputs, timed by the gating check. No enable comes from a port or from a register on ``hclk``.
+The RTL has one gate per unit or register group. The layout's clock step,
+which assigns every sink to the tap of its region (section 9.1), clones
+each such gate once per tap that holds at least 8 of its registers, and
+places each clone at the centroid of its registers, as it places the 65
+gates of revision A1. The registers of a group on any other tap stay on the
+tap's ungated clock. The tree check of the routed layout finds every sink
+below a unit gate in that gate's unit.
+
+The unit gates take their enables from two registers in ``u_ctrl``, set
+from control's next state. Control's states are given in cycles, each
+cycle ending at the ``clk`` rise that the gate passes or stops:
+
+=====================  ==========================================  ==========================================
+Enable                 High in the cycles                          Reason
+=====================  ==========================================  ==========================================
+``inner_clock_on``     SETUP, TO_INNER, INNER, and the first        Open 6 cycles before ``inner_start``;
+                       cycle of TO_OUTER                            ``inner_done`` falls and the last write
+                                                                    leaves while the clock runs
+``outer_clock_on``     TO_OUTER, OUTER, and the first cycle of     Open at least 6 cycles before
+                       TO_INNER                                     ``outer_start``; the same at the end
+=====================  ==========================================  ==========================================
+
+A frame ends in IDLE through TO_INNER, which opens ``u_inner``'s gate for
+a start that does not come. Early stop and a maximum of one iteration end
+in the same way. The gates on taps with registers of ``u_inner`` are the 13
+taps inner_0 to inner_3 (294, 312, 356 and 140 registers), store_high_1 and
+_2 (15, 60), store_low_1 and _2 (20, 41), store_middle_1 and _2 (10, 16)
+and store_north_0 to _2 (11, 10, 57). Those of ``u_outer`` are the 5 taps
+east_0 to east_2 (384, 60, 276) and bank_high_1 and bank_low_1 (40, 14).
+Eight registers of ``u_inner`` and one of ``u_outer`` stay ungated.
+
+The window-buffer gates stay on their taps and are not placed below the
+unit gates, so no branch gets two gate stages.
+
+The register-group gates take the load condition of their group:
+
+==========================================  ===========================================  ====================
+Registers                                   Enable                                       Taps gated
+==========================================  ===========================================  ====================
+``u_fstore`` write data (128)               ``wr_valid`` (``u_in``'s store register)     store_high_*, store_low_*,
+``u_fstore`` addresses (36)                 ``wr_valid`` or the second request stage     store_middle_1,
+``u_fstore`` request stages (20)            ``rd_valid`` or the first request stage      store_north_1
+``u_fstore`` read capture (64 per SRAM)     a register set in the cycle after a read
+``u_ctrl`` settings and read data           the request's second synchronizer stage
+``u_ctrl`` frame settings                   control in IDLE (state register)             bank_north_0 and _1
+``u_ctrl`` results                          control in TO_INNER (state register)
+==========================================  ===========================================  ====================
+
+The frame store's write data then hold between writes, where they now
+follow the stream. They reach the SRAM only with its write enable, so no
+read or write changes.
+
+15.6 Insertion delay and skew
+-----------------------------
+
+One ``sg13g2_slgcp_1`` stage adds 0.27 to 0.34 ns at the slow corner with
+the derate. The latest sink of revision A1 (2.230 ns) is already a
+window-buffer register below its gate, so the slowest branches have a gate
+stage today, and the new gated branches, of the same form and shorter, need
+not lengthen them. If the builder still adds one stage on every branch, the
+latest sink reaches about 2.57 ns against 2.7 ns. The tree must hold:
+
+===================================  =================================
+Figure (slow corner, late derate)    Bound
+===================================  =================================
+Latest sink, SRAM pins included      2.7 ns (limit)
+Register skew                        0.20 ns (revision A1: 0.155 ns)
+SRAM clock lead on register mean     0.55 ns within 0.05 ns
+===================================  =================================
+
+Gated and ungated leaves are balanced to one mean, and the SRAM lead is set
+on that mean, as in section 9.3. The gating check keeps about 1 ns of hold
+and 7 ns of setup margin on the enables, which leave registers one cycle
+ahead.
+
+15.7 Window buffer write data
+-----------------------------
+
+Each window buffer's entries form four groups of four. Every bit of the
+write data reaches a group through a two-input AND with the group's select,
+``write_enable`` and the entry address's upper two bits, so the D pins of
+the twelve entries outside the written group hold at 0. An entry is clocked
+only when it is written, and then its group is selected, so every entry
+stores what it stores now. The ANDs (197 x 4 in ``u_inner`` and 84 x 4 in
+``u_outer``) lie on the write path, not on a clock.
+
+15.8 Spare cells
+----------------
+
+Spare cells keep their share (2% of the area free), reach (150 um) and
+groups. The spare flip-flops of each tap with at least 8 of them hang on a
+spare gate, whose enable is tied low by a tie cell and whose test enable is
+on ``scan_en``. A change that takes a spare flip-flop ties that gate's
+enable high in metal, which restores the clock to the tap's spare
+flip-flops. Changes A and B are tried once by their scripts on the routed
+database of revision L, to show that each still fits in 30 spare gates;
+that trial is not signed off.
+
+15.9 Build
+----------
+
+The RTL differences live under the define ``SCCD_LOW_POWER``, which only
+revision L's design description (``design_lp.json``) and its make targets
+set, in a copy of the sources patched with change C as revision A1's is.
+The spare gates and the gate cloning are flow settings of revision L's
+own configuration file. Every released configuration therefore reads the
+sources it reads now and rebuilds to its released DEF byte for byte, which
+``make signoff`` checks against ``signoff/released_defs.sha256``.
+
+15.10 Checks
+------------
+
+=================================================  =============================================
+Check                                              How
+=================================================  =============================================
+Same cycles at every port as revision A1           Port traces of the workload of both RTL copies
+                                                   compared by the project's script (L5)
+Closed gate implies an idle unit                   Assertions: ``u_inner`` and ``u_outer`` not
+                                                   busy, ``done`` low, no read, write or
+                                                   decision valid, no window-buffer write enable
+Enable window against the schedule                 Unit testbench of control, with mutants on
+                                                   each enable's start and end (L2)
+Back-to-back frames with a stalled output stream   Testbench (L1)
+Equivalence of the netlists                        Against revision L's RTL, clock gates as
+                                                   enables
+Scan shift reaches every flip-flop                 Scan-shift simulation of the routed netlist
+Tree: unit gates hold only their unit's sinks      Clock report of the routed layout
+Power against the goal                             Sign-off's power check
+=================================================  =============================================

@@ -144,7 +144,7 @@ def main():
         "inner": (setup + to_inner + inner + to_outer) / cycles,
         "outer": (to_outer + outer + to_inner) / cycles,
         "fstore": min(1.0, 2 * busy["u_fstore.access"] / cycles),
-        "settings": 0.01,
+        "settings": min(1.0, (state[0] + to_inner) / cycles + 0.001),
         "never": 0.0,
     }
 
