@@ -159,3 +159,4 @@ was ready (logic, layout, decks and timing groups) gave the same timing.
 - Sign-off of Release 1.3 (A4, B7, G11, A1-1, B1-1, GA1-1).
 - Hand-off Views, Revisions with Change C.
 - Hand-off Views of the 140 MHz Grade (G8's layout).
+- Power Breakdown of Revision A1 (run A1-1's layout and activity).
