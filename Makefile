@@ -206,7 +206,7 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-CI_STEPS = cases-check outer-spread outer-spread-fault unit xcheck xcheck-fault mutants bench-phase-fault bench-c-fault \
+CI_STEPS = cases-check outer-spread outer-spread-fault power-breakdown-selftest unit xcheck xcheck-fault mutants bench-phase-fault bench-c-fault \
            unit-ahb-c-fault reset-release-write-fault reset-release-write-a1 reset-first-access-fault reset-first-access-a1 coverage synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            respin-tree respin-unit bench-b \
@@ -748,7 +748,7 @@ POWER_INPUTS    = $(POWER_DEF) $(POWER_SPEF) $(POWER_ACTIVITY) $(POWER_REPORT)
 
 include tools/power.mk
 
-.PHONY: power-busy power-breakdown power-breakdown-fault
+.PHONY: power-busy power-breakdown power-breakdown-fault power-breakdown-selftest
 
 # Busy cycles of each unit over the workload run, on revision A1's sources,
 # built as sign-off builds the bench
@@ -778,6 +778,27 @@ power-breakdown: power-busy
 	python3 scripts/power_estimate.py $(POWER_DIR)/openroad.tsv $(POWER_DIR)/router.tsv \
 	    --activity $(POWER_ACTIVITY) --busy $(POWER_BUSY)/run.log \
 	    --json $(POWER_DIR)/estimate.json | tee $(POWER_DIR)/estimate.txt
+
+# The summing on a small hand-written dump of both timers: it must pass, and
+# fail with a unit that matches nothing or a timer total that the parts miss
+POWER_FIXTURE = tests/power/fixture
+POWER_FIXTURE_RUN = python3 scripts/power_breakdown.py $(POWER_FIXTURE)/openroad.tsv $(POWER_FIXTURE)/router.tsv \
+                      --activity $(POWER_FIXTURE)/activity.tcl --busy $(POWER_FIXTURE)/busy.log \
+                      --unit u_inner --unit u_ctrl --unit u_ahb --unit u_xbar
+power-breakdown-selftest:
+	mkdir -p $(POWER_DIR)/selftest
+	$(POWER_FIXTURE_RUN) --json $(POWER_DIR)/selftest/pass.json > $(POWER_DIR)/selftest/pass.txt
+	grep "^PASS power_breakdown" $(POWER_DIR)/selftest/pass.txt
+	! $(POWER_FIXTURE_RUN) --unit u_nonesuch --json $(POWER_DIR)/selftest/fail.json \
+	    > $(POWER_DIR)/selftest/unit.txt 2>&1
+	grep "^FAIL power_breakdown: unit u_nonesuch matches no instance" $(POWER_DIR)/selftest/unit.txt
+	cp $(POWER_FIXTURE)/openroad.tsv $(POWER_DIR)/selftest/short.tsv
+	sed 's/^\(Total  *\S*  *\S*  *\S*  *\)\S*/\19.0e-3/' $(POWER_FIXTURE)/openroad.tsv.report \
+	    > $(POWER_DIR)/selftest/short.tsv.report
+	! python3 scripts/power_breakdown.py $(POWER_DIR)/selftest/short.tsv $(POWER_FIXTURE)/router.tsv \
+	    --activity $(POWER_FIXTURE)/activity.tcl --busy $(POWER_FIXTURE)/busy.log --unit u_inner \
+	    --json $(POWER_DIR)/selftest/fail.json > $(POWER_DIR)/selftest/sum.txt 2>&1
+	grep "^FAIL power_breakdown: .*parts add up to" $(POWER_DIR)/selftest/sum.txt
 
 # A unit that matches no instance, and a dump without one bank's SRAM, must
 # each fail
