@@ -1682,9 +1682,9 @@ clocks draw 16.0 mW, 10.9 mW of it in ``u_inner``, ``u_outer`` and
 gated per entry and their clock pins draw only 0.46 mW, but the D pins of
 all 16 entries follow the shared write data, each bit of which makes 0.19
 (inner) and 0.44 (outer) transitions a cycle, and draw 6.08 mW. The 268 spare flip-flops,
-which never load, draw 1.37 mW on their clock pins. The SRAMs draw power
-only when enabled (their clock pins carry no power with the memory enable
-low), and their enables already follow real accesses, so they give nothing.
+which never load, draw 1.37 mW on their clock pins. An idle SRAM clock
+rise costs 0.31 to 0.35 pJ against 20 to 91 pJ for an access, and the SRAM
+enables already follow real accesses, so the SRAMs give almost nothing.
 The decision buffer, gated per word, draws 0.06 mW.
 
 Sign-off's timer counts two clock-pin tables of an idle scan flip-flop,
@@ -1735,6 +1735,8 @@ The following were weighed and are not taken:
   ``u_out``'s output register (0.13 mW) load on a port handshake, and the
   front end draws 0.19 mW in all.
 - The crossbar's registers (2.39 mW), busy in 97% of the cycles.
+- Gates on the SRAM clocks. Idle clock rises of the eight SRAMs cost at most
+  0.5 mW, and a gate would sit in the branches that set the SRAM lead.
 - Operand isolation in the SISOs' logic, whose inputs already hold still in
   an idle pass (6.4 mW of logic in both SISOs, most of it while busy).
 

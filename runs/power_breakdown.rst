@@ -138,8 +138,9 @@ half of that D-pin power and half of every idle clock pin, because it counts
 one of the two tables that OpenROAD adds (Alnitak-SCCD Integration Notes,
 section 7.3). Of the main-clock tree, the 73 held trunk and tap buffers draw
 2.04 mW, the builder's 881 buffers below the taps 10.08 mW and the SRAM
-branches 0.41 mW. The SRAMs draw no clock-pin power with the memory enable
-low, and their enables follow real accesses.
+branches 0.41 mW. An SRAM clock rise with the memory enable low costs
+0.31 to 0.35 pJ in the SRAMs' typical Liberty views, against 20 to 91 pJ for
+an access, and the enables follow real accesses.
 
 5. Estimate of the measures
 ===========================
