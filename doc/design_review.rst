@@ -865,3 +865,200 @@ directed bench's figures are for A + C unless revision A is named.
      - Every refused access showed the two-cycle ERROR, and no access
        waited more than a few cycles. ``ahb_hrdata`` is not valid on
        ERROR, and no OKAY read returned a value other than the register's.
+
+7. Low-Power Base
+=================
+
+The plan of the low-power base (Specification, section 15) was read against
+the Interface Description, Specification sections 5 to 7, 9, 11 and 12, the
+Integration Notes, section 7.3, revision A1's RTL (the sources with change
+C), the clock and spare-cell steps of the flow, the power breakdown and
+estimate scripts with their output for run A1-1, and the plan's review rules
+(Low-Power Base Review, L1 to L5). Every case of the plan was worked edge by
+edge through control, both SISOs, the frame store, the crossbar and the
+window buffers. The cases marked simulated were run in Verilator on two
+copies of revision A1's RTL outside the repository, one unchanged and one
+with the plan's gates. In the second copy the unit gates were clock gates
+on ``u_inner`` and ``u_outer``, driven by two registers set from control's
+next state as the table of section 15.5 gives. The register-group gates
+were modelled as holds, each frame-store SRAM got a register set in the
+cycle after a read, and the window buffers' write data were split into four
+groups. Both copies ran the nine runs of the released testbench (seed 1,
+8.333 ns) with a wrapper that recorded every port at every ``clk`` and
+``hclk`` rise and counted write-data transitions and SRAM enables. It also
+checked in every cycle that a closed unit gate meets no start, done, read,
+write or decision valid, window-buffer write enable or boundary push.
+Variants of the second copy placed ``status_length_error``, the frame
+store's SRAM enable registers and its request-valid stages under the gates
+of their neighbours. The window buffers' D-pin power was separated by one
+run of the timer on run A1-1's layout, parasitics and activity, with those
+D pins stilled. All other cases were read.
+
+The unit gates, the register-group gates as the table of section 15.5
+lists them and the isolation keep revision A1's function. In all nine runs
+the port traces of the two copies are identical, every run passes, and no
+closed gate met a busy unit. The unit gates were closed in 35,406 and
+18,566 of the workload's 53,030 cycles, in line with the estimate's open
+fractions. The findings below concern registers that the estimate prices
+as gated but the enable table does not cover, the spare flip-flops, and the
+margin of the goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R49
+     - The estimate prices ``u_ctrl.status_length_error`` with control's
+       settings, request and result registers (103 registers). No enable
+       of section 15.5 opens for ``length_error``, which ``u_in`` raises in
+       any cycle in which a frame is discarded.
+       Under the settings enable (the request's second synchronizer stage),
+       a 511-beat frame leaves STATUS.LENGTH_ERROR at 0. Simulated: run
+       ``malformed`` failed 8 checks ("early tlast: STATUS.LENGTH_ERROR
+       reads 0, expected 1"), run ``registers`` 9 and run ``resets`` 120,
+       while the other six runs passed.
+     - serious
+     - ``status_length_error`` stays on the ungated clock of its tap,
+       as change B's ``status_ext_saturated`` will. The plan states that
+       no gated group holds a register that is set by an event outside
+       control's schedule. The estimate selects exactly the registers of
+       the enable table (102 for control).
+     - Runs ``malformed``, ``registers`` and ``resets`` of the released
+       testbench on revision L's RTL and netlists. The port-trace
+       comparison of section 15.10 runs on all nine runs, not the
+       workload alone. A new testbench assertion holds every gated group
+       at its value in each cycle in which its enable is low.
+   * - R50
+     - The estimate gates every ``u_fstore`` register on the eight store
+       taps (429). These include ``enable_q`` and ``write_q`` on
+       store_middle_1 and store_high_1 and ``select_pair_q`` on
+       store_high_2, which the enable table does not list. Under the
+       address enable (``wr_valid`` or the second request stage) the SRAM
+       enables hold 1 after the last access of a burst. Simulated: the
+       workload passes with the same port trace, but each frame-store SRAM
+       is enabled in 27,031 to 27,427 of 53,030 cycles instead of 9,216.
+       Scaled from the breakdown (1.50 mW each), that adds about 11.7 mW
+       and fails the goal. Placed in the same way under the request-stage
+       enable, ``request_valid_q`` keeps ``read_hit`` high after a pass,
+       and the workload stopped at 113,463 ns on "pair 0 is written and
+       read in one cycle" (simulated).
+     - serious
+     - ``enable_q``, ``write_q``, ``request_valid_q`` and
+       ``select_pair_q`` stay on the ungated clock. The table of section
+       15.5 lists every gated register of the frame store, and the
+       estimate takes its selection from that list. Only a register
+       whose next value equals its present value whenever the enable is
+       low is gated.
+     - The group assertion of R49. A new check in the power record that
+       each SRAM's enabled cycles on the workload equal revision A1's
+       (9,216 for each frame-store macro).
+   * - R51
+     - The spare gates move 216 spare flip-flops off the functional clock
+       leaves on which the requirements place them. Their enables are tie
+       cells, not register outputs (Low-Power Base Review, L4). Section
+       15.8 says that a change ties the gate's enable high, but the
+       scripts that the trial runs do not. Changes A and B take three
+       spare flip-flops (``u_in.window_q``, ``u_in.ready_prev_q`` and
+       ``u_ctrl.status_ext_saturated``), and the shared ECO step connects
+       only D, RESET_B and Q. On revision L's database these flops never
+       clock. After change A, ``window_q`` keeps its reset value 0 and no
+       beat is ever accepted. After change B, STATUS.EXT_SATURATED never
+       sets. The trial is judged only by its count of spare gates, so it
+       would not show either.
+     - minor
+     - Section 15.8 gives the deviation from the spare-cell requirement
+       and from L4 with its reason. The change scripts gain a step that
+       connects the enable of the spare gate above each flip-flop that
+       they take to its group's tie-high net, counted among the change's
+       edits.
+     - Equivalence checking of each trial netlist against the RTL with
+       its change patch, clock gates as enables, and the released
+       testbench's ``stalls`` and ``registers`` runs on the trial
+       netlists.
+   * - R52
+     - Section 15.4 says the goal still holds if the tree saves nothing.
+       That case reads 71.17 - 11.43 = 59.74 mW, 0.26 mW under 60.0 mW.
+       The tree can also grow, because the builder balances the new
+       gated leaves against the ungated ones with cells that run in every
+       cycle. A tree 2% larger than revision A1's (0.26 of 12.53 mW)
+       already fails the goal. Each new gate is priced at 1.99 uW, the
+       mean of revision A1's 65 gates, which are closed almost always,
+       while a unit gate is open in 33% or 65% of the cycles.
+     - minor
+     - The goal is locked only after revision L's clock tree, built on
+       its placement, is priced with the same scripts and the workload's
+       activity. Until then section 15.4 states the margin against the
+       estimate, not against a tree that saves nothing, and prices an
+       open gate from that trial.
+     - ``make power-breakdown`` on revision L's trial layout, with a
+       check of each clock group against revision A1's and the estimate,
+       before ``signoff/sccd_lp.limits.toml`` is locked. Sign-off's power
+       check on the routed layout.
+   * - R53
+     - The estimate is built on two figures that do not hold. First, its
+       D-pin power of the window buffers is the power of all pins but the
+       clock (3.137 and 2.939 mW). With only the D pins stilled, the
+       timer gives 2.943 and 2.800 mW, the rest being the Q and scan
+       pins. Second, the isolation's transitions differ from three
+       quarters. A group change at every fourth write adds 17% (inner)
+       and 16% (outer) to the group outputs' transitions, and the closed
+       groups also remove the transitions between writes. Simulated, the
+       D-pin transitions fall to 17.1% and 19.8% of revision A1's, so the
+       isolation saves about 2.44 and 2.25 mW before the AND gates,
+       against 2.24 and 2.09 mW in the estimate. Stopping the unit clocks
+       removed 41% (inner) and 32% (outer) of revision A1's write-data
+       transitions. The SISOs' input registers load in every cycle from
+       the frame store's and the crossbar's capture registers, so
+       "inputs already hold still in an idle pass" (section 15.3) is not
+       so, and the unit gates save data and logic power that the
+       estimate leaves out.
+     - note
+     - The isolation is priced on the D pins alone, with the transitions
+       of the group outputs. The unit gates' data and logic saving is
+       counted or named as margin. The reason given in section 15.3 for
+       not isolating the SISOs' logic is corrected.
+     - The breakdown of revision L by the same scripts, group by group
+       against the estimate.
+   * - R54
+     - Section 15.7 selects a group by "the entry address's upper two
+       bits". ``u_inner``'s write address has five bits, and bit 4 is 0
+       for all 16 entries. Taken literally, bits 4 and 3 make two groups
+       of eight, and the D pins of eight entries still follow the data,
+       so about half of the inner buffer's D-pin power is saved instead
+       of three quarters.
+     - note
+     - Section 15.7 names bits 3 and 2 of the write address in both
+       buffers, and requires WINDOW to be a multiple of 4.
+     - A testbench assertion that exactly one group is selected in each
+       write cycle and none in any other cycle.
+
+Cases worked without a finding are as follows. Each reset alone and both
+together, with a gate closed or opening, reset both enables to 0 at once.
+The latch either holds a high phase to its end or sees a low clock, so no
+clock pulse is cut short. The registers without reset are loaded again
+between a start and their first use, and the ``resets`` run passed with
+identical traces (simulated).
+Early stop and a maximum of one iteration only open ``u_inner``'s gate for a
+start that does not come, in runs ``early`` and ``params`` (simulated).
+Back-to-back frames with the output held 2,000 cycles pass in run
+``stalls`` (simulated), and the outer gate stays open through the wait,
+which costs power only. Scan shift opens every gate through ``scan_en``,
+and in capture the enables are scan flip-flops (read). Every enable is a
+main-domain register output or one gate of such outputs. None comes from a
+port or from ``hclk``, and the window-buffer, boundary, decision-buffer and
+crossbar enables that depend on gated registers are 0 whenever their unit
+gate is closed (read, and simulated in the nine runs). The isolation stores
+the same data in every write, the read in the same cycle sees the entry's
+Q, and shift uses the scan input (simulated and read). Every sink of
+revision A1 arrives by 2.230 ns, so one gate stage on every branch stays
+within the 2.57 ns of section 15.6, and the SRAM lead is set on the new mean
+(read). The tree share counts only cells below a tap, shared by sinks, and
+no measure counts a sink twice (read). The same cycles at every port as
+revision A1 hold in all nine runs (simulated). The build rule follows the
+grade's define, and ``make signoff`` compares every released DEF with its
+hash (read).
