@@ -50,6 +50,7 @@ class Dump:
         self.kind = {}
         self.power = {}
         self.clock_only = {}
+        self.data_still = {}
         self.pins = collections.defaultdict(list)
         self.drivers = {}
         self.loads = collections.defaultdict(list)
@@ -87,6 +88,8 @@ class Dump:
                         self.loads[net].append((name, None, "port"))
                 elif tag == "clock_only" and len(parts) == 5:
                     self.clock_only[parts[1]] = tuple(float(value) for value in parts[2:5])
+                elif tag == "data_still" and len(parts) == 5:
+                    self.data_still[parts[1]] = tuple(float(value) for value in parts[2:5])
                 elif tag == "end" and len(parts) == 1:
                     complete = True
                 else:

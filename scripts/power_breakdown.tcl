@@ -113,6 +113,28 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 # ------------------------------------------------------------------------------
+# Registers with their data input still
+# ------------------------------------------------------------------------------
+
+foreach inst [all_registers] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set name [dotted $pin]
+    set duty 0.5
+    if {[dict exists $activity $name]} {
+      set duty [lindex [dict get $activity $name] 1]
+    }
+    set_power_activity -pins $pin -density 0 -duty $duty
+  }
+}
+foreach inst [all_registers] {
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage
+  puts $out "data_still\t[dotted $inst]\t$internal\t$switching\t$leakage"
+}
+
+# ------------------------------------------------------------------------------
 # Registers with their clock alone
 # ------------------------------------------------------------------------------
 

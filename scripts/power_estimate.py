@@ -20,17 +20,18 @@ MEASURES = [
          unit="u_outer", patterns=["u_outer.*"], group="registers, ungated clock",
          open="outer", per_tap=True),
     dict(key="fstore", title="Gates on the frame store's pin and capture registers",
-         unit="u_fstore", patterns=["u_fstore.*"], group="registers, ungated clock",
-         open="fstore", per_tap=True),
+         unit="u_fstore",
+         patterns=["u_fstore.data_q*", "u_fstore.address_q*", "u_fstore.request_pair_q*",
+                   "u_fstore.request_symbol_q*", "u_fstore.fs_*.read_data*"],
+         group="registers, ungated clock", open="fstore", per_tap=True),
     dict(key="settings", title="Gates on control's settings, request and result registers",
          unit="u_ctrl",
          patterns=["u_ctrl.decode_f1*", "u_ctrl.decode_f2*", "u_ctrl.interleaver_f*", "u_ctrl.max_m1*",
-                   "u_ctrl.control_*", "u_ctrl.early_stop*", "u_ctrl.read_data*", "u_ctrl.result_*",
-                   "u_ctrl.status_*"],
+                   "u_ctrl.control_*", "u_ctrl.early_stop*", "u_ctrl.read_data*", "u_ctrl.result_*"],
          group="registers, ungated clock", open="settings", per_tap=False, gates=4),
     dict(key="spares", title="Gates on the spare flip-flops, enable tied off",
          unit="spare cells", patterns=["spare_*"], group="registers, ungated clock",
-         open="never", per_tap=True),
+         open="never", per_tap=True, taken=False),
 ]
 
 # Write data of each window buffer, isolated per group of entries
@@ -158,7 +159,8 @@ def main():
 
     results = []
     for measure in MEASURES:
-        entry = dict(key=measure["key"], title=measure["title"], open=opening[measure["open"]])
+        entry = dict(key=measure["key"], title=measure["title"], open=opening[measure["open"]],
+                     taken=measure.get("taken", True))
         for key, layout in layouts.items():
             names = select(layout, measure)
             threshold = args.threshold if measure["per_tap"] else 1
@@ -177,7 +179,7 @@ def main():
     # energy of the block's own two-input ANDs per output transition, charged
     # for every transition of the bus.
     for measure in ISOLATION:
-        entry = dict(key=measure["key"], title=measure["title"], open=None)
+        entry = dict(key=measure["key"], title=measure["title"], open=None, taken=True)
         for key, layout in layouts.items():
             dump = layout.dump
             names = [name for name, kind in dump.kind.items()
@@ -185,7 +187,10 @@ def main():
                      and layout.group(name) == measure["group"]]
             if not names:
                 fail(f"measure {measure['key']} selects no register")
-            data_pin = sum(dump.power[name][0] - dump.clock_only[name][0] for name in names)
+            missing = [name for name in names if name not in dump.data_still]
+            if missing:
+                fail(f"{len(missing)} window buffer registers have no power with the D pin still")
+            data_pin = sum(dump.power[name][0] - dump.data_still[name][0] for name in names)
             width = len(names) // measure["entries"]
             ands = width * measure["groups"]
             energy = and_energy(layout, args.frequency)
@@ -208,9 +213,13 @@ def main():
         print(f"{entry['title']:62s} {main_entry['covered']:5d} {main_entry['gates']:5d} {open_text:>6s} "
               f"{pin:7.3f} {tree:7.3f} {cost:6.3f} {main_entry['saving_mw']:7.3f} "
               f"{main_entry['without_tree_mw']:7.3f} {entry['other']['saving_mw']:7.3f}")
-    totals = {key: sum(entry[key]["saving_mw"] for entry in results) for key in layouts}
-    bound = sum(entry["main"]["without_tree_mw"] for entry in results)
-    print(f"All measures: saving {totals['main']:.3f} mW, {bound:.3f} mW without any tree share, "
+    taken = [entry for entry in results if entry["taken"]]
+    totals = {key: sum(entry[key]["saving_mw"] for entry in taken) for key in layouts}
+    bound = sum(entry["main"]["without_tree_mw"] for entry in taken)
+    for entry in results:
+        if not entry["taken"]:
+            print(f"Not taken: {entry['title']}")
+    print(f"Measures taken: saving {totals['main']:.3f} mW, {bound:.3f} mW without any tree share, "
           f"{totals['other']:.3f} mW in the other timer")
     for entry in results:
         if "taps" in entry["main"]:
