@@ -1062,3 +1062,13 @@ no measure counts a sink twice (read). The same cycles at every port as
 revision A1 hold in all nine runs (simulated). The build rule follows the
 grade's define, and ``make signoff`` compares every released DEF with its
 hash (read).
+
+Section 15 of the Specification was revised with the fixes. R49, R50, R53
+and R54 are taken as written, and the estimate now prices only the
+registers of the enable table and the window buffers' D pins alone
+(13.62 mW in all). R51 is met by leaving the spare flip-flops ungated on
+their leaves, as the requirements place them, rather than by a deviation,
+so the change scripts need no new step. R52 raises the proposed goal to
+62.0 mW, with 4.4 mW against the estimate and 0.9 mW of tree growth
+allowed if the tree saved nothing, and locks it only after revision L's
+trial tree is priced.

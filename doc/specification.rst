@@ -1681,8 +1681,8 @@ clocks draw 16.0 mW, 10.9 mW of it in ``u_inner``, ``u_outer`` and
 ``u_fstore``, which idle for much of the workload. The window buffers are
 gated per entry and their clock pins draw only 0.46 mW, but the D pins of
 all 16 entries follow the shared write data, each bit of which makes 0.19
-(inner) and 0.44 (outer) transitions a cycle, and draw 6.08 mW. The 268 spare flip-flops,
-which never load, draw 1.37 mW on their clock pins. An idle SRAM clock
+(inner) and 0.44 (outer) transitions a cycle, and draw 5.74 mW. The 268
+spare flip-flops, which never load, draw 1.37 mW on their clock pins. An idle SRAM clock
 rise costs 0.31 to 0.35 pJ against 20 to 91 pJ for an access, and the SRAM
 enables already follow real accesses, so the SRAMs give almost nothing.
 The decision buffer, gated per word, draws 0.06 mW.
@@ -1702,29 +1702,42 @@ the few others stay on their tap. The saving is that of the clock pins and
 of the tree below the tap in the share of the gated registers, in the
 cycles the gate is closed, less the gates' own power at the mean of the 65
 gates of revision A1 (1.99 uW each). The isolation's saving is three
-quarters of the D-pin power of the window buffers less the AND gates,
-charged at one output transition for every change of the write data.
+quarters of the window buffers' D-pin power, which the timer gives with the
+D pins stilled, less the AND gates, charged at one output transition for
+every change of the write data.
 
 ====================================================  =========  =====  ==========  ==========  ==========
 Measure                                               Registers  Cells  Open        Saving      Other timer
 ====================================================  =========  =====  ==========  ==========  ==========
 Unit gates, ``u_inner`` outside the window buffers    1,342      13     0.335       6.21 mW     4.73 mW
 Unit gates, ``u_outer`` outside the window buffers    774        5      0.653       1.76 mW     1.37 mW
-Frame store's pin, request and capture registers      429        8      0.638       0.91 mW     0.62 mW
-Control's settings, request and result registers      103        4      0.024       0.70 mW     0.45 mW
-Spare flip-flops, enable tied off                     216        22     0           1.64 mW     1.08 mW
-Inner window buffer write data, 4 groups              3,152      788    n/a         2.24 mW     1.13 mW
-Outer window buffer write data, 4 groups              1,344      336    n/a         2.09 mW     1.04 mW
-Total                                                 7,360      1,176              15.54 mW    10.41 mW
+Frame store's data, address, request and capture      418        8      0.638       0.89 mW     0.60 mW
+Control's settings, request and result registers      102        4      0.024       0.69 mW     0.44 mW
+Inner window buffer write data, 4 groups              3,152      788    n/a         2.09 mW     0.99 mW
+Outer window buffer write data, 4 groups              1,344      336    n/a         1.99 mW     0.95 mW
+Total                                                 7,132      1,154              13.62 mW    9.08 mW
 ====================================================  =========  =====  ==========  ==========  ==========
 
-Without any saving in the tree, the same measures give 11.43 mW. The frame
+Without any saving in the tree, the same measures give 10.09 mW. The frame
 store's gates are counted open in twice the cycles the store is accessed,
 and control's in IDLE, TO_INNER and 0.1% more, which bounds both from
-above.
+above. Three effects are left out, and all three add to the saving. The
+unit gates also stop the SISOs' input registers, which load from the frame
+store's and the crossbar's capture registers in every cycle; with the unit
+clocks stopped, 41% (inner) and 32% (outer) of the window buffers'
+write-data transitions vanish (Plan Review Findings, R53). The isolated
+groups also hold still between writes, which leaves 17.1% and 19.8% of the
+D-pin transitions where the estimate leaves a quarter (R53, about 0.35 mW).
+An open gate draws more than the mostly closed gates of revision A1 that
+price it, which takes back at most a few tenths of a milliwatt.
 
 The following were weighed and are not taken:
 
+- Gates on the spare flip-flops. The 268 spare flip-flops draw 1.37 mW on
+  their clock pins, and a gate with its enable tied off on each of 22 taps
+  would save about 1.64 mW. The requirements place the spare flip-flops on
+  existing clock leaves, and a change that takes one would also have to
+  open its gate in metal (R51), so they stay on their leaves.
 - Smaller trunk and tap buffers. The 73 held buffers (``sg13g2_buf_16``)
   draw 2.04 mW, and ``sg13g2_buf_8`` would save about half of that, but each
   trunk stage would slow by more than the 0.13 ns that the gates leave to
@@ -1737,22 +1750,30 @@ The following were weighed and are not taken:
 - The crossbar's registers (2.39 mW), busy in 97% of the cycles.
 - Gates on the SRAM clocks. Idle clock rises of the eight SRAMs cost at most
   0.5 mW, and a gate would sit in the branches that set the SRAM lead.
-- Operand isolation in the SISOs' logic, whose inputs already hold still in
-  an idle pass (6.4 mW of logic in both SISOs, most of it while busy).
+- Operand isolation in the SISOs' logic (6.4 mW in both SISOs). Its idle
+  share falls with the unit gates, which stop the input registers, and the
+  rest switches while the unit is busy.
 
 15.4 Estimate and goal
 ----------------------
 
 The estimate of revision L on the sign-off workload, in sign-off's figure,
-is 71.17 - 15.54 = 55.6 mW, and 59.7 mW if no tree power is saved at all.
-The measures add about 1,180 cells (3.7% of the logic cells, most of them
+is 71.17 - 13.62 = 57.6 mW, and 61.1 mW if no tree power is saved at all.
+The measures add 1,154 cells (3.6% of the logic cells, most of them
 two-input ANDs), which moves utilization by about 0.3%. The proposed goal
-on ``power_mw`` is 60.0 mW, 15.7% under revision A1. It keeps 4.4 mW
-(28% of the estimated saving) against the estimate, for the tree that the
+on ``power_mw`` is 62.0 mW, 12.9% under revision A1. It keeps 4.4 mW
+(33% of the estimated saving) against the estimate, for the tree that the
 builder makes again below the new gates, the balancing of gated and ungated
-leaves, and the wiring of the isolated write data, and it still holds if
-the tree saves nothing. In the router's timer the same layout would read
-about 50.2 mW.
+leaves, the open gates and the wiring of the isolated write data. If the
+tree saved nothing, it would still allow 0.9 mW of growth, 7% of revision
+A1's tree buffers. In the router's timer the same layout would read about
+51.5 mW.
+
+The goal is locked only after revision L's clock tree, built on its
+placement, has been priced by ``make power-breakdown`` with the workload's
+activity and its groups compared with this estimate (R52). If that trial
+leaves less than 2 mW to 62.0 mW, the goal is set again from the trial with
+the same share of margin.
 
 15.5 Gates and enables
 ----------------------
@@ -1809,9 +1830,16 @@ Registers                                   Enable                              
 ``u_ctrl`` results                          control in TO_INNER (state register)
 ==========================================  ===========================================  ====================
 
-The frame store's write data then hold between writes, where they now
-follow the stream. They reach the SRAM only with its write enable, so no
-read or write changes.
+A register is gated only where its next value equals its present value
+whenever its group's enable is low, and no gated group holds a register
+that an event outside control's schedule sets. The frame store's SRAM
+enable and write registers (``enable_q``, ``write_q``), its pair select
+(``select_pair_q``) and its request valid stages (``request_valid_q``)
+therefore stay on the ungated clock, since they must fall after an access
+(R50), and so does ``status_length_error``, which ``u_in`` sets in any cycle
+(R49). The frame store's write data then hold between writes, where they
+now follow the stream. They reach the SRAM only with its write enable, so
+no read or write changes.
 
 15.6 Insertion delay and skew
 -----------------------------
@@ -1844,20 +1872,23 @@ write data reaches a group through a two-input AND with the group's select,
 ``write_enable`` and the entry address's upper two bits, so the D pins of
 the twelve entries outside the written group hold at 0. An entry is clocked
 only when it is written, and then its group is selected, so every entry
-stores what it stores now. The ANDs (197 x 4 in ``u_inner`` and 84 x 4 in
+stores what it stores now. The groups are selected by bits 3 and 2 of the
+write address in both buffers (bit 4 is 0 for all 16 entries), and the
+window must be a multiple of four (R54). The ANDs (197 x 4 in ``u_inner`` and 84 x 4 in
 ``u_outer``) lie on the write path, not on a clock.
 
 15.8 Spare cells
 ----------------
 
 Spare cells keep their share (2% of the area free), reach (150 um) and
-groups. The spare flip-flops of each tap with at least 8 of them hang on a
-spare gate, whose enable is tied low by a tie cell and whose test enable is
-on ``scan_en``. A change that takes a spare flip-flop ties that gate's
-enable high in metal, which restores the clock to the tap's spare
-flip-flops. Changes A and B are tried once by their scripts on the routed
-database of revision L, to show that each still fits in 30 spare gates;
-that trial is not signed off.
+groups, and the spare flip-flops stay on existing clock leaves and scan
+chains, ungated. The held taps and the clock step change only by the new
+gates, so each spare flip-flop hangs on the tap of its region as in
+revision A1. Changes A and B are tried once by their scripts on the routed
+database of revision L, to show that each still fits in 30 spare gates.
+That trial is judged by its gate count, by equivalence with the RTL with
+its change patch, and by the testbench on its netlist, and it is not signed
+off.
 
 15.9 Build
 ----------
@@ -1865,8 +1896,8 @@ that trial is not signed off.
 The RTL differences live under the define ``SCCD_LOW_POWER``, which only
 revision L's design description (``design_lp.json``) and its make targets
 set, in a copy of the sources patched with change C as revision A1's is.
-The spare gates and the gate cloning are flow settings of revision L's
-own configuration file. Every released configuration therefore reads the
+The gate cloning is a flow setting of revision L's own configuration
+file. Every released configuration therefore reads the
 sources it reads now and rebuilds to its released DEF byte for byte, which
 ``make signoff`` checks against ``signoff/released_defs.sha256``.
 
@@ -1876,11 +1907,19 @@ sources it reads now and rebuilds to its released DEF byte for byte, which
 =================================================  =============================================
 Check                                              How
 =================================================  =============================================
-Same cycles at every port as revision A1           Port traces of the workload of both RTL copies
-                                                   compared by the project's script (L5)
+Same cycles at every port as revision A1           Every port's value at every clock edge in all
+                                                   twelve bench runs of both RTL copies, compared
+                                                   by the project's script, which must fail on a
+                                                   copy whose inner gate closes a cycle early (L5)
 Closed gate implies an idle unit                   Assertions: ``u_inner`` and ``u_outer`` not
                                                    busy, ``done`` low, no read, write or
                                                    decision valid, no window-buffer write enable
+Gated groups hold while closed                     Assertion: every register of a gated group
+                                                   keeps its value while the enable is low (R49)
+SRAM accesses unchanged                            Each SRAM's enabled cycles on the workload equal
+                                                   revision A1's (R50)
+One isolation group per write                      Assertion: exactly one group is selected in a
+                                                   write cycle and none otherwise (R54)
 Enable window against the schedule                 Unit testbench of control, with mutants on
                                                    each enable's start and end (L2)
 Back-to-back frames with a stalled output stream   Testbench (L1)

@@ -46,8 +46,9 @@ The target runs, in this order:
    annotated), and writes every instance's internal, switching and leakage
    power, its pins and nets and the timer's own group totals. It then stops
    every pin of every register but the clock pin (duty kept) and writes each
-   register's power again, which leaves its clock-pin internal power and its
-   leakage. OpenROAD and the router's timer each run the same script.
+   register's power again, first with only its D pin stilled, then with
+   every pin but the clock stilled, which leaves its clock-pin internal
+   power and its leakage. OpenROAD and the router's timer each run the same script.
 3. ``scripts/power_breakdown.py`` traces the clock network from ``clk`` and
    ``hclk`` (2,332 tree cells, 65 clock gates, 9,548 sinks), gives every
    instance its unit by name (``u_inner.`` and so on), the tree, the spare
@@ -131,7 +132,9 @@ Buffers below clock gates               1,291   0.479                          0
 ======================================  ======  ======  =========  ==========  ============  =======
 
 The other pins of a window-buffer register draw nine tenths of its power
-with its clock stopped. Every entry's D pins follow the shared write data,
+with its clock stopped, and its D pin alone 2.943 mW (inner) and 2.799 mW
+(outer) in all, as the third pass of the script gives with only the D pins
+stilled. Every entry's D pins follow the shared write data,
 whose bits make 0.19 (inner) and 0.44 (outer) transitions a cycle, while
 the outputs change 0.007 and 0.018 times. The router's timer gives about
 half of that D-pin power and half of every idle clock pin, because it counts
@@ -148,19 +151,24 @@ an access, and the enables follow real accesses.
 ``scripts/power_estimate.py`` selects each measure's registers by unit,
 group and name, finds the held tap above each, and gates only taps with at
 least 8 of them. Its figures, in mW, are those of the Specification,
-section 15.3, where the method is given.
+section 15.3, where the method is given. The first estimate also priced 12
+registers that no enable covers (the frame store's SRAM enable, write, pair
+select and request valid registers, and STATUS.LENGTH_ERROR), gates on the
+spare flip-flops, and the isolation on every pin but the clock, and gave
+15.54 mW. The figures below follow the fixes of the plan's review (Plan
+Review Findings, R49 to R53).
 
 ==========================================================  =====  ======  ======  =======  =======
 Measure                                                     Cells  Open    Saving  No tree  Router
 ==========================================================  =====  ======  ======  =======  =======
 Unit gates on u_inner outside the window buffers            13     0.3354  6.210   3.770    4.729
 Unit gates on u_outer outside the window buffers            5      0.6529  1.755   1.077    1.367
-Gates on the frame store's pin and capture registers        8      0.6380  0.912   0.684    0.615
-Gates on control's settings, request and result registers   4      0.0236  0.696   0.502    0.446
-Gates on the spare flip-flops, enable tied off              22     0       1.636   1.075    1.078
-Inner window buffer write data isolated in 4 groups         788            2.235   2.235    1.130
-Outer window buffer write data isolated in 4 groups         336            2.092   2.092    1.044
-All measures                                                1,176          15.538  11.434   10.409
+Gates on the frame store's pin and capture registers        8      0.6380  0.888   0.666    0.598
+Gates on control's settings, request and result registers   4      0.0236  0.689   0.497    0.441
+Inner window buffer write data isolated in 4 groups         788            2.090   2.090    0.992
+Outer window buffer write data isolated in 4 groups         336            1.987   1.987    0.948
+Measures taken                                              1,154          13.620  10.086   9.075
+Gates on the spare flip-flops, not taken                    22     0       1.636   1.075    1.078
 ==========================================================  =====  ======  ======  =======  =======
 
 6. Not done
