@@ -206,16 +206,31 @@ check-fault: pnr-place
 # Landing checks and full sign-off
 # ------------------------------------------------------------------------------
 
-CI_STEPS = cases-check outer-spread outer-spread-fault power-breakdown-selftest unit xcheck xcheck-fault mutants bench-phase-fault bench-c-fault \
-           unit-ahb-c-fault reset-release-write-fault reset-release-write-a1 reset-first-access-fault reset-first-access-a1 coverage synth eqcheck pnr-place \
+# The steps run in three lanes side by side. The two side lanes hold the
+# long testbench groups of the sign-off command, each in its own folder, and
+# share no build folder with the main lane or with each other.
+CI_MAIN  = cases-check outer-spread outer-spread-fault power-breakdown-selftest unit xcheck xcheck-fault \
+           bench-phase-fault bench-c-fault unit-ahb-c-fault reset-release-write-fault reset-release-write-a1 \
+           reset-first-access-fault reset-first-access-a1 synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
-           respin-tree respin-unit bench-b \
-           grade-bench grade-synth grade-place grade-eqcheck-place grade-early grade-check
+           grade-synth grade-place grade-eqcheck-place grade-early grade-check
+CI_BENCH = mutants coverage
+CI_B     = respin-tree respin-unit bench-b grade-bench
+CI_STEPS = $(CI_MAIN) $(CI_BENCH) $(CI_B)
+
+# Jobs of each sign-off group in a side lane
+CI_SIGNOFF_JOBS = 5
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-lanes:
+	@echo $(CI_MAIN)
+	@echo $(CI_BENCH)
+	@echo $(CI_B)
+	@echo $(CI_SIGNOFF_JOBS)
 
 # The project's own checks on the final layout, then the whole sign-off run
 OWN_CHECKS = cases-check unit xcheck xcheck-fault check scan-shift-final \
