@@ -67,7 +67,10 @@ fail:
   FAIL power_breakdown: unit u_nonesuch matches no instance in build/power/openroad.tsv
   FAIL power_breakdown: build/power/fault.tsv: internal parts add up to 53.6908 mW, the timer reports 57.6641 mW
 
-The second is a dump with one bank's SRAM taken out.
+The second is a dump with one bank's SRAM taken out. In CI, ``make
+power-breakdown-selftest`` sums a small dump of both timers, written by
+``tests/power/make_fixture.py``, which must pass, and must fail with a unit
+that matches nothing and with a timer total that its parts miss.
 
 3. Power by unit
 ================
