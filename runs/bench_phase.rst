@@ -240,7 +240,33 @@ the one wait count measured per run, which a walking phase can exceed by one
 (Plan Review Findings, R40). It shows only at period offsets and starts
 outside this sweep, and it stands as a listed weakness of the bench.
 
-8. Open
+8. Sweep on the Release 1.3 Testbench
+=====================================
+
+Release 1.3 changed the testbench (Front-End Bench), and revisions A and B
+and the grade were signed off on it at the default phase only. After the
+release, ``make phase-sweep SWEEP_JOBS=6`` repeated every run of the three
+variants on the testbench of release 1.3 (unchanged since commit 661e001)
+at the 33 periods and four start offsets of section 7, in both simulators,
+and the same targets with ``SWEEP_OFFSETS=5.301`` and 8 jobs repeated them
+at the start where the rises coincide exactly, beside two DRC runs.
+
+=========================  ==========  ==========  ==========  ==================
+Variant                    Simulator   Runs        Passed      At 5.301 ns
+=========================  ==========  ==========  ==========  ==================
+Revision A                 Verilator   1,584       1,584       396 of 396
+Revision A                 four-state  1,584       1,584       396 of 396
+Revision B                 Verilator   1,584       1,584       396 of 396
+Revision B                 four-state  1,584       1,584       396 of 396
+140 MHz grade              Verilator   1,584       1,584       396 of 396
+140 MHz grade              four-state  1,584       1,584       396 of 396
+=========================  ==========  ==========  ==========  ==================
+
+All 9,504 runs of the sweep (62 min 26 s) and all 2,376 at 5.301 ns passed.
+The revisions with change C were swept in the same way in release 1.3
+(Clock-Phase Sweep, Revisions with Change C).
+
+9. Open
 =======
 
 The check of R40 is kept as it is and stays a listed weakness. No run of the

@@ -210,17 +210,42 @@ rev-eco-a1 handoff-a1`` 3 min 10 s, ``handoff-b1`` 3 min 51 s,
 ``handoff-140-a1`` 4 min 8 s). ``make handoff-compare-c`` took 15 min 20 s for all
 three revisions.
 
-7. Open
+7. Rebuilt from the Recorded Runs
+=================================
+
+After release 1.3 the views of all six revisions were built again from the
+folders of the recorded runs A4, B7, G11, A1-1, B1-1 and GA1-1, which are the
+targets' defaults, with the layout targets held:
+
+::
+
+  make -o pnr-final -o eco -o grade-final -o rev-eco-a1 -o rev-eco-b1 \
+       -o rev-eco-140-a1 handoff-a handoff-b handoff-grade handoff-a1 \
+       handoff-b1 handoff-140-a1
+  make handoff-compare handoff-compare-grade handoff-compare-c
+
+The builds took 17 min 45 s in all and the comparisons 34 min 49 s, beside a
+clock-phase sweep and a DRC run. Every build passed its view checks (15
+passed, 0 failed each), and every comparison passed. The DEFs have the
+released hashes, and the GDS of A1, B1 and the grade's A1 have the hashes
+that runs A1-1, B1-1 and GA1-1 read (``04395d16...``, ``8162449c...`` and
+``7a55a513...``). Each build's power runs read its recorded run's activity
+(``logs/inputs.txt``). The figures of sections 3 and 4 came out the same:
+largest model arc against flat timing 1.9, 1.8 and 2.8 ps, no parasitic net
+over 0.01 fF from sign-off's, worst setup and hold of the slow corner as in
+sign-off, streams unmoved against the released revisions, and the AHB-Lite
+arcs of A1 against A moved by at most 5.33, 3.28 and 2.00 ps at the three
+corners. The workload power at the typical corner in OpenROAD is 70.969 mW
+for A and A1, 70.940 mW for B and B1, and 82.797 and 82.798 mW for the grade
+and its A1.
+
+8. Open
 =======
 
-- The figures of sections 2 to 4 were compared with partial sign-off runs,
-  not with the recorded runs A1-1, B1-1 and GA1-1. ``make handoff-compare-c``
-  must be run again with their report folders, which are its defaults.
 - Revision B1's partial run holds only the slack, clock and power groups. Its
   DRC, LVS, antenna and frozen-layer checks were not run in this build.
-- The GDS of each view is a later merge of the same DEF than the one that
-  the partial runs of revision A1 and the grade's A1 checked
-  (``09e07ad3...`` and ``1bdfa2c5...``), and the two were not compared
+- The GDS of the views of revision A and the grade are later merges of the
+  same DEFs than those that runs A4 and G11 read, and were not compared
   record by record.
 - The view build's own fault targets (``handoff-fault``,
   ``handoff-fault-power``, ``handoff-fault-antenna``) were not run on the new
