@@ -113,3 +113,28 @@ are counted with ``scripts/spare_coverage.py --free``, which leaves out every
 spare whose output is read or whose flop data pin is off its tie, against a
 share of at least 2% of the cell area and a reach of at most 150 um from
 each point of the core to the centre of a group with a free logic spare.
+
+4. The Kit's Extra DRC Rules
+============================
+
+The whole sign-off run leaves the kit's extra DRC rules out at this size, so
+``make drc-full`` ran them once on the GDS of each revision with change C,
+with the configuration's ``extra_rules`` set and only the DRC group run.
+Revision A1's run was started from commit 9ecb527 and the other two from
+137437f; neither commit changes the target, the configurations or the
+layouts. The runs of B1 and the grade's A1 went side by side on eight threads
+each.
+
+=================  ===============  ===============  =====  =======  ========
+Revision           DEF              GDS              Rules  Markers  Time
+=================  ===============  ===============  =====  =======  ========
+A1                 4ce141df...      04395d16...      862    0        4,968 s
+B1                 36b3ff75...      8162449c...      862    0        6,206 s
+The grade's A1     3ed9d2de...      7a55a513...      862    0        4,998 s
+=================  ===============  ===============  =====  =======  ========
+
+Each run also found no database shape missing from the GDS and no cell that
+differs between them. As in the whole run, the SRAMs are black boxes whose
+inside is the kit's and is not checked, and no density rule was run. The
+reports are ``build/drc_full/sccd_a1``, ``sccd_b1`` and ``sccd_140_a1``
+(``report.json`` and the marker databases in ``drc/``).
