@@ -22,7 +22,7 @@ PNR_GDS = $(PNR_WORK)/sccd.gds
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final eco eco-map eco-clock-report \
         pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-sram-read pnr-sram-read-fault \
-        pnr-readme-image pnr-clean
+        pnr-readme-image pnr-regions pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -103,6 +103,15 @@ pnr-images:
 	$(PNR_DRAW) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/congestion_image.tcl \
 	  LAYOUT_DEF=$(PNR_RESULTS)/$(CONGESTION_STAGE).odb.def LAYOUT_IMAGE=$(PNR_WORK)/congestion.png \
 	  RUN_LOG_NAME_STEM=congestion_image
+
+# Cell density and global-route congestion by region of one stage, with its
+# congestion map
+REGION_STAGE ?= 4_cts
+pnr-regions:
+	$(PNR_DRAW) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/region_report.tcl \
+	  LAYOUT_DEF=$(PNR_RESULTS)/$(REGION_STAGE).odb.def REGION_REPORT=$(PNR_WORK)/regions_$(REGION_STAGE).txt \
+	  LAYOUT_IMAGE=$(PNR_WORK)/congestion_$(REGION_STAGE).png RUN_LOG_NAME_STEM=$(REGION_STAGE)_regions
+	grep -q "^congestion report markers" $(PNR_WORK)/regions_$(REGION_STAGE).txt
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects

@@ -122,7 +122,9 @@ respin-unit:
 # Four-state reset check
 # ------------------------------------------------------------------------------
 
-XCHECK = $(SIM) --top sccd_xcheck_tb rtl/*.sv tests/xcheck/sccd_xcheck_tb.sv \
+# The RTL, or a netlist of a layout given as XCHECK_SOURCES
+XCHECK_SOURCES ?= rtl/*.sv
+XCHECK = $(SIM) --top sccd_xcheck_tb $(XCHECK_SOURCES) tests/xcheck/sccd_xcheck_tb.sv \
            $(SIM_CELLS) $(SIM_SRAMS)
 
 xcheck:
