@@ -1183,6 +1183,189 @@ readme-image-lp: lp-final
 	$(LP_MAKE) pnr-readme-image README_IMAGE=$(README_IMAGE_LP)
 
 # ------------------------------------------------------------------------------
+# Compact derivative, revision S
+# ------------------------------------------------------------------------------
+
+# Revision L's netlist, unchanged, in an outline of its own at 65% starting
+# utilization (specification, section 16). Its copy of the sources holds only
+# its own design description beside revision L's files, and its layout reads
+# revision L's synthesized netlist.
+COMPACT          = build/compact
+TREE_compact     = build/rev_compact
+COMPACT_PNR      = $(CURDIR)/$(COMPACT)/pnr
+COMPACT_RESULTS  = $(COMPACT_PNR)/results/ihp-sg13g2/sccd/base
+COMPACT_PLACED   = $(COMPACT_RESULTS)/3_place.odb.def
+COMPACT_DEF      = $(COMPACT_PNR)/sccd.def
+COMPACT_CONFIG   = signoff/sccd_compact.toml
+COMPACT_FLOW_CONFIG ?= $(CURDIR)/flow/config_compact.mk
+SIGNOFF_COMPACT  = signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The utilization target of revision S's floorplan check, and revision L's,
+# which S's layout must fail
+COMPACT_UTILIZATION = 65.0
+
+COMPACT_MAKE = $(MAKE) --no-print-directory \
+  RTL_FILES="$$(echo $(TREE_lp)/rtl/*.sv)" SYNTH_DIR=$(LP)/synth DEFINES=$(LP_DEFINES) \
+  PNR_WORK=$(COMPACT_PNR) PNR_CONFIG=$(COMPACT_FLOW_CONFIG) PNR_NETLIST=$(CURDIR)/$(LP)/synth/sccd.v \
+  EQ_DIR=$(COMPACT)/eq EQ_DEF=$(COMPACT_PLACED) \
+  SCAN_NETLIST=$(COMPACT)/eq/place/3_place.odb.v SCAN_DIR=$(COMPACT)/scan \
+  CHECK_CONFIG="flow/config.mk flow/config_lp.mk flow/config_compact.mk" CHECK_DIR=$(COMPACT) \
+  CHECK_UTILIZATION=$(COMPACT_UTILIZATION)
+
+COMPACT_LAYOUT = compact-floorplan compact-place compact-cts compact-grt compact-route compact-final
+
+.PHONY: rev-tree-compact $(COMPACT_LAYOUT) compact-eqcheck-place compact-eqcheck-final compact-early \
+        compact-regions compact-regions-final compact-images compact-report compact-check compact-check-fault \
+        compact-check-utilization-fault compact-scan-shift-final compact-scan-shift-fault \
+        compact-xcheck-final compact-xcheck-final-fault compact-clock-report compact-clock-report-final \
+        compact-clock-report-fault compact-spare-coverage-final compact-spare-coverage-fault \
+        compact-sram-hold compact-sram-hold-fault compact-sram-read compact-sram-read-fault signoff-compact
+
+rev-tree-compact:
+	rm -rf $(TREE_compact).new
+	$(MAKE) --no-print-directory respin-tree RESPIN_TREE=$(TREE_compact).new RESPIN_PATCHES="$(PATCHES_lp)" \
+	    RESPIN_DESIGN=design_compact.json
+	sed -i 's#$(TREE_compact).new/#$(TREE_compact)/#g' $(TREE_compact).new/design_compact.json
+	mkdir -p $(TREE_compact)
+	rsync -rc --delete $(TREE_compact).new/ $(TREE_compact)/
+	rm -rf $(TREE_compact).new
+
+# Layout stages on revision L's synthesized netlist
+$(COMPACT_LAYOUT): compact-%: lp-synth
+	$(COMPACT_MAKE) pnr-$*
+
+# Equivalence of the placed and final netlists with revision L's RTL
+compact-eqcheck-place: compact-place
+	$(COMPACT_MAKE) eqcheck-place
+
+compact-eqcheck-final: compact-final
+	$(COMPACT_MAKE) eqcheck-place EQ_DIR=$(COMPACT)/eq_final EQ_DEF=$(COMPACT_DEF)
+
+compact-early: compact-place rev-tree-compact
+	$(SIGNOFF_COMPACT) --early $(COMPACT_PLACED) --out build/signoff/early_compact
+
+# Density and global-route congestion by region, with the congestion map, on
+# the tree stage (the first floorplan's judgement) and on the routed layout
+compact-regions: compact-cts
+	$(COMPACT_MAKE) pnr-regions REGION_STAGE=4_cts
+
+compact-regions-final: compact-final
+	$(COMPACT_MAKE) pnr-regions REGION_STAGE=5_1_grt
+
+compact-report: compact-place
+	$(COMPACT_MAKE) pnr-report
+
+compact-images: compact-final
+	$(COMPACT_MAKE) pnr-images
+
+# Floorplan, scan and spare-cell targets at 65%, and the same check with
+# revision L's 53% target, which revision S's layout must fail
+compact-check: compact-place
+	$(COMPACT_MAKE) check
+
+compact-check-fault: compact-place
+	$(COMPACT_MAKE) check-fault
+
+compact-check-utilization-fault: compact-place
+	mkdir -p $(COMPACT)/utilization_fault
+	! $(COMPACT_MAKE) check CHECK_UTILIZATION=$(LP_UTILIZATION) CHECK_DIR=$(COMPACT)/utilization_fault \
+	    > $(COMPACT)/check_utilization_fault.txt 2>&1
+	grep "^PASS\|^FAIL" $(COMPACT)/check_utilization_fault.txt | grep -c "^PASS"
+	grep "^FAIL utilization" $(COMPACT)/check_utilization_fault.txt
+	test $$(grep -c "^FAIL" $(COMPACT)/check_utilization_fault.txt) -eq 1
+
+# Scan shift through every chain and the four-state reset check, both on the
+# netlist of the routed layout
+compact-scan-shift-final: compact-final
+	$(COMPACT_MAKE) scan-shift-final
+
+compact-scan-shift-fault: compact-final
+	$(COMPACT_MAKE) scan-shift-fault SCAN_NETLIST=$(COMPACT)/eq/place/sccd.v EQ_DEF=$(COMPACT_DEF)
+
+compact-xcheck-final: compact-scan-shift-final
+	$(COMPACT_MAKE) xcheck XCHECK_SOURCES=$(COMPACT)/eq/place/sccd.v
+
+# Without a reset the check must fail on the same netlist
+compact-xcheck-final-fault: compact-scan-shift-final
+	$(COMPACT_MAKE) xcheck-fault XCHECK_SOURCES=$(COMPACT)/eq/place/sccd.v
+
+# Insertion delay, register skew and SRAM lead against revision L's bounds,
+# and every sink below the unit gates' clones in the gate's own unit
+compact-clock-report: compact-cts
+	$(LP_CLOCK_BOUNDS) $(COMPACT_MAKE) pnr-clock-report CLOCK_STAGE=4_cts
+
+compact-clock-report-final: compact-final
+	$(LP_CLOCK_BOUNDS) $(COMPACT_MAKE) pnr-clock-report CLOCK_STAGE=6_final
+
+# One register of u_ctrl moved below an inner clone, in a copy of the tree
+# stage, must fail the tree check
+COMPACT_CLOCK_FAULT = $(COMPACT_PNR)/results/ihp-sg13g2/sccd/clock_fault
+compact-clock-report-fault: compact-cts
+	rm -rf $(COMPACT_CLOCK_FAULT)
+	mkdir -p $(COMPACT_CLOCK_FAULT)
+	cp $(COMPACT_RESULTS)/4_cts.sdc $(COMPACT_CLOCK_FAULT)/4_cts.sdc
+	$(COMPACT_MAKE) lp-clock-tree-fault
+	! $(LP_CLOCK_BOUNDS) $(COMPACT_MAKE) pnr-clock-report CLOCK_STAGE=4_cts FLOW_VARIANT=clock_fault \
+	    > $(COMPACT)/clock_fault.txt 2>&1
+	grep "^moved\|^PASS\|^FAIL" $(COMPACT)/clock_fault.txt
+	grep -q "^FAIL tree" $(COMPACT)/clock_fault.txt
+
+compact-spare-coverage-final: compact-final
+	$(COMPACT_MAKE) spare-coverage-final
+
+# Every other spare group taken out of a copy of the final layout must fail
+compact-spare-coverage-fault: compact-final
+	sed '/^ *- spare_[0-9]*[02468]_/d' $(COMPACT_DEF) > $(COMPACT)/spare_fault.def
+	! python3 scripts/spare_coverage.py $(COMPACT)/spare_fault.def $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    > $(COMPACT)/spare_fault.txt
+	grep "^FAIL" $(COMPACT)/spare_fault.txt
+
+compact-sram-hold: compact-final
+	$(COMPACT_MAKE) pnr-sram-hold
+
+# A hold uncertainty of 1 ns in a copy of the constraints must fail
+COMPACT_HOLD_FAULT_SDC = $(COMPACT_PNR)/sram_hold_fault.sdc
+compact-sram-hold-fault: compact-final
+	sed 's/^set_clock_uncertainty -hold  0.05 /set_clock_uncertainty -hold  1.0 /' $(PNR_SDC) > $(COMPACT_HOLD_FAULT_SDC)
+	grep -q 'hold  1.0 ' $(COMPACT_HOLD_FAULT_SDC)
+	! $(COMPACT_MAKE) pnr-sram-hold PNR_SDC=$(COMPACT_HOLD_FAULT_SDC) > $(COMPACT_PNR)/sram_hold_fault.log 2>&1
+	grep "^FAIL sram_hold" $(COMPACT_PNR)/sram_hold_fault.log
+
+compact-sram-read: compact-final
+	$(COMPACT_MAKE) pnr-sram-read
+
+compact-sram-read-fault: compact-final
+	$(COMPACT_MAKE) pnr-sram-read-fault
+
+# Revision S's own checks on its final layout, then its whole sign-off run.
+# Revision L's checks of the sources, which S shares, run in revision L's
+# chain.
+OWN_CHECKS_COMPACT = compact-check compact-check-fault compact-check-utilization-fault \
+                     compact-scan-shift-final compact-scan-shift-fault compact-xcheck-final \
+                     compact-xcheck-final-fault compact-clock-report-final compact-clock-report-fault \
+                     compact-spare-coverage-final compact-spare-coverage-fault compact-sram-hold \
+                     compact-sram-hold-fault compact-sram-read compact-sram-read-fault
+
+signoff-compact: rev-tree-compact compact-final $(OWN_CHECKS_COMPACT)
+	$(SIGNOFF_COMPACT)
+
+# The other arrangements tried, each through global routing in a folder of
+# its own, with its region report and congestion map: control held north of
+# the frame store (fence), and control counted east (east)
+COMPACT_TRIALS = fence east
+.PHONY: $(addprefix compact-trial-,$(COMPACT_TRIALS))
+$(addprefix compact-trial-,$(COMPACT_TRIALS)): compact-trial-%: lp-synth
+	$(MAKE) --no-print-directory compact-regions compact-grt -o lp-synth -o rev-tree-lp \
+	    COMPACT_PNR=$(CURDIR)/$(COMPACT)_trial_$*/pnr COMPACT_FLOW_CONFIG=$(CURDIR)/flow/config_compact_$*.mk
+
+# Small picture of revision S's routed layout for the README
+.PHONY: readme-image-compact
+README_IMAGE_COMPACT = $(CURDIR)/doc/images/sccd_compact_layout.png
+readme-image-compact: compact-final
+	mkdir -p $(dir $(README_IMAGE_COMPACT))
+	$(COMPACT_MAKE) pnr-readme-image README_IMAGE=$(README_IMAGE_COMPACT)
+
+# ------------------------------------------------------------------------------
 # Clock-phase sweep of the top testbench
 # ------------------------------------------------------------------------------
 

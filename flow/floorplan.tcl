@@ -58,13 +58,29 @@ foreach inst [$block getInsts] {
 
 # The outline froze with the RTL, sized from 820,200 um2 of scan-size cells
 # and 954,336 um2 of macros at 53% utilization. Later netlists keep it, and
-# the utilization that they reach is printed.
+# the utilization that they reach is printed. A derivative with an outline
+# of its own names its utilization and measured cell area, and may round the
+# width down to whole sites, so that its utilization is not below its target.
 set utilization 0.53
 set aspect      1.5
-set frozen_area [expr {820200.0 + 954336.0}]
+set cell_frozen 820200.0
+set round_width round
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} {
+  set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+  set cell_frozen $::env(FLOORPLAN_CELL_AREA)
+}
+if {[info exists ::env(FLOORPLAN_WIDTH_ROUNDING)]} {
+  set round_width $::env(FLOORPLAN_WIDTH_ROUNDING)
+}
+if {$round_width ni {round floor}} {
+  error "width rounding $round_width is neither round nor floor"
+}
+set frozen_area [expr {$cell_frozen + 954336.0}]
 
 set core_area   [expr {$frozen_area / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_sites  [expr {sqrt($core_area * $aspect) / $site_width}]
+set core_sites  [expr {$round_width eq "floor" ? floor($core_sites) : round($core_sites)}]
+set core_width  [expr {$site_width * $core_sites}]
 set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
 
 # The block has no ring: the margin only carries the pins and their stubs
@@ -138,6 +154,14 @@ set store_y [expr {$core_y0 + $south_strip}]
 # The bank column stands where the free rows on either side hold the units
 # of that side at one density: the input, frame store and inner SISO to the
 # west, the outer SISO, control, output and AHB-Lite front end to the east.
+# A derivative that places control and the front end north of the frame
+# store counts them to the west.
+set west_units {u_in u_fstore u_inner}
+set east_units {u_outer u_ctrl u_out u_ahb}
+if {[info exists ::env(BANK_WEST_UNITS)]} {
+  set west_units $::env(BANK_WEST_UNITS)
+  set east_units $::env(BANK_EAST_UNITS)
+}
 lassign [macro_size [dict get $macros xb0]] bank_width bank_height
 set store_blocked [expr {4 * ($store_width + 2 * $halo) * ($store_height + 2 * $halo)}]
 set bank_top      [expr {$store_y + 4 * $bank_height + 2 * $channel_bank + $gap_bank}]
@@ -145,9 +169,10 @@ set north_free    [expr {($bank_width + 2 * $halo) * ($core_y1 - $bank_top - $ha
 set west_area 0.0
 set east_area 0.0
 foreach {unit area} $unit_area {
-  switch -- $unit {
-    u_in - u_fstore - u_inner           { set west_area [expr {$west_area + $area}] }
-    u_outer - u_ctrl - u_out - u_ahb    { set east_area [expr {$east_area + $area}] }
+  if {$unit in $west_units} {
+    set west_area [expr {$west_area + $area}]
+  } elseif {$unit in $east_units} {
+    set east_area [expr {$east_area + $area}]
   }
 }
 if {$west_area == 0.0 || $east_area == 0.0} {
@@ -164,8 +189,9 @@ if {$bank_x < $bank_x_least || $bank_x > $bank_x_most} {
 }
 
 # A speed grade keeps revision A's column, and with it the north pins and the
-# grid over the banks, although its own unit areas would move the column.
-if {[info exists ::env(BANK_COLUMN_X)]} {
+# grid over the banks, although its own unit areas would move the column. A
+# derivative with an outline of its own sets "balance" to take the rule.
+if {[info exists ::env(BANK_COLUMN_X)] && $::env(BANK_COLUMN_X) ne "balance"} {
   set bank_x $::env(BANK_COLUMN_X)
 }
 set bank_x [expr {$site_width * round($bank_x / $site_width)}]
@@ -187,6 +213,33 @@ place_column $macros $bank_x $store_y [list \
   xb3 R0 0]
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# A derivative may hold some units to the strip north of the frame-store
+# column, which other cells may share
+if {[info exists ::env(NORTH_STORE_UNITS)]} {
+  lassign [list [[dict get $macros fs_hi1] getBBox]] top_box
+  set strip_x1 [expr {[microns [$top_box xMax]] + $halo}]
+  set strip_y0 [expr {[microns [$top_box yMax]] + $halo}]
+  set region [odb::dbRegion_create $block north_store_strip]
+  odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($strip_y0 * $dbu)}] \
+    [expr {round($strip_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region north_store_units]
+  set held 0
+  foreach inst [$block getInsts] {
+    foreach unit $::env(NORTH_STORE_UNITS) {
+      if {[string match "${unit}.*" [$inst getName]] || [string match "${unit}/*" [$inst getName]]} {
+        $group addInst $inst
+        incr held
+      }
+    }
+  }
+  if {$held == 0} {
+    error "no cells of $::env(NORTH_STORE_UNITS) to hold north of the frame store"
+  }
+  utl::info FLW 902 [format "%d cells of %s held north of the frame store, y %.2f to %.2f um" \
+    $held $::env(NORTH_STORE_UNITS) $strip_y0 $core_y1]
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -242,8 +295,18 @@ spread_pins [ports_matching {^s_axis_t(valid|last|ready)$}] west $channel_m_bott
 spread_pins [concat [ports_matching {^m_axis_tdata\[}] [ports_matching {^m_axis_t(valid|last|ready)$}]] \
   east [expr {$core_y0 + $core_height / 3.0}] [expr {$core_y1 - $core_height / 3.0}]
 
-# North: fabric clock, its reset and the AHB-Lite port over the bank column
+# North: fabric clock, its reset and the AHB-Lite port over the bank column,
+# or over the frame-store column where control and the front end stand north
+# of it
 lassign [box_of $macros xb3] bank_x0 - bank_x1 -
+set north_x0 $bank_x0
+set north_x1 $bank_x1
+if {[info exists ::env(NORTH_PINS_OVER)] && $::env(NORTH_PINS_OVER) ne "banks"} {
+  if {$::env(NORTH_PINS_OVER) ne "store"} {
+    error "north pins over $::env(NORTH_PINS_OVER): neither banks nor store"
+  }
+  lassign [box_of $macros fs_hi1] north_x0 - north_x1 -
+}
 set ahb_inputs  {}
 set ahb_outputs {}
 foreach port [ports_matching {^ahb_}] {
@@ -253,7 +316,7 @@ foreach port [ports_matching {^ahb_}] {
     lappend ahb_inputs $port
   }
 }
-spread_pins [concat hclk hresetn $ahb_inputs $ahb_outputs] north $bank_x0 $bank_x1
+spread_pins [concat hclk hresetn $ahb_inputs $ahb_outputs] north $north_x0 $north_x1
 
 # South: main clock in the middle, one pair of scan ports below each chain
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
@@ -285,6 +348,13 @@ puts [format "%-28s %12.2f %%" "utilization" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "%-28s %12.1f um2" "units west of the banks" $west_area]
 puts [format "%-28s %12.1f um2" "units east of the banks" $east_area]
+set west_free [expr {($bank_x - $halo - $core_x0) * $core_height - $store_blocked}]
+set east_free [expr {($core_x1 - $bank_x - $bank_width - $halo) * $core_height + $north_free}]
+puts [format "%-28s %12.1f um2, %.1f %% full" "free area west" $west_free [expr {100.0 * $west_area / $west_free}]]
+puts [format "%-28s %12.1f um2, %.1f %% full" "free area east" $east_free [expr {100.0 * $east_area / $east_free}]]
+foreach unit [lsort [dict keys $unit_area]] {
+  puts [format "%-28s %12.1f um2" "unit $unit" [dict get $unit_area $unit]]
+}
 foreach key {fs_lo0 fs_lo1 fs_hi0 fs_hi1 xb0 xb1 xb2 xb3} {
   set inst [dict get $macros $key]
   lassign [box_of $macros $key] x0 y0 x1 y1
