@@ -22,7 +22,7 @@ PNR_GDS = $(PNR_WORK)/sccd.gds
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final eco eco-map eco-clock-report \
         pnr-report pnr-clock-report pnr-images pnr-sram-hold pnr-sram-read pnr-sram-read-fault \
-        pnr-readme-image pnr-regions pnr-clean
+        pnr-readme-image pnr-regions pnr-unit-image pnr-clean
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -104,14 +104,27 @@ pnr-images:
 	  LAYOUT_DEF=$(PNR_RESULTS)/$(CONGESTION_STAGE).odb.def LAYOUT_IMAGE=$(PNR_WORK)/congestion.png \
 	  RUN_LOG_NAME_STEM=congestion_image
 
+# Width in pixels of the region and unit pictures
+IMAGE_WIDTH ?= 1600
+
 # Cell density and global-route congestion by region of one stage, with its
 # congestion map
 REGION_STAGE ?= 4_cts
 pnr-regions:
 	$(PNR_DRAW) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/region_report.tcl \
 	  LAYOUT_DEF=$(PNR_RESULTS)/$(REGION_STAGE).odb.def REGION_REPORT=$(PNR_WORK)/regions_$(REGION_STAGE).txt \
-	  LAYOUT_IMAGE=$(PNR_WORK)/congestion_$(REGION_STAGE).png RUN_LOG_NAME_STEM=$(REGION_STAGE)_regions
+	  LAYOUT_IMAGE=$(PNR_WORK)/congestion_$(REGION_STAGE).png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
+	  RUN_LOG_NAME_STEM=$(REGION_STAGE)_regions
 	grep -q "^congestion report markers" $(PNR_WORK)/regions_$(REGION_STAGE).txt
+
+# Placed units in colours, in the order of UNIT_IMAGE_UNITS
+UNIT_IMAGE_STAGE ?= 3_place
+UNIT_IMAGE_UNITS ?= u_inner u_outer u_ctrl u_ahb u_fstore u_xbar u_in u_out
+pnr-unit-image:
+	$(PNR_DRAW) OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/unit_image.tcl \
+	  LAYOUT_DEF=$(PNR_RESULTS)/$(UNIT_IMAGE_STAGE).odb.def UNIT_IMAGE_UNITS="$(UNIT_IMAGE_UNITS)" \
+	  LAYOUT_IMAGE=$(PNR_WORK)/units_$(UNIT_IMAGE_STAGE).png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
+	  RUN_LOG_NAME_STEM=$(UNIT_IMAGE_STAGE)_units
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
