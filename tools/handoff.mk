@@ -42,6 +42,11 @@ HANDOFF_LP_DEF      ?= $(LP_DEF)
 HANDOFF_LP_GDS      ?= $(LP_PNR)/sccd.gds
 HANDOFF_LP_ACTIVITY ?= build/signoff/sccd_lp/activity/activity.tcl
 
+# Revision S, the compact derivative, is a layout with an outline of its own
+HANDOFF_COMPACT_DEF      ?= $(COMPACT_DEF)
+HANDOFF_COMPACT_GDS      ?= $(COMPACT_PNR)/sccd.gds
+HANDOFF_COMPACT_ACTIVITY ?= build/signoff/sccd_compact/activity/activity.tcl
+
 # Main-clock period and mode constraints, of both revisions and of the grade
 HANDOFF_PERIOD          ?= 8.333
 HANDOFF_SDC_func        ?= constraints/sccd_func.sdc
@@ -91,7 +96,8 @@ HANDOFF_VIEWS = sccd.gds sccd.lef sccd.v sccd_pg.v \
                 $(foreach mode,$(HANDOFF_MODES),sccd_$(mode).sdc)
 
 HANDOFF_TARGETS = handoff-a handoff-b handoff-grade handoff-compare handoff-compare-grade \
-                  handoff-a1 handoff-b1 handoff-140-a1 handoff-compare-c handoff-lp handoff-compare-lp
+                  handoff-a1 handoff-b1 handoff-140-a1 handoff-compare-c handoff-lp handoff-compare-lp \
+                  handoff-compact handoff-compare-compact
 $(HANDOFF_TARGETS): export HANDOFF_LEFS       := $(PLATFORM_LEFS)
 $(HANDOFF_TARGETS): export HANDOFF_FILL_CELLS := $(HANDOFF_FILL_CELLS)
 $(HANDOFF_TARGETS): export HANDOFF_RULES      := $(HANDOFF_RULES)
@@ -186,6 +192,10 @@ handoff-140-a1: rev-eco-140-a1
 handoff-lp: lp-final
 	$(call handoff_views,$(HANDOFF_DIR)/lp,$(HANDOFF_LP_DEF),$(HANDOFF_LP_GDS),$(HANDOFF_LP_ACTIVITY),HANDOFF_SDC)
 
+.PHONY: handoff-compact
+handoff-compact: compact-final
+	$(call handoff_views,$(HANDOFF_DIR)/compact,$(HANDOFF_COMPACT_DEF),$(HANDOFF_COMPACT_GDS),$(HANDOFF_COMPACT_ACTIVITY),HANDOFF_SDC)
+
 # An empty GDS must fail the view check
 handoff-fault: pnr-final
 	mkdir -p $(HANDOFF_DIR)
@@ -237,6 +247,7 @@ HANDOFF_A1_SIGNOFF     ?= build/signoff/sccd_a1
 HANDOFF_B1_SIGNOFF     ?= build/signoff/sccd_b1
 HANDOFF_140_A1_SIGNOFF ?= build/signoff/sccd_140_a1
 HANDOFF_LP_SIGNOFF     ?= build/signoff/sccd_lp
+HANDOFF_COMPACT_SIGNOFF ?= build/signoff/sccd_compact
 HANDOFF_COMPARE_DIR   ?= build/handoff_compare
 HANDOFF_STA            = sta -no_init -threads 4 -exit
 
@@ -353,6 +364,34 @@ handoff-compare-lp:
 	python3 scripts/handoff_compare.py change $(HANDOFF_DIR)/a1 $(HANDOFF_DIR)/lp --names A1 L --layout \
 	  --new-arc 'shift rst_n clk' \
 	  > $(HANDOFF_COMPARE_DIR)/revisions_lp.txt || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions_lp.txt; exit 1; }
+
+# Revision S against its sign-off run, then against revision L, whose RTL and
+# netlist it lays out in an outline of its own. Every arc must be in both and
+# each group's moves are listed; the abstracts must keep every pin's
+# direction, use, layers and edge, and their sizes and pins by edge are listed.
+.PHONY: handoff-compare-compact handoff-compare-compact-fault
+handoff-compare-compact:
+	$(call handoff_compare,$(HANDOFF_DIR)/compact,$(HANDOFF_COMPACT_SIGNOFF),$(HANDOFF_COMPARE_DIR)/compact,$(HANDOFF_PERIOD),HANDOFF_SDC)
+	python3 scripts/spef_compare.py $(HANDOFF_DIR)/compact/sccd_nominal.spef $(HANDOFF_DIR)/lp/sccd_nominal.spef \
+	  > $(HANDOFF_COMPARE_DIR)/spef_revisions_compact.txt
+	python3 scripts/handoff_compare.py change $(HANDOFF_DIR)/lp $(HANDOFF_DIR)/compact --names L S --outline \
+	  > $(HANDOFF_COMPARE_DIR)/revisions_compact.txt || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions_compact.txt; exit 1; }
+
+# One AHB-Lite pin moved from Metal2 to Metal3 in a copy of revision S's
+# abstract must fail the comparison with revision L
+handoff-compare-compact-fault:
+	test -f $(HANDOFF_COMPARE_DIR)/revisions_compact.txt
+	rm -rf $(HANDOFF_COMPARE_DIR)/fault_compact
+	mkdir -p $(HANDOFF_COMPARE_DIR)/fault_compact
+	cp $(HANDOFF_DIR)/compact/*.lib $(HANDOFF_DIR)/compact/*.sdc $(HANDOFF_COMPARE_DIR)/fault_compact/
+	awk '/^  PIN ahb_haddr\[0\]$$/ { inside = 1 } inside && /^ *LAYER Metal2 ;/ && !done { sub(/Metal2/, "Metal3"); done = 1 } 1' \
+	  $(HANDOFF_DIR)/compact/sccd.lef > $(HANDOFF_COMPARE_DIR)/fault_compact/sccd.lef
+	! cmp -s $(HANDOFF_DIR)/compact/sccd.lef $(HANDOFF_COMPARE_DIR)/fault_compact/sccd.lef
+	! python3 scripts/handoff_compare.py change $(HANDOFF_DIR)/lp $(HANDOFF_COMPARE_DIR)/fault_compact --names L S \
+	  --outline > $(HANDOFF_COMPARE_DIR)/fault_compact.txt
+	grep "^FAIL" $(HANDOFF_COMPARE_DIR)/fault_compact.txt
+	grep -q "^FAIL pin ahb_haddr\[0\]: INPUT / SIGNAL / Metal2 / north in L, INPUT / SIGNAL / Metal3 / north in S" \
+	  $(HANDOFF_COMPARE_DIR)/fault_compact.txt
 
 # A flat clock-to-output 10 ps shorter than the model must fail the comparison,
 # and so must revision A's views compared at the grade's period
