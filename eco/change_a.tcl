@@ -61,7 +61,12 @@ proc beat_copies {net inverted} {
 }
 lassign [centre $ready_flop] ready_x ready_y
 set best_distance 1e12
+set nearest_beat ""
 foreach copy [beat_copies $beat $inverted] {
+  # A copy at the library's fanout limit of 8 takes no further load
+  if {[llength [$copy getITerms]] > 8} {
+    continue
+  }
   foreach iterm [$copy getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -74,8 +79,8 @@ foreach copy [beat_copies $beat $inverted] {
     }
   }
 }
-if {[llength [$nearest_beat getITerms]] > 8} {
-  error "copy [$nearest_beat getName] of keep_beat is at the fanout limit"
+if {$nearest_beat eq ""} {
+  error "every copy of keep_beat is at the fanout limit"
 }
 set beat $nearest_beat
 
