@@ -1252,6 +1252,21 @@ compact-regions: compact-cts
 compact-regions-final: compact-final
 	$(COMPACT_MAKE) pnr-regions REGION_STAGE=5_1_grt
 
+# Pictures for the record: the congestion map of the tree stage of run S1
+# and of both trials, the placed units and the routed layout
+COMPACT_IMAGES = $(CURDIR)/doc/images
+.PHONY: compact-doc-images
+compact-doc-images: compact-final
+	$(COMPACT_MAKE) pnr-regions REGION_STAGE=4_cts IMAGE_WIDTH=800
+	cp $(COMPACT_PNR)/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_s1.png
+	for trial in $(COMPACT_TRIALS); do \
+	  $(COMPACT_MAKE) pnr-regions REGION_STAGE=4_cts IMAGE_WIDTH=800 -o lp-synth \
+	    PNR_WORK=$(CURDIR)/$(COMPACT)_trial_$$trial/pnr PNR_CONFIG=$(CURDIR)/flow/config_compact_$$trial.mk || exit 1; \
+	  cp $(COMPACT)_trial_$$trial/pnr/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_$$trial.png; \
+	done
+	$(COMPACT_MAKE) pnr-unit-image IMAGE_WIDTH=800
+	cp $(COMPACT_PNR)/units_3_place.png $(COMPACT_IMAGES)/sccd_compact_units.png
+
 compact-report: compact-place
 	$(COMPACT_MAKE) pnr-report
 
@@ -1348,6 +1363,47 @@ OWN_CHECKS_COMPACT = compact-check compact-check-fault compact-check-utilization
 
 signoff-compact: rev-tree-compact compact-final $(OWN_CHECKS_COMPACT)
 	$(SIGNOFF_COMPACT)
+
+# Changes A and B tried once by their scripts on revision S's routed
+# database, judged as on revision L (section 16.6): spare gates used,
+# equivalence with the RTL with the change patches, revision B's testbench on
+# the netlists and slack. Revision L's copy with the changes and its
+# synthesized netlist serve, since revision S has revision L's RTL. Not signed
+# off.
+COMPACT_AB_ECO    = $(CURDIR)/$(COMPACT)/eco_ab
+COMPACT_AB_TRIAL  = $(COMPACT)/trial_ab
+COMPACT_AB_CONFIG = $(COMPACT_AB_TRIAL)/sccd_compact_ab.toml
+
+.PHONY: compact-ab-eco compact-ab-gates compact-ab-logic compact-ab-bench compact-ab-slack \
+        compact-ab-spare-clocks
+
+compact-ab-eco: compact-final
+	$(COMPACT_MAKE) eco ECO_WORK=$(COMPACT_AB_ECO) ECO_VARIANT=eco_ab ECO_CHANGES="a b" \
+	    ECO_BASE=$(COMPACT_RESULTS)/6_1_fill.odb
+
+compact-ab-gates: compact-ab-eco
+	python3 scripts/eco_gates.py $(COMPACT_RESULTS)/6_final.v $(COMPACT_AB_ECO)/sccd.v --changes a,b --limit 30 \
+	    | tee $(COMPACT)/eco_ab_gates.txt
+
+$(COMPACT_AB_CONFIG): $(COMPACT_CONFIG)
+	mkdir -p $(@D)
+	sed -e 's#^design  = .*#design  = "$(TREE_lp_ab)/design_lp.json"#' \
+	    -e 's#^synth = .*#synth = "$(LP_AB_SYNTH)/sccd.v"#' \
+	    -e 's#^def   = .*#def   = "$(COMPACT)/eco_ab/sccd.def"#' \
+	    -e 's#^gds   = .*#gds   = "$(COMPACT)/eco_ab/sccd.gds"#' $< > $@
+	test $$(grep -c 'rev_lp_ab/design_lp.json\|synth_ab/sccd.v\|compact/eco_ab/sccd.def\|compact/eco_ab/sccd.gds' $@) -eq 4
+
+compact-ab-bench: lp-ab-synth compact-ab-eco $(COMPACT_AB_CONFIG)
+	signoff run $(COMPACT_AB_CONFIG) -j 6 --only gatesim --out build/signoff/gatesim_compact_ab
+
+compact-ab-logic: lp-ab-synth compact-ab-eco $(COMPACT_AB_CONFIG)
+	signoff run $(COMPACT_AB_CONFIG) -j 6 --only equiv,rtl --out build/signoff/logic_compact_ab
+
+compact-ab-slack: compact-ab-eco $(COMPACT_AB_CONFIG)
+	signoff run $(COMPACT_AB_CONFIG) -j 6 --only slack --out build/signoff/slack_compact_ab
+
+compact-ab-spare-clocks: compact-ab-eco
+	python3 scripts/clock_path.py $(COMPACT_AB_ECO)/sccd.v $(LP_AB_FLOPS) | tee $(COMPACT)/eco_ab_spare_clocks.txt
 
 # The other arrangements tried, each through global routing in a folder of
 # its own, with its region report and congestion map: control held north of

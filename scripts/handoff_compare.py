@@ -543,6 +543,9 @@ def change(args):
 
     out.append("")
     abstracts = [read(f"{folder}/sccd.lef") for folder in (args.first, args.second)]
+    if args.outline:
+        frame_out, frame_failures = compare_frames(abstracts, args.names)
+        return out + frame_out, failures + frame_failures
     if args.layout:
         # A layout of its own wires each pin anew, so only the antenna figures may differ
         abstracts = [re.sub(r"^\s*ANTENNA\S+ .*\n", "", text, flags=re.M) for text in abstracts]
@@ -550,6 +553,59 @@ def change(args):
     out.append(f"abstracts {'identical' if same else 'DIFFER'}{' but for antenna figures' if args.layout else ''}")
     if not same:
         failures.append("the abstracts differ")
+    return out, failures
+
+
+def abstract_frame(text):
+    """Size of an abstract and, for each pin, its direction, use, layers and edge."""
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    if not size:
+        raise Missing("no SIZE in an abstract")
+    width, height = map(float, size.groups())
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", text, re.S | re.M):
+        direction = re.search(r"DIRECTION (\S+)", body)
+        use = re.search(r"USE (\S+)", body)
+        layers = sorted(set(re.findall(r"^\s*LAYER (\S+) ;", body, re.M)))
+        rects = [tuple(map(float, rect)) for rect in
+                 re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+        if not direction or not rects:
+            raise Missing(f"pin {name} has no direction or no shape")
+        x0, y0, x1, y1 = rects[0]
+        if len(rects) > 1:
+            edge = "straps"
+        elif x0 <= 0.01:
+            edge = "west"
+        elif x1 >= width - 0.01:
+            edge = "east"
+        elif y0 <= 0.01:
+            edge = "south"
+        elif y1 >= height - 0.01:
+            edge = "north"
+        else:
+            edge = "inside"
+        pins[name] = (direction.group(1), use.group(1) if use else "SIGNAL", " ".join(layers), edge)
+    return width, height, pins
+
+
+def compare_frames(abstracts, names):
+    """Two layouts with outlines of their own: same pins, directions, layers and edges."""
+    out, failures = [], []
+    frames = [abstract_frame(text) for text in abstracts]
+    for name, (width, height, pins) in zip(names, frames):
+        edges = collections.Counter(edge for *_, edge in pins.values())
+        out.append(f"abstract {name}: {width:.2f} x {height:.2f} um, {len(pins)} pins, "
+                   + ", ".join(f"{edge} {edges[edge]}" for edge in sorted(edges)))
+    first, second = frames[0][2], frames[1][2]
+    only = sorted(first.keys() ^ second.keys())
+    for pin in only:
+        failures.append(f"pin {pin} in one abstract only")
+    differ = sorted(pin for pin in first.keys() & second.keys() if first[pin] != second[pin])
+    for pin in differ:
+        failures.append(f"pin {pin}: {' / '.join(first[pin])} in {names[0]}, "
+                        f"{' / '.join(second[pin])} in {names[1]}")
+    out.append(f"pins with the same direction, use, layers and edge: "
+               f"{len(first.keys() & second.keys()) - len(differ)} of {len(first.keys() | second.keys())}")
     return out, failures
 
 
@@ -587,6 +643,9 @@ def main():
                        help="arc allowed in one revision only")
     three.add_argument("--layout", action="store_true",
                        help="the second revision is a layout of its own, so antenna figures may differ")
+    three.add_argument("--outline", action="store_true",
+                       help="the second revision has an outline of its own: its abstract must keep every "
+                            "pin's direction, use, layers and edge, and its size and positions are listed")
     args = parser.parse_args()
 
     try:

@@ -242,6 +242,10 @@ if {[info exists ::env(LAYOUT_IMAGE)]} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   set die [$block getDieArea]
-  save_image -area [list {*}[box_microns $die]] -width 1600 $::env(LAYOUT_IMAGE)
+  set width 1600
+  if {[info exists ::env(LAYOUT_WIDTH)]} {
+    set width $::env(LAYOUT_WIDTH)
+  }
+  save_image -area [list {*}[box_microns $die]] -width $width $::env(LAYOUT_IMAGE)
 }
 exit
