@@ -69,6 +69,20 @@ sccd_b1,setup_slack_ns,0.628757
 sccd_b1,synth_cells,33479
 sccd_b1,timed_endpoints,39899
 sccd_b1,wire_length_um,2.60009e+06
+sccd_compact,bench_frame_cycles,13008
+sccd_compact,cell_area_um2,969761
+sccd_compact,core_area_um2,2.74632e+06
+sccd_compact,die_area_um2,2.82405e+06
+sccd_compact,excepted_endpoints,354
+sccd_compact,exceptions,14
+sccd_compact,hold_slack_ns,0.054738
+sccd_compact,max_delays_ns,13.333
+sccd_compact,period_ns,8.333
+sccd_compact,power_mw,52.3448
+sccd_compact,setup_slack_ns,1.13745
+sccd_compact,synth_cells,34828
+sccd_compact,timed_endpoints,39943
+sccd_compact,wire_length_um,2.88117e+06
 sccd_lp,bench_frame_cycles,13008
 sccd_lp,cell_area_um2,961238
 sccd_lp,core_area_um2,3.34622e+06
