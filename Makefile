@@ -214,7 +214,8 @@ CI_MAIN  = cases-check outer-spread outer-spread-fault power-breakdown-selftest 
            reset-first-access-fault reset-first-access-a1 synth eqcheck pnr-place \
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            grade-synth grade-place grade-eqcheck-place grade-early grade-check \
-           lp-synth lp-place lp-eqcheck-place lp-early lp-check lp-ctrl-unit lp-ctrl-mutants
+           lp-synth lp-place lp-eqcheck-place lp-early lp-check lp-ctrl-unit lp-ctrl-mutants \
+           compact-place compact-eqcheck-place compact-early compact-check compact-check-utilization-fault
 CI_BENCH = mutants coverage
 CI_B     = respin-tree respin-unit bench-b grade-bench lp-port-trace
 CI_STEPS = $(CI_MAIN) $(CI_BENCH) $(CI_B)
@@ -260,8 +261,9 @@ scan-shift-eco: eqcheck-eco
 # side by side, each on folders of its own and with its own checks ahead of
 # each sign-off run: revisions A and A1, revision B and the grade's A1, the
 # grade and revision B1, which pairs the two longest runs with the two
-# shortest, and revision L. SIGNOFF_FLAGS passes --release or --record to every run.
-SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1 lp-final
+# shortest, and revisions L and S. SIGNOFF_FLAGS passes --release or --record
+# to every run.
+SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1 lp-final compact-final
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
@@ -284,6 +286,7 @@ signoff-chain-140:
 
 signoff-chain-lp:
 	$(MAKE) --no-print-directory -j 1 signoff-lp
+	$(MAKE) --no-print-directory -j 1 signoff-compact
 
 signoff-a: synth pnr-final $(OWN_CHECKS)
 	$(SIGNOFF)
@@ -374,7 +377,7 @@ xor-fault: pnr-final
 RELEASED_DEFS = signoff/released_defs.sha256
 RELEASED_WORK = build/released_fault
 
-released-defs: pnr-final eco grade-final rev-eco-a1 rev-eco-b1 rev-eco-140-a1 lp-final
+released-defs: pnr-final eco grade-final rev-eco-a1 rev-eco-b1 rev-eco-140-a1 lp-final compact-final
 	sha256sum --check --strict $(RELEASED_DEFS)
 
 # One die coordinate changed in a copy of revision A's DEF must fail the check
