@@ -1255,17 +1255,17 @@ compact-regions: compact-cts
 compact-regions-final: compact-final
 	$(COMPACT_MAKE) pnr-regions REGION_STAGE=5_1_grt
 
-# Pictures for the record: the congestion map of the tree stage of run S1
-# and of both trials, the placed units and the routed layout
+# Pictures for the record: the congestion map of the tree stage of run CP1
+# and the placed units by colour. The trials' maps are copied from their
+# folders, so make compact-trial-fence and compact-trial-east come first.
 COMPACT_IMAGES = $(CURDIR)/doc/images
 .PHONY: compact-doc-images
 compact-doc-images: compact-final
 	$(COMPACT_MAKE) pnr-regions REGION_STAGE=4_cts IMAGE_WIDTH=800
-	cp $(COMPACT_PNR)/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_s1.png
+	cp $(COMPACT_PNR)/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_cp1.png
 	for trial in $(COMPACT_TRIALS); do \
-	  $(COMPACT_MAKE) pnr-regions REGION_STAGE=4_cts IMAGE_WIDTH=800 -o lp-synth \
-	    PNR_WORK=$(CURDIR)/$(COMPACT)_trial_$$trial/pnr PNR_CONFIG=$(CURDIR)/flow/config_compact_$$trial.mk || exit 1; \
-	  cp $(COMPACT)_trial_$$trial/pnr/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_$$trial.png; \
+	  cp $(COMPACT)_trial_$$trial/pnr/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_$$trial.png \
+	    || exit 1; \
 	done
 	$(COMPACT_MAKE) pnr-unit-image IMAGE_WIDTH=800
 	cp $(COMPACT_PNR)/units_3_place.png $(COMPACT_IMAGES)/sccd_compact_units.png
@@ -1414,7 +1414,7 @@ compact-ab-spare-clocks: compact-ab-eco
 COMPACT_TRIALS = fence east
 .PHONY: $(addprefix compact-trial-,$(COMPACT_TRIALS))
 $(addprefix compact-trial-,$(COMPACT_TRIALS)): compact-trial-%: lp-synth
-	$(MAKE) --no-print-directory compact-regions compact-grt -o lp-synth -o rev-tree-lp \
+	$(MAKE) --no-print-directory compact-grt compact-regions -o lp-synth -o rev-tree-lp IMAGE_WIDTH=800 \
 	    COMPACT_PNR=$(CURDIR)/$(COMPACT)_trial_$*/pnr COMPACT_FLOW_CONFIG=$(CURDIR)/flow/config_compact_$*.mk
 
 # Small picture of revision S's routed layout for the README

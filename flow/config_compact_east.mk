@@ -11,3 +11,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 export BANK_WEST_UNITS = u_in u_fstore u_inner
 export BANK_EAST_UNITS = u_outer u_out u_ctrl u_ahb
 export NORTH_PINS_OVER = banks
+
+# The trial is judged by its overflow, so global routing finishes with it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

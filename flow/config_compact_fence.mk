@@ -8,3 +8,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 
 export NORTH_STORE_UNITS = u_ctrl u_ahb
+
+# The trial is judged by its overflow, so global routing finishes with it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

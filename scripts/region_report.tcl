@@ -8,8 +8,10 @@
 # its global-route cells. The regions are found from the macros, so every
 # outline gets its own. With LAYOUT_IMAGE set, the congestion map is saved.
 #
-# Every region must hold rows, and the router must finish, or the script
-# stops with an error: a report without a region is no report.
+# The router finishes with any overflow left, so that a congested trial can
+# be measured, and the report counts the cells over capacity. Every region
+# must hold rows and global-route cells, or the script stops with an error:
+# a report without a region is no report.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -133,7 +135,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(REGION_REPORT).congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $::env(REGION_REPORT).congestion.rpt
 
 set heatmap $::env(REGION_REPORT).heatmap.csv
 gui::set_heatmap Routing rebuild
