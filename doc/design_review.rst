@@ -1121,3 +1121,93 @@ the plan follows are covered by the tests and runs below.
      - ``make lp-port-trace`` on all twelve runs, and ``make
        lp-port-trace-fault``, whose inner gate closes in the cycle of
        ``inner_done`` (Specification, section 15.10).
+
+8. Compact Derivative
+=====================
+
+The plan of the compact derivative (Specification, section 16) was read
+against the requirements, the floorplan, clock, grid and spare-cell
+sections of the Specification (8 to 11) and revision L's released figures
+(Compact Derivative Review, S1 to S4). The outline arithmetic (4,228 sites
+by 358 rows, 65.0%, die 2,824,048 um2), the pin counts per edge, the
+insertion delay, the SRAM lead, the spare reach and the static drop (about
+0.12% at 62 mW and 1.22 times the power density) were worked without a
+finding. The findings, their fixes and the runs that cover them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The free area was overstated. Core less macros less the 20 um halo
+       rings is 2.12 mm2 for revision L (the regions of section 8.2 give
+       2.10) and 1.52 mm2 for revision S, not 2.22 and 1.62, so the
+       floorplan density is 54.5% and about 63% placed, not 51% and 59%.
+       Balancing the bank column leaves the inner region about 384 um
+       wide, and its rows outside the frame-store channels carry about
+       58% at floorplan and 67% placed (revision L: 39%). The goal leaves
+       under 1,000 um2 over the exact rectangle, so the outline cannot
+       grow if the congestion map fails.
+     - serious
+     - The free area is measured by region from the layout. The first
+       floorplan is judged at global routing by its congestion map,
+       with the density and overflow of each region recorded, before
+       routing. A floorplan that overflows is rearranged inside the
+       outline, never by a larger outline.
+     - ``make compact-regions`` and ``compact-regions-final`` (region
+       report and congestion map of the tree stage and the global
+       route) on run CP1: 1.509 mm2 of free rows at 64.3%, inner region
+       63.5%, no overflow. Trials CP2 and CP3 (``make compact-trial-fence``,
+       ``compact-trial-east``). Sign-off of the Compact Derivative, sections 2 and 3.
+   * - S2
+     - Narrowing the bank channels cannot give control room. They hold
+       about 44,600 um2 (two capture and crossbar groups of 10,800 and the
+       lane address generator of 23,000). At 100 um they are 73% full,
+       which section 8.3 already rejects, for a 40 um gain; cutting the gap
+       to 40 um as well leaves it no rows (98% full). Either way the north
+       strip stays under the 231 um that revision L gives control, the
+       register file and the AHB-Lite front end.
+     - serious
+     - Option dropped. The channels keep their widths, and control and
+       the front end stand north of the frame store or in a strip east of
+       the bank column over the north end of the east region, with the
+       AHB-Lite pins above the front end.
+     - The floorplan check (channel widths, ``make compact-check``) and
+       the region report's table of units by region: in run CP1 the front
+       end lies north of the frame store under its pins, and control 71%
+       in the east region's north end and 16% north of the banks. The
+       placed picture by unit (``pnr-unit-image``), Sign-off of the Compact
+       Derivative, section 2.
+   * - S3
+     - The 53% starting utilization of the requirements was left in place
+       by inheritance: revision S measures 65%, so a floorplan check that
+       holds 53% fails, or the figure is dropped without a record.
+     - serious
+     - Revision S departs from the base's 53% by design. Its 65% stands in
+       its limits, the Specification (section 16.1), the README and this
+       table, and the floorplan check reads each configuration's own
+       utilization target.
+     - ``make compact-check`` (65.00% against 65.0%) in CI, and ``make
+       compact-check-utilization-fault``, which fails on revision S's
+       layout with revision L's 53.3% target and on nothing else.
+   * - S4
+     - The side-balance rule counts control and the front end as east
+       units. If they are placed north of the frame-store column, a column
+       placed by that rule leaves the west at about 60% and the east at
+       about 48%.
+     - minor
+     - The balance counts each unit on the side where it is placed.
+       Departed from, with its reason: revision S counts control and the
+       front end to the west, as the plan places them, but the placer
+       puts control east, so the count does not describe the placement.
+       Holding control north of the frame store by a region (trial CP2)
+       and counting it east where the placer puts it (trial CP3) both
+       routed worse at global routing, and run CP1's densities came out
+       close to equal on both sides (inner 63.5%, east 61.9%).
+     - The floorplan log's density by side, the region report of run CP1
+       and of trials CP2 and CP3 (Sign-off of the Compact Derivative, section 2).

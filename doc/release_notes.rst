@@ -6,10 +6,66 @@
 Alnitak-SCCD Release Notes
 ==========================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Content
+-----------
+
+Release 1.5 adds revision S, the compact derivative (Specification, section
+16). It lays out revision L's RTL and netlist, unchanged, in a 3:2 outline
+at 65% starting utilization, 2,052.48 x 1,375.92 um (2,824,048 um2 against
+the goal of 2,825,000 um2 and revision L's 3,431,968 um2). It keeps revision
+L's clocks, modes, port budgets, pin edges, supply layers and power goal,
+and the top integrates it as a layout of its own with new pin positions and
+views (Integration Notes, section 12). The seven configurations of release
+1.4 rebuild to their released DEFs and are unchanged.
+
+1.2 Revision S
+--------------
+
+The macros keep their columns, channels, orientations and halos, and the
+outline takes width and height from the free regions. The bank column is
+placed by the balance with control and the AHB-Lite front end counted west,
+with the AHB-Lite pins over the frame-store column; two other arrangements
+routed worse at global routing (Sign-off of the Compact Derivative, section
+2). Run CP1 gave SIGNOFF PASS with setup +1.137 ns, hold +0.055 ns, no
+overflow at global routing, the latest sink at 2.270 ns, register skew
+0.169 ns, SRAM leads of 0.531 to 0.584 ns and 52.34 mW on the workload. Its
+figures were recorded in commit 0d9faa9. Changes A and B ran once on its
+database with 15 and 10 spare cells, and that trial is not signed off.
+Change A's script now takes the nearest copy of ``keep_beat`` with room
+under the fanout limit, which revision S needed; every released DEF
+rebuilds unchanged with it.
+
+1.3 Release run
+---------------
+
+The release run of release 1.5 is not yet recorded here.
+
+1.4 Tests
+---------
+
+CI adds revision S's flow through global placement, its early check, the
+equivalence of its placed netlist, its floorplan check at 65% and that
+check's fault at revision L's 53% target. ``make signoff`` runs
+revision S's own checks ahead of its sign-off run: the floorplan, clock,
+scan-shift, four-state reset, spare-cell and SRAM checks on its routed
+layout and netlist, each with its fault.
+
+1.5 Open items
+--------------
+
+Revision S places the bank column with control counted west while the
+placer puts control east (review S4), recovers only the grid's spare
+groups, and shares revision L's mutant figures and the equivalence
+checker's gap on cloned gates. The README, section 6, lists these with the
+items of earlier releases.
+
+2. Release 1.4
+==============
+
+2.1 Content
 -----------
 
 Release 1.4 adds revision L, the low-power base of the 120 MHz part
@@ -21,7 +77,7 @@ section 11). Its workload power is 52.30 mW against the goal of 62.0 mW,
 which stands in its limits, and 71.17 mW for revision A1. The six revisions
 of release 1.3 rebuild to their released DEFs and are unchanged.
 
-1.2 Revision L
+2.2 Revision L
 --------------
 
 Two unit gates stop ``u_inner`` and ``u_outer`` outside their passes, from
@@ -39,7 +95,7 @@ Changes A and B ran once on revision L's database with 15 and 10 spare
 cells, and that trial is not signed off. The kit's extra DRC rules found no
 marker in run LP2's GDS (``make drc-full``, 5,965 s).
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
@@ -67,7 +123,7 @@ released-defs`` passed for all seven DEFs, and its copy of revision A's DEF
 with one die coordinate changed failed it. The project's own checks of every
 configuration passed, revision L's among them.
 
-1.4 Tests
+2.4 Tests
 ---------
 
 CI adds revision L's synthesis and flow through global placement, its early
@@ -79,7 +135,7 @@ sign-off run, among them the port-trace comparison with revision A1 in all
 twelve runs, the directed frames and resets, control's enable mutants, the
 frame, clock, scan, spare-cell and SRAM checks, each with its fault.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 Revision L's mutant figures (27/30, 16/20) stay below the released ones, the
@@ -87,13 +143,13 @@ equivalence checker gives no answer on netlists with cloned gates, and its
 skew keeps 6 ps to its bound. The README, section 6, lists these with the
 items of earlier releases.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Content
+3.1 Content
 -----------
 
-Release 1.3 fixes the reset-release write of release 1.2.1 (section 3.2) by a
+Release 1.3 fixes the reset-release write of release 1.2.1 (section 4.2) by a
 third metal-only change, change C, on every released base, and closes the
 front end's testbench gaps. Revisions A and B and the grade stay as released,
 with their DEFs, and keep the fault as a documented deviation (Interface
@@ -110,7 +166,7 @@ point within 143.5 um of a group. In the revisions with change C an address
 phase at the first or second ``hclk`` rise after ``hresetn`` rises ends with
 ERROR and has no effect.
 
-2.2 Revisions
+3.2 Revisions
 -------------
 
 The six revisions handed over in release 1.3 are listed below.
@@ -134,7 +190,7 @@ SIGNOFF PASS, with the figures of the README, section 2 (Sign-off of Release
 1.3). The figures of runs A1-1, B1-1 and GA1-1 were recorded in commit
 661e001.
 
-2.3 Verification
+3.3 Verification
 ----------------
 
 An independent review of change C before its layout (Plan Review Findings,
@@ -154,7 +210,7 @@ in the four-state simulator, 3,168 runs of each, and 792 more of each at the
 start of 5.301 ns. All 11,880 runs pass (Clock-Phase Sweep, Revisions with
 Change C).
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 Release 1.3 is built from commit 661e001. ``make signoff
@@ -179,7 +235,7 @@ The commits after 661e001 add the records and documents, the step list of
 the tools' README and the picture target of revision A1, which the layouts,
 the project's checks and the sign-off runs do not use.
 
-2.5 Sign-off build
+3.5 Sign-off build
 ------------------
 
 ``make signoff`` builds every layout from a clean checkout, one after the
@@ -226,7 +282,7 @@ change C (Integration Notes, section 10). ``make handoff-compare`` compares
 the views with the sign-off runs (Hand-off Views, Revisions A and B, and
 Hand-off Views of the 140 MHz Grade).
 
-2.6 Tests
+3.6 Tests
 ---------
 
 The test command, ``bash .ci/run``, runs the steps of ``make ci`` one by one
@@ -268,7 +324,7 @@ bench of the listed design finding and fails on revision A (``-b-fault`` and
 reset-release-write-a1``, ``-b1`` and ``-140-a1`` pass on the revisions with
 change C.
 
-2.7 Open items
+3.7 Open items
 --------------
 
 The items below stand at release 1.3. The README lists them in short.
@@ -320,10 +376,10 @@ The items below stand at release 1.3. The README lists them in short.
   revision A's RTL and, since review R23, on the grade's (``make
   grade-respin-unit``).
 
-3. Release 1.2.1
+4. Release 1.2.1
 ================
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.2.1 signs off all three configurations of the block with a
@@ -352,7 +408,7 @@ periods from 6.9 to 8.4 ns and four ``hclk`` start offsets, in Verilator and
 in the four-state simulator: 3,168 runs of each variant, all passing, and 792
 more of each at the start of 5.301 ns, where rises coincide exactly.
 
-3.2 Reset-release write
+4.2 Reset-release write
 -----------------------
 
 An independent reading of the testbench (Plan Review Findings, section 5)
@@ -364,7 +420,7 @@ listed miss in the pending list and as a deviation in the Interface
 Description, section 6.4. Release 1.3 fixes it in the revisions with change
 C.
 
-3.3 Layout of the grade
+4.3 Layout of the grade
 -----------------------
 
 The picture below is generated by ``make grade-readme-image``
@@ -375,7 +431,7 @@ run G10 signs off.
    :width: 600
    :alt: Routed layout of the 140 MHz grade, the same macro arrangement as revision A
 
-3.4 Release run
+4.4 Release run
 ---------------
 
 Release 1.2.1 is built from commit ff3c08b. ``make signoff`` from a fresh
@@ -397,7 +453,7 @@ records and documents, and build the two directed benches of the Makefile
 without C++ optimization. None of them touches the RTL, the testbench, the
 constraints, the flow or a sign-off configuration.
 
-3.5 Tests
+4.5 Tests
 ---------
 
 Release 1.2.1 adds ``make bench-phase-fault`` to the landing checks, a copy of
@@ -405,10 +461,10 @@ the testbench with one mistimed reset pulse that must fail on the phase
 check. On a fresh clone of commit 0a457b9 with HOME unset all 28 steps passed
 in 17 min 1 s, on an otherwise idle machine.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.2 adds the 140 MHz speed grade, a second base layout of the block
@@ -421,7 +477,7 @@ other units are revision A's. Its own SDC of each mode and its flow settings
 targets. At release 1.2 its whole run was SIGNOFF OPEN on a fault of the
 testbench's source (Grade Testbench Failure), which release 1.2.1 fixes.
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 Release 1.2 is built from commit 18affaf. ``make signoff`` from a fresh clone
@@ -440,7 +496,7 @@ sccd_140       SIGNOFF FAIL, 26 checks passed      900e93fd..., that of run G8
 An altered DEF failed the hash check. The grade's bench, coverage, mutants
 and gatesim checks failed, since the release bars allow no pending row.
 
-4.3 Tests
+5.3 Tests
 ---------
 
 Release 1.2 adds the outer spread proof and its fault to the landing checks,
@@ -451,10 +507,10 @@ sign-off and its floorplan check. On a fresh clone of commit 18affaf with
 HOME unset all 27 steps passed in 11 min 57 s, beside a full rebuild running
 on the same machine.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.1 holds both revisions of the block, each signed off by the whole
@@ -481,7 +537,7 @@ behind the figures of run A2.
    :width: 600
    :alt: Routed layout of revision A, frame-store SRAMs on the west, extrinsic banks in the middle
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.1 is built from commit 73cf229. ``make signoff`` rebuilt both
@@ -494,13 +550,13 @@ records. They change only the hand-off make include and scripts, the
 documents and the records, which synthesis, the layout, the change, the
 project's checks and the sign-off runs do not use.
 
-5.3 Tests
+6.3 Tests
 ---------
 
 At release 1.1 the landing checks had 19 steps. On a fresh clone of commit
 63fc0cb with HOME unset all 19 passed in 7 min 50 s.
 
-5.4 Deviations and weak points
+6.4 Deviations and weak points
 ------------------------------
 
 The deviations and weak points below stand since release 1.1, with the
@@ -542,7 +598,7 @@ figures of runs A2 and B5. The README lists them in short.
 - Eight surviving mutants change no port value and are argued in the mutant
   record instead of being killed.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is built from commit 865bb64 and stays buildable from it. There,

@@ -1958,3 +1958,263 @@ that fault, and its own fault closes the inner gate in the cycle of
 ``inner_done``, which the unit's assertion stops. Control's unit testbench
 checks both enables in every cycle, and its mutants move each start and end
 by one cycle either way.
+
+16. Compact Derivative
+======================
+
+16.1 Scope
+----------
+
+The compact derivative, revision S, lays out revision L's RTL and netlist,
+unchanged (change C, the low-power gates, WINDOW 16), in a smaller outline
+for a chip top with less room. Its level is ``sccd_compact`` and its sign-off
+configuration ``signoff/sccd_compact.toml``, which includes
+``signoff/sccd_compact.limits.toml``: revision L's limits with the outline
+goal ``die_area_um2`` at most 2,825,000 um2 in place of 3,432,000 (17.7%
+less). It keeps revision L's clocks, modes, port budgets, pin sides, supply
+layers, cell ceiling, IR-drop limit, SRAM clock lead, spare-cell rules and
+power goal (62.0 mW). Its outline, pin positions, macro positions, grid
+extent, spare groups, clock tree and views are new, so the chip top
+integrates it as a layout of its own, not in revision L's place
+(Integration Notes, section 12).
+
+Revision S starts at 65% utilization, where the base outline of section 8.1
+starts at 53%. This departs from the base's figure by design, and the 65%
+stands in revision S's limits, in this section, in the floorplan check that
+CI runs on revision S and in the README. Every other configuration keeps its
+own target.
+
+16.2 Outline
+------------
+
+The outline is sized as in section 8.1, from the scan-size cell area that
+the floorplan step measures on revision L's netlist (830,891.8 um2, flops at
+the area of their scan twins, tie cells left out) and the macros
+(954,336 um2), at 65%:
+
+.. math::
+
+   A = \frac{830{,}891.8 + 954{,}336}{0.65} = 2{,}746{,}504 \text{ um}^2, \qquad
+   w = \sqrt{1.5\,A} = 2{,}029.72 \text{ um} = 4{,}228.6 \text{ sites}
+
+The width is rounded down to 4,228 sites, so that the utilization is not
+below 65%, and the height to the nearest row, 2,029.44 / 1.5 / 3.78 = 357.9,
+so 358 rows. With revision A's margin of 24 sites and 3 rows on each side
+for the pins:
+
+=======  ======================  ============
+Figure   Size (um)               Area (um2)
+=======  ======================  ============
+Core     2,029.44 x 1,353.24     2,746,319
+Die      2,052.48 x 1,375.92     2,824,048
+=======  ======================  ============
+
+The floorplan measures 65.00%. The die leaves 952 um2 under the goal, so
+the outline cannot take another row or two more site columns: a floorplan
+that does not route is changed inside this outline, never by growing it.
+The settings are named only in revision S's flow file
+(``flow/config_compact.mk``): ``FLOORPLAN_UTILIZATION = 65``,
+``FLOORPLAN_CELL_AREA = 830900`` and ``FLOORPLAN_WIDTH_ROUNDING = floor``.
+
+16.3 Regions and the bank column
+--------------------------------
+
+The macros keep their columns, orientations, channels and halos
+(sections 8.2 and 8.3), so the frame-store column, its channels and the
+south strip stand where revision L has them, and the outline removes width
+and height from the free regions only. Narrowing the bank channels gains no
+room: they hold the capture registers, the crossbar and the lane address
+generator (about 44,600 um2), and at 100 um they would be 73% full for a
+40 um gain (Compact Derivative Review, S2). Control, the register file and
+the AHB-Lite front end no longer fit north of the bank column, whose halo
+ends at 1,261.76 um, 91.5 um below the core's top.
+
+The regions of the layout of run CP1 are listed below, from the south-west
+core corner. Free area is the row area left by the macros and their halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 16 30
+
+   * - Region
+     - Extent (um)
+     - Free (um2)
+     - Content (placed)
+   * - South strip
+     - y 0 to 42.68
+     - 46,028
+     - Spare groups, clock feed, spill of the inner and outer SISOs
+   * - Frame-store channels
+     - x 0 to 825.06 between the frame-store macros
+     - 140,343
+     - Frame store, input stream, part of the inner SISO's inputs
+   * - North of the frame store
+     - x 0 to 825.06, y 1,128.04 to 1,353.24
+     - 184,005
+     - AHB-Lite front end (all), 17% of the inner SISO, 12% of control,
+       part of the input stream
+   * - Inner region
+     - x 825.06 to 1,334.64, y 42.68 to 1,353.24
+     - 677,719
+     - Inner SISO (72%), half the crossbar, a quarter of the outer SISO
+   * - Bank column
+     - x 1,334.64 to 1,777.25, y 42.68 to 1,261.76
+     - 85,326
+     - Channels and gap: crossbar, lane address generator
+   * - North of the banks
+     - y 1,261.76 to 1,353.24 over the bank column
+     - 40,154
+     - 16% of control
+   * - East region
+     - x 1,777.25 to 2,029.44
+     - 335,355
+     - Outer SISO (55%), control (71%), output stream
+
+The bank column stands where the free rows on either side hold the units
+counted to that side at one density (section 8.2). Revision S counts
+control and the front end to the west, where the plan puts them north of
+the frame-store column with the north pins above them: 577,964 um2 of west
+units and 211,381 um2 of east units fill 1,043,039 um2 and 381,872 um2 of
+free area to 55.4% each, and the column stands at x 1,354.64 um, 3.4 um
+east of revision L's. The inner region keeps 509.6 um of revision L's
+506.2 um, and the east region is 252.2 um wide.
+
+The placer does not keep control there. It puts 71% of control in the east
+region and 16% north of the banks, next to the outer SISO and the output
+stream that it drives, and a quarter of the outer SISO then moves into the
+inner region. The count of the balance therefore does not describe the
+placement (Compact Derivative Review, S4), although the densities that
+result are close to equal on both sides (inner region 63.5%, east region
+61.9%). Two other arrangements were routed globally to follow S4
+(Sign-off of the Compact Derivative, section 2): control and the front end held north
+of the frame store by a region, where the balance counts them (trial CP2),
+and control and the front end counted east, where the placer puts control,
+with the north pins over the bank column (trial CP3). Both were worse than
+run CP1 at global routing, so revision S keeps run CP1's arrangement, and its
+departure from S4's count stands in the review table with its reason.
+
+16.4 Pins
+---------
+
+The pins keep their edges, layers and budgets (section 8.4). Positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Edge
+     - Layer
+     - Ports and position (die coordinates, um)
+   * - West
+     - Metal3
+     - As revision L: ``s_axis_tdata[63:0]`` across CH_L (y 245.36 to
+       345.36), ``s_axis_tdata[127:64]`` across CH_H (y 828.04 to
+       928.04), ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+       across CH_M
+   * - East
+     - Metal3
+     - ``m_axis_*`` over the middle third of the core height, y 462.42 to
+       913.50
+   * - North
+     - Metal2
+     - ``hclk``, ``hresetn``, AHB-Lite inputs, then outputs, over the
+       frame-store column, x 32.10 to 816.58
+   * - South
+     - Metal2
+     - ``rst_n``, ``clk``, ``scan_en``, ``test_mode`` within 40 um of the
+       middle (x 1,026.24). ``scan_in[k]`` and ``scan_out[k]`` below the
+       middle of strip k of eight equal strips of 253.68 um, chain 8 below
+       the bank column
+
+16.5 Clock tree and SRAM lead
+-----------------------------
+
+The spines, ribs and taps follow the macros as in section 9.1, so they move
+with the bank column and the outline and need no setting of their own: the
+western spine runs up the middle of the inner region (x 1,079.85 um), the
+eastern one up the middle of the east region (x 1,903.35 um), fed along the
+south strip, and each frame-store and bank channel and the strips north of
+both columns get a rib cut into segments of at most 300 um. The gate clones
+of revision L (section 15.5) are made on revision S's taps.
+
+The longest branch is the one of section 9.2: from the south pin (x
+1,026.24 um) about 65 um to the western spine, 867 um north to the middle of
+CH_H and about 1,080 um west along CH_H to the far end of the frame store,
+2,012 um in all against revision L's 2,018 um, because the frame-store
+column keeps its size and place. The insertion delay therefore stays near
+revision L's 2.361 ns against the limit of 2.7 ns. The SRAM lead is set as
+revision L sets it (section 15.6): on estimates from the extraction rules,
+each branch trimmed below one delay buffer's step, aimed at 0.535 ns. The
+project's clock report of the routed layout of run CP1 gives:
+
+===================================  ==========  ==============
+Figure (slow corner, late derate)    Revision S  Bound
+===================================  ==========  ==============
+Latest sink, SRAM pins included      2.270 ns    2.7 ns (limit)
+Register skew                        0.169 ns    0.20 ns
+SRAM clock lead on register mean     0.531 to    0.55 ns within
+                                     0.584 ns    0.05 ns
+===================================  ==========  ==============
+
+Every sink below the 22 clones of the unit gates lies in the gate's unit.
+
+16.6 Grid and spare cells
+-------------------------
+
+The power grid keeps its layers, widths and pitches (section 10) over the
+smaller core, and the macro grids are unchanged. Spare groups keep their
+contents and rules (section 11.2): at least 2% of the routed cell area free
+within 150 um of every core point, spare flip-flops on existing ungated
+leaves and chains. The groups along the macro edges (72) stay, because the
+channels are unchanged. The grid over the open regions needs 32 groups in
+place of revision L's 51 on the smaller free area, and 9 more close the
+gaps for reach: 113 groups in place of 131, 28,707 um2 (2.96% of the routed
+cell area, revision L 3.46%), with the farthest core point 147.7 um from a
+group. A grid of 300 um in place of 200 um was tried and recovered nothing
+(112 groups, 2.95%), because the groups for reach then fill the gaps, so
+the grid pitch stays. Changes A and B are tried once by their scripts on
+revision S's routed database, to show that its spares still take each in 30
+gates; the trial is judged as on revision L (section 15.8) and is not
+signed off.
+
+16.7 Build
+----------
+
+Revision S has a copy of the sources of its own (``make rev-tree-compact``),
+patched as revision L's, which holds its design description
+(``design_compact.json``). Its layout reads revision L's synthesized netlist,
+so both revisions carry the same gates into layout. Its settings stand in
+``flow/config_compact.mk``, which includes revision L's, and only revision
+S's design description and make targets name it. Every released
+configuration therefore rebuilds to its released DEF byte for byte, which
+``make signoff`` checks against ``signoff/released_defs.sha256``.
+
+16.8 Checks
+-----------
+
+=================================================  =============================================
+Check                                              How
+=================================================  =============================================
+Outline, utilization 65%, aspect, pin sides,       The project's floorplan check with revision
+channels, keep-outs, macro orientation, chains,    S's own target, in CI; it must fail with
+layers                                             revision L's 53.3% target on revision S's
+                                                   layout, and with a macro turned
+Density and congestion by region                   The region report and congestion map of the
+                                                   tree stage and of the global route
+Equivalence of the placed and routed netlists      Against revision L's RTL
+Scan shift through every chain                     Scan-shift simulation of the routed netlist,
+                                                   which must fail with a chain cut open
+Control outputs known after reset                  Four-state reset simulation of the routed
+                                                   netlist, which must fail without a reset
+Locked testbench on the netlists                   Sign-off's gate-level simulation, all twelve
+                                                   runs
+Insertion, skew, SRAM lead, tree                   The project's clock report of the routed
+                                                   layout, which must fail with a control
+                                                   register moved below an inner clone
+Spare share and reach                              The project's spare-cell check, which must
+                                                   fail with every other group removed
+SRAM hold and read                                 The project's SRAM checks, which must fail
+                                                   with 1 ns of hold uncertainty and with a
+                                                   6.5 ns clock
+Die area, power and every other limit              Sign-off's run of ``signoff/sccd_compact.toml``
+=================================================  =============================================

@@ -57,6 +57,10 @@ GA1-1  656ef6d (change C on G8)    sign-off      +0.477     0       +0.051     n
 LP1    401707f (revision L)        sign-off      +0.982     0       +0.068     0         0      971,152      46,355
 LP2    0880a0a (lead on rules)     sign-off      +0.685     0       +0.051     0         0      961,238      46,483
 LPAB   0880a0a (A and B on LP2)    ECO, partial  +0.682     0       +0.051     n/a       0      961,238      46,483
+CP1    89af7f0 (revision S)        sign-off      +1.137     0       +0.055     0         0      969,761      46,973
+CP2    control held north (trial)  global route  +0.30      0       n/a        37,345    n/a    n/a          n/a
+CP3    control counted east        global route  +0.66      0       n/a        3         n/a    n/a          n/a
+CPAB   89af7f0 (A and B on CP1)    ECO, partial  +1.137     0       +0.055     n/a       0      969,761      46,973
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -144,6 +148,15 @@ PASS at 52.30 mW (figures recorded in commit e025318). LPAB is changes A and
 B tried once on LP2's database, judged by sign-off's logic, gate-level bench
 and slack groups, and not signed off (Sign-off of the Low-Power Base).
 
+CP1 to CP3 are the compact derivative, revision S: revision L's netlist in
+a 3:2 outline at 65% starting utilization. CP1 counts control and the
+front end west of the bank column, as planned, and gave SIGNOFF PASS at
+2,824,048 um2 and 52.34 mW (figures recorded in commit 0d9faa9). CP2 holds
+control and the front end north of the frame store by a region, and CP3
+counts them east; both are trials of the arrangement through global
+routing, judged there and not routed. CPAB is changes A and B tried once
+on CP1's database (Sign-off of the Compact Derivative).
+
 2. Records
 ==========
 
@@ -174,3 +187,5 @@ and slack groups, and not signed off (Sign-off of the Low-Power Base).
 - Power Breakdown of Revision A1 (run A1-1's layout and activity).
 - Sign-off of the Low-Power Base (LP1, LP2, LPAB, the trial tree and the
   breakdown of revision L).
+- Sign-off of the Compact Derivative (CP1 to CP3, CPAB, regions and views of
+  revision S).
