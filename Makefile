@@ -1256,14 +1256,17 @@ compact-regions-final: compact-final
 	$(COMPACT_MAKE) pnr-regions REGION_STAGE=5_1_grt
 
 # Pictures for the record: the congestion map of the tree stage of run CP1
-# and the placed units by colour. The trials' maps are copied from their
-# folders, so make compact-trial-fence and compact-trial-east come first.
+# and the placed units by colour. Trial CP3's map is copied from its folder,
+# so make compact-trial-east comes first. Trial CP2's region report does not
+# finish (its global route repeats rounds of extra iterations), so it has no
+# map.
 COMPACT_IMAGES = $(CURDIR)/doc/images
+COMPACT_TRIAL_IMAGES = east
 .PHONY: compact-doc-images
 compact-doc-images: compact-final
 	$(COMPACT_MAKE) pnr-regions REGION_STAGE=4_cts IMAGE_WIDTH=800
 	cp $(COMPACT_PNR)/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_cp1.png
-	for trial in $(COMPACT_TRIALS); do \
+	for trial in $(COMPACT_TRIAL_IMAGES); do \
 	  cp $(COMPACT)_trial_$$trial/pnr/congestion_4_cts.png $(COMPACT_IMAGES)/sccd_compact_congestion_$$trial.png \
 	    || exit 1; \
 	done
