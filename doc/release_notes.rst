@@ -36,19 +36,48 @@ figures were recorded in commit 0d9faa9. Changes A and B ran once on its
 database with 15 and 10 spare cells, and that trial is not signed off.
 Change A's script now takes the nearest copy of ``keep_beat`` with room
 under the fanout limit, which revision S needed; every released DEF
-rebuilds unchanged with it.
+rebuilds unchanged with it. The kit's extra DRC rules found no marker in
+run CP1's GDS (``make drc-full``, 3,560 s).
 
 1.3 Release run
 ---------------
 
-The release run of release 1.5 is not yet recorded here.
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+e81257c with HOME unset and build/ empty, in 94 min 0 s, with the eight
+sign-off runs in four chains side by side (revision S after revision L).
+The CI test command ran beside it for its first 12 minutes. The results are
+given below.
+
+=============  ====================  ==================================
+Configuration  Verdict (--release)   DEF (SHA-256)
+=============  ====================  ==================================
+sccd           SIGNOFF PASS, 30      c91324c7..., equal to run A2
+sccd_respin    SIGNOFF PASS, 31      9304af3e..., equal to run B5
+sccd_140       SIGNOFF PASS, 30      900e93fd..., equal to run G8
+sccd_a1        SIGNOFF PASS, 31      4ce141df..., equal to run A1-1
+sccd_b1        SIGNOFF PASS, 31      36b3ff75..., equal to run B1-1
+sccd_140_a1    SIGNOFF PASS, 31      3ed9d2de..., equal to run GA1-1
+sccd_lp        SIGNOFF PASS, 30      b3ec59ec..., equal to run LP2
+sccd_compact   SIGNOFF PASS, 30      1e4e58c9..., equal to run CP1
+=============  ====================  ==================================
+
+Each run under the release bars also passes the record check. Setup is
++0.629 ns for revisions A, B, A1 and B1, +0.477 ns for the grade and its
+A1, +0.685 ns for revision L and +1.137 ns for revision S, and hold is
++0.051 ns in all but revision S (+0.055 ns). Revision S draws 52.34 mW, and
+the others their figures of release 1.4. ``make released-defs`` passed for
+all eight DEFs, and its copy of revision A's DEF with one die coordinate
+changed failed it. The project's own checks of every configuration passed,
+revision S's among them.
 
 1.4 Tests
 ---------
 
 CI adds revision S's flow through global placement, its early check, the
 equivalence of its placed netlist, its floorplan check at 65% and that
-check's fault at revision L's 53% target. ``make signoff`` runs
+check's fault at revision L's 53% target. On a fresh clone of commit
+e81257c with HOME unset its 48 steps passed in 12 min 11 s, beside the
+release run. ``make signoff`` runs
 revision S's own checks ahead of its sign-off run: the floorplan, clock,
 scan-shift, four-state reset, spare-cell and SRAM checks on its routed
 layout and netlist, each with its fault.

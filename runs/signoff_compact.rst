@@ -36,7 +36,7 @@ Run    Arrangement                                            Bank col.   Inner 
 LP2    Revision L (reference)                                 1,362.80    506.2     467.2    0         93%         +0.70
 CP1    Control and front end counted west, north pins over    1,366.16    509.6     252.2    0         101%        +1.05
        the frame store
-CP2    As CP1, control and front end held north of the        1,366.16    509.6     252.2    37,345   552%      +0.30
+CP2    As CP1, control and front end held north of the        1,366.16    509.6     252.2    37,345    552%        +0.30
        frame store by a region
 CP3    Control and front end counted east, north pins over    1,233.20    376.6     385.2    3         105%        +0.66
        the bank column
@@ -112,12 +112,24 @@ region carries 63.5% (plan about 67% placed), less than planned because
 the placer moves part of the inner SISO into the frame-store channels and
 the strip north of them, which fill to 75.6% and 61.5%.
 
-The congestion map of run CP1's tree stage is ``doc/images/
-sccd_compact_congestion_cp1.png``, those of the trials
-``sccd_compact_congestion_fence.png`` and ``sccd_compact_congestion_east.png``,
-and the placed units in colour ``sccd_compact_units.png`` (inner SISO,
-outer SISO, control, front end, frame store, crossbar, input and output
-stream in the viewer's groups 0 to 7).
+``make compact-doc-images`` draws the congestion map of run CP1's tree
+stage (``doc/images/sccd_compact_congestion_cp1.png``), copies trial CP3's
+(``sccd_compact_congestion_east.png``), the map before the arrangement was
+kept, and draws the placed units of run CP1 in colour
+(``sccd_compact_units.png``: inner SISO, outer SISO, control, front end,
+frame store, crossbar, input and output stream in the viewer's groups 0 to
+7). Trial CP2 has no map and no region table: the region report's own
+global route of its tree stage repeated rounds of 30 extra iterations for
+over 80 minutes (14 rounds) and was stopped, so CP2 is judged by the flow's
+global route alone (section 2).
+
+.. image:: ../doc/images/sccd_compact_congestion_cp1.png
+   :width: 600
+   :alt: Congestion map of run CP1's tree stage
+
+.. image:: ../doc/images/sccd_compact_congestion_east.png
+   :width: 600
+   :alt: Congestion map of trial CP3's tree stage, inner region narrowed
 
 4. Tree, Scan and Spares
 ========================
@@ -224,9 +236,12 @@ Check                                       Result
                                             leaves of tap store_north_0
 ==========================================  ======================================================
 
-``make drc-full DRC_CONFIG=signoff/sccd_compact.toml`` runs sign-off's DRC
-with the kit's extra rules once on run CP1's GDS (SHA-256 1f89e755...); its
-result is not yet in this record.
+``make drc-full DRC_CONFIG=signoff/sccd_compact.toml`` ran sign-off's DRC
+with the kit's 862 extra rules on run CP1's GDS (SHA-256 800d5dfa..., from
+the DEF 1e4e58c9...) in 3,560 s, beside the release run, and found no
+marker. A first run (2,628 s, no marker) is not counted, because the GDS
+was merged again from the same DEF while it ran, and the report named the
+later file.
 
 7. Hand-off Views
 =================
@@ -265,3 +280,15 @@ Metal3 in a copy of the abstract, and the comparison fails on it
 - The SRAM lead reaches 0.584 ns at its widest, 16 ps inside its bound,
   with the aim of 0.535 ns taken from revision L's correlation.
 - The clock-phase sweep was not run on revision S; its RTL is revision L's.
+- Trial CP2's region report and congestion map did not finish (section 3).
+
+9. Release Run
+==============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+e81257c with HOME unset and build/ empty, in 94 min 0 s, and gave SIGNOFF
+PASS for all eight configurations. It rebuilt revision S to run CP1's DEF
+(1e4e58c9...), and ``sccd_compact`` passed with 30 checks, the record check
+among them, with setup +1.1375 ns, hold +0.0547 ns and 52.34 mW. The CI test
+command ran beside it on a second fresh clone of the same commit: 48 steps
+passed in 12 min 11 s.
