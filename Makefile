@@ -257,18 +257,19 @@ scan-shift-eco: eqcheck-eco
 	$(MAKE) --no-print-directory scan-shift EQ_DIR=$(RESPIN_EQ) EQ_DEF=$(ECO_WORK)/sccd.def \
 	    SCAN_NETLIST=$(RESPIN_EQ)/place/sccd.v SCAN_DIR=build/scan_eco
 
-# Every layout is built first, one after the other. Four chains then run
+# Every layout is built first, one after the other. Five chains then run
 # side by side, each on folders of its own and with its own checks ahead of
 # each sign-off run: revisions A and A1, revision B and the grade's A1, the
 # grade and revision B1, which pairs the two longest runs with the two
-# shortest, and revisions L and S. SIGNOFF_FLAGS passes --release or --record
-# to every run.
-SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1 lp-final compact-final
+# shortest, revisions L and S, and revisions LB and SB. SIGNOFF_FLAGS passes
+# --release or --record to every run.
+SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1 lp-final compact-final \
+                  lp-ab-eco compact-ab-eco
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -j 4 signoff-chain-a signoff-chain-b signoff-chain-140 signoff-chain-lp \
-	    SIGNOFF_JOBS=4
+	$(MAKE) --no-print-directory -j 5 signoff-chain-a signoff-chain-b signoff-chain-140 signoff-chain-lp \
+	    signoff-chain-ab SIGNOFF_JOBS=3
 	$(MAKE) --no-print-directory released-defs released-defs-fault
 
 .PHONY: signoff-a signoff-chain-a signoff-chain-b signoff-chain-140 signoff-chain-lp
@@ -377,7 +378,8 @@ xor-fault: pnr-final
 RELEASED_DEFS = signoff/released_defs.sha256
 RELEASED_WORK = build/released_fault
 
-released-defs: pnr-final eco grade-final rev-eco-a1 rev-eco-b1 rev-eco-140-a1 lp-final compact-final
+released-defs: pnr-final eco grade-final rev-eco-a1 rev-eco-b1 rev-eco-140-a1 lp-final compact-final \
+               lp-ab-eco compact-ab-eco
 	sha256sum --check --strict $(RELEASED_DEFS)
 
 # One die coordinate changed in a copy of revision A's DEF must fail the check
@@ -1169,14 +1171,17 @@ lp-ab-spare-clocks: lp-ab-eco
 
 # window_q's flop moved below u_outer's unit gate, in a copy of the trial's
 # netlist, must fail
+SPARE_FAULT_ECO ?= $(LP_AB_ECO)
+SPARE_FAULT_DIR ?= $(LP)
 lp-ab-spare-clocks-fault: lp-ab-eco
 	perl -0777 -pe '($$gated) = /u_outer\.u_clock_gate\.u_gate\s[^;]*?\.GCLK\(([^)]*)\)/; \
 	    s/(\(\.[^;]*?\.Q\(\\u_in\.window_q \)[^;]*?\.CLK\()[^)]*/$$1$$gated/' \
-	    $(LP_AB_ECO)/sccd.v > $(LP)/spare_clocks_fault.v
-	! cmp -s $(LP_AB_ECO)/sccd.v $(LP)/spare_clocks_fault.v
-	! python3 scripts/clock_path.py $(LP)/spare_clocks_fault.v $(LP_AB_FLOPS) > $(LP)/spare_clocks_fault.txt
-	cat $(LP)/spare_clocks_fault.txt
-	grep -q "^FAIL u_in.window_q: clock gate u_outer.u_clock_gate.u_gate above" $(LP)/spare_clocks_fault.txt
+	    $(SPARE_FAULT_ECO)/sccd.v > $(SPARE_FAULT_DIR)/spare_clocks_fault.v
+	! cmp -s $(SPARE_FAULT_ECO)/sccd.v $(SPARE_FAULT_DIR)/spare_clocks_fault.v
+	! python3 scripts/clock_path.py $(SPARE_FAULT_DIR)/spare_clocks_fault.v $(LP_AB_FLOPS) \
+	    > $(SPARE_FAULT_DIR)/spare_clocks_fault.txt
+	cat $(SPARE_FAULT_DIR)/spare_clocks_fault.txt
+	grep -q "^FAIL u_in.window_q: clock gate u_outer.u_clock_gate.u_gate above" $(SPARE_FAULT_DIR)/spare_clocks_fault.txt
 
 # Small picture of revision L's routed layout for the README
 .PHONY: readme-image-lp
@@ -1383,6 +1388,21 @@ COMPACT_AB_CONFIG = $(COMPACT_AB_TRIAL)/sccd_compact_ab.toml
 .PHONY: compact-ab-eco compact-ab-gates compact-ab-logic compact-ab-bench compact-ab-slack \
         compact-ab-spare-clocks
 
+# Revision SB's copy: revision L's sources with the change patches and
+# revision B's bench in revision S's design description
+TREE_compact_ab    = build/rev_compact_ab
+PATCHES_compact_ab = $(RESPIN_PATCHES) eco/change_c.patch $(BENCH_C_B_PATCHES) lp/low_power.patch lp/bench_sb.patch
+
+.PHONY: rev-tree-compact-ab
+rev-tree-compact-ab:
+	rm -rf $(TREE_compact_ab).new
+	$(MAKE) --no-print-directory respin-tree RESPIN_TREE=$(TREE_compact_ab).new \
+	    RESPIN_PATCHES="$(PATCHES_compact_ab)" RESPIN_DESIGN=design_compact.json
+	sed -i 's#$(TREE_compact_ab).new/#$(TREE_compact_ab)/#g' $(TREE_compact_ab).new/design_compact.json
+	mkdir -p $(TREE_compact_ab)
+	rsync -rc --delete $(TREE_compact_ab).new/ $(TREE_compact_ab)/
+	rm -rf $(TREE_compact_ab).new
+
 compact-ab-eco: compact-final
 	$(COMPACT_MAKE) eco ECO_WORK=$(COMPACT_AB_ECO) ECO_VARIANT=eco_ab ECO_CHANGES="a b" \
 	    ECO_BASE=$(COMPACT_RESULTS)/6_1_fill.odb
@@ -1410,6 +1430,87 @@ compact-ab-slack: compact-ab-eco $(COMPACT_AB_CONFIG)
 
 compact-ab-spare-clocks: compact-ab-eco
 	python3 scripts/clock_path.py $(COMPACT_AB_ECO)/sccd.v $(LP_AB_FLOPS) | tee $(COMPACT)/eco_ab_spare_clocks.txt
+
+# ------------------------------------------------------------------------------
+# Revisions LB and SB: changes A and B on revisions L and S
+# ------------------------------------------------------------------------------
+
+# Each is made by the change scripts on its base's routed database (make
+# lp-ab-eco, compact-ab-eco), with the copy and synthesized netlist that the
+# trials used. The own checks below run on the changed layout, then its whole
+# sign-off run. The copy's unit testbenches run in revision LB's chain, since
+# revision SB has the same sources.
+LP_AB_DIR         = $(LP)/ab
+COMPACT_AB_DIR    = $(COMPACT)/ab
+CONFIG_lp-ab      = signoff/sccd_lp_b.toml
+CONFIG_compact-ab = signoff/sccd_compact_b.toml
+AB_MAKE_lp-ab      = $(LP_MAKE)
+AB_MAKE_compact-ab = $(COMPACT_MAKE)
+AB_ECO_lp-ab       = $(LP_AB_ECO)
+AB_ECO_compact-ab  = $(COMPACT_AB_ECO)
+AB_BASE_lp-ab      = $(LP_RESULTS)/6_1_fill.odb
+AB_BASE_compact-ab = $(COMPACT_RESULTS)/6_1_fill.odb
+AB_DIR_lp-ab       = $(LP_AB_DIR)
+AB_DIR_compact-ab  = $(COMPACT_AB_DIR)
+AB_GDS_lp-ab       = $(LP_PNR)/sccd.gds
+AB_GDS_compact-ab  = $(COMPACT_PNR)/sccd.gds
+AB_DEF_lp-ab       = $(LP_DEF)
+AB_DEF_compact-ab  = $(COMPACT_DEF)
+AB_REVISIONS       = lp-ab compact-ab
+AB_CHECKS          = gates spare-clocks scan-shift-final xcheck-final clock-report-final xor \
+                     spare-coverage-final
+
+.PHONY: rev-unit-lp-ab $(foreach check,$(AB_CHECKS) xor-fault,$(addsuffix -$(check),$(AB_REVISIONS))) \
+        signoff-lp-ab signoff-compact-ab signoff-chain-ab
+
+rev-unit-lp-ab: lp-ab-tree
+	$(MAKE) --no-print-directory respin-unit RESPIN_TREE=$(TREE_lp_ab) SIM_DEFINES=$(LP_DEFINES) \
+	    UNIT_TESTS="$(LP_UNIT_TESTS)"
+
+# Scan shift and the four-state reset check on the changed layout's netlist
+$(addsuffix -scan-shift-final,$(AB_REVISIONS)): %-scan-shift-final: %-eco
+	$(AB_MAKE_$*) scan-shift EQ_DIR=$(AB_DIR_$*)/eq EQ_DEF=$(AB_ECO_$*)/sccd.def \
+	    SCAN_NETLIST=$(AB_DIR_$*)/eq/place/sccd.v SCAN_DIR=$(AB_DIR_$*)/scan
+
+$(addsuffix -xcheck-final,$(AB_REVISIONS)): %-xcheck-final: %-scan-shift-final
+	$(AB_MAKE_$*) xcheck XCHECK_SOURCES=$(AB_DIR_$*)/eq/place/sccd.v
+
+# The tree as built, against the base's bounds
+$(addsuffix -clock-report-final,$(AB_REVISIONS)): %-clock-report-final: %-eco
+	$(LP_CLOCK_BOUNDS) $(AB_MAKE_$*) eco-clock-report ECO_WORK=$(AB_ECO_$*) ECO_VARIANT=eco_ab \
+	    ECO_CHANGES="a b" ECO_BASE=$(AB_BASE_$*)
+
+# The changed GDS may differ from its base's only from Metal1 upward
+$(addsuffix -xor,$(AB_REVISIONS)): %-xor: %-eco
+	mkdir -p $(AB_DIR_$*)
+	$(XOR_PYTHON) scripts/gds_xor.py $(AB_GDS_$*) $(AB_ECO_$*)/sccd.gds | tee $(AB_DIR_$*)/xor.txt
+
+# Spare cells left free by both changes, against the same reach and share
+$(addsuffix -spare-coverage-final,$(AB_REVISIONS)): %-spare-coverage-final: %-eco
+	mkdir -p $(AB_DIR_$*)
+	python3 scripts/spare_coverage.py $(AB_ECO_$*)/sccd.def $(addprefix --lef ,$(PLATFORM_LEFS)) --free \
+	    | tee $(AB_DIR_$*)/spare_coverage.txt
+
+compact-ab-spare-clocks-fault: compact-ab-eco
+	$(MAKE) --no-print-directory lp-ab-spare-clocks-fault -o lp-ab-eco SPARE_FAULT_ECO=$(COMPACT_AB_ECO) \
+	    SPARE_FAULT_DIR=$(COMPACT)
+
+OWN_CHECKS_LP_AB      = rev-unit-lp-ab lp-ab-spare-clocks-fault $(addprefix lp-ab-,$(AB_CHECKS))
+OWN_CHECKS_COMPACT_AB = compact-ab-spare-clocks-fault $(addprefix compact-ab-,$(AB_CHECKS))
+
+signoff-lp-ab: lp-ab-tree lp-ab-synth lp-ab-eco $(OWN_CHECKS_LP_AB)
+	signoff run $(CONFIG_lp-ab) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-compact-ab: rev-tree-compact-ab lp-ab-synth compact-ab-eco $(OWN_CHECKS_COMPACT_AB)
+	signoff run $(CONFIG_compact-ab) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The bases are built before the chains start, and revision L's chain writes
+# revision L's copy, so this chain leaves both alone
+AB_CHAIN_KEEP = -o lp-final -o compact-final -o lp-synth -o rev-tree-lp
+
+signoff-chain-ab:
+	$(MAKE) --no-print-directory -j 1 signoff-lp-ab $(AB_CHAIN_KEEP)
+	$(MAKE) --no-print-directory -j 1 signoff-compact-ab $(AB_CHAIN_KEEP)
 
 # The other arrangements tried, each through global routing in a folder of
 # its own, with its region report and congestion map: control held north of
