@@ -46,6 +46,12 @@ HANDOFF_LP_ACTIVITY ?= build/signoff/sccd_lp/activity/activity.tcl
 HANDOFF_COMPACT_DEF      ?= $(COMPACT_DEF)
 HANDOFF_COMPACT_GDS      ?= $(COMPACT_PNR)/sccd.gds
 HANDOFF_COMPACT_ACTIVITY ?= build/signoff/sccd_compact/activity/activity.tcl
+HANDOFF_LP_AB_DEF      ?= $(LP_AB_ECO)/sccd.def
+HANDOFF_LP_AB_GDS      ?= $(LP_AB_ECO)/sccd.gds
+HANDOFF_LP_AB_ACTIVITY ?= build/signoff/sccd_lp_b/activity/activity.tcl
+HANDOFF_COMPACT_AB_DEF      ?= $(COMPACT_AB_ECO)/sccd.def
+HANDOFF_COMPACT_AB_GDS      ?= $(COMPACT_AB_ECO)/sccd.gds
+HANDOFF_COMPACT_AB_ACTIVITY ?= build/signoff/sccd_compact_b/activity/activity.tcl
 
 # Main-clock period and mode constraints, of both revisions and of the grade
 HANDOFF_PERIOD          ?= 8.333
@@ -196,6 +202,13 @@ handoff-lp: lp-final
 handoff-compact: compact-final
 	$(call handoff_views,$(HANDOFF_DIR)/compact,$(HANDOFF_COMPACT_DEF),$(HANDOFF_COMPACT_GDS),$(HANDOFF_COMPACT_ACTIVITY),HANDOFF_SDC)
 
+.PHONY: handoff-lp-ab handoff-compact-ab
+handoff-lp-ab: lp-ab-eco
+	$(call handoff_views,$(HANDOFF_DIR)/lp_ab,$(HANDOFF_LP_AB_DEF),$(HANDOFF_LP_AB_GDS),$(HANDOFF_LP_AB_ACTIVITY),HANDOFF_SDC)
+
+handoff-compact-ab: compact-ab-eco
+	$(call handoff_views,$(HANDOFF_DIR)/compact_ab,$(HANDOFF_COMPACT_AB_DEF),$(HANDOFF_COMPACT_AB_GDS),$(HANDOFF_COMPACT_AB_ACTIVITY),HANDOFF_SDC)
+
 # An empty GDS must fail the view check
 handoff-fault: pnr-final
 	mkdir -p $(HANDOFF_DIR)
@@ -248,6 +261,8 @@ HANDOFF_B1_SIGNOFF     ?= build/signoff/sccd_b1
 HANDOFF_140_A1_SIGNOFF ?= build/signoff/sccd_140_a1
 HANDOFF_LP_SIGNOFF     ?= build/signoff/sccd_lp
 HANDOFF_COMPACT_SIGNOFF ?= build/signoff/sccd_compact
+HANDOFF_LP_AB_SIGNOFF      ?= build/signoff/sccd_lp_b
+HANDOFF_COMPACT_AB_SIGNOFF ?= build/signoff/sccd_compact_b
 HANDOFF_COMPARE_DIR   ?= build/handoff_compare
 HANDOFF_STA            = sta -no_init -threads 4 -exit
 
@@ -376,6 +391,15 @@ handoff-compare-compact:
 	  > $(HANDOFF_COMPARE_DIR)/spef_revisions_compact.txt
 	python3 scripts/handoff_compare.py change $(HANDOFF_DIR)/lp $(HANDOFF_DIR)/compact --names L S --outline \
 	  > $(HANDOFF_COMPARE_DIR)/revisions_compact.txt || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions_compact.txt; exit 1; }
+
+# Revisions LB and SB against their sign-off runs, then against their bases
+# as metal-only changes: equal abstracts, every arc in both, the moves listed
+.PHONY: handoff-compare-ab
+handoff-compare-ab:
+	$(call handoff_compare,$(HANDOFF_DIR)/lp_ab,$(HANDOFF_LP_AB_SIGNOFF),$(HANDOFF_COMPARE_DIR)/lp_ab,$(HANDOFF_PERIOD),HANDOFF_SDC)
+	$(call handoff_compare,$(HANDOFF_DIR)/compact_ab,$(HANDOFF_COMPACT_AB_SIGNOFF),$(HANDOFF_COMPARE_DIR)/compact_ab,$(HANDOFF_PERIOD),HANDOFF_SDC)
+	$(call handoff_compare_change,$(HANDOFF_DIR)/lp,$(HANDOFF_DIR)/lp_ab,L LB,revisions_lp_ab)
+	$(call handoff_compare_change,$(HANDOFF_DIR)/compact,$(HANDOFF_DIR)/compact_ab,S SB,revisions_compact_ab)
 
 # One AHB-Lite pin moved from Metal2 to Metal3 in a copy of revision S's
 # abstract must fail the comparison with revision L
