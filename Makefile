@@ -1491,6 +1491,21 @@ $(addsuffix -spare-coverage-final,$(AB_REVISIONS)): %-spare-coverage-final: %-ec
 	python3 scripts/spare_coverage.py $(AB_ECO_$*)/sccd.def $(addprefix --lef ,$(PLATFORM_LEFS)) --free \
 	    | tee $(AB_DIR_$*)/spare_coverage.txt
 
+# Change A alone on each base, for the record's slack after each change: its
+# database and sign-off's slack group on it, through a copy of the revision's
+# configuration
+$(addsuffix -eco-a,$(AB_REVISIONS)): %-eco-a:
+	$(AB_MAKE_$*) eco ECO_WORK=$(CURDIR)/$(AB_DIR_$*)/eco_a ECO_VARIANT=eco_a ECO_CHANGES=a \
+	    ECO_BASE=$(AB_BASE_$*)
+
+$(addsuffix -slack-a,$(AB_REVISIONS)): %-slack-a: %-eco-a
+	sed -e 's#^def   = .*#def   = "$(AB_DIR_$*)/eco_a/sccd.def"#' \
+	    -e 's#^gds   = .*#gds   = "$(AB_DIR_$*)/eco_a/sccd.gds"#' $(CONFIG_$*) > $(AB_DIR_$*)/change_a.toml
+	test $$(grep -c 'ab/eco_a/sccd' $(AB_DIR_$*)/change_a.toml) -eq 2
+	signoff run $(AB_DIR_$*)/change_a.toml -j 4 --only slack --out build/signoff/slack_a_$*
+
+.PHONY: $(addsuffix -eco-a,$(AB_REVISIONS)) $(addsuffix -slack-a,$(AB_REVISIONS))
+
 compact-ab-spare-clocks-fault: compact-ab-eco
 	$(MAKE) --no-print-directory lp-ab-spare-clocks-fault -o lp-ab-eco SPARE_FAULT_ECO=$(COMPACT_AB_ECO) \
 	    SPARE_FAULT_DIR=$(COMPACT)
