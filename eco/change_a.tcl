@@ -22,47 +22,18 @@ set ready_d    [pin_net $ready_flop D]
 set ready_q    [pin_net $ready_flop Q]
 set reset      [pin_net $ready_flop RESET_B]
 
-# keep_beat drives store_valid_q through repeaters
-set beat [pin_net [register u_in.store_valid_q] D]
-set inverted 0
-while {1} {
-  set driver ""
-  foreach iterm [$beat getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![is_repeater $driver]} {
-    break
-  }
-  set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
-  set beat [pin_net $driver A]
-}
-# With an odd number of inverters the root carries keep_beat inverted, and
-# the copies of its own polarity lie behind an odd number of them
+# keep_beat drives store_valid_q through repeaters. With an odd number of
+# inverters the root carries keep_beat inverted, and the copies of its own
+# polarity lie behind an odd number of them.
+lassign [repeater_root [pin_net [register u_in.store_valid_q] D]] beat inverted
 
 # The gate taps the copy of keep_beat with a load nearest the ready flop.
 # The root runs from the west edge, and a branch of over a millimetre from it
 # slowed the write pointer's enable by 0.47 ns.
-proc beat_copies {net inverted} {
-  set copies {}
-  if {!$inverted} {
-    lappend copies $net
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![is_repeater $inst]} {
-      continue
-    }
-    set odd [string match sg13g2_inv_* [[$inst getMaster] getName]]
-    lappend copies {*}[beat_copies [repeater_output $inst] [expr {$inverted ^ $odd}]]
-  }
-  return $copies
-}
 lassign [centre $ready_flop] ready_x ready_y
 set best_distance 1e12
 set nearest_beat ""
-foreach copy [beat_copies $beat $inverted] {
+foreach copy [repeater_copies $beat $inverted] {
   # A copy at the library's fanout limit of 8 takes no further load
   if {[llength [$copy getITerms]] > 8} {
     continue
@@ -94,9 +65,10 @@ set ready_new [spare_gate a sg13g2_inv_2 $ready_flop \
   [list A $ready_new_n_net] Y eco_a_ready_d]
 
 # Pointer at 510 or more, or at 509 with a beat kept in this cycle
+set pointer_0 [relieved a [lindex $pointer 0] $ready_flop eco_a_pointer_0]
 set pointer_1 [relieved a [lindex $pointer 1] $ready_flop eco_a_pointer_1]
 spare_gate a sg13g2_a21oi_1 $ready_flop \
-  [list A1 [lindex $pointer 0] A2 $beat B1 $pointer_1] Y eco_a_last_two_n
+  [list A1 $pointer_0 A2 $beat B1 $pointer_1] Y eco_a_last_two_n
 
 # Acceptance window, ready high one or two cycles before
 set window_d_net [new_net eco_a_window_d]
@@ -115,6 +87,9 @@ set other_busy [spare_gate a sg13g2_mux2_1 $ready_flop \
   [list A0 $pair1_busy A1 $pair0_busy S $fill_pair] X eco_a_other_busy]
 
 # Other pair busy and write_pointer[8:2] all ones
+foreach bit {2 3 4 5 6 7 8} {
+  lset pointer $bit [relieved a [lindex $pointer $bit] $ready_flop eco_a_pointer_$bit]
+}
 set high_pair [spare_gate a sg13g2_nand2_1 $ready_flop \
   [list A [lindex $pointer 8] B [lindex $pointer 7]] Y eco_a_pointer_87_n]
 set middle_pair [spare_gate a sg13g2_nand2_1 $ready_flop \

@@ -219,6 +219,84 @@ proc port_only {net port} {
   return $reached
 }
 
+# Root of a net driven through buffers and inverters, and whether the root
+# carries the net's value inverted
+proc repeater_root {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return [list $net $inverted]
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    set net [pin_net $driver A]
+  }
+}
+
+# Every net below a root through buffers and inverters that carries the
+# root's value, or its inverse when the root is inverted
+proc repeater_copies {net inverted} {
+  set copies {}
+  if {!$inverted} {
+    lappend copies $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_repeater $inst]} {
+      continue
+    }
+    set odd [string match sg13g2_inv_* [[$inst getMaster] getName]]
+    lappend copies {*}[repeater_copies [repeater_output $inst] [expr {$inverted ^ $odd}]]
+  }
+  return $copies
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A reset leaf at the library's fanout limit of 8 takes no further flop: the
+# flop then joins the nearest leaf of the same reset tree with room
+proc reset_leaf {reset inst} {
+  if {[load_count $reset] < 8} {
+    return $reset
+  }
+  lassign [centre $inst] flop_x flop_y
+  set best_distance 1e12
+  set nearest ""
+  foreach copy [repeater_copies {*}[repeater_root $reset]] {
+    if {[load_count $copy] >= 8} {
+      continue
+    }
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set nearest $copy
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "every leaf of the reset tree of [$reset getName] is at the fanout limit"
+  }
+  return $nearest
+}
+
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
@@ -259,7 +337,7 @@ proc spare_flop {change anchor data reset register} {
   lassign [centre $anchor] x y
   set inst [take_spare sg13g2_sdfrbp_1 $x $y]
   rewire [$inst findITerm D] $data
-  rewire [$inst findITerm RESET_B] $reset
+  rewire [$inst findITerm RESET_B] [reset_leaf $reset $inst]
   set net [pin_net $inst Q]
   $net rename $register
   touch $net
@@ -273,13 +351,7 @@ proc spare_flop {change anchor data reset register} {
 # A net at the library's fanout limit of 8 gives its scan-input loads to a
 # spare buffer, whose output takes the new load instead
 proc relieved {change net anchor name} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads < 8} {
+  if {[load_count $net] < 8} {
     return $net
   }
   set buffered [spare_gate $change sg13g2_buf_2 $anchor [list A $net] X $name]
@@ -287,6 +359,9 @@ proc relieved {change net anchor name} {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       rewire $iterm $buffered
     }
+  }
+  if {[load_count $net] > 8} {
+    error "[$net getName] keeps [load_count $net] loads, over the fanout limit of 8"
   }
   return $buffered
 }
