@@ -178,6 +178,31 @@ bench-c-fault:
 	grep -m 1 "^BENCH FAIL .*write at hclk rise 1 after reset 2 ended OKAY, expected ERROR" $(BENCH_C_FAULT)/run.log
 	grep -m 1 "^BENCH FAIL .*write at hclk rise 1 after reset 3 answered ERROR and took effect" $(BENCH_C_FAULT)/run.log
 
+# Revision L's copy with RESULT.ITERATIONS loading in every TO_INNER cycle but
+# the last (mutant 94), which the register reads during decoding must catch in
+# the workload and early runs
+RESULT_LOAD_FAULT = build/bench_result_load_fault
+
+.PHONY: bench-result-load-fault
+bench-result-load-fault: rev-tree-lp
+	rm -rf $(RESULT_LOAD_FAULT)
+	mkdir -p $(RESULT_LOAD_FAULT)
+	cp -r $(TREE_lp)/rtl $(RESULT_LOAD_FAULT)/
+	patch -s -p1 -d $(RESULT_LOAD_FAULT) < tb/sccd_ctrl_result_load.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -D$(LP_DEFINES) --x-initial unique --x-assign unique -j 4 \
+	    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	    --Mdir $(RESULT_LOAD_FAULT)/obj --top-module sccd_tb -o bench \
+	    $(PHASE_FAULT_SRAM) tests/bench/sccd_icg_cell.sv $(addprefix $(RESULT_LOAD_FAULT)/,$(PHASE_FAULT_RTL)) \
+	    $(addprefix $(TREE_lp)/tb/,sccd_axis_monitor.sv sccd_ahb_monitor.sv sccd_tb.sv) \
+	    > $(RESULT_LOAD_FAULT)/build.log 2>&1
+	for run in workload early; do \
+	  $(RESULT_LOAD_FAULT)/obj/bench +test=$$run +cases=$(TREE_lp)/tests/cases/ +period_ns=8.333 \
+	      > $(RESULT_LOAD_FAULT)/$$run.log 2>&1; \
+	  ! grep -q "^BENCH PASS" $(RESULT_LOAD_FAULT)/$$run.log || exit 1; \
+	  grep -m 1 "^BENCH FAIL .*RESULT (00c) reads .* during decoding" $(RESULT_LOAD_FAULT)/$$run.log || exit 1; \
+	done
+
 # ------------------------------------------------------------------------------
 # Floorplan, scan and spare-cell targets on the placed design
 # ------------------------------------------------------------------------------
@@ -215,6 +240,7 @@ CI_MAIN  = cases-check outer-spread outer-spread-fault power-breakdown-selftest 
            eqcheck-place eqcheck-place-fault scan-shift scan-shift-fault early check check-fault \
            grade-synth grade-place grade-eqcheck-place grade-early grade-check \
            lp-synth lp-place lp-eqcheck-place lp-early lp-check lp-ctrl-unit lp-ctrl-mutants \
+           bench-result-load-fault \
            compact-place compact-eqcheck-place compact-early compact-check compact-check-utilization-fault
 CI_BENCH = mutants coverage
 CI_B     = respin-tree respin-unit bench-b grade-bench lp-port-trace

@@ -334,7 +334,8 @@ a write of 1 clears the bit, the bit is set afterwards. The status and result
 fields are sampled when the request is served in the ``clk`` domain.
 RESULT.ITERATIONS and RESULT.FRAMES change when the decoded frame's pair is
 released, and STATUS.SENDING falls one cycle after the last word of a frame is
-accepted.
+accepted. Section 5.5 gives the cycle of every change against the stream
+ports.
 
 5.4 Clock phases
 ----------------
@@ -375,6 +376,73 @@ takes, as given below.
      - ``hresetn`` acts only on the ``hclk`` domain. A request that crosses
        when it asserts completes in the main domain with its own address and
        data, or not at all, at every phase.
+
+5.5 Status and result against the ports
+---------------------------------------
+
+Every change of a status or result field falls on a ``clk`` rise that can be
+told from the stream ports, as the table below gives. A beat is taken at a
+``clk`` rise at which ``s_axis_tvalid`` and ``s_axis_tready`` are high (in
+revision B, as section 8.1 gives), and a word is accepted at a rise at which
+``m_axis_tvalid`` and ``m_axis_tready`` are high. The release of a decoded
+frame's pair is the ``clk`` rise two cycles before the one at which
+``m_axis_tvalid`` rises with word 0 of that frame. The value after a rise is
+the one that a request served at the next rise returns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Field
+     - Becomes
+     - At the ``clk`` rise
+   * - STATUS.RECEIVING
+     - 1
+     - That takes a beat with ``s_axis_tlast`` low
+   * -
+     - 0
+     - That takes a beat with ``s_axis_tlast`` high
+   * - STATUS.DECODING
+     - 1
+     - The later of the rise after the one that takes beat 512 of the frame
+       (with ``s_axis_tlast`` high) and the rise at which ``m_axis_tvalid``
+       rises with word 0 of the frame decoded before it
+   * -
+     - 0
+     - Release of the decoded frame's pair
+   * - STATUS.SENDING
+     - 1
+     - Release of the decoded frame's pair
+   * -
+     - 0
+     - After the one that accepts word 31
+   * - STATUS.LENGTH_ERROR
+     - 1
+     - After the one that takes the beat with ``s_axis_tlast`` of a discarded
+       frame (section 3.2)
+   * - RESULT.ITERATIONS
+     - Iterations of the frame
+     - Release of the decoded frame's pair
+   * - RESULT.FRAMES
+     - Count plus one
+     - Release of the decoded frame's pair
+
+A main-domain reset returns every field to its reset value at once, and no
+other event changes these fields, apart from a write of 1 to
+STATUS.LENGTH_ERROR (section 5.3). RESULT therefore holds the previous
+frame's values through the whole decoding of a frame, and through the cycles
+between the last word of the previous frame and the release. Between two
+frames decoded back to back, STATUS.DECODING reads 0 for two cycles, in which
+STATUS.SENDING already reads 1. A frame that completes while another is
+decoded waits with STATUS.RECEIVING at 0, and STATUS.DECODING stays 1 until
+the release and rises again two cycles after it.
+
+A read returns the fields as they stood at the ``clk`` rise that serves it,
+which lies after the address phase and before the response. Where a change
+of the table falls between the two, the read returns the value before or the
+value after that change. At any other time it returns exactly the value of
+the table. CONTROL and INTERLEAVER change only with a write and a main-domain
+reset, and unlisted addresses and bits read 0, also while a frame is decoded.
 
 6. Resets
 =========
@@ -553,6 +621,13 @@ before saturation sets it, and a value of exactly 127 or -127 does not. A
 saturation in the cycle in which a write of 1 is served keeps the flag set. A
 write of 0 to bit 1 leaves it unchanged, and a main-domain reset clears it. A
 read returns the flag as it stood when the main domain served the request.
+
+The cycle in which the flag sets depends on the data and is not given at the
+ports. While a frame whose extrinsics saturate is decoded, a read returns 0
+or 1 if the flag was clear when its decoding started, and once it has
+returned 1 it returns 1 until a write of 1 to bit 1 or a main-domain reset.
+From the release of that frame's pair (section 5.5) the flag reads 1. A frame
+whose extrinsics never saturate leaves the flag as it was.
 
 9. Change C and the Revisions
 =============================
