@@ -83,38 +83,63 @@ Revision L's RTL gives its own default draw. The mutants check ran it with
 the twelve testbench runs of revision L's design description, which are those
 of the released revisions. The runs go in the order of the plusargs, a mutant
 stops at its first failing run, and each run is limited to 13 s of processor
-time. The whole sign-off run and a repeat of the check alone gave the figures
-below, with the same seven survivors.
+time.
 
-=================  ==================  ======================  ===========
-Run                All modules         Control logic           Stage time
-=================  ==================  ======================  ===========
-whole sign-off     27 of 30 caught     16 of 20 caught (1      1,790 s
-                                       proved equivalent)
-check alone        27 of 30 caught     16 of 20 caught (1      311 s
-                                       proved equivalent)
-=================  ==================  ======================  ===========
+Before the testbench gained register reads during decoding, both revisions
+were run again with the testbench of commit 4f81978, on a copy of that
+commit, with ``--only design,bench,mutants``. The lock group was left out
+because it finds no lock from a copy outside the project's folder. Both were
+then run with the testbench of commit d29faa6, which reads the registers
+while frames decode (Register Reads During Decoding), with ``--only
+lock,design,bench,mutants`` (``make mutants`` and its revision L
+counterpart, folders under ``build/signoff``). The figures are given below,
+with the earlier runs of revision L.
 
-Both meet the bars of 26 and 14 but stay below the released default draw (29
-and 18). Six survivors change no port value, and the seventh can be seen at
-the bus but is out of reach of every run of the testbench, so no run was
-added.
+===========================  ==================  ======================  ===========
+Run                          All modules         Control logic           Stage time
+===========================  ==================  ======================  ===========
+L, whole sign-off            27 of 30 caught     16 of 20 caught (1      1,790 s
+                                                 proved equivalent)
+L, check alone               27 of 30 caught     16 of 20 caught (1      311 s
+                                                 proved equivalent)
+L, 4f81978 (``h2_mut_lp``)   27 of 30 caught     16 of 20 caught (1      476 s
+                                                 proved equivalent)
+A, 4f81978 (``h2_mut_a``)    29 of 30 caught     18 of 20 caught (1      425 s
+                                                 proved equivalent)
+L, d29faa6 (``mutants_lp``)  27 of 30 caught     17 of 20 caught (1      1,323 s
+                                                 proved equivalent)
+A, d29faa6 (``mutants``)     29 of 30 caught     18 of 20 caught (1      1,121 s
+                                                 proved equivalent)
+===========================  ==================  ======================  ===========
+
+The longer stage times of the later runs came from a loaded machine. Each
+meets the bars of 26 and 14. Revision A keeps the survivors of section 3
+(mutants 25, 99 and 102 of its list) with both testbenches. With the
+testbench of commit 4f81978 revision L stays below the released default draw
+(29 and 18) with seven survivors. Six change no port value in functional
+mode, and the seventh, mutant 94, can be seen at the bus during decoding
+(section 5.3). The reads during decoding of commit d29faa6 catch mutant 94,
+which takes revision L's control figure to 17 of 20. The six others survive
+with both testbenches, so revision L keeps 27 of 30 and 17 of 20, below the
+released 29 and 18 by those survivors alone.
 
 5.2 Survivors that no port can see
 ----------------------------------
 
 The check's proof ended early on the three gate-enable mutants (20, 29, 99),
 because the gate's own enable pin differs in the first cycle. Its second
-analysis ran out of time on five of them and reported a difference after 35
-cycles on mutant 104, which was not traced (section 5.4). Each passed all
-twelve runs. The reasons follow, by the numbers of the check's list.
+analysis ran out of time on five of them and reported a difference on
+mutant 104 (section 5.4). Each passed all twelve runs. The reasons follow, by
+the numbers of the check's list.
 
 - 5, ``u_outer.main_valid_pipe`` without reset. The outer gate is open while
   the main domain is in reset, and ``rd_main_valid`` resets to 0, so every
-  ``clk`` rise in reset shifts a zero into the five stages. A reset lasts at
-  least eight ``clk`` cycles and the synchronizer adds two rises
-  (Alnitak-SCCD Specification, section 7.2), which empties the pipe before
-  the release.
+  ``clk`` rise in reset shifts a zero into the five stages. The synchronizer
+  alone gives only two such rises after ``rst_n`` rises, so the argument rests
+  on the minimum reset length of eight ``clk`` cycles (Alnitak-SCCD
+  Specification, section 7.2), which empties the pipe before the release. A
+  stage left at 1 would wait behind the closed gate and be taken at the next
+  pass start.
 - 20, the frame store's request gate stuck open. The two request stages then
   load in every cycle. In each cycle with the second valid stage high, the
   gate was open for both loads before it, so the stages hold the same request
@@ -141,48 +166,101 @@ twelve runs. The reasons follow, by the numbers of the check's list.
   decision or window-buffer write, by assertion), and the port-trace
   comparison finds every port of revision L equal to revision A1's in all
   twelve runs.
-- 104, ``u_ctrl.served`` without reset. The argument of section 3 still
-  holds, because the flop stays on the ungated clock. The resets run asserts
-  each reset in every ``hclk`` cycle of a crossing write and read, and passes
-  with this mutant.
+- 104, ``u_ctrl.served`` without reset, also mutant 102 of revision A. The
+  flop stays on the ungated clock and is read only by ``serve`` and
+  ``acknowledge``. While the synchronized reset is low, ``request_seen`` and
+  ``acknowledge`` are held at 0, so a stale ``served`` reaches nothing. In
+  functional mode ``test_mode`` is 0, and the synchronized reset then rises
+  only at a ``clk`` rise, the second after ``rst_n`` rises, however short the
+  pulse. At that rise ``serve`` is still 0, so the flop loads 0 and leaves the
+  reset equal to the original. The resets run asserts each reset in every
+  ``hclk`` cycle of a crossing write and read, and passes with this mutant.
 
-5.3 Survivor seen at the bus
-----------------------------
+5.3 Survivor seen at the bus, now caught
+---------------------------------------
 
 Mutant 94 inverts the load condition of ``result_iterations``, which then
-loads in every TO_INNER cycle except the one that ends the frame. In the last
-TO_INNER it takes the final count before that cycle, so RESULT is right once
-the frame has ended. During a frame of two or more iterations, however,
-RESULT.ITERATIONS counts the finished iterations from the end of the first
-outer pass, where it should hold the previous frame's count. A read of RESULT
-in that interval sees the change. A copy of the testbench, not kept, whose
-RESULT read waits 2,500 cycles after each frame's last word, read 1 where 8
-was expected on every workload frame but the last with this mutant. Without
-the mutant the same copy raised no RESULT error, and failed only its drain
-time, which the delay had exceeded.
+loads in every TO_INNER cycle except the one that ends the frame. After the
+outer pass of iteration k it holds k, and in the last TO_INNER it takes the
+final count before the cycle that ends the frame, so RESULT is right once the
+frame has been released. RESULT.FRAMES is not affected. RESULT changes only
+when the decoded pair is released (Alnitak-SCCD Interface Description,
+section 5.3), so during decoding RESULT.ITERATIONS must read the previous
+frame's count. Under the mutant it reads the outer passes finished so far in
+the current frame.
 
-The testbench checks RESULT only where that interval cannot fall:
+The change can be seen by a RESULT read that is served after the end of a
+frame's first outer pass and before the frame's release. At W = 16 that is
+from about 1,625 cycles after the frame is taken (six SETUP cycles, 541 inner,
+the pass change and 1,068 outer) to about 13,000 cycles at eight iterations,
+so about 87% of a workload frame. The table below gives the values in the
+workload run.
 
-- after each frame's last output word, within 700 cycles, while the next
-  frame's first outer pass (1,068 cycles, Alnitak-SCCD Specification,
-  section 6) cannot yet have ended
-- at once after a main reset, before any frame has decoded
-- around the crossing resets, with no frame in flight
+=========================  ====================  ====================
+Read served                RESULT.ITERATIONS     RESULT.ITERATIONS
+                           expected              under mutant 94
+=========================  ====================  ====================
+Before outer pass 1 ends   previous frame's      previous frame's
+                           count (8, or 0        count
+                           before any frame)
+After outer pass k, k < 8  previous frame's      k
+                           count
+After the release          8                     8
+=========================  ====================  ====================
 
-The background reads of the resets run take RESULT but check only CONTROL
-and INTERLEAVER. No test, seed or clock setting moves a checked read into a
-decode, so the mutant survives until a testbench reads RESULT during
-decoding.
+A copy of the testbench, not kept, whose RESULT read waited 2,500 cycles after
+each frame's last word, read 1 where 8 was expected on every workload frame
+but the last with this mutant. Without the mutant the same copy raised no
+RESULT error, and failed only its drain time, which the delay had exceeded.
+
+The testbench of commit 4f81978 checked RESULT only where that interval
+cannot fall: after each frame's last output word, within 700 cycles, while
+the next frame's first outer pass (1,068 cycles, Alnitak-SCCD Specification,
+section 6) cannot yet have ended, at once after a main reset, and around the
+crossing resets, with no frame in flight. The testbench of commit d29faa6
+reads RESULT at random points while every frame decodes and compares it with
+the previous frame's count and frame number, accepting either frame's values
+only for a read whose transfer overlaps the release (Alnitak-SCCD Interface
+Description, section 5.5). The mutants check of revision L then catches
+mutant 94, and ``make bench-result-load-fault`` builds the mutated copy and
+requires a RESULT failure in the workload and early runs (Register Reads
+During Decoding, section 4).
 
 5.4 Weak points
 ---------------
 
-- Mutant 94 is open. Killing it needs a RESULT check during decoding, a change
-  to the testbench, which is frozen for revision L, or an extra bench, which
-  does not count at a release.
 - The arguments for mutants 29 and 99 rest on the idle assertions and the
   port-trace comparison, which are simulation results, not a proof.
-- The difference that the check's second analysis reports for mutant 104 was
-  not traced to its inputs. The argument above holds for every reset that
-  spans a ``clk`` rise, which the reset synchronizer guarantees, so the trace
-  most likely needs an input sequence that the synchronizer rules out.
+- The argument for mutant 5 rests on the minimum reset length, not on the
+  synchronizer alone.
+- The check's second analysis reports a difference for mutant 104 in frame 35
+  (``spread104.log``: ``Output 0 of miter "spread" was asserted in frame
+  35.``) and for revision A's mutant 102 in frame 11. The check writes no
+  counterexample and does not keep the model of that analysis, so its input
+  sequence could not be read back. A model check of a slice (reset
+  synchronizer, control unit and bus front end, original against mutant, not
+  kept in the repository) found one sequence, 20 steps long, that needs both
+  of the following:
+
+  - ``test_mode`` at 1 during a register read, so that ``rst_n`` reaches the
+    flops without the synchronizer, which functional mode rules out
+    (Alnitak-SCCD Specification, section 7.1)
+  - an ``rst_n`` pulse that starts just after the ``clk`` rise that sets
+    ``served`` and ends before the next rise, far below the minimum length of
+    Alnitak-SCCD Interface Description, section 6.4
+
+  The mutant then raises ``acknowledge`` from the stale ``served`` at the next
+  ``clk`` rise, and the front end ends the read early. A simulation of the
+  whole of revision L with a separate harness, not kept, read CONTROL after a
+  write of 0x00000031 and cut the read with a 2 ns pulse. With ``test_mode`` at
+  1 the mutant ended the read two ``hclk`` cycles earlier at each of nine
+  ``hclk`` phases, with the same OKAY and 0x00000071 as the original, so the
+  difference is the time at which ``ahb_hreadyout`` rises. With ``test_mode``
+  at 0 both gave the same port values.
+
+  With ``test_mode`` at 0 no such sequence exists, by the argument of section
+  5.2, because the synchronized reset then ends only at a ``clk`` rise, at
+  which the mutant's ``served`` loads 0. The same slice with ``test_mode`` and
+  ``scan_en`` held at 0 showed no difference within 70 steps, where the free
+  search needed 20. That is a bound, not a proof. Mutants 102 and 104 stay as
+  survivors that no functional input sequence reaches.
