@@ -177,7 +177,7 @@ the numbers of the check's list.
   ``hclk`` cycle of a crossing write and read, and passes with this mutant.
 
 5.3 Survivor seen at the bus, now caught
----------------------------------------
+----------------------------------------
 
 Mutant 94 inverts the load condition of ``result_iterations``, which then
 loads in every TO_INNER cycle except the one that ends the frame. After the
