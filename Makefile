@@ -1642,6 +1642,73 @@ phase-sweep-fault:
 	test $$(grep -c ',timeout,' $(SWEEP_DIR)/timeout.csv) -eq 2
 	grep -h "^FAIL\|^TIMEOUT" $(SWEEP_DIR)/fault.txt $(SWEEP_DIR)/timeout.txt
 
+# Revision L, on its own copy of the sources
+DESIGN_lp = design_lp.json
+
+.PHONY: phase-sweep-lp phase-sweep-lp-synth phase-sweep-lp-final phase-sweep-lp-netlist-fault
+
+phase-sweep-lp: rev-tree-lp
+	$(SWEEP) --variant lp --design $(TREE_lp)/$(DESIGN_lp)
+
+# Revision L's synthesized and routed netlists in place of its RTL, with the
+# same bench, runs and grid
+SWEEP_BUILD_JOBS         ?= $(SWEEP_JOBS)
+SWEEP_NETLIST_SIMULATORS ?= verilator four-state
+SWEEP_NETLIST_synth      ?= $(LP)/synth/sccd.v
+SWEEP_NETLIST_final      ?= $(LP_RESULTS)/6_final.v
+
+# Verilator takes no user primitives, so the cells come from their Liberty
+# functions. The clock gate has a state table there and keeps the bench's model.
+SWEEP_LIBERTY     = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SWEEP_CELL_MODELS = $(SWEEP_DIR)/cells/sg13g2_stdcell_liberty.v
+
+$(SWEEP_CELL_MODELS): $(SWEEP_LIBERTY)
+	mkdir -p $(dir $@)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
+
+# Registers start from random values, as in the gate-level runs of sign-off
+SWEEP_NETLIST_VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                                  -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                                  --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+                                  -j $(SWEEP_BUILD_JOBS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+                                  --Mdir @WORK@ -o bench --top-module @TOP@ @DEFINES@ \
+                                  $(SWEEP_CELL_MODELS) tests/bench/sccd_icg_cell.sv $(SIM_SRAMS) @FILES@
+SWEEP_NETLIST_VERILATOR_RUN   = @WORK@/bench +verilator+seed+1 +verilator+rand+reset+2 @PLUSARGS@
+
+SWEEP_NETLIST_verilator  = --simulator verilator "$(SWEEP_NETLIST_VERILATOR_BUILD)" "$(SWEEP_NETLIST_VERILATOR_RUN)" \
+                           --error verilator '%Error' --ignore verilator '^- '
+SWEEP_NETLIST_four-state = --simulator four-state "" "$(SWEEP_FOUR_STATE)" --error four-state '$(SWEEP_FOUR_STATE_ERROR)'
+
+# Netlist sweep: synth or final
+define sweep_netlist
+	python3 scripts/phase_sweep.py --out $(SWEEP_DIR) --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) \
+	    --periods $(SWEEP_PERIODS) --offsets $(SWEEP_OFFSETS) \
+	    $(foreach simulator,$(SWEEP_NETLIST_SIMULATORS),$(SWEEP_NETLIST_$(simulator))) \
+	    --variant lp-$(1) --design $(TREE_lp)/$(DESIGN_lp) --netlist $(SWEEP_NETLIST_$(1)) \
+	    $(if $(SWEEP_RUN),--run "$(SWEEP_RUN)")
+endef
+
+phase-sweep-lp-synth: lp-synth $(SWEEP_CELL_MODELS)
+	$(call sweep_netlist,synth)
+
+phase-sweep-lp-final: lp-final $(SWEEP_CELL_MODELS)
+	$(call sweep_netlist,final)
+
+# A netlist whose first decoded bit is stuck at 1 must fail the run in both
+# simulators. The flop's D pin is tied to rst_n, which is high while frames run.
+SWEEP_FAULT_NETLIST = $(SWEEP_DIR)/netlist_fault/sccd.v
+
+phase-sweep-lp-netlist-fault: lp-synth $(SWEEP_CELL_MODELS)
+	mkdir -p $(dir $(SWEEP_FAULT_NETLIST))
+	sed '/\.Q(m_axis_tdata\[0\]),/,/\.D(/s/\.D([^)]*)/.D(rst_n)/' $(SWEEP_NETLIST_synth) > $(SWEEP_FAULT_NETLIST)
+	test $$(diff $(SWEEP_NETLIST_synth) $(SWEEP_FAULT_NETLIST) | grep -c '^>') -eq 1
+	! python3 scripts/phase_sweep.py --out $(SWEEP_DIR) --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) \
+	    --periods 8.333 --offsets 5.3 $(SWEEP_NETLIST_verilator) $(SWEEP_NETLIST_four-state) \
+	    --variant lp-netlist-fault --design $(TREE_lp)/$(DESIGN_lp) --netlist $(SWEEP_FAULT_NETLIST) \
+	    --run "+test=params +cases=$(TREE_lp)/tests/cases/" > $(SWEEP_DIR)/lp-netlist-fault.txt 2>&1
+	test $$(grep -c ',fail,' $(SWEEP_DIR)/lp-netlist-fault.csv) -eq 2
+	grep -h "^FAIL" $(SWEEP_DIR)/lp-netlist-fault.txt
+
 # ------------------------------------------------------------------------------
 # Power breakdown of revision A1
 # ------------------------------------------------------------------------------

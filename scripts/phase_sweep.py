@@ -12,7 +12,9 @@ command. In both commands @TOP@, @FILES@, @DEFINES@ and @WORK@ are replaced by
 the bench's top, the design's and the bench's files, the design's defines and
 the simulator's own work folder, and in the run command @PLUSARGS@ by the
 run's plusargs with +hclk_start_ns and +period_ns added last. Commands run
-from the root folder, where the design's paths start.
+from the root folder, where the design's paths start. With --netlist, the
+netlist files take the place of the design's RTL files in @FILES@, and the
+bench, its runs and the defines stay those of the design description.
 
 A run passes when its last line is BENCH PASS and no line holds BENCH FAIL or
 matches the simulator's error patterns, with exit status 0. A time-out, a
@@ -74,6 +76,7 @@ def parse_arguments():
                         metavar=("NAME", "REGEX"), help="a simulator's own trailing line")
     parser.add_argument("--run", action="append", dest="runs",
                         help="plusargs of a run, in place of the design's list")
+    parser.add_argument("--netlist", nargs="+", help="netlist files in place of the design's RTL")
     return parser.parse_args()
 
 
@@ -225,9 +228,10 @@ def main():
     for name, pattern in arguments.ignore:
         ignore[name].append(re.compile(pattern))
 
+    design_files = arguments.netlist or design["files"]
     values = {
         "TOP": bench["top"],
-        "FILES": " ".join(design["files"] + bench["files"]),
+        "FILES": " ".join(design_files + bench["files"]),
         "DEFINES": " ".join(f"+define+{name}" for name in design.get("defines", [])),
     }
     print(f"variant {arguments.variant}: {len(run_list)} runs x {len(periods)} periods x "
@@ -288,7 +292,10 @@ def main():
         writer.writeheader()
         writer.writerows(rows)
 
-    report = [f"Variant {arguments.variant} ({arguments.design}), {len(rows)} runs "
+    source = arguments.design
+    if arguments.netlist:
+        source += ", netlist " + " ".join(arguments.netlist)
+    report = [f"Variant {arguments.variant} ({source}), {len(rows)} runs "
               f"in {elapsed:.0f} s on {arguments.jobs} jobs", ""]
     for name, _, _ in arguments.simulator:
         report.append(summary(rows, name, runs, periods, offsets))
