@@ -283,19 +283,19 @@ scan-shift-eco: eqcheck-eco
 	$(MAKE) --no-print-directory scan-shift EQ_DIR=$(RESPIN_EQ) EQ_DEF=$(ECO_WORK)/sccd.def \
 	    SCAN_NETLIST=$(RESPIN_EQ)/place/sccd.v SCAN_DIR=build/scan_eco
 
-# Every layout is built first, one after the other. Five chains then run
+# Every layout is built first, one after the other. Six chains then run
 # side by side, each on folders of its own and with its own checks ahead of
 # each sign-off run: revisions A and A1, revision B and the grade's A1, the
 # grade and revision B1, which pairs the two longest runs with the two
-# shortest, revisions L and S, and revisions LB and SB. SIGNOFF_FLAGS passes
-# --release or --record to every run.
+# shortest, revisions L and S, revision LB, and revision SB, whose runs are
+# the longest. SIGNOFF_FLAGS passes --release or --record to every run.
 SIGNOFF_LAYOUTS = synth pnr-final eco rev-eco-a1 rev-eco-b1 grade-final rev-eco-140-a1 lp-final compact-final \
-                  lp-ab-eco compact-ab-eco
+                  lp-ab-eco compact-ab-eco lp-ab-synth rev-tree-compact-ab
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -j 5 signoff-chain-a signoff-chain-b signoff-chain-140 signoff-chain-lp \
-	    signoff-chain-ab SIGNOFF_JOBS=3
+	$(MAKE) --no-print-directory -j 6 signoff-chain-a signoff-chain-b signoff-chain-140 signoff-chain-lp \
+	    signoff-chain-lb signoff-chain-sb SIGNOFF_JOBS=3
 	$(MAKE) --no-print-directory released-defs released-defs-fault
 
 .PHONY: signoff-a signoff-chain-a signoff-chain-b signoff-chain-140 signoff-chain-lp
@@ -1487,7 +1487,7 @@ AB_CHECKS          = gates spare-clocks scan-shift-final xcheck-final clock-repo
                      spare-coverage-final
 
 .PHONY: rev-unit-lp-ab $(foreach check,$(AB_CHECKS) xor-fault,$(addsuffix -$(check),$(AB_REVISIONS))) \
-        signoff-lp-ab signoff-compact-ab signoff-chain-ab
+        signoff-lp-ab signoff-compact-ab signoff-chain-lb signoff-chain-sb
 
 rev-unit-lp-ab: lp-ab-tree
 	$(MAKE) --no-print-directory respin-unit RESPIN_TREE=$(TREE_lp_ab) SIM_DEFINES=$(LP_DEFINES) \
@@ -1545,12 +1545,16 @@ signoff-lp-ab: lp-ab-tree lp-ab-synth lp-ab-eco $(OWN_CHECKS_LP_AB)
 signoff-compact-ab: rev-tree-compact-ab lp-ab-synth compact-ab-eco $(OWN_CHECKS_COMPACT_AB)
 	signoff run $(CONFIG_compact-ab) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The bases are built before the chains start, and revision L's chain writes
-# revision L's copy, so this chain leaves both alone
-AB_CHAIN_KEEP = -o lp-final -o compact-final -o lp-synth -o rev-tree-lp
+# The bases, copies and the changed netlist are built before the chains
+# start, and revision L's chain writes revision L's copy, so these chains
+# leave all of them alone
+AB_CHAIN_KEEP = -o lp-final -o compact-final -o lp-synth -o rev-tree-lp -o lp-ab-tree -o lp-ab-synth \
+                -o rev-tree-compact-ab
 
-signoff-chain-ab:
+signoff-chain-lb:
 	$(MAKE) --no-print-directory -j 1 signoff-lp-ab $(AB_CHAIN_KEEP)
+
+signoff-chain-sb:
 	$(MAKE) --no-print-directory -j 1 signoff-compact-ab $(AB_CHAIN_KEEP)
 
 # The other arrangements tried, each through global routing in a folder of
