@@ -83,6 +83,20 @@ sccd_compact,setup_slack_ns,1.13745
 sccd_compact,synth_cells,34828
 sccd_compact,timed_endpoints,39943
 sccd_compact,wire_length_um,2.88117e+06
+sccd_compact_b,bench_frame_cycles,13011
+sccd_compact_b,cell_area_um2,969761
+sccd_compact_b,core_area_um2,2.74632e+06
+sccd_compact_b,die_area_um2,2.82405e+06
+sccd_compact_b,excepted_endpoints,358
+sccd_compact_b,exceptions,14
+sccd_compact_b,hold_slack_ns,0.054738
+sccd_compact_b,max_delays_ns,13.333
+sccd_compact_b,period_ns,8.333
+sccd_compact_b,power_mw,52.3208
+sccd_compact_b,setup_slack_ns,1.13746
+sccd_compact_b,synth_cells,34761
+sccd_compact_b,timed_endpoints,39955
+sccd_compact_b,wire_length_um,2.88671e+06
 sccd_lp,bench_frame_cycles,13008
 sccd_lp,cell_area_um2,961238
 sccd_lp,core_area_um2,3.34622e+06
@@ -97,6 +111,20 @@ sccd_lp,setup_slack_ns,0.684883
 sccd_lp,synth_cells,34828
 sccd_lp,timed_endpoints,40003
 sccd_lp,wire_length_um,2.72968e+06
+sccd_lp_b,bench_frame_cycles,13011
+sccd_lp_b,cell_area_um2,961238
+sccd_lp_b,core_area_um2,3.34622e+06
+sccd_lp_b,die_area_um2,3.43197e+06
+sccd_lp_b,excepted_endpoints,358
+sccd_lp_b,exceptions,14
+sccd_lp_b,hold_slack_ns,0.050898
+sccd_lp_b,max_delays_ns,13.333
+sccd_lp_b,period_ns,8.333
+sccd_lp_b,power_mw,52.2812
+sccd_lp_b,setup_slack_ns,0.682566
+sccd_lp_b,synth_cells,34761
+sccd_lp_b,timed_endpoints,40015
+sccd_lp_b,wire_length_um,2.74946e+06
 sccd_respin,bench_frame_cycles,13011
 sccd_respin,cell_area_um2,966743
 sccd_respin,core_area_um2,3.34622e+06
