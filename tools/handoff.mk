@@ -103,7 +103,7 @@ HANDOFF_VIEWS = sccd.gds sccd.lef sccd.v sccd_pg.v \
 
 HANDOFF_TARGETS = handoff-a handoff-b handoff-grade handoff-compare handoff-compare-grade \
                   handoff-a1 handoff-b1 handoff-140-a1 handoff-compare-c handoff-lp handoff-compare-lp \
-                  handoff-compact handoff-compare-compact
+                  handoff-compact handoff-compare-compact handoff-lp-ab handoff-compact-ab handoff-compare-ab
 $(HANDOFF_TARGETS): export HANDOFF_LEFS       := $(PLATFORM_LEFS)
 $(HANDOFF_TARGETS): export HANDOFF_FILL_CELLS := $(HANDOFF_FILL_CELLS)
 $(HANDOFF_TARGETS): export HANDOFF_RULES      := $(HANDOFF_RULES)
