@@ -61,6 +61,8 @@ CP1    89af7f0 (revision S)        sign-off      +1.137     0       +0.055     0
 CP2    control held north (trial)  global route  +0.30      0       n/a        37,345    n/a    n/a          n/a
 CP3    control counted east        global route  +0.66      0       n/a        3         n/a    n/a          n/a
 CPAB   89af7f0 (A and B on CP1)    ECO, partial  +1.137     0       +0.055     n/a       0      969,761      46,973
+LB1    18ed03b (A and B on LP2)    sign-off      +0.683     0       +0.051     n/a       0      961,238      46,483
+SB1    18ed03b (A and B on CP1)    sign-off      +1.137     0       +0.055     n/a       0      969,761      46,973
 =====  ==========================  ============  =========  ======  =========  ========  =====  ===========  ======
 
 P1 was timed with ideal clocks and placement parasitics. L1 to L5 ran on a
@@ -157,6 +159,12 @@ counts them east; both are trials of the arrangement through global
 routing, judged there and not routed. CPAB is changes A and B tried once
 on CP1's database (Sign-off of the Compact Derivative).
 
+LB1 and SB1 are revisions LB and SB, changes A and B made by the change
+scripts on the databases of LP2 and CP1, with the scripts' fanout rules of
+commit 18ed03b. Both gave SIGNOFF PASS with the testbench of commit d29faa6
+(figures recorded in commit 600ddf1). The changes add, remove and resize
+no cell, so the area and cell count are their bases'.
+
 2. Records
 ==========
 
@@ -189,3 +197,6 @@ on CP1's database (Sign-off of the Compact Derivative).
   breakdown of revision L).
 - Sign-off of the Compact Derivative (CP1 to CP3, CPAB, regions and views of
   revision S).
+- Register Reads During Decoding (testbench of release 1.6).
+- Clock-Phase Sweep of Revision L.
+- Sign-off of Revisions LB and SB (LB1, SB1).
