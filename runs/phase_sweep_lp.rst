@@ -103,18 +103,18 @@ below. The time is the wall time of the runs alone, with the machine loaded
 to between 4 and 24 on 15 cores by other work. The RTL runs of one start
 share one call, so their time covers both simulators.
 
-===========  ==========  ============  ======  ======  ======  ========  ========  ====
-Design       Simulator   Start (ns)    Runs    Passed  Failed  Time (s)  Mean run  Jobs
-===========  ==========  ============  ======  ======  ======  ========  ========  ====
-RTL          Verilator   four offsets  1,584   1,584   0       2,542     0.64 s    3
-RTL          four-state  four offsets  1,584   1,584   0       (both)    4.17 s    3
-RTL          Verilator   5.301         396     396     0       2,058     0.66 s    1
-RTL          four-state  5.301         396     396     0       (both)    4.54 s    1
-Synthesized  Verilator   four offsets  1,584   1,584   0       1,348     0.85 s    1
-Synthesized  four-state  four offsets  1,584   1,584   0       2,795     5.29 s    3
-Synthesized  Verilator   5.301         396     396     0       380       0.96 s    1
-Synthesized  four-state  5.301         396     396     0       631       4.76 s    3
-===========  ==========  ============  ======  ======  ======  ========  ========  ====
+===========  ==========  ============  =====  ======  ======  ========  ========  ====
+Design       Simulator   Start (ns)    Runs   Passed  Failed  Time (s)  Mean run  Jobs
+===========  ==========  ============  =====  ======  ======  ========  ========  ====
+RTL          Verilator   four offsets  1,584  1,584   0       2,542     0.64 s    3
+RTL          four-state  four offsets  1,584  1,584   0       (both)    4.17 s    3
+RTL          Verilator   5.301         396    396     0       2,058     0.66 s    1
+RTL          four-state  5.301         396    396     0       (both)    4.54 s    1
+Synthesized  Verilator   four offsets  1,584  1,584   0       1,348     0.85 s    1
+Synthesized  four-state  four offsets  1,584  1,584   0       2,795     5.29 s    3
+Synthesized  Verilator   5.301         396    396     0       380       0.96 s    1
+Synthesized  four-state  5.301         396    396     0       631       4.76 s    3
+===========  ==========  ============  =====  ======  ======  ========  ========  ====
 
 All 7,920 runs passed. The Verilator models took 148 s to build for the RTL
 on three jobs and 291 s for the synthesized netlist on one. No run failed,
@@ -151,9 +151,18 @@ Synthesized  four-state  6.90, 8.333 and     144     144     0       836       5
                          offsets
 Synthesized  four-state  7.142 and 8.333 ns  24      24      0       52        6.11 s    3
                          from 5.301 ns
+Routed       Verilator   33 periods, four    1,584   1,584   0       445       0.84 s    3
+                         offsets
+Routed       four-state  6.90, 8.333 and     144     144     0       264       5.48 s    3
+                         8.40 ns, four
+                         offsets
 ===========  ==========  ==================  ======  ======  ======  ========  ========  ====
 
-All 4,920 runs passed, and none timed out or crashed. The Verilator models
+All 6,648 runs passed, and none timed out or crashed. The routed netlist
+is revision L's final netlist as ``make lp-final`` rebuilds it to run LP2's
+DEF (``6_final.v``, SHA-256 ``220d62af...``), swept afterwards with ``make
+phase-sweep-lp-final`` (folders ``build/sweep_lp_final`` and
+``build/sweep_lp_final_fs``). The Verilator models
 took 440 s to build for the RTL on three jobs and 774 s for the synthesized
 netlist on one. The RTL took the whole time left, so the netlist in the
 four-state simulator was run on a reduced grid: every offset at the two
@@ -206,11 +215,9 @@ fell to 57 in Verilator (RTL and netlist) and 56 in the four-state simulator
 
 The parts below were not run and are open.
 
-- The routed netlist (``6_final.v``), in either simulator and on either
-  testbench. Its layout was being rebuilt while the sweep ran, and the
-  layout's DEF was not renewed before the sweep ended (it kept its time of
-  00:51 UTC), so no netlist of the rebuild could be told apart from the one
-  before it.
+- The routed netlist on the release testbench, and in the four-state
+  simulator at its other 30 periods (1,440 runs) on the testbench with
+  register reads. Its layout was being rebuilt while the first sweeps ran.
 - On the testbench with register reads, the synthesized netlist in the
   four-state simulator at its other 30 periods from the four offsets (1,440
   runs) and at its other 31 periods from 5.301 ns (372 runs), and the start
