@@ -393,13 +393,22 @@ handoff-compare-compact:
 	  > $(HANDOFF_COMPARE_DIR)/revisions_compact.txt || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions_compact.txt; exit 1; }
 
 # Revisions LB and SB against their sign-off runs, then against their bases
-# as metal-only changes: equal abstracts, every arc in both, the moves listed
+# as metal-only changes: equal abstracts, every arc in both, the moves listed.
+# Changes A and B move the stream and bus arcs, so no group is held still.
+# $(1) base views, $(2) changed views, $(3) base name, $(4) changed name
+define handoff_compare_ab_views
+	python3 scripts/spef_compare.py $(HANDOFF_DIR)/$(2)/sccd_nominal.spef $(HANDOFF_DIR)/$(1)/sccd_nominal.spef \
+	  > $(HANDOFF_COMPARE_DIR)/spef_revisions_$(2).txt
+	python3 scripts/handoff_compare.py change $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/$(2) --names $(3) $(4) \
+	  > $(HANDOFF_COMPARE_DIR)/revisions_$(2).txt || { grep "^FAIL" $(HANDOFF_COMPARE_DIR)/revisions_$(2).txt; exit 1; }
+
+endef
+handoff_compare_ab = $(call handoff_compare_ab_views,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(word 4,$(1)))
 .PHONY: handoff-compare-ab
 handoff-compare-ab:
 	$(call handoff_compare,$(HANDOFF_DIR)/lp_ab,$(HANDOFF_LP_AB_SIGNOFF),$(HANDOFF_COMPARE_DIR)/lp_ab,$(HANDOFF_PERIOD),HANDOFF_SDC)
 	$(call handoff_compare,$(HANDOFF_DIR)/compact_ab,$(HANDOFF_COMPACT_AB_SIGNOFF),$(HANDOFF_COMPARE_DIR)/compact_ab,$(HANDOFF_PERIOD),HANDOFF_SDC)
-	$(call handoff_compare_change,$(HANDOFF_DIR)/lp,$(HANDOFF_DIR)/lp_ab,L LB,revisions_lp_ab)
-	$(call handoff_compare_change,$(HANDOFF_DIR)/compact,$(HANDOFF_DIR)/compact_ab,S SB,revisions_compact_ab)
+	$(foreach pair,lp:lp_ab:L:LB compact:compact_ab:S:SB,$(call handoff_compare_ab,$(subst :, ,$(pair))))
 
 # One AHB-Lite pin moved from Metal2 to Metal3 in a copy of revision S's
 # abstract must fail the comparison with revision L
