@@ -75,15 +75,15 @@ build of ``build/handoff/a`` and ``build/handoff/b`` on the layouts of runs
 A2 and B5, compared by ``make handoff-compare`` in
 ``build/handoff_compare/revisions.txt``).
 
-==========================  ======  ==========  ==========
-Arc                         Corner  Revision A  Revision B
-==========================  ======  ==========  ==========
-``s_axis_tvalid``, setup    slow    1.106       1.228
-``s_axis_tlast``, setup     slow    1.029       1.401
-``s_axis_tvalid``, hold     slow    0.972       0.965
-``s_axis_tvalid``, setup    fast    0.332       0.366
-``s_axis_tlast``, setup     fast    0.252       0.387
-==========================  ======  ==========  ==========
+========================  ======  ==========  ==========
+Arc                       Corner  Revision A  Revision B
+========================  ======  ==========  ==========
+``s_axis_tvalid``, setup  slow    1.106       1.228
+``s_axis_tlast``, setup   slow    1.029       1.401
+``s_axis_tvalid``, hold   slow    0.972       0.965
+``s_axis_tvalid``, setup  fast    0.332       0.366
+``s_axis_tlast``, setup   fast    0.252       0.387
+========================  ======  ==========  ==========
 
 Every other arc of the models differs by 28 ps at most, and by 3.5 ps or less
 except on two pins and on the hold of ``s_axis_tvalid`` at the typical corner
@@ -269,15 +269,15 @@ transition. The last row is the arrival at the reference register of sign-off
 run A2, the register nearest the mean over every register clock pin, with
 the pin driven by ``sg13g2_buf_2``.
 
-=================================================  =======  =======  =======
-Insertion delay of ``clk`` (ns), revision A        Slow     Typical  Fast
-=================================================  =======  =======  =======
-Mean over the 9,460 register clock pins            2.003    1.285    0.888
-Reference register of the SDC views                2.004    1.284    0.889
-Latest sink (``max_clock_tree_path``)              2.087    1.333    0.918
-Earliest sink, SRAM (``min_clock_tree_path``)      1.415    0.909    0.632
-Sign-off reference register, with port driver      2.091    1.339    0.921
-=================================================  =======  =======  =======
+=============================================  =====  =======  =====
+Insertion delay of ``clk`` (ns), revision A    Slow   Typical  Fast
+=============================================  =====  =======  =====
+Mean over the 9,460 register clock pins        2.003  1.285    0.888
+Reference register of the SDC views            2.004  1.284    0.889
+Latest sink (``max_clock_tree_path``)          2.087  1.333    0.918
+Earliest sink, SRAM (``min_clock_tree_path``)  1.415  0.909    0.632
+Sign-off reference register, with port driver  2.091  1.339    0.921
+=============================================  =====  =======  =====
 
 Revision B's views give the same figures within 3.5 ps
 (``build/handoff_compare/b/report.txt``), the largest difference being its
@@ -297,17 +297,17 @@ late derate. Its figures on both layouts are listed below, from
 ``build/pnr/logs/ihp-sg13g2/sccd/base/6_final_clock.log`` and
 ``build/pnr/logs/ihp-sg13g2/sccd/eco/6_final_clock.log``.
 
-=========================================  ==============  ==============
-Figure at the slow corner (ns)             Revision A      Revision B
-=========================================  ==============  ==============
-Latest register arrival                    2.230           2.233
-Mean register arrival                      2.160           2.160
-Earliest register arrival                  2.075           2.078
-Register skew, latest less earliest        0.155           0.155
-Margin to the 2.7 ns cap                   0.470           0.467
-SRAM lead on the mean, frame store         0.543 to 0.564  0.543 to 0.564
-SRAM lead on the mean, banks               0.580 to 0.600  0.580 to 0.600
-=========================================  ==============  ==============
+===================================  ==============  ==============
+Figure at the slow corner (ns)       Revision A      Revision B
+===================================  ==============  ==============
+Latest register arrival              2.230           2.233
+Mean register arrival                2.160           2.160
+Earliest register arrival            2.075           2.078
+Register skew, latest less earliest  0.155           0.155
+Margin to the 2.7 ns cap             0.470           0.467
+SRAM lead on the mean, frame store   0.543 to 0.564  0.543 to 0.564
+SRAM lead on the mean, banks         0.580 to 0.600  0.580 to 0.600
+===================================  ==============  ==============
 
 The SRAM clock pins are fed by branches of their own and arrive about 0.55 ns
 before the register mean, which adds setup slack to the read path and covers
@@ -327,14 +327,14 @@ run A2). Revision B's views give the same figures within 0.1 ps. The port
 budgets of the AHB-Lite port count from the mean arrival, which the AHB-Lite
 fabric's registers are balanced to.
 
-=================================================  =======  =======  =======
-Insertion delay of ``hclk`` (ns), revision A       Slow     Typical  Fast
-=================================================  =======  =======  =======
-Mean over the 80 register clock pins               0.406    0.263    0.185
-Latest sink (``max_clock_tree_path``)              0.409    0.265    0.188
-Earliest sink (``min_clock_tree_path``)            0.401    0.257    0.179
-Sign-off reference register, with port driver      0.459    0.295    0.205
-=================================================  =======  =======  =======
+=============================================  =====  =======  =====
+Insertion delay of ``hclk`` (ns), revision A   Slow   Typical  Fast
+=============================================  =====  =======  =====
+Mean over the 80 register clock pins           0.406  0.263    0.185
+Latest sink (``max_clock_tree_path``)          0.409  0.265    0.188
+Earliest sink (``min_clock_tree_path``)        0.401  0.257    0.179
+Sign-off reference register, with port driver  0.459  0.295    0.205
+=============================================  =====  =======  =====
 
 The skew of the ``hclk`` port registers is 4.4 to 6.6 ps over the three
 corners in the last sign-off run.
@@ -354,12 +354,12 @@ height, and ``VDD`` and ``VSS`` straps alternate. The SRAMs' ``VDD!`` and
 The table below is generated by ``scripts/pin_table.py`` from
 ``build/pnr/sccd.def`` (SHA-256 c91324c7...).
 
-=======  ======  =========  ======  ==========  ===================  ==========  ===================
-Pin      Use     Layer      Straps  Width (um)  Centres, x (um)      Pitch (um)  Extent, y (um)
-=======  ======  =========  ======  ==========  ===================  ==========  ===================
-VDD      power   TopMetal1  29      2.20        68.22 to 2,185.02    75.60       11.12 to 1,505.07
-VSS      ground  TopMetal1  30      2.20        30.42 to 2,222.82    75.60       10.71 to 1,504.66
-=======  ======  =========  ======  ==========  ===================  ==========  ===================
+===  ======  =========  ======  ==========  =================  ==========  =================
+Pin  Use     Layer      Straps  Width (um)  Centres, x (um)    Pitch (um)  Extent, y (um)
+===  ======  =========  ======  ==========  =================  ==========  =================
+VDD  power   TopMetal1  29      2.20        68.22 to 2,185.02  75.60       11.12 to 1,505.07
+VSS  ground  TopMetal1  30      2.20        30.42 to 2,222.82  75.60       10.71 to 1,504.66
+===  ======  =========  ======  ==========  =================  ==========  =================
 
 .. end pin_table.py supply
 
@@ -376,12 +376,12 @@ typical corner, with every strap held at the supply over its whole length, at
 the workload's power of 71.17 mW (21.92 mW of it in the SRAMs and 13.29 mW in
 the clock tree).
 
-=======  =========  ========  ============================================
-Net      Drop (mV)  Share     Worst point, x and y (um)
-=======  =========  ========  ============================================
-VDD      1.38       0.115%    ``clkbuf_leaf_29_clock_inner_2`` (956.6, 854.7)
-VSS      1.08       0.090%    ``clkbuf_4_7_0_clock_inner_2`` (1,021.9, 865.3)
-=======  =========  ========  ============================================
+===  =========  ======  ===============================================
+Net  Drop (mV)  Share   Worst point, x and y (um)
+===  =========  ======  ===============================================
+VDD  1.38       0.115%  ``clkbuf_leaf_29_clock_inner_2`` (956.6, 854.7)
+VSS  1.08       0.090%  ``clkbuf_4_7_0_clock_inner_2`` (1,021.9, 865.3)
+===  =========  ======  ===============================================
 
 The workload draws about 59 mA, or 2.0 mA for each ``VDD`` strap. Revision B
 drops 1.384 mV on ``VDD`` (Sign-off of Revision B, section 2).
@@ -441,13 +441,13 @@ are listed below with their lengths on the layout of revision A, from the
 project's floorplan and scan check (``build/check_floorplan.txt``, 43 of 43
 pass).
 
-===========  ========  =========  ==========================================
-Chain        Clock     Length     Pins
-===========  ========  =========  ==========================================
-0, 2, 4, 6   ``clk``   1,183      South edge, below the middle of the strip
-1, 3, 5, 7   ``clk``   1,182      South edge, below the middle of the strip
-8            ``hclk``  80         South edge, below the bank column
-===========  ========  =========  ==========================================
+==========  ========  ======  =========================================
+Chain       Clock     Length  Pins
+==========  ========  ======  =========================================
+0, 2, 4, 6  ``clk``   1,183   South edge, below the middle of the strip
+1, 3, 5, 7  ``clk``   1,182   South edge, below the middle of the strip
+8           ``hclk``  80      South edge, below the bank column
+==========  ========  ======  =========================================
 
 The 9,540 scan flops are ordered by location after global placement. The
 ``clk`` registers are sorted from west to east into eight strips of equal
@@ -530,12 +530,12 @@ under three minutes on four threads, writes the SHA-256 of its inputs to
 whole and that each timing model reads back with its leakage (15 passed, 0 failed for each revision). The current views were built
 from the DEFs below, which are those of section 1.
 
-========  ===================  ===========================================
-Revision  DEF (SHA-256)        Activity of the power figures
-========  ===================  ===========================================
-A         c91324c7...          Workload simulation of sign-off run A2
-B         9304af3e...          Workload simulation of sign-off run B5
-========  ===================  ===========================================
+========  =============  ======================================
+Revision  DEF (SHA-256)  Activity of the power figures
+========  =============  ======================================
+A         c91324c7...    Workload simulation of sign-off run A2
+B         9304af3e...    Workload simulation of sign-off run B5
+========  =============  ======================================
 
 Each DEF is the one that the revision's sign-off run read. The views are
 listed below, with the same names for both revisions, and what each holds and
@@ -598,13 +598,13 @@ section 3.7).
 The corners are listed below. The SRAMs have no view at -40 C, so the fast
 corner takes their -55 C view.
 
-=================  ====================  =================  ============
-Corner             Standard cells        SRAMs              Parasitics
-=================  ====================  =================  ============
-slow_1p08V_125C    1.08 V, 125 C         1.08 V, 125 C      cmax
-typ_1p20V_25C      1.20 V, 25 C          1.20 V, 25 C       nominal
-fast_1p32V_m40C    1.32 V, -40 C         1.32 V, -55 C      cmin
-=================  ====================  =================  ============
+===============  ==============  =============  ==========
+Corner           Standard cells  SRAMs          Parasitics
+===============  ==============  =============  ==========
+slow_1p08V_125C  1.08 V, 125 C   1.08 V, 125 C  cmax
+typ_1p20V_25C    1.20 V, 25 C    1.20 V, 25 C   nominal
+fast_1p32V_m40C  1.32 V, -40 C   1.32 V, -55 C  cmin
+===============  ==============  =============  ==========
 
 The parasitic views of each revision equal the parasitics of its sign-off
 run (A2 and B5) net by net. An earlier build took them from the router's
@@ -614,12 +614,12 @@ The SDC views of the current build give the worst slacks below, all corners
 together, against those of runs A2 and B5 (``logs/sdc_*.log``). Setup is
 given before hold.
 
-=======  ===================  ===================  ===================  ===================
-Mode     Revision A, views    Run A2               Revision B, views    Run B5
-=======  ===================  ===================  ===================  ===================
-func     +0.628 / +0.050 ns   +0.629 / +0.051 ns   +0.628 / +0.050 ns   +0.629 / +0.051 ns
-shift    +5.021 / +0.051 ns   +5.021 / +0.051 ns   +5.020 / +0.051 ns   +5.020 / +0.051 ns
-=======  ===================  ===================  ===================  ===================
+=====  ==================  ==================  ==================  ==================
+Mode   Revision A, views   Run A2              Revision B, views   Run B5
+=====  ==================  ==================  ==================  ==================
+func   +0.628 / +0.050 ns  +0.629 / +0.051 ns  +0.628 / +0.050 ns  +0.629 / +0.051 ns
+shift  +5.021 / +0.051 ns  +5.021 / +0.051 ns  +5.020 / +0.051 ns  +5.020 / +0.051 ns
+=====  ==================  ==================  ==================  ==================
 
 7.3 Power
 ---------
@@ -630,12 +630,12 @@ in the library's unit of 1 pW. The values are listed below in uW. The
 leakage is weighted by the pin states of the workload, and the fast corner
 leaks more than the typical one because the kit's fast libraries do.
 
-========  =============  =============  =============
-Revision  Slow           Typical        Fast
-========  =============  =============  =============
-A         69.675         14.652         32.687
-B         69.696         14.655         32.691
-========  =============  =============  =============
+========  ======  =======  ======
+Revision  Slow    Typical  Fast
+========  ======  =======  ======
+A         69.675  14.652   32.687
+B         69.696  14.655   32.691
+========  ======  =======  ======
 
 The power of the workload that sign-off's power check simulates (four frames,
 442 us at 120 MHz) is listed below for the typical corner, in mW, from the
@@ -644,16 +644,16 @@ of runs A2 and B5. Each run reads the routed layout with the corner's
 parasitics view and gives every pin the rate and duty of the simulation of
 the revision's sign-off run.
 
-========  ==============  ========  =========  ========  ========
-Revision  Timer           Internal  Switching  Leakage   Total
-========  ==============  ========  =========  ========  ========
-A         OpenROAD        57.665    13.290     0.015     70.970
-A         Router's timer  47.271    13.316     0.015     60.601
-A         Sign-off, A2    57.838    13.315     0.015     71.168
-B         OpenROAD        57.627    13.299     0.015     70.940
-B         Router's timer  47.266    13.324     0.015     60.605
-B         Sign-off, B5    57.803    13.324     0.015     71.141
-========  ==============  ========  =========  ========  ========
+========  ==============  ========  =========  =======  ======
+Revision  Timer           Internal  Switching  Leakage  Total
+========  ==============  ========  =========  =======  ======
+A         OpenROAD        57.665    13.290     0.015    70.970
+A         Router's timer  47.271    13.316     0.015    60.601
+A         Sign-off, A2    57.838    13.315     0.015    71.168
+B         OpenROAD        57.627    13.299     0.015    70.940
+B         Router's timer  47.266    13.324     0.015    60.605
+B         Sign-off, B5    57.803    13.324     0.015    71.141
+========  ==============  ========  =========  =======  ======
 
 The top should use the OpenROAD figures. They are within 0.3% of sign-off in
 both revisions, and of the two timers they give the higher figure. Sign-off's
@@ -706,19 +706,19 @@ table's lightest load (``build/handoff_compare/a/report.txt``). Revision B's
 figures differ by 10 ps at most, on the clock-to-output of ``s_axis_tready``
 (1.486 ns), and by 3 ps or less elsewhere.
 
-=============================================  =============================
-Ports                                          Figure at the fast corner (ns)
-=============================================  =============================
-``s_axis_tdata``, hold                         0.499 to 0.760
-``s_axis_tvalid``, ``s_axis_tlast``, hold      0.512, 0.358
-``m_axis_tready``, hold                        0.676
-AHB-Lite inputs and ``hresetn``, hold          -0.129 to 0.002
-``scan_in[7:0]``, hold                         0.571 to 0.699
-``m_axis_*``, clock to output                  1.097 or more
-``s_axis_tready``, clock to output             1.496
-AHB-Lite outputs, clock to output              0.363 or more
-``scan_out[7:0]``, ``scan_out[8]``             1.140, 0.633
-=============================================  =============================
+=========================================  ==============================
+Ports                                      Figure at the fast corner (ns)
+=========================================  ==============================
+``s_axis_tdata``, hold                     0.499 to 0.760
+``s_axis_tvalid``, ``s_axis_tlast``, hold  0.512, 0.358
+``m_axis_tready``, hold                    0.676
+AHB-Lite inputs and ``hresetn``, hold      -0.129 to 0.002
+``scan_in[7:0]``, hold                     0.571 to 0.699
+``m_axis_*``, clock to output              1.097 or more
+``s_axis_tready``, clock to output         1.496
+AHB-Lite outputs, clock to output          0.363 or more
+``scan_out[7:0]``, ``scan_out[8]``         1.140, 0.633
+=========================================  ==============================
 
 In the last sign-off run, with the budgets' minimum delay of zero from the
 mean arrival, the worst hold slack at the ports is +0.082 ns on the west
@@ -849,15 +849,15 @@ The insertion delay of ``clk`` is listed below in ns, measured as in section
 demodulator's and the MAC's interface registers at the mean in the first
 row, as for revision A.
 
-=================================================  ========  ========  ========
-Insertion delay of ``clk`` (ns), 140 MHz grade     Slow      Typical   Fast
-=================================================  ========  ========  ========
-Mean over the 9,844 register clock pins            1.955     1.249     0.861
-Reference register of the SDC views                1.954     1.249     0.860
-Latest sink (``max_clock_tree_path``)              2.040     1.300     0.894
-Earliest sink, SRAM (``min_clock_tree_path``)      1.111     0.710     0.496
-Sign-off reference register, with port driver      2.043     1.303     0.894
-=================================================  ========  ========  ========
+==============================================  =====  =======  =====
+Insertion delay of ``clk`` (ns), 140 MHz grade  Slow   Typical  Fast
+==============================================  =====  =======  =====
+Mean over the 9,844 register clock pins         1.955  1.249    0.861
+Reference register of the SDC views             1.954  1.249    0.860
+Latest sink (``max_clock_tree_path``)           2.040  1.300    0.894
+Earliest sink, SRAM (``min_clock_tree_path``)   1.111  0.710    0.496
+Sign-off reference register, with port driver   2.043  1.303    0.894
+==============================================  =====  =======  =====
 
 The grade clocks its SRAMs about 0.85 ns ahead of the register mean, where
 revision A leads by about 0.55 ns, because the SRAM reads limit the shorter
@@ -868,16 +868,16 @@ at the slow corner, with the port driver and the 5% late derate, are listed
 below (``make grade-clock-report``,
 ``build/grade140/pnr/logs/ihp-sg13g2/sccd/base/6_final_clock.log``).
 
-=========================================  ==============  ==============
-Figure at the slow corner (ns)             Revision A      140 MHz grade
-=========================================  ==============  ==============
-Latest register arrival                    2.230           2.192
-Mean register arrival                      2.160           2.108
-Register skew, latest less earliest        0.155           0.201
-Margin to the 2.7 ns cap                   0.470           0.508
-SRAM lead on the mean, frame store         0.543 to 0.564  0.855 to 0.860
-SRAM lead on the mean, banks               0.580 to 0.600  0.810 to 0.853
-=========================================  ==============  ==============
+===================================  ==============  ==============
+Figure at the slow corner (ns)       Revision A      140 MHz grade
+===================================  ==============  ==============
+Latest register arrival              2.230           2.192
+Mean register arrival                2.160           2.108
+Register skew, latest less earliest  0.155           0.201
+Margin to the 2.7 ns cap             0.470           0.508
+SRAM lead on the mean, frame store   0.543 to 0.564  0.855 to 0.860
+SRAM lead on the mean, banks         0.580 to 0.600  0.810 to 0.853
+===================================  ==============  ==============
 
 The mean insertion delay of ``hclk`` is 0.375 ns at the slow corner, against
 0.406 ns in revision A (section 3.4).
@@ -901,18 +901,18 @@ The hold requirements and earliest clock-to-output times at the fast corner
 are listed below beside those of section 8.2, measured in the same way
 (``build/handoff_compare/grade/report.txt``).
 
-=============================================  ===============  ================
-Ports, fast corner (ns)                        Revision A       140 MHz grade
-=============================================  ===============  ================
-``s_axis_tdata``, hold                         0.499 to 0.760   0.601 to 0.755
-``s_axis_tvalid``, ``s_axis_tlast``, hold      0.512, 0.358     0.619, 0.473
-``m_axis_tready``, hold                        0.676            0.645
-AHB-Lite inputs and ``hresetn``, hold          -0.129 to 0.002  -0.121 to -0.009
-``scan_in[7:0]``, hold                         0.571 to 0.699   0.630 to 0.687
-``m_axis_*``, clock to output                  1.097 or more    1.075 or more
-``s_axis_tready``, clock to output             1.496            1.359
-AHB-Lite outputs, clock to output              0.363 or more    0.376 or more
-=============================================  ===============  ================
+=========================================  ===============  ================
+Ports, fast corner (ns)                    Revision A       140 MHz grade
+=========================================  ===============  ================
+``s_axis_tdata``, hold                     0.499 to 0.760   0.601 to 0.755
+``s_axis_tvalid``, ``s_axis_tlast``, hold  0.512, 0.358     0.619, 0.473
+``m_axis_tready``, hold                    0.676            0.645
+AHB-Lite inputs and ``hresetn``, hold      -0.129 to 0.002  -0.121 to -0.009
+``scan_in[7:0]``, hold                     0.571 to 0.699   0.630 to 0.687
+``m_axis_*``, clock to output              1.097 or more    1.075 or more
+``s_axis_tready``, clock to output         1.496            1.359
+AHB-Lite outputs, clock to output          0.363 or more    0.376 or more
+=========================================  ===============  ================
 
 In flat timing the top keeps the block's bounds on its own crossings at
 7.142 ns, as the grade's SDC views give them (section 8.1). The checks of
@@ -927,13 +927,13 @@ instead of 442 us. Its energy for the workload is 31,467 nJ, against
 figures at the typical corner are listed below in mW
 (``build/handoff/grade/logs/power.txt`` and the power check of run G8).
 
-==============  ========  =========  ========  ========
-Timer           Internal  Switching  Leakage   Total
-==============  ========  =========  ========  ========
-OpenROAD        66.364    16.418     0.016     82.798
-Router's timer  54.202    16.447     0.016     70.664
-Sign-off, G8    66.571    16.447     0.016     83.034
-==============  ========  =========  ========  ========
+==============  ========  =========  =======  ======
+Timer           Internal  Switching  Leakage  Total
+==============  ========  =========  =======  ======
+OpenROAD        66.364    16.418     0.016    82.798
+Router's timer  54.202    16.447     0.016    70.664
+Sign-off, G8    66.571    16.447     0.016    83.034
+==============  ========  =========  =======  ======
 
 The top should use the OpenROAD figures, as for revision A. At the slow and
 fast corners OpenROAD gives 68.85 and 102.21 mW in all. The timing models
@@ -1137,13 +1137,13 @@ Static IR drop            0.081% against 0.115%
 The worst slacks of each interface in revision L's sign-off run (LP2) are
 listed below against revision A1's run A1-1, in ns.
 
-==================  ================  ================
-Interface           A1, setup, hold   L, setup, hold
-==================  ================  ================
-West stream         +1.529, +0.082    +1.783, +0.092
-East stream         +1.796, +0.138    +1.895, +0.132
-AHB-Lite            +6.053, +0.131    +5.903, +0.134
-==================  ================  ================
+===========  ===============  ==============
+Interface    A1, setup, hold  L, setup, hold
+===========  ===============  ==============
+West stream  +1.529, +0.082   +1.783, +0.092
+East stream  +1.796, +0.138   +1.895, +0.132
+AHB-Lite     +6.053, +0.131   +5.903, +0.134
+===========  ===============  ==============
 
 11.3 Clock Gates
 ----------------
@@ -1333,12 +1333,12 @@ and east edges.
 The table below is generated by ``scripts/pin_table.py`` from
 ``build/compact/pnr/sccd.def`` (SHA-256 1e4e58c9...).
 
-=======  ======  =========  ======  ==========  ===================  ==========  ===================
-Pin      Use     Layer      Straps  Width (um)  Centres, x (um)      Pitch (um)  Extent, y (um)
-=======  ======  =========  ======  ==========  ===================  ==========  ===================
-VDD      power   TopMetal1  27      2.20        68.22 to 2,033.82    75.60       11.12 to 1,364.80
-VSS      ground  TopMetal1  27      2.20        30.42 to 1,996.02    75.60       10.71 to 1,365.21
-=======  ======  =========  ======  ==========  ===================  ==========  ===================
+===  ======  =========  ======  ==========  =================  ==========  =================
+Pin  Use     Layer      Straps  Width (um)  Centres, x (um)    Pitch (um)  Extent, y (um)
+===  ======  =========  ======  ==========  =================  ==========  =================
+VDD  power   TopMetal1  27      2.20        68.22 to 2,033.82  75.60       11.12 to 1,364.80
+VSS  ground  TopMetal1  27      2.20        30.42 to 1,996.02  75.60       10.71 to 1,365.21
+===  ======  =========  ======  ==========  =================  ==========  =================
 
 12.3 What Changes at the Top
 ----------------------------
@@ -1366,13 +1366,13 @@ The worst slacks of each interface in revision S's sign-off run (CP1) are
 listed below against revision L's run LP2, in ns (setup at the slow corner,
 hold at the fast one).
 
-==================  ================  ================
-Interface           L, setup, hold    S, setup, hold
-==================  ================  ================
-West stream         +1.783, +0.092    +1.693, +0.084
-East stream         +1.895, +0.132    +1.831, +0.154
-AHB-Lite            +5.903, +0.134    +5.885, +0.129
-==================  ================  ================
+===========  ==============  ==============
+Interface    L, setup, hold  S, setup, hold
+===========  ==============  ==============
+West stream  +1.783, +0.092  +1.693, +0.084
+East stream  +1.895, +0.132  +1.831, +0.154
+AHB-Lite     +5.903, +0.134  +5.885, +0.129
+===========  ==============  ==============
 
 12.4 Clock, Scan and Spares
 ---------------------------
@@ -1383,3 +1383,167 @@ revision L. The register skew is 0.169 ns and the SRAM leads 0.531 to
 0.584 ns. The nine chains hold 1,178 or 1,179 registers (chains 0 to 7) and
 80 (chain 8), and the spare groups (113) keep 2.96% of the cell area free
 within 147.7 um of every core point.
+
+13. Choosing a Revision
+=======================
+
+13.1 Revisions by Base and Change
+---------------------------------
+
+The chip top takes one revision for its base and for the approval of
+changes A and B, as listed below.
+
+===================  =======================  ================  =====================
+Base                 Neither change approved  One change alone  Both changes approved
+===================  =======================  ================  =====================
+Revision A, 120 MHz  A1                       Not offered       B1
+140 MHz grade        The grade's A1           Not offered       Not offered
+Revision L           L                        Not offered       LB
+Revision S           S                        Not offered       SB
+===================  =======================  ================  =====================
+
+Changes A and B are released together. Revision B carries both on revision
+A, and revisions B1, LB and SB carry both on their bases. No revision
+carries one change alone, since one would need its own change run and
+sign-off configuration, so a top that has approved only one of them keeps
+the revision without either. Note that a revision with the changes works
+only with a demodulator that registers ``s_axis_tready`` (section 8.7).
+
+Revision A1 stays the revision to take where the layout must not change,
+the grade's A1 where ``clk`` runs at 140 MHz, and revision B1 where changes
+A and B are needed on revision A's layout (sections 10 and 11). Revisions
+A and B and the grade stay as released and keep the reset-release write
+(Interface Description, section 6.4), and the revisions with change C take
+their places (section 10). The grade's revision B was tried once on its
+routed database (15 and 10 spare cells, west stream +0.571 ns) and is not
+signed off, so the grade has no revision with changes A and B.
+
+Every revision is built and handed over as listed below.
+
+==============  ========================  =========================================================  =============  ========
+Revision        Layout built by           Views                                                      DEF (SHA-256)  Sections
+==============  ========================  =========================================================  =============  ========
+A1              ``make rev-eco-a1``       ``make handoff-a1``, ``build/handoff/a1``                  4ce141df...    10
+B1              ``make rev-eco-b1``       ``make handoff-b1``, ``build/handoff/b1``                  36b3ff75...    8.7, 10
+The grade's A1  ``make rev-eco-140-a1``   ``make handoff-140-a1``, ``build/handoff/140_a1``          3ed9d2de...    9, 10
+L               ``make lp-final``         ``make handoff-lp``, ``build/handoff/lp``                  b3ec59ec...    11
+S               ``make compact-final``    ``make handoff-compact``, ``build/handoff/compact``        1e4e58c9...    12
+LB              ``make lp-ab-eco``        ``make handoff-lp-ab``, ``build/handoff/lp_ab``            636e9a85...    11, 13
+SB              ``make compact-ab-eco``   ``make handoff-compact-ab``, ``build/handoff/compact_ab``  2a9eac58...    12, 13
+A               ``make synth pnr-final``  ``make handoff-a``, ``build/handoff/a``                    c91324c7...    1 to 8
+B               ``make eco``              ``make handoff-b``, ``build/handoff/b``                    9304af3e...    1, 8.7
+The grade       ``make grade-final``      ``make handoff-grade``, ``build/handoff/grade``            900e93fd...    9
+==============  ========================  =========================================================  =============  ========
+
+13.2 What Changes at the Top
+----------------------------
+
+The changes that the top sees when it moves from one revision to another
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 19 14 17 17
+
+   * - Move
+     - Outline, pins, abstract
+     - Timing arcs
+     - Workload power
+     - Ports and registers
+     - Test
+   * - A1 to B1, L to LB, S to SB
+     - Equal
+     - Setup of ``s_axis_tvalid`` and ``s_axis_tlast`` grows, clock to
+       output of ``s_axis_tready`` moves, others by up to 28 ps in revision
+       B (sections 1 and 13.3)
+     - 71.14 against 71.17 mW in revision B (section 13.3)
+     - Ready for a registering source, STATUS bit 1 EXT_SATURATED
+     - Same chains and order, used spare flip-flops in the function
+   * - A1 to L
+     - Equal but the pins' antenna figures
+     - Every arc moves, by up to 1.05 ns, and the shift mode gains an
+       ``rst_n`` arc (section 11.2)
+     - 52.30 against 71.17 mW
+     - Same value at every clock rise
+     - Chain lengths change, gates modelled in capture (section 11.4)
+   * - L to S
+     - New outline and abstract, pins at new positions (section 12.2)
+     - Every arc moves, by up to 1.17 ns (section 12.3)
+     - 52.34 against 52.30 mW
+     - Unchanged
+     - Chain lengths change (section 12.4)
+   * - A1 to the grade's A1
+     - Equal but the pins' antenna figures
+     - ``clk`` at 7.142 ns, every arc moves (section 9.4)
+     - 83.03 against 71.17 mW
+     - Same cycles, 7/6 of the word rate
+     - Chain lengths change
+   * - B1 to LB, LB to SB
+     - As between their bases
+     - As between their bases
+     - As between their bases
+     - Unchanged
+     - As between their bases
+
+A move between revisions made by a change on the same base changes only
+Metal1 to Metal5 and their vias, and it adds or moves no cell. The outline,
+pins, supply straps and abstract of the base hold, so the top's floorplan
+and routing stay as they are. Every other view is new: the GDS, both
+netlists, the parasitics, the timing models and the SDC. The top must take
+all of them and re-time flat with the new netlist and parasitics
+(section 8.1).
+
+Changes A and B change the behaviour at two places (Interface Description,
+section 8). ``s_axis_tready`` comes from a register and falls with two free
+entries left in the filling pair while the other pair is busy, and a beat is
+taken while ready was high in one of the two cycles before. The demodulator
+must register ready and may offer a beat only one or two cycles after ready
+was high, and a protocol checker on the link must be set up for that rule
+(section 8.7). STATUS bit 1 reads EXT_SATURATED, which sets when an outer
+extrinsic saturates and clears when 1 is written to it, so software must no
+longer treat it as reserved. With a source that sees ready one cycle late,
+revision B takes 13,011 cycles per frame on the workload against 13,008.
+
+The changes take spare flip-flops that already hang on ``clk`` leaves and
+scan chains, so the chains keep their lengths, order and pins, and scan
+shift is unchanged. The flip-flops taken now hold function, and in revision
+B three scan inputs differ from the base (section 5.2), so the top's test
+patterns must be generated from the new revision's netlist.
+
+A move between bases is a new layout for the top. Revision L keeps revision
+A1's frame and ports and takes its place, but every path inside is laid out
+anew (section 11). Revision S has a smaller outline with new pin positions
+(section 12), and the grade runs ``clk`` at 7.142 ns (section 9). The top
+re-times and re-checks in each case with the new revision's views.
+
+13.3 Revisions LB and SB
+------------------------
+
+Revisions LB and SB are made by the change scripts of revision B on the routed
+databases of runs LP2 and CP1 (Specification, section 17). Their views are
+built as those of their bases (section 7.1), by ``make handoff-lp-ab`` in
+``build/handoff/lp_ab`` and by ``make handoff-compact-ab`` in
+``build/handoff/compact_ab``, and compared with their bases' views. The
+results are listed below beside those of revision B against revision A
+(section 1).
+
+===================================  ======================  ======================  ======================
+Item                                 B against A             LB against L            SB against S
+===================================  ======================  ======================  ======================
+Abstract                             Identical               Identical               Identical
+``s_axis_tvalid``, setup, slow (ns)  1.106 to 1.228          Grows 0.951 ns          Grows 0.015 ns
+``s_axis_tlast``, setup, slow (ns)   1.029 to 1.401          Grows 0.353 ns          Grows 0.348 ns
+``s_axis_tready``, clock to output   Up to 10 ps             56 ps later             44 ps later
+Every other arc, largest move        28 ps (``scan_in[8]``)  15 ps (``scan_in[8]``)  20 ps (``scan_in[8]``)
+Views against flat timing            Within 1.8 ps           Within 1.6 ps           Within 0.8 ps
+Workload power, typical, OpenROAD    70.970 to 70.940 mW     52.099 to 52.081 mW     52.144 to 52.120 mW
+===================================  ======================  ======================  ======================
+
+The views of revisions LB and SB hold the fifteen files of section 7.1, and
+the top selects a revision by the folder that it reads. Both sets pass the
+view check (15 of 15), and the comparisons with the sign-off folders of runs
+LB1 and SB1 give sign-off's worst slacks (``make handoff-compare-ab``).
+Revision LB's stream arcs move more than revision SB's because change A
+lengthens revision L's ready path by 1.2 ns (Sign-off of Revisions LB and SB,
+section 3). Every other arc moves by less than 21 ps.
+

@@ -253,16 +253,16 @@ Description, section 3.3).
 Values are saturated at the points below and nowhere else. Every sum inside
 the SISOs is computed exactly.
 
-=============================  ============  =====================================
-Value                          Range         Rule
-=============================  ============  =====================================
-Inner a-priori La(t)           -127 to 127   Bank bits 7:0 as written, 0 in iteration 1
-Inner extrinsic Le(t)          -127 to 127   sat(x, 127), written to bank bits 15:8
-Outer inputs L0, L1            -63 to 63     sat(Lin, 63) at the outer SISO's input
-Outer extrinsics Le0, Le1      -127 to 127   sat(x, 127), written to bank bits 7:0
-Decision metric Lb             not limited   Only its sign is used
-State metrics                  not limited   Normalized to state 0, exact in 10 bits
-=============================  ============  =====================================
+=========================  ===========  ==========================================
+Value                      Range        Rule
+=========================  ===========  ==========================================
+Inner a-priori La(t)       -127 to 127  Bank bits 7:0 as written, 0 in iteration 1
+Inner extrinsic Le(t)      -127 to 127  sat(x, 127), written to bank bits 15:8
+Outer inputs L0, L1        -63 to 63    sat(Lin, 63) at the outer SISO's input
+Outer extrinsics Le0, Le1  -127 to 127  sat(x, 127), written to bank bits 7:0
+Decision metric Lb         not limited  Only its sign is used
+State metrics              not limited  Normalized to state 0, exact in 10 bits
+=========================  ===========  ==========================================
 
 No value written to a bank is -128. Every bank byte that a pass uses was
 written earlier in the same frame, because the inner SISO of iteration 1
@@ -412,14 +412,14 @@ f1 odd and f2 even these are 0, an odd value, 2, and the other odd value,
 since lanes 1 and 3 differ by 2 f1 + 8 f2, which is 2 modulo 4. The lanes
 therefore always occupy four different banks, in one of two orders.
 
-==========  ==========  ==========================  ==========
-f1 mod 4    f2 mod 4    Banks of lanes 0, 1, 2, 3   Lane swap
-==========  ==========  ==========================  ==========
-1           0           0, 1, 2, 3                  no
-1           2           0, 3, 2, 1                  yes
-3           0           0, 3, 2, 1                  yes
-3           2           0, 1, 2, 3                  no
-==========  ==========  ==========================  ==========
+========  ========  =========================  =========
+f1 mod 4  f2 mod 4  Banks of lanes 0, 1, 2, 3  Lane swap
+========  ========  =========================  =========
+1         0         0, 1, 2, 3                 no
+1         2         0, 3, 2, 1                 yes
+3         0         0, 3, 2, 1                 yes
+3         2         0, 1, 2, 3                 no
+========  ========  =========================  =========
 
 The defaults (31, 64) swap lanes 1 and 3. The swap is f1[1] xor f2[1], set once
 per frame. With g = f2/2 and c(t) = f1 t + f2 t\ :sup:`2`, the address of lane
@@ -880,12 +880,12 @@ margin of 24 sites and 3 rows on each side carries the pins. The outline is
 listed below as measured by the sign-off run of commit 1f58f67, where the
 routed cells (966,743 um2) and the macros fill 57.4% of the core.
 
-=======  ======================  ============
-Figure   Size (um)               Area (um2)
-=======  ======================  ============
-Core     2,241.12 x 1,493.10     3,346,216
-Die      2,264.16 x 1,515.78     3,431,968
-=======  ======================  ============
+======  ===================  ==========
+Figure  Size (um)            Area (um2)
+======  ===================  ==========
+Core    2,241.12 x 1,493.10  3,346,216
+Die     2,264.16 x 1,515.78  3,431,968
+======  ===================  ==========
 
 8.2 Regions
 -----------
@@ -1122,15 +1122,15 @@ report measures the built tree at every sink at the slow corner with the late
 derate, and its figures are the ones that count. On the routed layout of
 commit 409a4c1 it gives the figures below for the 9,460 register clock pins.
 
-=================================  =========
-Figure                             Value (ns)
-=================================  =========
-Latest register arrival            2.230
-Mean register arrival              2.160
-Earliest register arrival          2.075
-Register skew                      0.155
-Margin to the 2.7 ns limit         0.470
-=================================  =========
+==========================  ==========
+Figure                      Value (ns)
+==========================  ==========
+Latest register arrival     2.230
+Mean register arrival       2.160
+Earliest register arrival   2.075
+Register skew               0.155
+Margin to the 2.7 ns limit  0.470
+==========================  ==========
 
 The latest sink lies 0.03 ns beyond the estimate. It is a register of the
 inner SISO's window buffer, placed in the strip north of the frame store
@@ -1176,17 +1176,17 @@ branch. Its clock report and the project's SRAM hold and read checks
 release 1.2.1 to the same DEF) give the figures below. The read check
 applies the 5% variation of sign-off.
 
-=========================================  ======  ==============
-Figure                                     Corner  Value (ns)
-=========================================  ======  ==============
-SRAM lead, frame store                     slow    0.543 to 0.564
-SRAM lead, banks                           slow    0.580 to 0.600
-SRAM lead at the worst hold pin            fast    0.159
-Worst read slack, frame store              slow    +1.364
-Worst read slack, banks                    slow    +1.434
-Worst hold slack at a driven SRAM input    slow    +0.157
-Worst hold slack at a driven SRAM input    fast    +0.068
-=========================================  ======  ==============
+=======================================  ======  ==============
+Figure                                   Corner  Value (ns)
+=======================================  ======  ==============
+SRAM lead, frame store                   slow    0.543 to 0.564
+SRAM lead, banks                         slow    0.580 to 0.600
+SRAM lead at the worst hold pin          fast    0.159
+Worst read slack, frame store            slow    +1.364
+Worst read slack, banks                  slow    +1.434
+Worst hold slack at a driven SRAM input  slow    +0.157
+Worst hold slack at a driven SRAM input  fast    +0.068
+=======================================  ======  ==============
 
 After routing every branch leads by 0.543 to 0.600 ns at the slow corner,
 within 0.05 ns of the target. The worst read keeps +1.364 ns, 0.03 ns below
@@ -1222,12 +1222,12 @@ over the whole length of the TopMetal1 pins, at the power of the workload run.
 The sign-off run of commit 1f58f67 gives the figures below, at 71.2 mW in
 all, of which 21.9 mW is in the macros and 13.3 mW in the clock tree.
 
-=======  =========  ========  ==================================================
-Net      Drop (mV)  Share     Worst point
-=======  =========  ========  ==================================================
-VDD      1.38       0.115%    Clock leaf buffer in the inner region
-VSS      1.08       0.090%    Clock buffer in the inner region
-=======  =========  ========  ==================================================
+===  =========  ======  =====================================
+Net  Drop (mV)  Share   Worst point
+===  =========  ======  =====================================
+VDD  1.38       0.115%  Clock leaf buffer in the inner region
+VSS  1.08       0.090%  Clock buffer in the inner region
+===  =========  ======  =====================================
 
 The drop stays far inside the limit because every rail meets a TopMetal1 pin
 every 75.6 um. The top's grid must feed these pins often enough. Fed only at
@@ -1254,13 +1254,13 @@ timed in its own mode.
 The layout of commit 409a4c1 has 9,540 scan flops, the spare flops of
 section 11.2 included, in the chains listed below.
 
-===========  ========  ================================================  =========
-Chain        Clock     Registers                                         Length
-===========  ========  ================================================  =========
-0, 2, 4, 6   ``clk``   Main-clock registers and spare flops of a strip   1,183
-1, 3, 5, 7   ``clk``   Main-clock registers and spare flops of a strip   1,182
-8            ``hclk``  74 front-end registers, 6 spare flops             80
-===========  ========  ================================================  =========
+==========  ========  ===============================================  ======
+Chain       Clock     Registers                                        Length
+==========  ========  ===============================================  ======
+0, 2, 4, 6  ``clk``   Main-clock registers and spare flops of a strip  1,183
+1, 3, 5, 7  ``clk``   Main-clock registers and spare flops of a strip  1,182
+8           ``hclk``  74 front-end registers, 6 spare flops            80
+==========  ========  ===============================================  ======
 
 11.2 Spare cells
 ----------------
@@ -1268,15 +1268,15 @@ Chain        Clock     Registers                                         Length
 Spare-cell groups serve the metal-only changes of section 12. A group is two
 rows high and holds the cells below, 250 um2 without its tie cells.
 
-==========================================  =======
-Cell                                        Count
-==========================================  =======
-Scan flop (sg13g2_sdfrbp_1) on ``clk``      2
-NAND2, NOR2, inverter, buffer               2 each
-AOI21, OAI21, MUX2, XOR2                    1 each
-Scan flop on ``hclk``, near the front end   2
-Tie-low cell, one per 8 inputs, tie-high    as needed
-==========================================  =======
+=========================================  =========
+Cell                                       Count
+=========================================  =========
+Scan flop (sg13g2_sdfrbp_1) on ``clk``     2
+NAND2, NOR2, inverter, buffer              2 each
+AOI21, OAI21, MUX2, XOR2                   1 each
+Scan flop on ``hclk``, near the front end  2
+Tie-low cell, one per 8 inputs, tie-high   as needed
+=========================================  =========
 
 The spare flops join the ungated clock net and the scan-enable net of the
 nearest register of their clock, so they hang on existing leaves and are then
@@ -1305,15 +1305,15 @@ measures the reach on the 10 um raster and the share of the cell area. On the
 layout of commit 409a4c1 the steps placed 72, 51 and 8 groups, and the script
 gives the figures below.
 
-==========================================  =========================
-Figure                                      Value
-==========================================  =========================
-Groups                                      131
-Spare cells, tie cells aside                33,214 um2
-Share of the placed cell area               3.68%
-Share of the routed cell area               3.44%
-Farthest core point from a group            145.6 um
-==========================================  =========================
+================================  ==========
+Figure                            Value
+================================  ==========
+Groups                            131
+Spare cells, tie cells aside      33,214 um2
+Share of the placed cell area     3.68%
+Share of the routed cell area     3.44%
+Farthest core point from a group  145.6 um
+================================  ==========
 
 The farthest point lies in the halo west of ``xb3``.
 
@@ -1468,15 +1468,15 @@ metrics with inputs of 0 and +-63, and fails when a bound reaches half the
 modulus (``make outer-spread``; at 10 bits it fails, ``make
 outer-spread-fault``).
 
-========================================  =====  =====  ===============
-Spread                                    Bound  Model  Half the modulus
-========================================  =====  =====  ===============
-Metrics across states                     315    252    1,024
-ACS candidates                            441    378    1,024
-alpha + beta within a branch pair         504    441    1,024
-Branch sums, trees and decision           693    630    1,024
-Extrinsic before saturation               630    315    1,024
-========================================  =====  =====  ===============
+=================================  =====  =====  ================
+Spread                             Bound  Model  Half the modulus
+=================================  =====  =====  ================
+Metrics across states              315    252    1,024
+ACS candidates                     441    378    1,024
+alpha + beta within a branch pair  504    441    1,024
+Branch sums, trees and decision    693    630    1,024
+Extrinsic before saturation        630    315    1,024
+=================================  =====  =====  ================
 
 The plan's 10-bit metrics do not serve: a sum of two 10-bit wrapped values
 is known only modulo 1,024, and the branch sums reach 630, above 511. The
@@ -1571,13 +1571,13 @@ number of picoseconds, which gives 8,334 ps at 8.333 ns and 7,142 ps at
 7.142 ns. ``hclk`` runs at 16,667 ps plus a period offset, and starts
 toggling after a start offset. Both are run parameters, listed below.
 
-=============================  =======  ======================================================
-Parameter                      Default  Use
-=============================  =======  ======================================================
-``+period_ns``                 8.333    ``clk`` period, appended by sign-off to every run
-``+hclk_start_ns``             5.3      Time of the first ``hclk`` toggle
-``+hclk_period_offset_ps``     25       Added to 16,667 ps; the bench fails an offset beyond 1%
-=============================  =======  ======================================================
+==========================  =======  =======================================================
+Parameter                   Default  Use
+==========================  =======  =======================================================
+``+period_ns``              8.333    ``clk`` period, appended by sign-off to every run
+``+hclk_start_ns``          5.3      Time of the first ``hclk`` toggle
+``+hclk_period_offset_ps``  25       Added to 16,667 ps; the bench fails an offset beyond 1%
+==========================  =======  =======================================================
 
 With the default offset ``hclk`` is 16,692 ps. At 8.333 ns that is
 2 x 8,334 + 24 ps, so each ``hclk`` rise falls 24 ps later in the ``clk``
@@ -1662,18 +1662,18 @@ The units are busy as follows over the workload (four frames of eight
 iterations, 53,030 cycles), counted at every ``clk`` rise of an RTL run of
 the same bench run.
 
-==========  ======================================  =============  ==========
-Unit        Busy while                              Busy fraction  Power (mW)
-==========  ======================================  =============  ==========
-u_in        a frame is being received               0.039          1.01
-u_fstore    a frame-store write or read             0.319          8.32
-u_inner     start pulse to done pulse of a pass     0.327          14.82
-u_xbar      a bank read or write                    0.969          18.83
-u_outer     start pulse to done pulse of a pass     0.645          12.02
-u_ctrl      main domain running                     1.000          1.01
-u_out       send start to send done                 0.003          0.18
-u_ahb       a transfer taken, of ``hclk`` cycles    0.0003         0.19
-==========  ======================================  =============  ==========
+========  ====================================  =============  ==========
+Unit      Busy while                            Busy fraction  Power (mW)
+========  ====================================  =============  ==========
+u_in      a frame is being received             0.039          1.01
+u_fstore  a frame-store write or read           0.319          8.32
+u_inner   start pulse to done pulse of a pass   0.327          14.82
+u_xbar    a bank read or write                  0.969          18.83
+u_outer   start pulse to done pulse of a pass   0.645          12.02
+u_ctrl    main domain running                   1.000          1.01
+u_out     send start to send done               0.003          0.18
+u_ahb     a transfer taken, of ``hclk`` cycles  0.0003         0.19
+========  ====================================  =============  ==========
 
 The clock tree (13.17 mW) and the spare flip-flops (1.41 mW) come on top.
 Three findings set the measures. The clock pins of registers on ungated
@@ -1866,13 +1866,13 @@ stage today, and the new gated branches, of the same form and shorter, need
 not lengthen them. If the builder still adds one stage on every branch, the
 latest sink reaches about 2.57 ns against 2.7 ns. The tree must hold:
 
-===================================  =================================
-Figure (slow corner, late derate)    Bound
-===================================  =================================
-Latest sink, SRAM pins included      2.7 ns (limit)
-Register skew                        0.20 ns (revision A1: 0.155 ns)
-SRAM clock lead on register mean     0.55 ns within 0.05 ns
-===================================  =================================
+=================================  ===============================
+Figure (slow corner, late derate)  Bound
+=================================  ===============================
+Latest sink, SRAM pins included    2.7 ns (limit)
+Register skew                      0.20 ns (revision A1: 0.155 ns)
+SRAM clock lead on register mean   0.55 ns within 0.05 ns
+=================================  ===============================
 
 Gated and ungated leaves are balanced to one mean, and the SRAM lead is set
 on that mean, as in section 9.3. Revision L builds its tree and sets the lead
@@ -2002,12 +2002,12 @@ below 65%, and the height to the nearest row, 2,029.44 / 1.5 / 3.78 = 357.9,
 so 358 rows. With revision A's margin of 24 sites and 3 rows on each side
 for the pins:
 
-=======  ======================  ============
-Figure   Size (um)               Area (um2)
-=======  ======================  ============
-Core     2,029.44 x 1,353.24     2,746,319
-Die      2,052.48 x 1,375.92     2,824,048
-=======  ======================  ============
+======  ===================  ==========
+Figure  Size (um)            Area (um2)
+======  ===================  ==========
+Core    2,029.44 x 1,353.24  2,746,319
+Die     2,052.48 x 1,375.92  2,824,048
+======  ===================  ==========
 
 The floorplan measures 65.00%. The die leaves 952 um2 under the goal, so
 the outline cannot take another row or two more site columns: a floorplan
@@ -2218,3 +2218,205 @@ SRAM hold and read                                 The project's SRAM checks, wh
                                                    6.5 ns clock
 Die area, power and every other limit              Sign-off's run of ``signoff/sccd_compact.toml``
 =================================================  =============================================
+
+17. Revisions LB and SB
+=======================
+
+17.1 Scope
+----------
+
+Revisions LB and SB carry changes A and B (section 12) on the two bases of
+the low-power line. Revision LB is revision L (section 15) with both
+changes, and revision SB is revision S (section 16) with them. Change C is
+already in both bases. A chip top that takes revision L or S in place of
+revision A1 needs the two changes once they are approved, as revision B1
+carries them on revision A, and it then takes revision LB in place of
+revision L or revision SB in place of revision S (Integration Notes, section
+13). Each keeps its base's level, outline, pins, macros, supply pins,
+clocks, modes, port budgets and limits. The two changes are released
+together, as in revision B, and no revision carries one of them alone.
+
+The two revisions and their configurations are listed below.
+
+========  ==========  ==========================  ===============================  ====================================
+Revision  Base        Base layout, DEF (SHA-256)  Configuration                    Limits included
+========  ==========  ==========================  ===============================  ====================================
+LB        Revision L  Run LP2, b3ec59ec...        ``signoff/sccd_lp_b.toml``       ``signoff/sccd_lp.limits.toml``
+SB        Revision S  Run CP1, 1e4e58c9...        ``signoff/sccd_compact_b.toml``  ``signoff/sccd_compact.limits.toml``
+========  ==========  ==========================  ===============================  ====================================
+
+17.2 Base and frozen layers
+---------------------------
+
+Each revision is made on its base's routed database as released, the one
+that ``make lp-final`` or ``make compact-final`` rebuilds to the DEF of run
+LP2 or run CP1 byte for byte. The changes rewire spare cells only, on
+Metal1 to Metal5 and their vias, as in section 12, and everything else stays
+as built. The ``[frozen]`` table of each configuration holds the items below
+against the base's DEF, as the configuration of revision B1 does, and its
+goals allow no cell to be added, removed, moved or resized (section 17.4).
+
+===============================  ===============================================  ==========================================
+Item                             Rule against the base                            Checked by
+===============================  ===============================================  ==========================================
+Placement                        Every cell at its place and orientation          Sign-off's frozen check
+Layers below Metal1              Unchanged                                        Frozen check, XOR of the GDS
+Clock tree                       As built                                         Frozen check, the project's clock report
+Ports, pins, pin order, outline  Unchanged                                        Frozen check
+TopMetal1 and TopVia1            Unchanged supply straps                          Frozen check
+Wiring                           Changed on Metal1 to Metal5 and their vias only  Frozen check of the layers below and above
+===============================  ===============================================  ==========================================
+
+17.3 Changes
+------------
+
+The RTL of both revisions is revision L's sources with the patches of
+changes A and B and revision B's testbench (``make lp-ab-tree``, in
+``build/rev_lp_ab``). Revision SB's copy holds the same sources with
+revision S's design description (``make rev-tree-compact-ab``, in
+``build/rev_compact_ab``). Both share one netlist synthesized from the
+patched copy (``build/lp/synth_ab/sccd.v``), which stands for the changed
+function in sign-off, because revision S lays out revision L's netlist.
+
+The change script (``eco/eco.tcl`` with ``eco/change_a.tcl`` and
+``eco/change_b.tcl``) runs on the base's routed database with both changes,
+as for revision B. It finds the registers and nets that the base keeps for
+the changes by name (section 12), takes the free spare of each type nearest
+to the change's anchor cell, serves the gates of the late ready path first,
+and routes only the nets that it touches. A spare flip-flop is taken only
+where its clock pin traces to ``clk``.
+
+Change A adds the beat of the current cycle from ``keep_beat``, which
+reaches its loads through repeaters, so the net has several copies. Its gate
+taps the copy with a load nearest ``tready_q``, since the root by the west
+port would carry a branch of over a millimetre and slow the write pointer's
+enable (Revision B Engineering Change Record, sections 2 and 4). A copy that
+already drives the library's fanout limit of 8 takes no further load, so the
+script takes the nearest copy with room, and it stops only when every copy
+is at the limit. Revision S has fewer spare groups than revision L (113
+against 131) on a denser placement, and on its database the copy nearest
+``tready_q`` was at the limit, where the first trial of the changes stopped.
+The same limit holds for every other net that a change loads. A spare
+flip-flop joins the reset net of its anchor's register while that net has
+room, and otherwise the nearest leaf of the same reset tree with room. A
+write-pointer bit that already drives 8 loads feeds the new gate through a
+spare buffer, which also takes the bit's scan-input load, and the script
+stops if a net would still exceed the limit. On revision L the first form of
+the script left the reset leaf of ``tready_q`` with 10 loads and
+``write_pointer[4]`` with 9, which sign-off's electrical group failed, and on
+revision S the STATUS flop's reset leaf took 9. With these rules change A
+takes 16 spare cells on revision L (two flip-flops and the buffer) and 15 on
+revision S, change B takes 10 on both (one flip-flop), and every released
+revision's map and DEF are unchanged.
+
+17.4 Limits
+-----------
+
+Each configuration includes its base's locked limits, so every limit of the
+base holds for the revision, revision L's power goal and revision S's
+outline goal among them. The limits that the changes can move are listed
+below.
+
+==========================================  ======================  ======================
+Limit                                       Revision LB             Revision SB
+==========================================  ======================  ======================
+Workload power (``power_mw``)               62.0 mW                 62.0 mW
+Die area (``die_area_um2``)                 3,432,000 um2           2,825,000 um2
+Spare cells per change                      30                      30
+Cells added, removed, moved, resized        0                       0
+Latest sink of ``clk``, SRAM pins included  2.7 ns                  2.7 ns
+Register skew                               0.20 ns                 0.20 ns
+SRAM clock lead on the register mean        0.55 ns within 0.05 ns  0.55 ns within 0.05 ns
+Free spares, share and reach                2%, 150 um              2%, 150 um
+Frame time, 8 iterations                    14,000 cycles           14,000 cycles
+==========================================  ======================  ======================
+
+17.5 Checks
+-----------
+
+Every check below runs on the changed layout of each revision. The
+project's checks among them are seen to fail on a bad input by their fault
+targets (``make eco-gates-fault``, ``xor-fault``, ``lp-clock-report-fault``,
+``lp-spare-coverage-fault``, ``lp-ab-spare-clocks-fault`` and
+``compact-ab-spare-clocks-fault``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - How
+   * - Spare cells per change
+     - The project's gate count of the changed netlist against the base's,
+       by change and by cell type, at most 30 per change, none added,
+       removed or resized
+   * - Equivalence with the patched RTL
+     - Sign-off's equiv and rtl checks of the changed netlist against the
+       patched copy's synthesized netlist and RTL. They stand in for the
+       equivalence checker, which gives no answer on netlists with cloned
+       gates
+   * - Function
+     - All twelve runs of revision B's testbench, register reads during
+       decoding included, on the patched RTL, its synthesized netlist and
+       the changed netlist (sign-off's bench and gatesim groups)
+   * - Tree as built
+     - The project's clock report of the changed layout: latest sink at
+       most 2.7 ns, register skew at most 0.20 ns and SRAM clock lead
+       0.55 ns within 0.05 ns on the register mean, every sink below a unit
+       gate in that gate's unit
+   * - Spare flip-flops on ungated leaves
+     - The project's clock-path check of ``u_in.window_q``,
+       ``u_in.ready_prev_q`` and ``u_ctrl.status_ext_saturated``: no clock
+       gate between ``clk`` and their clock pins. It must fail with
+       ``window_q`` moved below ``u_outer``'s gate
+   * - Free spares after both changes
+     - The project's spare-cell check with every used spare left out: at
+       least 2% of the cell area, every core point within 150 um of a group
+       with a free logic spare
+   * - Layers below Metal1
+     - XOR of the revision's GDS with its base's GDS, empty on every layer
+       below Metal1
+   * - Every limit and the frozen base
+     - Sign-off's whole run of ``signoff/sccd_lp_b.toml`` or
+       ``signoff/sccd_compact_b.toml``
+   * - Kit's extra DRC rules
+     - ``make drc-full`` once on each revision's GDS, no marker
+
+17.6 Figures
+------------
+
+The figures of the changed layouts are listed below against their bases,
+from the whole runs and the project's checks. The base columns give the
+trials of the changes where a figure belongs to a change.
+
+====================================  ====================  ===========================  =====================  =================
+Figure                                L, LP2                LB, LB1                      S, CP1                 SB, SB1
+====================================  ====================  ===========================  =====================  =================
+Spare cells, change A                 15 (trial)            16 (2 flip-flops, 1 buffer)  15 (trial)             15 (2 flip-flops)
+Spare cells, change B                 10 (trial)            10 (1 flip-flop)             10 (trial)             10 (1 flip-flop)
+Cells added, removed, moved, resized  n/a                   0, 0, 0                      n/a                    0, 0, 0
+Latest sink, SRAM pins included       2.361 ns              2.365                        2.270 ns               2.270
+Register skew                         0.194 ns              0.198                        0.169 ns               0.169
+SRAM clock lead on register mean      0.548 to 0.569 ns     0.549 to 0.570               0.531 to 0.584 ns      0.532 to 0.584
+Spare flip-flops taken, tap           bank_north_0 (trial)  bank_north_0                 store_north_0 (trial)  store_north_0
+Free spares, share and reach          3.46%, 145.6 um       3.41%, 146.1 um              2.96%, 147.7 um        2.92%, 147.7 um
+Setup, ``clk``, slow                  +0.685 ns             +0.683                       +1.137 ns              +1.137
+Hold, fast                            +0.051 ns             +0.051                       +0.055 ns              +0.055
+West stream, setup, hold              +1.783, +0.092 ns     +0.829, +0.092               +1.693, +0.084 ns      +1.682, +0.085
+Workload power                        52.30 mW              52.28                        52.34 mW               52.32
+XOR against the base, below Metal1    n/a                   empty (5 layers)             n/a                    empty (5 layers)
+Whole sign-off run                    SIGNOFF PASS          SIGNOFF PASS                 SIGNOFF PASS           SIGNOFF PASS
+Kit's extra DRC rules                 no marker             pass, 121 min                no marker              pass, 48 min
+====================================  ====================  ===========================  =====================  =================
+
+17.7 Build
+----------
+
+``make lp-ab-eco`` and ``make compact-ab-eco`` make the changed databases in
+``build/lp/eco_ab`` and ``build/compact/eco_ab`` from the routed bases that
+``make lp-final`` and ``make compact-final`` build. ``make signoff-lp-ab``
+and ``make signoff-compact-ab`` run each revision's own checks and then its
+whole sign-off run, and ``make signoff`` runs them after their bases. The
+change scripts and the bases' sources are those of the released revisions,
+so every released configuration rebuilds to its released DEF byte for byte,
+which ``make signoff`` checks against ``signoff/released_defs.sha256``.
