@@ -198,7 +198,32 @@ SB's (1ef8f45c..., from 2a9eac58...) in 2,902 s, with no marker in either.
 Runs of both on the first form of the changes, before the fanout fix, were
 stopped (LB) or are not counted (SB, no marker).
 
-6. Not Run
+6. Hand-off Views
+=================
+
+``make handoff-lp-ab`` and ``handoff-compact-ab`` built the fifteen view
+files of each revision from its changed layout and the activity of runs
+LB1 and SB1, and both pass the view check (15 of 15). ``make
+handoff-compare-ab`` compared them with flat timing and with the runs'
+folders: the models agree with flat timing within 1.6 ps (LB,
+``s_axis_tready`` clock to output, early, fast corner) and 0.8 ps (SB), and
+give sign-off's worst slacks. Against their bases' views the abstracts are
+identical and all 1,051 arcs of each mode and corner are in both. The
+stream arcs move most, the rest by 21 ps at most, as the table below gives
+at the slow corner.
+
+=================================  =================  =================
+Arc, slow corner                   LB against L       SB against S
+=================================  =================  =================
+``s_axis_tvalid`` setup            +951 ps            +15 ps
+``s_axis_tvalid`` hold             -458 ps            -5 ps
+``s_axis_tlast`` setup             +353 ps            +348 ps
+``s_axis_tready`` clock to output  +56 ps             +44 ps
+Largest other move                 15 ps, scan_in[8]  20 ps, scan_in[8]
+Workload power, OpenROAD (mW)      52.099 to 52.081   52.144 to 52.120
+=================================  =================  =================
+
+7. Not Run
 ==========
 
 - The equivalence checker was not run on the changed netlists: it gives no
