@@ -241,9 +241,10 @@ CI_MAIN  = cases-check outer-spread outer-spread-fault power-breakdown-selftest 
            grade-synth grade-place grade-eqcheck-place grade-early grade-check \
            lp-synth lp-place lp-eqcheck-place lp-early lp-check lp-ctrl-unit lp-ctrl-mutants \
            bench-result-load-fault \
-           compact-place compact-eqcheck-place compact-early compact-check compact-check-utilization-fault
+           compact-place compact-eqcheck-place compact-early compact-check compact-check-utilization-fault \
+           grade-bench
 CI_BENCH = mutants coverage
-CI_B     = respin-tree respin-unit bench-b grade-bench lp-port-trace
+CI_B     = respin-tree respin-unit bench-b lp-port-trace
 CI_STEPS = $(CI_MAIN) $(CI_BENCH) $(CI_B)
 
 # Jobs of each sign-off group in a side lane
