@@ -106,9 +106,10 @@ sides of the release are allowed::
 
 These lines come from the first form of the message, which now names the
 register. The target ``bench-result-load-fault`` builds the mutated copy of
-``build/h1/rev_lp`` and requires a RESULT failure in the workload and early
-runs. It passed, with these first failures (the message pads the register's
-name)::
+revision L's sources (``build/rev_lp``) and requires a RESULT failure in the
+workload and early runs. It is a CI step (69 s in the CI run on commit
+a35ce97) and passed first on a copy under ``build/h1``, with these first
+failures (the message pads the register's name)::
 
     BENCH FAIL 52074.999 ns:           RESULT (00c) reads 00000003 during
     decoding, address phase 51942.458 ns, response 52042.610 ns, expected
