@@ -6,10 +6,271 @@
 Alnitak-SCCD Release Notes
 ==========================
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 Content
+-----------
+
+Release 1.6 adds revisions LB and SB (Specification, section 17). Revision
+LB is revision L with changes A and B, and revision SB is revision S with
+them. Change C is already in both bases. Each is made by the change scripts
+of revision B (``eco/change_a.tcl`` and ``eco/change_b.tcl``) on its base's
+routed database, on spare cells and in metal only, with the clock tree as
+built, so a chip top that takes revision L or S gets the two changes as
+revision B1 gives them on revision A (Integration Notes, section 13). The
+top-level testbench also reads the registers while frames decode (section
+1.3). The eight configurations of release 1.5 keep their layouts, and their
+whole runs are repeated with the new testbench.
+
+The README now gives the four base layouts and the revisions made by a
+change in two tables, and it keeps only the open items that bear on
+integration or function. Section 1.7 gives every item carried from earlier
+releases in full.
+
+1.2 Revisions LB and SB
+-----------------------
+
+Revision LB is made on the routed database of run LP2 and revision SB on
+that of run CP1 (``make lp-ab-eco`` and ``compact-ab-eco``). Their
+configurations, ``signoff/sccd_lp_b.toml`` and
+``signoff/sccd_compact_b.toml``, include their base's locked limits and add
+the frozen base and the goals of no cell added, removed, moved or resized,
+as ``signoff/sccd_b1.toml`` does. Revision L's power goal of 62.0 mW and
+revision S's outline goal of 2,825,000 um2 therefore hold for them. Change A
+takes the nearest copy of ``keep_beat`` with room under the fanout limit, as
+it has since release 1.5. The whole runs of both revisions are compared with
+their bases below.
+
+==================================  =================  =================  =================  =================
+Figure                              L, LP2             LB, LB1            S, CP1             SB, SB1
+==================================  =================  =================  =================  =================
+Whole sign-off run                  SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS
+Spare cells, changes A and B        15 and 10 (trial)  A 16, B 10         15 and 10 (trial)  A 15, B 10
+Cells added, moved, resized         n/a                0, 0, 0            n/a                0, 0, 0
+XOR against the base, below Metal1  n/a                empty (5 layers)   n/a                empty (5 layers)
+Setup, ``clk``, slow (ns)           +0.685             +0.683             +1.137             +1.137
+Hold, fast (ns)                     +0.051             +0.051             +0.055             +0.055
+West stream, setup, hold (ns)       +1.783, +0.092     +0.829, +0.092     +1.693, +0.084     +1.682, +0.085
+Latest sink (ns)                    2.361              2.365              2.270              2.270
+Register skew (ns)                  0.194              0.198              0.169              0.169
+SRAM leads (ns)                     0.548 to 0.569     0.549 to 0.570     0.531 to 0.584     0.532 to 0.584
+Free spares, share and reach        3.46%, 145.6 um    3.41%, 146.1 um    2.96%, 147.7 um    2.92%, 147.7 um
+Workload power (mW)                 52.30              52.28              52.34              52.32
+Static IR drop                      0.081%             0.081% (0.968 mV)  0.074%             0.074% (0.887 mV)
+Frame cycles, workload              13,008             13,011             13,008             13,011
+Mutants, all and control            27/30, 16/20       27/30, 17/20       27/30, 16/20       27/30, 17/20
+DRC, kit's extra rules              pass, 99 min       pass, 121 min      pass, 59 min       pass, 48 min
+==================================  =================  =================  =================  =================
+
+The spare cells of the base columns are those of the trials of changes A
+and B in releases 1.4 and 1.5, which were not signed off. The outline is
+frozen with the base, so revision SB keeps revision S's die of 2,824,048
+um2. The first form of the scripts left two nets of revision L over the
+library's fanout limit of 8 (the reset leaf of ``tready_q`` with 10 loads
+and ``write_pointer[4]`` with 9) and one of revision S (the STATUS flop's
+reset leaf with 9), which sign-off's electrical group failed. A spare flop
+now joins the nearest reset leaf with room, and a write-pointer bit at the
+limit feeds the new gates through a spare buffer, so change A takes 16
+spare cells on revision L. Revisions B, A1, B1 and the grade's A1 keep their
+released DEFs with the new scripts (Sign-off of Revisions LB and SB, section
+2).
+
+1.3 Register reads during decoding
+----------------------------------
+
+The top-level testbench reads RESULT, STATUS and the other registers whose
+value the Interface Description fixes, at random points while a frame
+decodes, and compares every read with the value that the Interface
+Description gives for that point (Register Reads During Decoding). Revision
+B's testbench, which revisions B1, LB and SB run, makes the same reads.
+Revision L's seventh surviving mutant made RESULT.ITERATIONS show the count
+so far during decoding, which the locked testbench never read (Mutant Runs
+and Survivors, section 5). The reads catch mutant 94 in every run of revision
+L's copy, and the mutants check of revision L's sources rises from 16 to 17
+of 20 in control logic (27 of 30 in all), as do those of revisions LB and SB
+on their patched sources. Revision A keeps 29 of 30 and 18 of 20. The six
+survivors of revision L change no port value in functional mode, and mutant
+104's reported difference needs ``test_mode`` high and a reset pulse
+shorter than a ``clk`` cycle (Mutant Runs and Survivors, section 5). No
+read disagreed with the Interface Description, whose section 5.5 now gives
+every status and result change against the stream ports. The clock-phase
+sweep ran on revision L's RTL and synthesized netlist in both simulators
+with both testbenches, and on its routed netlist with the new one, 14,568
+runs with no failure (Clock-Phase Sweep of Revision L).
+
+1.4 Release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` started at 04:52 UTC from a fresh
+clone of commit 2bfdfba with HOME unset and build/ empty, with the ten
+sign-off runs in six chains of three jobs each (revisions A and A1, B and the
+grade's A1, the grade and B1, L and S, LB, and SB). The clone was
+fast-forwarded while it ran to commit f90804d, which adds only the records of
+runs LB1 and SB1, the documents, the CI lanes and the two new DEF hashes, so
+that the record checks of revisions LB and SB and the DEF check could read
+them. The layouts were rebuilt in about 10 minutes, and each run took about an
+hour beside five others. At the last landing (06:21 UTC) the run had not
+finished. The results at that time are given below.
+
+==============  =======================  ======================
+Configuration   Verdict (--release)      Released DEF (SHA-256)
+==============  =======================  ======================
+sccd            SIGNOFF PASS, 30 checks  c91324c7..., run A2
+sccd_respin     not finished             9304af3e..., run B5
+sccd_140        SIGNOFF PASS, 30 checks  900e93fd..., run G8
+sccd_a1         not finished             4ce141df..., run A1-1
+sccd_b1         not finished             36b3ff75..., run B1-1
+sccd_140_a1     not finished             3ed9d2de..., run GA1-1
+sccd_lp         SIGNOFF PASS, 30 checks  b3ec59ec..., run LP2
+sccd_compact    not finished             1e4e58c9..., run CP1
+sccd_lp_b       not finished             636e9a85..., run LB1
+sccd_compact_b  not finished             2a9eac58..., run SB1
+==============  =======================  ======================
+
+The three runs that finished gave setup +0.629, +0.477 and +0.685 ns, hold
++0.051 ns and 71.16, 83.03 and 52.30 mW (revisions A, the grade and L), the
+figures of their records, and revision L's mutants check caught 27 of 30 and
+17 of 20 with the new testbench. ``make released-defs released-defs-fault``,
+run in the clone once every layout was built, found all ten DEFs equal to
+their released hashes and failed on its copy of revision A's DEF with one die
+coordinate changed. The runs of revisions B, LB and SB, and after them A1, the
+grade's A1, B1 and S, had not finished and were stopped with the session.
+Revisions LB and SB give SIGNOFF PASS in their recorded runs LB1 and SB1
+(section 1.2), and the other five configurations keep their layouts and DEFs
+of release 1.5, but release 1.6's run under the release bars is not complete.
+
+1.5 Tests
+---------
+
+CI adds ``bench-result-load-fault``, which builds revision L's copy with
+mutant 94 and requires a RESULT failure in the workload and early runs. On a
+fresh clone of commit f51a70f with HOME unset its 49 steps passed in 24 min 29
+s, beside the release run. The same steps before the lanes were rebalanced
+took 27 min 15 s (commit a35ce97), also beside it. ``make signoff`` runs the
+own checks of revisions LB and SB ahead of their sign-off runs, as the
+Specification, section 17.5, lists them.
+
+1.6 Open items
+--------------
+
+The items below stand at release 1.6.
+
+- The release run of release 1.6 did not finish before the last landing.
+  Revisions A, the grade and L gave SIGNOFF PASS under the release bars and
+  all ten DEFs equal their released hashes, but the runs of revisions B, A1,
+  B1, the grade's A1, S, LB and SB under the release bars are still to be
+  run (section 1.4). Each run took about an hour beside five others, and the
+  record runs of LB and SB about 110 minutes.
+- The equivalence checker gave no answer on the trials of changes A and B
+  on revisions L and S, whose netlists hold cloned gates, so sign-off's
+  equiv and rtl checks prove the netlists of revisions LB and SB.
+- The kit's extra DRC rules run once on each new GDS (``make drc-full``),
+  not in CI or the release run.
+- Revision LB's register skew is 0.198 ns, 2 ps inside its bound, after
+  the two spare flops joined their leaves (base 0.194 ns).
+- Change A costs the ready path 1.20 ns on revision L and 0.34 ns on
+  revision S with spares at like distances; the difference was not traced.
+  Revision LB's west stream keeps +0.829 ns of setup.
+- The change scripts' stop on a net left over the fanout limit has not been
+  seen to trigger; sign-off's electrical group, which failed on the first
+  form, is the check. Change B alone was not made on either base.
+- Mutants 102 (revision A) and 104 (revision L) reach a port only with
+  ``test_mode`` high and a reset pulse shorter than a ``clk`` cycle. That no
+  functional sequence reaches them rests on an argument and a 70-step
+  bound, not a proof. The arguments for mutants 5, 29 and 99 rest on the
+  minimum reset length and on simulation.
+- The clock-phase sweep with the new testbench ran the synthesized and
+  routed netlists in the four-state simulator at three periods only, and not
+  the coincident start on the RTL. The two-state netlist runs take the cells
+  from their Liberty functions. Revision S's routed netlist and those of
+  revisions LB and SB were not swept.
+- The record runs LB1 and SB1 took about 110 minutes each beside each other,
+  most of it in the mutants and gate-level groups.
+- The README runs to about 180 lines, over the 160 planned, because of its
+  two tables.
+
+1.7 Items carried
+-----------------
+
+The items below stand from earlier releases. The README lists those that
+bear on integration or function in short.
+
+- Revisions B, B1, LB and SB need a source that registers ready, which is
+  no AXI4-Stream handshake (Interface Description, section 8.1), and
+  revisions B and B1 take 13,011 cycles per frame on the workload.
+- Revisions A and B and the grade keep the reset-release write (Interface
+  Description, section 6.4; ``reset-release-write`` in ``tb/pending``).
+- With change C, address phases at the first two ``hclk`` rises after a
+  fabric reset alone end with ERROR (Interface Description, section 6.2).
+- The grade's revision B (15 and 10 spare cells, west stream +0.571 ns) is
+  a trial, not signed off.
+- Power leaves out glitches, scan shift and reset. OpenROAD's figure lies
+  0.2 mW under sign-off's for revisions A1 and L, untraced, and the router's
+  timer reads 5 to 10 mW less.
+- The timing models hold no arcs on ``scan_en`` and ``test_mode``, no
+  crossing and no internal or switching power, the LEF obstructs every layer
+  up to TopMetal1, and the GDS holds no metal fill (Integration Notes,
+  section 7).
+- Sign-off's decks run no density rules. The kit's extra rules run only in
+  ``make drc-full``, once on each signed-off GDS, not in CI or the release
+  run.
+- Revision S places the bank column by the balance with control and the
+  front end counted west, as planned, but the placer puts 71% of control in
+  the east region, so the count does not describe the placement (review
+  S4). Holding control north of the frame store and counting it east both
+  routed worse at global routing (Sign-off of the Compact Derivative,
+  section 2).
+- Revision S keeps the 72 spare groups along the macro edges and recovers
+  only grid groups (113 against 131, 2.96%). Groups shared by both edges of
+  a channel were not tried. Changes A and B took 15 and 10 spare cells in
+  the trial on revision S, and release 1.6 signs them off as revision SB.
+- Revision S's SRAM lead reaches 0.584 ns, 16 ps inside its bound, with
+  revision L's aim of 0.535 ns.
+- Revision L's mutant figures, which revision S shares, are 27/30 and
+  16/20, below the released 29/30 and 18/20. Six survivors change no port
+  value. The seventh makes RESULT.ITERATIONS show the count so far during
+  decoding, which the locked testbench never read (Mutant Runs and
+  Survivors, section 5). The testbench of release 1.6 reads RESULT during
+  decoding (section 1.3), and its figures are 27/30 and 17/20 for revisions L, S, LB and SB.
+- The equivalence checker proves revision L's synthesized and placed
+  netlists and revision S's placed one but gives no answer on netlists with
+  cloned gates (the tree stage, the final layout and the trials of changes
+  A and B). Sign-off's equiv and rtl checks prove those netlists.
+- Revision L's register skew keeps 6 ps to its bound of 0.20 ns, and its
+  SRAM lead is aimed at 0.535 ns from the correlation of one run. The tree
+  is built on estimates from the extraction rules, which the router applies
+  to placement estimates as well.
+- A gate that opens a cycle late or closes a cycle early leaves every port
+  unchanged, so the port-trace fault closes the inner gate at
+  ``inner_done``, and control's unit testbench catches the one-cycle moves
+  (Specification, section 15.10).
+- Revisions L and S build no window of 14 or 15. The clock-phase sweep did
+  not run on them before release 1.6, which sweeps revision L's RTL and
+  netlists (section 1.3). Changes A and B on revision L were a trial in
+  release 1.4 (15 and 10 spare cells), which release 1.6 signs off as
+  revision LB.
+- Change C's testbench checks did not run on revision B's or the grade's
+  RTL, and no first beat meets a crossing CONTROL write (section 4.7).
+- The grade's inner posterior and maxima (+0.478, +0.490 ns) and bank reads
+  (+0.477 ns) limit it, and two rebudgets read worse (runs G6 and G7).
+- The grade fills revision A's outline to 54.59% at the floorplan, and
+  revision L fills it to 53.35%, above the 53% it was sized for.
+- The outer unit testbench compares saturated extrinsics only (revision B's
+  patched unit testbench compares the raw ones).
+- Three directed cases of revision B cannot tell release 1.0's ready from
+  release 1.1's, and the race assertions miss a change 1 ps from a clock
+  edge (section 7.4).
+- GDS files are compared by their layers, since merges differ in time
+  stamps.
+- The spare-cell groups exceed the planned minimum (131 groups, 3.44%).
+- Eight surviving mutants of the released revisions change no port value
+  and are argued, not killed.
+
+2. Release 1.5
+==============
+
+2.1 Content
 -----------
 
 Release 1.5 adds revision S, the compact derivative (Specification, section
@@ -21,7 +282,7 @@ and the top integrates it as a layout of its own with new pin positions and
 views (Integration Notes, section 12). The seven configurations of release
 1.4 rebuild to their released DEFs and are unchanged.
 
-1.2 Revision S
+2.2 Revision S
 --------------
 
 The macros keep their columns, channels, orientations and halos, and the
@@ -39,7 +300,7 @@ under the fanout limit, which revision S needed; every released DEF
 rebuilds unchanged with it. The kit's extra DRC rules found no marker in
 run CP1's GDS (``make drc-full``, 3,560 s).
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
@@ -48,18 +309,18 @@ sign-off runs in four chains side by side (revision S after revision L).
 The CI test command ran beside it for its first 12 minutes. The results are
 given below.
 
-=============  ====================  ==================================
-Configuration  Verdict (--release)   DEF (SHA-256)
-=============  ====================  ==================================
-sccd           SIGNOFF PASS, 30      c91324c7..., equal to run A2
-sccd_respin    SIGNOFF PASS, 31      9304af3e..., equal to run B5
-sccd_140       SIGNOFF PASS, 30      900e93fd..., equal to run G8
-sccd_a1        SIGNOFF PASS, 31      4ce141df..., equal to run A1-1
-sccd_b1        SIGNOFF PASS, 31      36b3ff75..., equal to run B1-1
-sccd_140_a1    SIGNOFF PASS, 31      3ed9d2de..., equal to run GA1-1
-sccd_lp        SIGNOFF PASS, 30      b3ec59ec..., equal to run LP2
-sccd_compact   SIGNOFF PASS, 30      1e4e58c9..., equal to run CP1
-=============  ====================  ==================================
+=============  ===================  ===============================
+Configuration  Verdict (--release)  DEF (SHA-256)
+=============  ===================  ===============================
+sccd           SIGNOFF PASS, 30     c91324c7..., equal to run A2
+sccd_respin    SIGNOFF PASS, 31     9304af3e..., equal to run B5
+sccd_140       SIGNOFF PASS, 30     900e93fd..., equal to run G8
+sccd_a1        SIGNOFF PASS, 31     4ce141df..., equal to run A1-1
+sccd_b1        SIGNOFF PASS, 31     36b3ff75..., equal to run B1-1
+sccd_140_a1    SIGNOFF PASS, 31     3ed9d2de..., equal to run GA1-1
+sccd_lp        SIGNOFF PASS, 30     b3ec59ec..., equal to run LP2
+sccd_compact   SIGNOFF PASS, 30     1e4e58c9..., equal to run CP1
+=============  ===================  ===============================
 
 Each run under the release bars also passes the record check. Setup is
 +0.629 ns for revisions A, B, A1 and B1, +0.477 ns for the grade and its
@@ -70,7 +331,7 @@ all eight DEFs, and its copy of revision A's DEF with one die coordinate
 changed failed it. The project's own checks of every configuration passed,
 revision S's among them.
 
-1.4 Tests
+2.4 Tests
 ---------
 
 CI adds revision S's flow through global placement, its early check, the
@@ -82,19 +343,19 @@ revision S's own checks ahead of its sign-off run: the floorplan, clock,
 scan-shift, four-state reset, spare-cell and SRAM checks on its routed
 layout and netlist, each with its fault.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 Revision S places the bank column with control counted west while the
 placer puts control east (review S4), recovers only the grid's spare
 groups, and shares revision L's mutant figures and the equivalence
-checker's gap on cloned gates. The README, section 6, lists these with the
-items of earlier releases.
+checker's gap on cloned gates. Section 1.7 lists these with the items of
+earlier releases that still stand.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.4 adds revision L, the low-power base of the 120 MHz part
@@ -106,7 +367,7 @@ section 11). Its workload power is 52.30 mW against the goal of 62.0 mW,
 which stands in its limits, and 71.17 mW for revision A1. The six revisions
 of release 1.3 rebuild to their released DEFs and are unchanged.
 
-2.2 Revision L
+3.2 Revision L
 --------------
 
 Two unit gates stop ``u_inner`` and ``u_outer`` outside their passes, from
@@ -124,7 +385,7 @@ Changes A and B ran once on revision L's database with 15 and 10 spare
 cells, and that trial is not signed off. The kit's extra DRC rules found no
 marker in run LP2's GDS (``make drc-full``, 5,965 s).
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
@@ -132,17 +393,17 @@ e025318 with HOME unset and build/ empty, in 89 min 43 s, with the
 seven sign-off runs in four chains side by side. The CI test command ran
 beside it for its first 9 minutes. The results are given below.
 
-=============  ====================  ==================================
-Configuration  Verdict (--release)   DEF (SHA-256)
-=============  ====================  ==================================
-sccd           SIGNOFF PASS, 30      c91324c7..., equal to run A2
-sccd_respin    SIGNOFF PASS, 31      9304af3e..., equal to run B5
-sccd_140       SIGNOFF PASS, 30      900e93fd..., equal to run G8
-sccd_a1        SIGNOFF PASS, 31      4ce141df..., equal to run A1-1
-sccd_b1        SIGNOFF PASS, 31      36b3ff75..., equal to run B1-1
-sccd_140_a1    SIGNOFF PASS, 31      3ed9d2de..., equal to run GA1-1
-sccd_lp        SIGNOFF PASS, 30      b3ec59ec..., equal to run LP2
-=============  ====================  ==================================
+=============  ===================  ===============================
+Configuration  Verdict (--release)  DEF (SHA-256)
+=============  ===================  ===============================
+sccd           SIGNOFF PASS, 30     c91324c7..., equal to run A2
+sccd_respin    SIGNOFF PASS, 31     9304af3e..., equal to run B5
+sccd_140       SIGNOFF PASS, 30     900e93fd..., equal to run G8
+sccd_a1        SIGNOFF PASS, 31     4ce141df..., equal to run A1-1
+sccd_b1        SIGNOFF PASS, 31     36b3ff75..., equal to run B1-1
+sccd_140_a1    SIGNOFF PASS, 31     3ed9d2de..., equal to run GA1-1
+sccd_lp        SIGNOFF PASS, 30     b3ec59ec..., equal to run LP2
+=============  ===================  ===============================
 
 Each run under the release bars also passes the record check. Setup is
 +0.629 ns for revisions A, B, A1 and B1, +0.477 ns for the grade and its A1
@@ -152,7 +413,7 @@ released-defs`` passed for all seven DEFs, and its copy of revision A's DEF
 with one die coordinate changed failed it. The project's own checks of every
 configuration passed, revision L's among them.
 
-2.4 Tests
+3.4 Tests
 ---------
 
 CI adds revision L's synthesis and flow through global placement, its early
@@ -164,21 +425,21 @@ sign-off run, among them the port-trace comparison with revision A1 in all
 twelve runs, the directed frames and resets, control's enable mutants, the
 frame, clock, scan, spare-cell and SRAM checks, each with its fault.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Revision L's mutant figures (27/30, 16/20) stay below the released ones, the
 equivalence checker gives no answer on netlists with cloned gates, and its
-skew keeps 6 ps to its bound. The README, section 6, lists these with the
-items of earlier releases.
+skew keeps 6 ps to its bound. Section 1.7 lists these with the items of
+earlier releases that still stand.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Content
+4.1 Content
 -----------
 
-Release 1.3 fixes the reset-release write of release 1.2.1 (section 4.2) by a
+Release 1.3 fixes the reset-release write of release 1.2.1 (section 5.2) by a
 third metal-only change, change C, on every released base, and closes the
 front end's testbench gaps. Revisions A and B and the grade stay as released,
 with their DEFs, and keep the fault as a documented deviation (Interface
@@ -195,7 +456,7 @@ point within 143.5 um of a group. In the revisions with change C an address
 phase at the first or second ``hclk`` rise after ``hresetn`` rises ends with
 ERROR and has no effect.
 
-3.2 Revisions
+4.2 Revisions
 -------------
 
 The six revisions handed over in release 1.3 are listed below.
@@ -215,11 +476,30 @@ The layouts of revisions A and B and the grade are those of runs A2, B5 and
 G8. Runs A4, B7 and G11 read them with the strengthened testbench and gave
 the same figures as runs A3, B6 and G10 of release 1.2.1. The six whole
 sign-off runs with ``--record`` (A4, B7, G11, A1-1, B1-1, GA1-1) each give
-SIGNOFF PASS, with the figures of the README, section 2 (Sign-off of Release
-1.3). The figures of runs A1-1, B1-1 and GA1-1 were recorded in commit
-661e001.
+SIGNOFF PASS, with the figures of the Sign-off of Release 1.3, section 1. The
+figures of runs A1-1, B1-1 and GA1-1 were recorded in commit 661e001.
 
-3.3 Verification
+The figures of the four revisions made by a change at the targets that the
+README's table of those revisions leaves out are listed below, from the same
+runs and the project's own checks.
+
+=======================================  ===============  ===============  ===============  ===============
+Figure                                   B                A1               B1               Grade's A1
+=======================================  ===============  ===============  ===============  ===============
+Fabric clock ``hclk``, setup, hold (ns)  +6.053, +0.131   +6.053, +0.131   +6.054, +0.131   +6.031, +0.139
+Scan shift mode, setup (ns)              +5.020           +5.018           +5.009           +3.102
+East stream, setup, hold (ns)            +1.795, +0.139   +1.796, +0.138   +1.795, +0.139   +0.578, +0.128
+AHB-Lite, setup, hold (ns)               +6.053, +0.131   +6.053, +0.131   +6.054, +0.131   +6.381, +0.139
+Frame time, 8 iterations (cycles)        13,011           13,008           13,011           13,008
+Mutants caught, all and control          29/30, 18/20     29/30, 18/20     29/30, 18/20     29/30, 18/20
+Coverage, lines and branches             99.6%, 99.4%     99.6%, 99.3%     99.6%, 99.4%     99.6%, 99.4%
+Die area (um2)                           3,431,968        3,431,968        3,431,968        3,431,968
+Starting utilization (floorplan)         53.07%           53.07%           53.07%           54.59%
+Logic cells                              32,080           32,080           32,080           35,531
+Free spare cells, area and reach         26 of them used  3.44%, 145.6 um  3.39%, 143.5 um  3.21%, 145.6 um
+=======================================  ===============  ===============  ===============  ===============
+
+4.3 Verification
 ----------------
 
 An independent review of change C before its layout (Plan Review Findings,
@@ -239,7 +519,7 @@ in the four-state simulator, 3,168 runs of each, and 792 more of each at the
 start of 5.301 ns. All 11,880 runs pass (Clock-Phase Sweep, Revisions with
 Change C).
 
-3.4 Release run
+4.4 Release run
 ---------------
 
 Release 1.3 is built from commit 661e001. ``make signoff
@@ -264,7 +544,7 @@ The commits after 661e001 add the records and documents, the step list of
 the tools' README and the picture target of revision A1, which the layouts,
 the project's checks and the sign-off runs do not use.
 
-3.5 Sign-off build
+4.5 Sign-off build
 ------------------
 
 ``make signoff`` builds every layout from a clean checkout, one after the
@@ -311,7 +591,7 @@ change C (Integration Notes, section 10). ``make handoff-compare`` compares
 the views with the sign-off runs (Hand-off Views, Revisions A and B, and
 Hand-off Views of the 140 MHz Grade).
 
-3.6 Tests
+4.6 Tests
 ---------
 
 The test command, ``bash .ci/run``, runs the steps of ``make ci`` one by one
@@ -353,10 +633,11 @@ bench of the listed design finding and fails on revision A (``-b-fault`` and
 reset-release-write-a1``, ``-b1`` and ``-140-a1`` pass on the revisions with
 change C.
 
-3.7 Open items
+4.7 Open items
 --------------
 
-The items below stand at release 1.3. The README lists them in short.
+The items below stand at release 1.3. The README and section 1.7 list those
+that still stand in short.
 
 - Revisions A and B and the grade keep the reset-release write as released:
   a register write in the first ``hclk`` cycle after ``rst_n`` and ``hresetn``
@@ -405,10 +686,10 @@ The items below stand at release 1.3. The README lists them in short.
   revision A's RTL and, since review R23, on the grade's (``make
   grade-respin-unit``).
 
-4. Release 1.2.1
+5. Release 1.2.1
 ================
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.2.1 signs off all three configurations of the block with a
@@ -437,7 +718,7 @@ periods from 6.9 to 8.4 ns and four ``hclk`` start offsets, in Verilator and
 in the four-state simulator: 3,168 runs of each variant, all passing, and 792
 more of each at the start of 5.301 ns, where rises coincide exactly.
 
-4.2 Reset-release write
+5.2 Reset-release write
 -----------------------
 
 An independent reading of the testbench (Plan Review Findings, section 5)
@@ -449,7 +730,7 @@ listed miss in the pending list and as a deviation in the Interface
 Description, section 6.4. Release 1.3 fixes it in the revisions with change
 C.
 
-4.3 Layout of the grade
+5.3 Layout of the grade
 -----------------------
 
 The picture below is generated by ``make grade-readme-image``
@@ -460,7 +741,7 @@ run G10 signs off.
    :width: 600
    :alt: Routed layout of the 140 MHz grade, the same macro arrangement as revision A
 
-4.4 Release run
+5.4 Release run
 ---------------
 
 Release 1.2.1 is built from commit ff3c08b. ``make signoff`` from a fresh
@@ -469,20 +750,20 @@ under the release bars (``--release``), took 64 min 5 s, with the CI test
 command running beside it for 22 of those minutes. The results are listed
 below.
 
-=============  ====================  =======================================
-Configuration  Verdict (--release)   DEF (SHA-256)
-=============  ====================  =======================================
-sccd           SIGNOFF PASS, 30      c91324c7..., equal to that of run A2
-sccd_respin    SIGNOFF PASS, 31      9304af3e..., equal to that of run B5
-sccd_140       SIGNOFF PASS, 30      900e93fd..., equal to that of run G8
-=============  ====================  =======================================
+=============  ===================  ====================================
+Configuration  Verdict (--release)  DEF (SHA-256)
+=============  ===================  ====================================
+sccd           SIGNOFF PASS, 30     c91324c7..., equal to that of run A2
+sccd_respin    SIGNOFF PASS, 31     9304af3e..., equal to that of run B5
+sccd_140       SIGNOFF PASS, 30     900e93fd..., equal to that of run G8
+=============  ===================  ====================================
 
 An altered DEF failed the hash check. The commits after ff3c08b add the
 records and documents, and build the two directed benches of the Makefile
 without C++ optimization. None of them touches the RTL, the testbench, the
 constraints, the flow or a sign-off configuration.
 
-4.5 Tests
+5.5 Tests
 ---------
 
 Release 1.2.1 adds ``make bench-phase-fault`` to the landing checks, a copy of
@@ -490,10 +771,10 @@ the testbench with one mistimed reset pulse that must fail on the phase
 check. On a fresh clone of commit 0a457b9 with HOME unset all 28 steps passed
 in 17 min 1 s, on an otherwise idle machine.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.2 adds the 140 MHz speed grade, a second base layout of the block
@@ -506,7 +787,7 @@ other units are revision A's. Its own SDC of each mode and its flow settings
 targets. At release 1.2 its whole run was SIGNOFF OPEN on a fault of the
 testbench's source (Grade Testbench Failure), which release 1.2.1 fixes.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.2 is built from commit 18affaf. ``make signoff`` from a fresh clone
@@ -514,18 +795,18 @@ of that commit with HOME unset and build/ empty, each configuration run under
 the release bars (``--release``), took 53 min 36 s. The results are listed
 below.
 
-=============  ==================================  ====================================
-Configuration  Verdict (--release)                 DEF (SHA-256)
-=============  ==================================  ====================================
-sccd           SIGNOFF PASS, 30                    Equal to its released hash
-sccd_respin    SIGNOFF PASS, 31                    Equal to its released hash
-sccd_140       SIGNOFF FAIL, 26 checks passed      900e93fd..., that of run G8
-=============  ==================================  ====================================
+=============  ==============================  ===========================
+Configuration  Verdict (--release)             DEF (SHA-256)
+=============  ==============================  ===========================
+sccd           SIGNOFF PASS, 30                Equal to its released hash
+sccd_respin    SIGNOFF PASS, 31                Equal to its released hash
+sccd_140       SIGNOFF FAIL, 26 checks passed  900e93fd..., that of run G8
+=============  ==============================  ===========================
 
 An altered DEF failed the hash check. The grade's bench, coverage, mutants
 and gatesim checks failed, since the release bars allow no pending row.
 
-5.3 Tests
+6.3 Tests
 ---------
 
 Release 1.2 adds the outer spread proof and its fault to the landing checks,
@@ -536,10 +817,10 @@ sign-off and its floorplan check. On a fresh clone of commit 18affaf with
 HOME unset all 27 steps passed in 11 min 57 s, beside a full rebuild running
 on the same machine.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Content
+7.1 Content
 -----------
 
 Release 1.1 holds both revisions of the block, each signed off by the whole
@@ -566,7 +847,7 @@ behind the figures of run A2.
    :width: 600
    :alt: Routed layout of revision A, frame-store SRAMs on the west, extrinsic banks in the middle
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 Release 1.1 is built from commit 73cf229. ``make signoff`` rebuilt both
@@ -579,17 +860,18 @@ records. They change only the hand-off make include and scripts, the
 documents and the records, which synthesis, the layout, the change, the
 project's checks and the sign-off runs do not use.
 
-6.3 Tests
+7.3 Tests
 ---------
 
 At release 1.1 the landing checks had 19 steps. On a fresh clone of commit
 63fc0cb with HOME unset all 19 passed in 7 min 50 s.
 
-6.4 Deviations and weak points
+7.4 Deviations and weak points
 ------------------------------
 
 The deviations and weak points below stand since release 1.1, with the
-figures of runs A2 and B5. The README lists them in short.
+figures of runs A2 and B5. The README and section 1.7 list those that still
+stand in short.
 
 - In revision B the stream source must register ready and see it one or two
   cycles late, and offer a beat only one or two cycles after ready was high.
@@ -627,7 +909,7 @@ figures of runs A2 and B5. The README lists them in short.
 - Eight surviving mutants change no port value and are argued in the mutant
   record instead of being killed.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is built from commit 865bb64 and stays buildable from it. There,
