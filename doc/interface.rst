@@ -308,7 +308,9 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high in an address phase. IDLE and BUSY transfers get a zero-wait OKAY. A word
 transfer to an aligned address crosses to the register file in the ``clk``
 domain. ``ahb_hreadyout`` is low while it crosses, and the transfer ends with
-OKAY and, for a read, the data. A transfer takes a few cycles of each clock.
+OKAY and, for a read, the data. ``ahb_hreadyout`` is low for at most 12
+``hclk`` cycles of a transfer while ``clk`` runs at least as fast as ``hclk``,
+and for at most 8 at the rated clocks, in the 140 MHz grade too.
 
 The cases below end with a two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high), and have no effect:
@@ -319,7 +321,7 @@ The cases below end with a two-cycle ERROR response (``ahb_hreadyout`` low with
 
 In the revisions with change C (section 9), the front end takes the main
 domain to be in reset from the assertion of ``hresetn`` until the running flag
-has crossed after its release. An address phase at the first or second
+has crossed after its release. A transfer taken at the first or second
 ``hclk`` rise after ``hresetn`` rises therefore ends with ERROR in those
 revisions, whatever the state of the main domain. Revisions A and B and the
 140 MHz grade keep one deviation from this section, given in section 6.4.
@@ -471,10 +473,11 @@ with change C, and in the other revisions except for the write of section 6.4.
 synchronously to ``hclk``. In revisions A and B and the grade an address phase
 in the first cycle after the release is taken. In the revisions with change C
 the front end first waits two ``hclk`` cycles for the main domain's running
-flag to cross, and an address phase at the first or second ``hclk`` rise after
-the release ends with ERROR and has no effect. The main domain keeps decoding. The address and write-data
-holding registers have no reset, so a request that was crossing completes in
-the main domain with the data it was sent with or not at all.
+flag to cross, and a transfer taken (section 5.2) at the first or second
+``hclk`` rise after the release ends with ERROR and has no effect. The main
+domain keeps decoding. The address and write-data holding registers have no
+reset, so a request that was crossing completes in the main domain with the
+data it was sent with or not at all.
 
 6.3 Both resets
 ---------------
@@ -499,7 +502,7 @@ it, except for the deviation below.
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Address phase after ``hresetn`` rises
+   * - Transfer taken after ``hresetn`` rises
      - Revisions A and B, the grade
      - Revisions with change C
    * - First ``hclk`` rise
@@ -545,12 +548,16 @@ In revision B the stream source is expected to register ``s_axis_tready``, so
 it sees ready one or two cycles late and may offer a beat after ready falls.
 The port is then no longer an AXI4-Stream handshake, and the definition of
 section 2 and the ready rule of section 3.1 are replaced by the two rules
-below. A protocol checker on this link must be set up for them.
+below. A protocol checker on this link must be set up for them. Cycle t is
+the ``clk`` period that begins at rise t, so a beat taken in cycle t is taken
+at rise t+1, and the cycle of the release is the one that begins at the
+release rise of section 5.5.
 
 - ``s_axis_tready`` is low in cycle t+1 when no pair is free to fill, as in
   revision A, and also when the other pair holds a complete frame or a frame
   being decoded in cycle t, and the filling pair holds 510 beats or more of
-  its frame in cycle t, or holds 509 and a beat is taken in cycle t. Ready
+  its frame in cycle t, or holds 509 and a beat is taken in cycle t. A pair
+  that is discarding a frame (section 3.2) holds no beats. Ready
   therefore falls in the first cycle in which the filling pair has exactly two
   free entries, whatever gaps the source leaves in ``s_axis_tvalid``.
 - A beat is taken in cycle t when ``s_axis_tvalid`` is high and
@@ -626,8 +633,10 @@ The cycle in which the flag sets depends on the data and is not given at the
 ports. While a frame whose extrinsics saturate is decoded, a read returns 0
 or 1 if the flag was clear when its decoding started, and once it has
 returned 1 it returns 1 until a write of 1 to bit 1 or a main-domain reset.
-From the release of that frame's pair (section 5.5) the flag reads 1. A frame
-whose extrinsics never saturate leaves the flag as it was.
+From the release of that frame's pair (section 5.5) the flag reads 1, unless
+a write of 1 to bit 1 was served while the frame was decoded, in which case it
+reads 0 or 1. A frame whose extrinsics never saturate leaves the flag as it
+was.
 
 9. Change C and the Revisions
 =============================

@@ -1375,7 +1375,7 @@ synchronizer of the main domain's running flag, ``u_running_sync``, resets to
 front end then refuses every transfer until the main domain's running flag
 has crossed, instead of taking a write that the main domain serves on leaving
 reset and then ending it with ERROR when the flag's low level from during the
-reset arrives. After a fabric reset alone, address phases at the first and
+reset arrives. After a fabric reset alone, transfers taken at the first and
 second ``hclk`` rise end with ERROR. No crossing is added.
 
 Synthesis built the reset value of 1 from reset-only scan flops that hold the
