@@ -310,7 +310,9 @@ transfer to an aligned address crosses to the register file in the ``clk``
 domain. ``ahb_hreadyout`` is low while it crosses, and the transfer ends with
 OKAY and, for a read, the data. ``ahb_hreadyout`` is low for at most 12
 ``hclk`` cycles of a transfer while ``clk`` runs at least as fast as ``hclk``,
-and for at most 8 at the rated clocks, in the 140 MHz grade too.
+and for at most 8 at the rated clocks, in the 140 MHz grade too, and for up to
+two cycles more than these when ``rst_n`` is asserted during the transfer
+(section 6.1).
 
 The cases below end with a two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high), and have no effect:
